@@ -1,0 +1,169 @@
+Design review
+=============
+
+The review was made on the plan, before any design work, by readers who had
+no part in it and were given only the statement of work and the plan, and
+the table keeps its result.  Each finding was shown with a failing case, and
+its fix is part of the specification.  A later change to the architecture is
+reviewed in the same way and adds its rows here.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A source sends a 24-segment packet whole.  Its segments fill all 16
+       slots of lane k with one flow, which only one context can scan, at
+       about 260 cycles a segment.  The next beat for lane k waits for a
+       credit and holds up the stream for every lane, and the block falls to
+       about 5.6 Gb/s.  Even packets of 16 segments cap it at 2 bytes a
+       cycle.
+     - serious
+     - The source interleaves flows segment by segment.  The rates are
+       promised with at least four flows waiting in every lane, and the
+       single-flow and packet-ordered rates are stated as such in the
+       interface document.
+     - test=workload (interleaved, goal ``lane_gbps``), test=peak (goal
+       ``lane_peak_gbps``), test=packet, which prints its rate
+   * - R2
+     - The host clears enable to reload under traffic.  That only stops
+       dispatch, so running contexts scan for 260 to 520 more cycles while
+       new nodes land.  The saved flow entries of the old automaton then
+       index the new one, and no status bit shows that the lanes are idle.
+     - serious
+     - Automaton writes end with ``apb_pslverr`` and write nothing unless
+       enable is 0 and STATUS.idle is 1.  Setting enable after a reload
+       sweeps the flow memory to the root, and matches that span a reload
+       are lost.
+     - test=reload: a write under traffic gets ``apb_pslverr`` and changes
+       nothing, then disable, wait for idle, reload and enable, after which
+       events follow the model of the new automaton
+   * - R3
+     - A segment ends on a transition.  The match flag of the node it entered
+       is seen only by a fetch of that node, so every segment spends one
+       more fetch.  Without hops 64 bytes take 65 turns (63.0 Gb/s), and with
+       a\ :sup:`63`\ b patterns they take 129 fetches, 0.496 byte a cycle,
+       under the half byte promised.
+     - minor
+     - A transition flag is saved with the node, and the next segment's first
+       fetch raises the pending event.  Only a ``seg_eof`` segment spends the
+       extra fetch.
+     - test=peak and test=worst, which print bytes a cycle, and test=short,
+       which checks the offset of a match on the last byte of a segment that
+       is not the flow's last
+   * - R4
+     - With ``LANES`` = 6, flow IDs 3,072 to 4,095 map to slots 512 to 682,
+       which do not exist, and their segments are lost with no count or
+       error that the source can see.
+     - minor
+     - The supported flows are 512 x ``LANES``, a rule on the source.  ID
+       gives ``LANES``, and segments of other flows are dropped and counted
+       in DROPPED_SEGMENTS.
+     - test=counters reads ID and the drop counters.  With ``LANES`` = 8
+       every ID is supported, so the drop is exercised only if ``LANES``
+       becomes 6.
+   * - R5
+     - The host writes NODE_WORD0 to NODE_WORD2, a core reset comes, and the
+       host writes NODE_WORD3 and NODE_COMMIT.  The node is written as
+       {0, 0, 0, word 3} with OKAY.  In a second case the core applies a
+       request and raises its acknowledge, a core reset clears the
+       acknowledge, and after release the core sees the request still high
+       and applies it again.
+     - serious
+     - Each staged word has a valid bit, cleared by a reset of either domain
+       and by every commit.  A commit with a word missing writes nothing and
+       ends with ``apb_pslverr``.  After its reset the core side takes no
+       request until it has seen the request low.
+     - test=core_reset and test=apb_reset, each in the middle of a node load
+   * - R6
+     - A core reset comes after beat 1 of a segment.  After release the
+       source offers beat 2, which the top takes as a segment start, so it
+       reports offsets 32 bytes off and scans stale rows.
+     - serious
+     - ``seg_offset`` counts 16-byte beats in 18 bits, so each beat says
+       where it belongs.  After a core reset the steering stage drops beats
+       until one has ``seg_offset[1:0]`` = 0, and counts them in
+       DROPPED_BEATS.
+     - test=core_reset, with the reset between beats of a segment
+   * - R7
+     - ``rst_n`` falls between edges while ``seg_valid`` and ``seg_ready``
+       are high.  The ready register resets only at the next edge, where it
+       is still 1, so a beat is handed over into reset.  ``evt_valid`` does
+       the same, and so does ``apb_pready`` under ``presetn``.
+     - serious
+     - Each of the three is ANDed after its register with the internal
+       reset, which is asserted asynchronously.
+     - test=core_reset and test=apb_reset assert the reset between edges
+       with valid high, and a testbench assertion checks that no handshake
+       completes in reset.  The four-state reset simulation finds no control
+       output unknown after reset.
+   * - R8
+     - In an 8 um north band the bus, staged by quarters, is doubled over
+       lanes 2 and 3, about 380 wires against 218 usable M4 and M6 tracks.
+       The south band is near its limit too.
+     - serious
+     - The north band is 16 um and the south band 10 um, in a strip of about
+       1,100 x 147 um at 7.5:1.  The centre register feeds lanes 2 to 5 and
+       one repeater a side feeds the outer lanes, so each stretch carries one
+       copy of the bus.
+     - The top's global route overflow and congestion map, for both bands
+   * - R9
+     - The rule "the lane count nearest 208,000 cells" picks seven lanes as
+       soon as a lane is about 7% over its estimate.  At 25,700 cells, seven
+       lanes give 195,900 and eight give 221,600.  Seven breaks the merge
+       tree of pairs and the 7.5:1 strip.
+     - serious
+     - ``LANES`` is 8, or 6 only if six lanes come nearer 208,000, which
+       needs a lane of more than about 27,000 cells.  Seven is not used, and
+       a six-lane outline is redrawn.
+     - The first synthesis cell count in runs/, with the ``LANES`` decision
+   * - R10
+     - At 52% utilization from the synthesis area the lane is about 104 to
+       107 um wide, too narrow for the 104.9 um bank row and its edges, and
+       too low for a bank over the flow memory (117.6 um).
+     - minor
+     - Utilization is the cell area at synthesis over the area that the
+       macros leave.  The macros set a floor, and when it wins the resulting
+       utilization is recorded against 52%.
+     - The lane floorplan script's utilization report
+   * - R11
+     - The ECO removes the east output stage.  Its clock leaf buffers are
+       left with no sinks, while the clock tree is frozen.
+     - minor
+     - The east stage's flops and reset synchroniser, and any leaf left
+       without sinks, are the ECO's only removals, listed under its
+       ``[frozen]`` exceptions with that reason.
+     - The ECO sign-off's frozen check
+
+Found sound
+-----------
+
+The readers worked the following through and found no fault:
+
+* the node word and the child formula, with children at consecutive indices
+  in class order and a 16-bit popcount,
+* the failure-hop bound of one hop for each consumed byte over a flow, which
+  at most doubles the fetches,
+* the four-stage loop at SS with the 10% SRAM derate, F1 about 0.45 ns, F2
+  about 0.67 ns and F3 about 0.8 ns, against 1.0 ns less 30 ps,
+* the segment buffer of 16 slots of 64 bytes in two 64x64 macros, and the
+  flow memory of 512 16-bit entries in one 128x64,
+* 16 credits for each lane, which cover the running contexts, a choice of
+  waiting flows and the credit loop,
+* the order of each flow's events, since a flow is in one lane and one
+  context at a time and the FIFOs and merge nodes keep their order
+  (test=backpressure),
+* the top's pin counts against its edges,
+* the wire from the merge root to the east output stage, about 500 um and
+  0.47 ns,
+* the size of the ECO, 100 to 190 cells against 3% of the top's cells,
+* the lane's static IR drop, well under 0.8%,
+* the loop's independence of SLVT cells.

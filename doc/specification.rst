@@ -1,0 +1,714 @@
+Dunnage-PME specification
+=========================
+
+Dunnage-PME scans packet payload against one Aho-Corasick automaton in eight
+identical lanes.  The top takes 64-byte segments from a 128-bit valid/ready
+stream, sends each segment to the lane that owns its flow, and merges the
+lanes' match events onto one valid/ready output.  The host expands each
+event's node into rules, loads the automaton and reads counters over APB, on
+a separate clock.  The ports, the bus format, the node word, the registers
+and the ordering rules are given in the interface document, and are not
+repeated here.
+
+The block is built in ASAP7 at 1.0 GHz as two levels.  The lane
+(``pme_lane``) is hardened once and placed ``LANES`` times.  The top
+(``pme_top``) holds the lanes, the ingress and steering logic, the broadcast
+bus, the merge tree and the APB registers.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - cells (estimate)
+     - macros in each
+     - outline
+     - routing
+   * - ``pme_lane``
+     - ``LANES`` = 8
+     - 24,000
+     - four ``fakeram_256x128``, two ``fakeregfile_64x64``, one
+       ``fakeregfile_128x64``
+     - about 108 x 119 um
+     - M1 to M6
+   * - ``pme_top``
+     - 1
+     - 16,000 outside the lanes
+     - ``LANES`` lanes
+     - about 1,100 x 147 um
+     - M1 to M7, with M8 and M9 for power
+
+Eight lanes give 8 x 24,000 + 16,000 = 208,000 placed cells and 8 x 7 = 56
+SRAMs.  ``LANES`` may drop to 6 after the first synthesis, and only if six
+lanes then come nearer 208,000 cells than eight.  With the top at 16,000
+cells that needs 8L + 16,000 - 208,000 > 208,000 - (6L + 16,000), that is a
+lane of more than about 27,400 cells.  Seven lanes are not used, because the
+merge tree and the strip are built from pairs.  Throughput, the supported
+flows and the SRAM count scale with ``LANES``, and a six-lane strip is
+redrawn at 7.5:1.  The cell counts above are plan figures, and runs/ records
+the measured ones with the decision.
+
+Throughput
+----------
+
+Each lane runs four contexts through one node fetch pipeline, which takes one
+fetch a cycle in strict rotation.  A context therefore gets one fetch every
+four cycles, which we call its turn.  Without failure hops a context consumes
+one byte a turn.  A full segment then takes 64 turns, or up to 66 when the
+next segment's restore does not overlap the last turns of the current one.  Per
+lane that gives 4 x 64 bytes in 4 x (64 to 66) cycles, 0.97 to 1.0 byte a
+cycle, or 7.8 to 8.0 Gb/s.  The block peaks at 8 lanes x 8 Gb/s = 64 Gb/s.
+
+A failure hop costs a fetch and consumes no byte.  The depth of the current
+node rises by one with each transition, falls by at least one with each hop,
+and never goes below zero, so a flow makes no more hops than transitions
+counted from its start at the root.  Fetches at most double, and the worst
+case is one byte in two cycles averaged over a flow, 4 Gb/s a lane and
+32 Gb/s a block.  The block thus gives 32 to 64 Gb/s.
+
+These rates need at least four flows waiting in every lane, because the
+segments of one flow are scanned in order by one context at a time.  A
+single flow runs at one byte every four cycles at best, and a source that
+sends packets whole runs the block near that rate.  The interface document
+states this as a rule on the source, and the testbench measures both cases
+(test=workload and test=packet).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - logic
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - lanes and the top's core logic
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB registers and the APB side of the crossing
+
+The two clocks are asynchronous.  The SDC has two modes, ``func`` and
+``shift``.  In ``shift`` both ``scan_en`` and ``scan_mode`` are 1 and both
+clocks run at 10 ns (100 MHz).
+
+Every flop outside the reset synchronisers is scanned.  Chains stay within one
+clock domain, with two in each lane, one in the top's ``clk`` logic and one in
+its ``pclk`` logic.  ``SCAN_CHAINS`` is therefore 2 x ``LANES`` + 2, or 18
+with eight lanes.  The ``pclk`` chain is the last.  Chain lengths come from
+scan insertion and are recorded in runs/.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``pme_clock_gate``
+wrapper, and each gate takes ``scan_en`` on its test enable, so that shift
+clocks all flops.  The class table in each lane is the main gated group,
+since it loads only on CLASS writes.
+
+Resets
+------
+
+Each domain has an active-low reset, ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``.  Each is asserted asynchronously and released
+through a two-flop synchroniser (``pme_reset_sync``) in that domain.  The
+logic behind it resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset.  The synchronisers are not scanned, and ``scan_mode``
+holds the internal resets inactive.
+
+The core reset has one synchroniser at the north centre, beside the
+``rst_n`` pin, which resets the top's core logic and drives the lanes'
+``rst_n`` pins, and a second one at the event output stage.  The east end
+is about 700 um of wire from the centre, some 0.6 ns, against the 570 ps
+that the ``evt_valid`` budget leaves.  The APB reset has
+one at the west end.  Each reset also has a synchroniser in the other
+domain, listed with the crossings below.
+
+Three outputs must fall with their reset and not at the next edge, since a
+synchronous reset alone would leave them high for one more edge and hand over
+a beat, an event or a transfer into reset.  Each is the AND of its register
+and the synchroniser output that is asserted asynchronously beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - register
+     - gated by
+   * - ``seg_ready``
+     - ingress ready
+     - core reset, north centre synchroniser
+   * - ``evt_valid``
+     - output stage valid
+     - core reset, output stage synchroniser
+   * - ``apb_pready``
+     - APB side ready
+     - APB reset, west end synchroniser
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Clears the lanes and the top's core logic, CTRL included.  The node
+       banks and the class table keep their contents.  ``seg_ready`` and
+       ``evt_valid`` fall at once and stay low until every lane has swept
+       its flow memory, 128 cycles after release.  After release the steering
+       stage drops beats until one starts a segment
+       (``seg_offset[1:0]`` = 0) and counts them in DROPPED_BEATS.  An APB
+       transfer that needs the core ends with ``apb_pslverr`` while the core
+       is in reset, and after release the core side takes no request until it
+       has seen the request low.  The NODE_WORD valid bits are cleared.
+   * - ``presetn``
+     - Clears the APB registers and the APB side of the crossing, and
+       ``apb_pready`` is low during the reset.  Matching goes on and CTRL
+       keeps its value.  A request to the core that is in flight is applied
+       whole or not at all, and after release the APB side starts no transfer
+       until the core's acknowledge is low.  The core side clears the
+       NODE_WORD valid bits.
+
+Clock-domain crossings
+----------------------
+
+APB writes and core-register reads cross into ``clk`` by a four-phase
+request and acknowledge with held data.  The APB side loads the request data
+(address, write data and write flag, about 46 bits), then raises the
+request.  The core side sees the request through two flops, takes the data,
+does the work and raises the acknowledge with its response held (32 bits of
+read data and the error flag, 33 bits).  The APB side sees the acknowledge
+through two flops, ends the transfer and drops the request, and the core
+side then drops the acknowledge.  A transfer takes about 4 to 8 ``pclk``
+cycles of wait states.
+
+The held request data has no reset.  A request that the core side still sees
+after an APB reset therefore still has its data and is applied whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - scheme
+   * - request
+     - ``pclk`` to ``clk``
+     - two-flop synchroniser (``pme_sync``)
+   * - acknowledge
+     - ``clk`` to ``pclk``
+     - two-flop synchroniser
+   * - request data, about 46 bits
+     - ``pclk`` to ``clk``
+     - held from before the request until the acknowledge,
+       ``set_max_delay`` 1.0 ns
+   * - response data, 33 bits
+     - ``clk`` to ``pclk``
+     - held from before the acknowledge until the request falls,
+       ``set_max_delay`` 1.0 ns
+   * - ``rst_n``
+     - into ``pclk``
+     - reset synchroniser (``pme_reset_sync``) clocked by ``pclk``, makes the
+       APB side answer ``apb_pslverr``
+   * - ``presetn``
+     - into ``clk``
+     - reset synchroniser clocked by ``clk``, clears the NODE_WORD valid
+       bits
+
+The held data needs only a bounded skew against its request.  Its paths are
+therefore limited to one ``clk`` period by ``set_max_delay``, with that reason
+written beside it.  ID is held in the ``pclk`` domain and needs no crossing.
+
+Lane
+----
+
+Fetch pipeline
+~~~~~~~~~~~~~~
+
+A context holds one segment, with its slot, flow slot, byte index, node, the
+transition flag and an event waiting for the FIFO.  The four contexts share
+one pipeline of four stages, and each context's next-node loop closes in
+exactly four cycles.  No stage can be added to the loop, because four
+contexts are what sustain a byte a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - F0
+     - The context's address register drives bank select (node bits 9:8) and
+       row (bits 7:0), and one bank's ``ce_in`` rises.  The segment buffer
+       half that holds the context's byte is read.
+   * - F1
+     - The bank reads (0.218 ns in its view) and the 4:1 bank mux loads the
+       node register.  The byte is selected and looked up in the class table.
+   * - F2
+     - The bitmap bit of the byte's class is tested, the 16-bit masked
+       popcount is formed and the prefix count is selected.
+   * - F3
+     - Two adders form the child.  The child, the failure link or the root is
+       chosen, the event is decided, and the address register is loaded for
+       the context's next turn.
+
+The node word, the child formula and the three cases of a step (transition,
+failure hop, root stay) are those of the interface document, Automaton.  For
+example, take a node with base 100 and prefix counts 5, 9 and 12.  A byte of
+class 37 finds bit 37 set, and bits 32 and 35 are the only set bits below it
+in its group of 16.  The next node is 100 + 9 + 2 = 111.
+
+Events and the pending flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A node's match flag is seen only when that node is fetched, which is one turn
+after the transition that entered it.  Each fetch therefore decides the event
+of the previous step (raised when that step was a transition and the flag is
+set) and takes the next step.  The event carries the flow, the offset of the
+byte that the transition consumed, and the node.  A node reached by a failure
+hop gives no event, because the host expands suffix matches.
+
+At the end of a segment the context saves, beside the node, a flag that its
+last step was a transition.  The next segment's first fetch reads that node,
+raises the pending event with the previous byte's offset, and takes the
+segment's first step in the same fetch.  Only a flow's last segment
+(``seg_eof``) spends one more fetch to decide its pending event.  Without the
+flag every segment would spend that fetch, which gives 64 bytes in 65 turns (8
+lanes x 8 Gb/s x 64/65 = 63.0 Gb/s) and 64 bytes in 129 fetches in the worst
+case, a rate of 0.496 byte a cycle and under the half byte that is promised.
+
+Class table and segment buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The class table holds 256 entries of 6 bits in flops (1,536 flops) behind a
+clock gate.  A CLASS load beat writes four entries.  The table is read once
+a cycle, for the context in F1.
+
+The segment buffer is the two 64x64 macros side by side, one holding the low
+8 bytes of each beat and the other the high 8 bytes.  It has 16 slots of four
+beats (64 rows of 16 bytes, 1,024 bytes), and row = slot x 4 + beat.  Beats
+are written from the bus as they arrive, and a slot is read only once its
+segment is complete.  In F0 only the macro that holds the byte is read, at
+most once a cycle.  A slot is freed, and its credit returned, when its
+context has consumed its last byte.
+
+Flow memory and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow memory (``fakeregfile_128x64``) saves the state of 512 flow slots,
+four 16-bit entries a row (row = slot / 4, entry = slot % 4), written under
+``wmask_in``.  An entry holds the node in bits 9:0 and the transition flag in
+bit 10, and the other bits are zero.  It is read when a segment is dispatched
+and written when a segment ends, and a ``seg_eof`` segment writes the root
+with the flag clear.  No row is read in the cycle it is written, and a
+restore of another flow in that row waits one cycle.
+
+The scheduler dispatches the oldest complete segment whose flow is neither in
+a context nor waiting for its save.  Because the segments of one flow arrive
+in order and only one of them runs at a time, they are scanned in order and
+their events leave in order.  The scheduler picks a context's next segment
+and restores its entry during the last turns of the current one, and the
+context normally goes straight on to it.  Dispatch runs only while
+enable is 1 and no sweep runs.
+
+The sweep writes the root into all entries, one row a cycle, for 128 cycles.
+It runs after a core reset is released and whenever enable goes from 0 to 1.
+The lane's ``ready`` output is low from reset until the sweep after it ends,
+and STATUS.sweep is 1 while any lane sweeps.
+
+Event FIFO and counters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has an 8-entry event FIFO of 41 bits (flow slot 9, offset 22,
+node 10).  A context whose event finds the FIFO full leaves its fetch slot
+idle and tries again at its next turn, so no event is dropped.  The FIFO
+drives the lane's event pins through a register.
+
+The lane keeps five 32-bit counters, which wrap.  They are read by a counter
+read beat and answered on ``rd_valid`` and ``rd_data``, a path that never
+waits on the event path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - counts
+   * - 0
+     - bytes consumed
+   * - 1
+     - segments finished
+   * - 2
+     - events raised
+   * - 3
+     - failure hops
+   * - 4
+     - fetch turns lost to a full event FIFO
+
+Loop timing
+~~~~~~~~~~~
+
+Each stage must fit one cycle at SS.  The budget is 1,000 ps less 30 ps of
+uncertainty, with 5% OCV on cells and nets and 10% on the SRAM, from which
+the capturing flop's setup and the clock skew are also taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - path
+     - delay at SS
+     - with derate
+     - left of 970 ps
+   * - F1
+     - bank read 218 ps, bank mux, node register
+     - about 450 ps
+     - about 460 ps
+     - about 510 ps
+   * - F2
+     - 64:1 bit select, popcount, prefix select
+     - about 670 ps
+     - about 700 ps
+     - about 270 ps
+   * - F3
+     - two adders, 3:1 choice, address register
+     - about 800 ps
+     - about 840 ps
+     - about 130 ps
+
+F1 counts the bank at 218 x 1.10 = 240 ps plus about 210 ps of mux and wire
+at 5%.  These figures are estimates, because the SRAM views are typical
+only, and the lane's sign-off in runs/ gives the measured slack.  F0 holds
+only the bank decode, the wire to the bank pins and the bank's 50 ps setup.
+The bank's 50 ps hold can be covered by clocking the banks slightly ahead of
+their address registers instead of adding buffer chains.
+
+Top
+---
+
+Ingress and steering
+~~~~~~~~~~~~~~~~~~~~
+
+The segment stream is registered at the pins at the north centre and held in
+a two-entry input buffer, which takes the beat that may arrive in the cycle
+``seg_ready`` falls.  The steering stage sends each beat to lane
+``seg_flow % LANES``, slot ``seg_flow / LANES``.  It keeps 16 credits for
+each lane, takes one at each segment start and gets it back on the lane's
+``credit`` pin.  When the head beat starts a segment for a lane without
+credit, the buffer fills and ``seg_ready``, which comes straight from a
+register, falls.  Beats outside a segment that do not start one, and whole
+segments of unsupported flows, are taken and dropped and counted in
+DROPPED_BEATS and DROPPED_SEGMENTS.
+
+Sixteen slots suit the lane.  Four are held by the running contexts, and the
+other twelve give the scheduler a choice of waiting flows.  The credit loop
+(steering, centre register, repeater, the lane's input register, the lane's
+credit register, its return register, the credit counter) takes about six
+to eight cycles, under two segments at the full ingress rate of a beat a
+cycle, while the lane finishes a segment every 64 cycles on average.
+
+Broadcast bus
+~~~~~~~~~~~~~
+
+Beats go to the lanes on one broadcast bus in the north band.  Its fields are
+the lane's ``bus_*`` pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - ``bus_valid``
+     - 1
+   * - ``bus_kind``
+     - 2
+   * - ``bus_lane``
+     - 3
+   * - ``bus_slot``
+     - 9
+   * - ``bus_offset``
+     - 18
+   * - ``bus_last``, ``bus_eof``
+     - 2
+   * - ``bus_bytes``
+     - 4
+   * - ``bus_data``
+     - 128
+   * - total
+     - 167
+
+The centre register feeds lanes 2 to 5 directly.  One repeater register on
+each side, in the channels between lanes 1 and 2 and between lanes 5 and 6,
+feeds the outer two lanes, so each stretch of the band carries one copy of
+the bus.  The outer lanes see each beat one cycle later than the inner ones.
+That is harmless, because a segment beat or counter read has one target lane
+and load beats are sent only while all lanes are idle.  The band also carries
+``enable``, each lane's ``credit``, ``ready`` and ``idle``, and on its west
+half the core-domain request from the crossing.
+
+The band is 16 um high.  Its horizontal tracks are 16 / 0.048 = 333 on M4
+and 16 / 0.064 = 250 on M6, 583 in all, or about 437 at 75% use.  The worst
+stretch, west of the centre, carries 167 bus wires, about 47 request wires,
+enable and 12 status wires of four lanes, about 227 in all, near half of
+what the band offers.
+
+Automaton writes and register access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Automaton writes travel the bus as load beats, which all lanes take
+whatever their credits.  The steering stage inserts each load beat or counter
+read between two beats, and ingress waits a cycle for it.  The core side
+stages the four words of a node with a valid bit each.  A NODE_COMMIT sends
+the node to all lanes when all four are valid, enable is 0 and STATUS.idle
+is 1, and clears the valid bits in any case.  Otherwise it writes nothing
+and ends with ``apb_pslverr``.  CLASS follows the same enable and idle rule.
+Because each lane sweeps before it dispatches when enable is set again,
+matches that span a reload are lost.
+
+Merge tree and event output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events leave each lane at its south edge into a merge tree in the south band.
+Each node is a 2:1 round-robin arbiter with a two-entry skid buffer, so no
+ready signal runs combinationally along the strip.  The first nodes stand in
+the channels between lanes 0 and 1, 2 and 3, 4 and 5, and 6 and 7.  The west
+and east nodes stand beside the first nodes in the channels between lanes 2
+and 3 and between lanes 4 and 5, and the root stands at the south centre.
+The links carry the flow slot and the lane, and the output stage forms
+``evt_flow`` = slot x ``LANES`` + lane.  An event is 12 + 22 + 10 = 44
+bits, plus valid and ready.
+
+One register stage at the east end drives the event ports, about 500 um from
+the root, a wire of about 0.47 ns with repeaters.  ``evt_ready`` loads only
+that stage.  At most one event leaves per cycle, and dense matches
+back-pressure the lanes through their FIFOs.
+
+The south band is 10 um high, with 208 M4 and 156 M6 tracks, about 273 at
+75% use.  Its busiest stretches, under lanes 4 to 6, carry three event
+links of 46 wires (for example under lane 5, lane 5 to its first node, the
+6 and 7 node to the east node, and the root to the output stage) and the
+read-back path of 33, about 170 wires or 62% of what the band offers.
+
+Read-back path
+~~~~~~~~~~~~~~
+
+Counter reads return on a separate 32-bit path in the south band to the west
+end, where the core side of the crossing takes them.  A lane drives
+``rd_data`` to zero when ``rd_valid`` is low, which lets the path OR the
+lanes together through its registers.  The top's core registers answer on
+the same path.  Only one read is outstanding at a time, and the different
+latencies of inner and outer lanes cannot collide.  A stalled event output
+never holds up a read.
+
+Floorplan
+---------
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - size (um)
+     - area (um2)
+     - place
+   * - four ``fakeram_256x128`` (B0 to B3)
+     - 16.72 x 84
+     - 4 x 1,404.5
+     - bank row at the south edge
+   * - two ``fakeregfile_64x64``
+     - 8.36 x 28
+     - 2 x 234.1
+     - north edge, over the scheduler
+   * - one ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.9
+     - north edge, over the scheduler
+
+Macro area is 4 x 16.72 x 84 + 2 x 8.36 x 28 + 8.36 x 33.6 = 6,367 um2.  The
+bank row is ``[B0 MY][4][B1 MY][about 30][B2 R0][4][B3 R0]``, with widths in
+um.  The banks' pins are on their west edge, so B1 and B2 face the fetch
+pipeline in the 30 um channel, and B0 and B3 face 4 um gaps from which their
+wires cross B1 and B2 on M5 and M6.  The 512 bank outputs are the lane's
+densest wiring, and the channel widths are judged at global route.
+
+Utilization is the cell area at synthesis over the core area that the macros
+leave, with 52% as the starting figure at an aspect of 1:1.1.  With 3,000 to
+3,300 um2 of cells (plan figure) the core would be 6,367 + 3,000 / 0.52 =
+12,100 to 6,367 + 3,300 / 0.52 = 12,700 um2, or about 105 x 116 to
+107.5 x 118 um.  The macros set a floor, however.  The bank row needs
+4 x 16.72 + 4 + 30 + 4 = 104.9 um of width, and a bank over the flow memory
+needs 84 + 33.6 = 117.6 um of height.  With about 1.5 um at each side the
+core is about 108 x 119 um, which leaves 12,852 - 6,367 = 6,485 um2 for cells
+and puts utilization at 46% to 51%.  The lane floorplan script reports the
+figure against 52%, and runs/ records it.
+
+The lane's pins are on M5.  Segment and load beats, ``enable``, ``credit``,
+``ready``, ``idle``, the clock and the reset are on the north edge
+(176 pins).  Events, read-back and scan are on the south edge (81 pins).
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is a strip with the packet buffer to the north and the rule
+post-processor to the south.  The lanes stand in one row with 10 um channels,
+under a 16 um band to the north and over a 10 um band to the south.
+
+The strip is 8 x 108 + 7 x 10 + 2 x 75 = 1,084 um long, about 1,100 um with
+edge margins, and 16 + 119 + 10 = 145 um high, about 147 um with margins.
+That gives 1,100 / 147 = 7.5:1, and the channels stay under the 12 um that
+the strip allows.
+
+The ends of about 75 um follow from the ratio more than from their contents.
+The APB registers and the crossing stand at the west end, and the event
+output stage at the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - pins
+   * - segment stream, ``seg_ready``, ``clk``, ``rst_n``
+     - north, centre
+     - 168
+   * - events and ``evt_ready``
+     - east, or south centre after the change order
+     - 46
+   * - APB, ``pclk``, ``presetn``
+     - west
+     - 83
+   * - scan
+     - south, outside the central 300 um
+     - 38
+
+Over a lane the top has only M7, which is vertical.  Every bus along the
+strip therefore runs in a band, and M7 over the lanes mainly carries power
+down to the lanes' M6 pins.
+
+Power grid
+----------
+
+The lane's grid runs from the M1 and M2 rails to M5 and M6 straps.  The
+macros' supply pins are on M4 and are reached from the M5 straps, and the
+lane's supply pins are its M6 straps.  The top's M8 and M9 straps cover the
+strip and reach the lanes' M6 pins through M7.  The top's rows in the
+bands and ends get the same pattern as the lane up to M6, joined to M7.  The
+power sources are modelled as a bump array over the block's M9.
+
+Static IR drop is at most 3% of the supply in all.  The levels' drops add,
+and the budget is split as 0.8% in a lane and 2.2% in the top, 5.6 mV and
+15.4 mV of 21 mV at the nominal 0.7 V.  The SRAMs are assumed to draw 4 mW
+for each 256x128 and 1.5 mW for each other macro.  A lane's macros then draw
+4 x 4 + 3 x 1.5 = 20.5 mW, about 29 mA, and the eight lanes 164 mW.  Logic
+power comes from the sustained workload (test=workload) at sign-off, and
+runs/ records it with the drop.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - setup
+     - SS, 0.63 V, 100 C, every mode
+   * - hold
+     - SS and FF, every mode
+   * - derate
+     - 5% OCV on cells and nets, 10% on the SRAMs (typical-only views)
+   * - uncertainty
+     - 30 ps setup, 8 ps hold, both modes
+   * - exceptions
+     - ``set_max_delay`` 1.0 ns on the crossing's held data, with its
+       reason
+
+The top's port budgets are given as external delay against ``clk`` or
+``pclk``.  The change order tightens two of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - kind
+     - base
+     - ECO
+     - left inside at SS, base then ECO
+   * - ``seg_*`` inputs
+     - input
+     - 400 ps
+     - 500 ps
+     - 570, 470 ps
+   * - ``seg_ready``
+     - output
+     - 450 ps
+     - 450 ps
+     - 520 ps
+   * - ``evt_*`` outputs
+     - output
+     - 400 ps
+     - 500 ps
+     - 570, 470 ps
+   * - ``evt_ready``
+     - input
+     - 450 ps
+     - 450 ps
+     - 520 ps
+   * - ``apb_*``
+     - input and output
+     - 4.5 ns (45%)
+     - 4.5 ns
+     - 5.47 ns
+
+Every segment and event port meets a register beside its pins, so the 470
+to 570 ps left inside hold little more than the pin wire and a gate.  The
+APB paths have 5.47 ns and are not critical.
+
+Every lane input but ``clk`` and ``lane_id`` goes to a register beside its
+pin, and each lane output comes from a register.  The lane's SDC therefore
+gives the top half of the cycle on each side (500 ps of input and output
+delay), and the flat timing of the two levels checks the split.
+
+Vt mix
+------
+
+SLVT cells may make up at most 32% of the cells at each level.  The loop
+budget above does not need SLVT, which is kept for repair of the paths that
+fall short.  The measured share is recorded in runs/.
+
+Change order
+------------
+
+After the base revision signs off, the change order moves the event ports to
+the centre of the south edge and tightens the segment input and event output
+budgets to 500 ps.  The lanes and the clock tree stay frozen, and the change
+stays in the top.  One register stage beside the new ports, fed by the root,
+is added as an RTL patch, and the east stage is removed, since it then
+drives nothing.  The change order lets the receiver take one extra cycle of
+latency, but because the new stage replaces the east stage, the event path
+keeps its number of register stages.
+
+The base is laid out for this change:
+
+* The merge root and its flops stand at the south centre, so clock leaves
+  are already there for the new stage.
+* The south band keeps free rows at the centre, and no scan pin uses the
+  central 300 um of the south edge.
+* The core reset synchroniser at the north centre is about 150 um from the
+  new ports and gates the new ``evt_valid``.
+
+The new stage is 45 flops (44 event bits and valid) with their enables and
+port buffers, about 100 to 190 cells, against the 3% of the top's cells (480
+of 16,000) that may be added or moved.  Its flops join existing clock leaves
+and scan chains.  The east stage's flops and its reset synchroniser, and any
+clock leaf that is left without sinks, are the only removals, listed under the
+ECO's ``[frozen]`` exceptions with that reason.
