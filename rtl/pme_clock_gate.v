@@ -11,10 +11,12 @@ module pme_clock_gate (
 
     reg enable_latched;
 
+    /* verilator lint_off LATCH */
     always @* begin
         if (!clk)
             enable_latched = enable | test_enable;
     end
+    /* verilator lint_on LATCH */
 
     assign gated_clk = clk & enable_latched;
 
