@@ -277,8 +277,8 @@ states (about 4 to 8 ``pclk`` cycles).
      - STATUS
      - R
      - [0] idle: the core has seen enable at 0, no context is busy in any
-       lane, no save is pending and no sweep runs; [1] sweep: a lane is
-       clearing its flow memory
+       lane, no save is pending and no sweep runs; [1] sweep: a lane has not
+       yet ended its sweep after a core reset
    * - 0x010 to 0x01C
      - NODE_WORD0 to NODE_WORD3
      - W
@@ -308,16 +308,22 @@ states (about 4 to 8 ``pclk`` cycles).
        segments finished, 2 events raised, 3 failure hops, 4 fetch turns lost
        to a full event FIFO
 
-Other addresses, the write-only registers when read, and lanes at or above
-``LANES`` read as 0 with OKAY.  Writes to read-only or unused addresses are
-ignored with OKAY.
+Other addresses, the write-only registers when read, lanes at or above
+``LANES`` and counter indices 5 to 7 read as 0 with OKAY.  Writes to
+read-only or unused addresses are ignored with OKAY.  All of these, and ID,
+are answered on the APB side without wait states, even while the core is in
+reset.
 
 Automaton writes (NODE_COMMIT and CLASS) are made only while the automaton
 is not in use.  Such a write ends with ``apb_pslverr`` and writes nothing
 unless the core has seen CTRL.enable at 0 and STATUS.idle is 1.  A
 NODE_COMMIT also ends with ``apb_pslverr`` and writes nothing unless all four
 NODE_WORD valid bits are set.  Every NODE_COMMIT clears the four valid bits,
-and so do a core reset and an APB reset.
+refused or not, and so do a core reset and an APB reset.
+
+Events already raised when the lanes go idle may still leave the block after
+a reload starts, and name nodes of the old automaton.  A host that needs to
+tell the two apart drains the event stream before it writes.
 
 A reload therefore runs: clear CTRL.enable, read STATUS until idle is 1,
 write the nodes and classes, set CTRL.enable.  When enable goes from 0 to 1
@@ -342,8 +348,9 @@ seen the request low.
 An APB reset alone (``presetn``) clears the APB side of the crossing and the
 NODE_WORD valid bits.  ``apb_pready`` falls at once and stays low during the
 reset.  Matching goes on, and CTRL keeps its value.  A request to the core
-that is in flight is applied whole or not at all; after release the APB side
-starts no transfer until the core's acknowledge is low.
+that is in flight is applied whole or not at all, and the core raises no
+acknowledge for a request that fell before it finished.  After release the
+APB side starts no transfer until the core's acknowledge is low.
 
 In test mode (``scan_mode`` = 1) both internal resets are held inactive.
 
@@ -433,7 +440,8 @@ the north edge; event, read-back and scan pins on the south edge.
        four classes as in CLASS
    * - ``credit``
      - out
-     - one cycle high for each segment slot freed
+     - one cycle high for each segment slot freed, which happens once the
+       slot's last beat has been read out to its context
    * - ``ready``
      - out
      - low from reset until the flow-memory sweep after it has ended
@@ -466,5 +474,7 @@ Every lane takes node and class writes.  A segment beat or counter read is
 taken by the lane whose ``lane_id`` equals ``bus_lane``.  The top counts 16
 credits for each lane, takes one at each segment start, and gets it back
 with ``credit``, so a lane always has a free slot for a segment that
-arrives.  A counter read is answered with ``rd_valid`` a fixed few cycles
-later, and no second read is sent to any lane before the answer.
+arrives.  A counter read is answered with ``rd_valid`` two cycles after its bus
+beat, and no second read is sent to any lane before the answer.  The top
+ignores the lanes' ``ready`` and ``credit`` for 16 cycles after a core reset,
+so that nothing left from before the reset is counted.
