@@ -284,6 +284,9 @@ module pme_top #(
         .idle_out         (centre_idle)
     );
 
+    // Both repeaters register the same bus; keep_hierarchy keeps synthesis
+    // from merging them, so each band stretch carries its own copy.
+    (* keep_hierarchy *)
     pme_top_bus_stage #(
         .BUS_WIDTH    (BUS_WIDTH),
         .RETURN_LANES (OUTER_LANES)
@@ -306,6 +309,7 @@ module pme_top #(
         .idle_out         (west_idle)
     );
 
+    (* keep_hierarchy *)
     pme_top_bus_stage #(
         .BUS_WIDTH    (BUS_WIDTH),
         .RETURN_LANES (OUTER_LANES)
