@@ -1,0 +1,50 @@
+# pme_top: the strip of LANES hardened lanes with its bands and ends
+
+export DESIGN_NAME     = pme_top
+export DESIGN_NICKNAME = pme_top
+export PLATFORM        = asap7
+
+TOP_DIR    ?= flow/top
+COMMON_DIR ?= flow/common
+LANE_VIEWS ?= build/lane/views
+
+# Synthesis: the top's own RTL, with the cell-mapped clock gate in place of its model
+PME_TOP_RTL ?= $(sort $(wildcard rtl/pme_top*.v)) rtl/pme_sync.v rtl/pme_reset_sync.v \
+               $(COMMON_DIR)/pme_clock_gate.v
+export VERILOG_FILES  = $(PME_TOP_RTL)
+export CORNER         = WC
+export SDC_FILE       = $(TOP_DIR)/pme_top.func.sdc
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# The lane is a macro: its abstract and its timing views
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/pme_lane.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/pme_lane_slow.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/pme_lane_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/pme_lane_fast.lib
+
+# Floorplan: 1,100 x 147 um strip; the core leaves 1.08 um at each edge for the pins
+export DIE_AREA             = 0 0 1100.088 147.15
+export CORE_AREA            = 1.08 1.08 1099.008 146.07
+export POST_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
+export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export PDN_TCL              = $(TOP_DIR)/pdn.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing: signals on M1 to M7 only; M8 and M9 carry the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
