@@ -352,6 +352,10 @@ that is in flight is applied whole or not at all, and the core raises no
 acknowledge for a request that fell before it finished.  After release the
 APB side starts no transfer until the core's acknowledge is low.
 
+At power-up both resets must be asserted together, so that each side of the
+crossing starts from a known state; a reset of one domain alone assumes the
+other domain has been reset before.
+
 In test mode (``scan_mode`` = 1) both internal resets are held inactive.
 
 Where requests meet

@@ -1,0 +1,40 @@
+# Project checks beside sign-off: reset X, scan shift, Vt mix
+
+CHECKS_LANE_RESULTS ?= build/lane/results/asap7/pme_lane/base
+CHECKS_LANE_REPORTS ?= build/lane/reports/asap7/pme_lane/base
+CHECKS_TOP_RESULTS  ?= build/top/results/asap7/pme_top/base
+CHECKS_CPUS         ?= 12-14
+
+XRESET_LANE_NETLIST ?= $(CHECKS_LANE_RESULTS)/1_2_yosys.v
+XRESET_TOP_NETLIST  ?= $(CHECKS_TOP_RESULTS)/1_2_yosys.v
+SCAN_LANE_NETLIST   ?= $(CHECKS_LANE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST    ?= $(CHECKS_TOP_RESULTS)/6_final.v
+VT_LANE_INPUT       ?= $(CHECKS_LANE_RESULTS)/6_final.odb
+VT_TOP_INPUT        ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+
+CHECKS_RUN = taskset -c $(CHECKS_CPUS)
+
+.PHONY: checks check-xreset check-xreset-rtl check-scan check-vt
+
+checks: check-xreset check-scan check-vt
+
+check-xreset-rtl:
+	$(CHECKS_RUN) checks/xreset.sh --lane
+	$(CHECKS_RUN) checks/xreset.sh
+
+# The top netlist runs with the lanes as RTL: with all eight lane netlists
+# inside, Icarus needs several minutes to compile it.
+check-xreset: check-xreset-rtl
+	$(CHECKS_RUN) checks/xreset.sh --lane $(XRESET_LANE_NETLIST)
+	$(CHECKS_RUN) checks/xreset.sh $(XRESET_TOP_NETLIST)
+
+# The lane's chain lengths must equal those that the stitch reported
+check-scan:
+	test -s $(CHECKS_LANE_REPORTS)/scan_chains.txt
+	$(CHECKS_RUN) checks/scan.sh --expect "$$(sed -n 's/^lengths //p' $(CHECKS_LANE_REPORTS)/scan_chains.txt)" \
+		$(SCAN_LANE_NETLIST)
+	$(CHECKS_RUN) checks/scan.sh $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+
+check-vt:
+	VT_INPUT=$(VT_LANE_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/vt_mix.tcl
+	VT_INPUT=$(VT_TOP_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/vt_mix.tcl
