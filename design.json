@@ -82,7 +82,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "pme_lane"
   ],
   "platform": "asap7",
   "flow": {

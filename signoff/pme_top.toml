@@ -22,6 +22,12 @@ lef = "$lane_views/pme_lane.lef"
 gds = "$lane_views/pme_lane.gds"
 lib = { slow = "$lane_views/pme_lane_slow.lib", typical = "$lane_views/pme_lane_typ.lib", fast = "$lane_views/pme_lane_fast.lib" }
 
+# the workload run loads the automaton first; power is taken over its scanning window
+[power]
+workload = "test=workload"
+from_ns = "scan_start_ns"
+to_ns = "scan_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/top/pme_top.func.sdc"]

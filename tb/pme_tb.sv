@@ -1,0 +1,1713 @@
+// Dunnage-PME top-level testbench
+`timescale 1ns/1ps
+
+module pme_tb;
+
+    localparam integer LANES       = 8;
+    localparam integer SCAN_CHAINS = 2 * LANES + 2;
+    localparam integer FLOWS       = 4096;
+    localparam integer SLOT_BEATS  = 65536;
+    localparam integer SLOT_EVENTS = 65536;
+
+    // register map
+    localparam [11:0] ID_ADDR               = 12'h000;
+    localparam [11:0] CTRL_ADDR             = 12'h004;
+    localparam [11:0] STATUS_ADDR           = 12'h008;
+    localparam [11:0] NODE_WORD_ADDR        = 12'h010;
+    localparam [11:0] NODE_COMMIT_ADDR      = 12'h020;
+    localparam [11:0] CLASS_ADDR            = 12'h024;
+    localparam [11:0] DROPPED_BEATS_ADDR    = 12'h040;
+    localparam [11:0] DROPPED_SEGMENTS_ADDR = 12'h044;
+    localparam [11:0] COUNTER_ADDR          = 12'h100;
+    localparam [31:0] ID_VALUE              = 32'h504D_0108;
+
+    // counter indices
+    localparam integer BYTES    = 0;
+    localparam integer SEGMENTS = 1;
+    localparam integer STALLS   = 4;
+
+    // APB outcomes and expectations
+    localparam integer OKAY    = 0;
+    localparam integer SLVERR  = 1;
+    localparam integer ABORTED = 2;
+    localparam integer EITHER  = 3;
+
+    // evt_ready patterns
+    localparam integer READY_HIGH    = 0;
+    localparam integer READY_LOW     = 1;
+    localparam integer READY_RANDOM  = 2;
+    localparam integer READY_STRETCH = 3;
+
+    // where a core reset cuts the stream
+    localparam integer CUT_SEGMENT_START = 0;
+    localparam integer CUT_MID_SEGMENT   = 1;
+    localparam integer CUT_NODE_LOAD     = 2;
+
+    // clocks and resets
+    real  period_ns = 1.0;
+    logic clk       = 1'b0;
+    logic pclk      = 1'b0;
+    logic rst_n     = 1'b1;
+    logic presetn   = 1'b1;
+
+    // segment stream
+    logic         seg_valid  = 1'b0;
+    wire          seg_ready;
+    logic [127:0] seg_data   = 128'd0;
+    logic [11:0]  seg_flow   = 12'd0;
+    logic [17:0]  seg_offset = 18'd0;
+    logic         seg_last   = 1'b0;
+    logic         seg_eof    = 1'b0;
+    logic [3:0]   seg_bytes  = 4'd0;
+
+    // events
+    wire          evt_valid;
+    logic         evt_ready = 1'b0;
+    wire [11:0]   evt_flow;
+    wire [21:0]   evt_offset;
+    wire [9:0]    evt_node;
+
+    // APB
+    logic [11:0]  apb_paddr   = 12'd0;
+    logic         apb_psel    = 1'b0;
+    logic         apb_penable = 1'b0;
+    logic         apb_pwrite  = 1'b0;
+    logic [31:0]  apb_pwdata  = 32'd0;
+    wire  [31:0]  apb_prdata;
+    wire          apb_pready;
+    wire          apb_pslverr;
+
+    // test
+    logic                   scan_en   = 1'b0;
+    logic                   scan_mode = 1'b0;
+    logic [SCAN_CHAINS-1:0] scan_in   = {SCAN_CHAINS{1'b0}};
+    wire  [SCAN_CHAINS-1:0] scan_out;
+
+    pme_top dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .pclk        (pclk),
+        .presetn     (presetn),
+        .seg_valid   (seg_valid),
+        .seg_ready   (seg_ready),
+        .seg_data    (seg_data),
+        .seg_flow    (seg_flow),
+        .seg_offset  (seg_offset),
+        .seg_last    (seg_last),
+        .seg_eof     (seg_eof),
+        .seg_bytes   (seg_bytes),
+        .evt_valid   (evt_valid),
+        .evt_ready   (evt_ready),
+        .evt_flow    (evt_flow),
+        .evt_offset  (evt_offset),
+        .evt_node    (evt_node),
+        .apb_paddr   (apb_paddr),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_pwdata  (apb_pwdata),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .scan_en     (scan_en),
+        .scan_mode   (scan_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // core clock from +period_ns, APB clock at 10 ns
+    real clk_half_ns = 0.5;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.0;
+        clk_half_ns = period_ns / 2.0;
+        forever #(clk_half_ns) clk = ~clk;
+    end
+
+    // The odd start keeps pclk edges off the clk edges. APB outputs are
+    // sampled at pclk_sample, 1 ns before each rising edge, because pready
+    // may follow penable without a clock edge.
+    event pclk_sample;
+
+    initial begin
+        #3.3;
+        forever begin
+            #4.0;
+            -> pclk_sample;
+            #1.0;
+            pclk = 1'b1;
+            #5.0;
+            pclk = 1'b0;
+        end
+    end
+
+    // run state
+    string  test_name  = "";
+    string  cases_dir  = "tests/cases";
+    logic   judge      = 1'b0;
+    logic   failed     = 1'b0;
+    integer seed       = 1;
+    integer lanes_seen = 0;
+
+    function automatic [31:0] xorshift(input [31:0] x);
+        x = x ^ (x << 13);
+        x = x ^ (x >> 17);
+        x = x ^ (x << 5);
+        xorshift = x;
+    endfunction
+
+    function void fail(input string reason);
+        if (!failed)
+            $display("BENCH FAIL %s: %s (at %0.3f ns)", test_name, reason, $realtime);
+        failed = 1'b1;
+        $finish;
+    endfunction
+
+    function void note(input string text);
+        $display("note: %s: %s", test_name, text);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Test data
+    // ------------------------------------------------------------------
+
+    logic [127:0] node_word   [0:1023];
+    logic [5:0]   byte_class  [0:255];
+    logic [167:0] beat_mem    [0:2*SLOT_BEATS-1];
+    logic [43:0]  event_mem   [0:2*SLOT_EVENTS-1];
+    logic [31:0]  counter_mem [0:5*LANES-1];
+    logic         has_counters = 1'b0;
+
+    integer set_beats      [0:1];
+    integer set_events     [0:1];
+    integer set_bytes      [0:1];
+    integer set_dropped    [0:1];
+    integer set_segments   [0:1];
+    integer lane_bytes     [0:2*LANES-1];
+    integer lane_segments  [0:2*LANES-1];
+    integer flow_map       [0:FLOWS-1];
+
+    function automatic integer open_file(input string path);
+        integer fd;
+        fd = $fopen(path, "r");
+        if (fd == 0)
+            fail({"cannot open ", path});
+        open_file = fd;
+    endfunction
+
+    function automatic logic file_exists(input string path);
+        integer fd;
+        fd = $fopen(path, "r");
+        if (fd != 0)
+            $fclose(fd);
+        file_exists = (fd != 0);
+    endfunction
+
+    logic [31:0] meta [0:7];
+
+    task automatic read_meta(input string dir);
+        integer fd;
+        integer code;
+        integer n;
+        logic [31:0] value;
+        fd = open_file({dir, "/meta.hex"});
+        for (n = 0; n < 8; n = n + 1) begin
+            code = $fscanf(fd, "%h", value);
+            if (code != 1)
+                fail({dir, "/meta.hex: fewer than eight lines"});
+            meta[n] = value;
+        end
+        $fclose(fd);
+    endtask
+
+    task automatic read_automaton(input string dir);
+        integer fd;
+        integer code;
+        integer n;
+        logic [127:0] word;
+        logic [7:0] value;
+        fd = open_file({dir, "/nodes.hex"});
+        n = 0;
+        code = $fscanf(fd, "%h", word);
+        while (code == 1) begin
+            if (n >= 1024)
+                fail({dir, "/nodes.hex: more than 1,024 lines"});
+            node_word[n] = word;
+            n = n + 1;
+            code = $fscanf(fd, "%h", word);
+        end
+        if (!$feof(fd) || n != 1024)
+            fail($sformatf("%s/nodes.hex: %0d nodes read, 1,024 expected", dir, n));
+        $fclose(fd);
+
+        fd = open_file({dir, "/classes.hex"});
+        n = 0;
+        code = $fscanf(fd, "%h", value);
+        while (code == 1) begin
+            if (n >= 256 || value > 8'd63)
+                fail($sformatf("%s/classes.hex: bad line %0d", dir, n + 1));
+            byte_class[n] = value[5:0];
+            n = n + 1;
+            code = $fscanf(fd, "%h", value);
+        end
+        if (!$feof(fd) || n != 256)
+            fail($sformatf("%s/classes.hex: %0d classes read, 256 expected", dir, n));
+        $fclose(fd);
+        check_automaton();
+    endtask
+
+    task automatic read_counters(input string dir);
+        integer fd;
+        integer code;
+        integer n;
+        logic [31:0] value;
+        has_counters = file_exists({dir, "/counters.hex"});
+        if (has_counters) begin
+            fd = open_file({dir, "/counters.hex"});
+            for (n = 0; n < 5 * LANES; n = n + 1) begin
+                code = $fscanf(fd, "%h", value);
+                if (code != 1)
+                    fail({dir, "/counters.hex: fewer than 40 lines"});
+                counter_mem[n] = value;
+            end
+            $fclose(fd);
+        end
+    endtask
+
+    // Reads a stream into slot 0 or 1 and works out what the top must see.
+    task automatic read_stream(input integer slot, input string dir);
+        integer fd;
+        integer code;
+        integer n;
+        integer i;
+        integer base;
+        integer lane;
+        integer length;
+        logic in_segment;
+        logic [167:0] beat;
+        logic [43:0] event_word;
+        logic [11:0] previous_flow;
+
+        read_meta(dir);
+        base = slot * SLOT_BEATS;
+
+        fd = open_file({dir, "/beats.hex"});
+        n = 0;
+        code = $fscanf(fd, "%h", beat);
+        while (code == 1) begin
+            if (n >= SLOT_BEATS)
+                fail($sformatf("%s/beats.hex: more than %0d beats", dir, SLOT_BEATS));
+            beat[167:156] = flow_map[beat[167:156]];
+            beat_mem[base + n] = beat;
+            n = n + 1;
+            code = $fscanf(fd, "%h", beat);
+        end
+        if (!$feof(fd) || n != meta[0])
+            fail($sformatf("%s/beats.hex: %0d beats read, meta gives %0d", dir, n, meta[0]));
+        $fclose(fd);
+        set_beats[slot] = n;
+
+        base = slot * SLOT_EVENTS;
+        fd = open_file({dir, "/events.hex"});
+        n = 0;
+        code = $fscanf(fd, "%h", event_word);
+        while (code == 1) begin
+            if (n >= SLOT_EVENTS)
+                fail($sformatf("%s/events.hex: more than %0d events", dir, SLOT_EVENTS));
+            if (n > 0 && event_word[43:32] < previous_flow)
+                fail($sformatf("%s/events.hex: line %0d is out of flow order", dir, n + 1));
+            previous_flow = event_word[43:32];
+            event_word[43:32] = flow_map[event_word[43:32]];
+            event_mem[base + n] = event_word;
+            n = n + 1;
+            code = $fscanf(fd, "%h", event_word);
+        end
+        if (!$feof(fd) || n != meta[1])
+            fail($sformatf("%s/events.hex: %0d events read, meta gives %0d", dir, n, meta[1]));
+        $fclose(fd);
+        set_events[slot] = n;
+
+        // segments, bytes and dropped beats as the steering stage sees them
+        base = slot * SLOT_BEATS;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            lane_bytes[slot * LANES + lane] = 0;
+            lane_segments[slot * LANES + lane] = 0;
+        end
+        set_bytes[slot] = 0;
+        set_dropped[slot] = 0;
+        set_segments[slot] = 0;
+        in_segment = 1'b0;
+        for (i = 0; i < set_beats[slot]; i = i + 1) begin
+            beat = beat_mem[base + i];
+            if (beat[155:154] != 2'b00 || beat[135:134] != 2'b00)
+                fail($sformatf("%s/beats.hex: line %0d has bits set outside its fields", dir, i + 1));
+            if (!in_segment && beat[137:136] != 2'b00) begin
+                set_dropped[slot] = set_dropped[slot] + 1;
+            end else begin
+                in_segment = 1'b1;
+                lane = beat[156 +: 3];
+                if ((beat[133] || beat[137:136] == 2'b11) && beat[132])
+                    length = beat[131:128] + 1;
+                else
+                    length = 16;
+                set_bytes[slot] = set_bytes[slot] + length;
+                lane_bytes[slot * LANES + lane] = lane_bytes[slot * LANES + lane] + length;
+                if (beat[133] || beat[137:136] == 2'b11) begin
+                    in_segment = 1'b0;
+                    set_segments[slot] = set_segments[slot] + 1;
+                    lane_segments[slot * LANES + lane] = lane_segments[slot * LANES + lane] + 1;
+                end
+            end
+        end
+        if (set_bytes[slot] != meta[2])
+            fail($sformatf("%s: beats carry %0d payload bytes, meta gives %0d", dir, set_bytes[slot], meta[2]));
+        if (set_segments[slot] != meta[5])
+            fail($sformatf("%s: beats carry %0d segments, meta gives %0d", dir, set_segments[slot], meta[5]));
+    endtask
+
+    // ------------------------------------------------------------------
+    // APB master
+    // ------------------------------------------------------------------
+
+    integer apb_timeout   = 100;
+    integer apb_transfers = 0;
+
+    function automatic string status_name(input integer status);
+        case (status)
+            OKAY:    status_name = "OKAY";
+            SLVERR:  status_name = "SLVERR";
+            ABORTED: status_name = "aborted by reset";
+            default: status_name = "OKAY or SLVERR";
+        endcase
+    endfunction
+
+    // Drives the setup phase at once and returns 1 ns after the edge that
+    // ends the transfer, so calls in a row give back-to-back transfers. An
+    // APB reset ends the transfer with no response.
+    task automatic apb_access(input logic write, input [11:0] address, input [31:0] data,
+                              output logic [31:0] read_data, output integer status);
+        integer waited;
+        read_data = 32'd0;
+        status = ABORTED;
+        apb_paddr   = address;
+        apb_pwrite  = write;
+        apb_pwdata  = write ? data : xorshift(apb_transfers + 32'h1357);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        @(posedge pclk);
+        #1.0;
+        if (presetn) begin
+            apb_penable = 1'b1;
+            waited = 0;
+            forever begin
+                @(pclk_sample);
+                if (!presetn)
+                    break;
+                if (apb_pready === 1'b1) begin
+                    read_data = apb_prdata;
+                    status = (apb_pslverr === 1'b1) ? SLVERR : OKAY;
+                    if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+                        fail($sformatf("apb_pslverr unknown at the end of a transfer to 0x%03h", address));
+                    break;
+                end
+                waited = waited + 1;
+                if (waited > apb_timeout)
+                    fail($sformatf("APB transfer to 0x%03h did not end in %0d pclk cycles", address, apb_timeout));
+            end
+            @(posedge pclk);
+            #1.0;
+        end
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_transfers = apb_transfers + 1;
+    endtask
+
+    task automatic apb_write(input [11:0] address, input [31:0] data, input integer expected);
+        logic [31:0] unused;
+        integer status;
+        apb_access(1'b1, address, data, unused, status);
+        if (expected != EITHER && status != expected)
+            fail($sformatf("write 0x%08h to 0x%03h ended %s, expected %s", data, address,
+                           status_name(status), status_name(expected)));
+        if (expected == EITHER && status == ABORTED)
+            fail($sformatf("write to 0x%03h was cut by an APB reset", address));
+    endtask
+
+    task automatic apb_read(input [11:0] address, output logic [31:0] data, input integer expected);
+        integer status;
+        apb_access(1'b0, address, 32'd0, data, status);
+        if (expected != EITHER && status != expected)
+            fail($sformatf("read of 0x%03h ended %s, expected %s", address,
+                           status_name(status), status_name(expected)));
+        if (expected == EITHER && status == ABORTED)
+            fail($sformatf("read of 0x%03h was cut by an APB reset", address));
+        if (status == OKAY && ^data === 1'bx)
+            fail($sformatf("read of 0x%03h returned unknown bits", address));
+    endtask
+
+    task automatic apb_expect(input [11:0] address, input [31:0] expected_data, input string what);
+        logic [31:0] data;
+        apb_read(address, data, OKAY);
+        if (data !== expected_data)
+            fail($sformatf("%s (0x%03h) read 0x%08h, expected 0x%08h", what, address, data, expected_data));
+    endtask
+
+    task automatic read_counter(input integer lane, input integer index, output logic [31:0] value);
+        apb_read(COUNTER_ADDR + 32 * lane + 4 * index, value, OKAY);
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+        apb_read(STATUS_ADDR, status, OKAY);
+        if (status[31:2] != 30'd0)
+            fail($sformatf("STATUS reads 0x%08h: bits above 1 set", status));
+    endtask
+
+    task automatic wait_idle(input string what);
+        logic [31:0] status;
+        integer polls;
+        polls = 0;
+        read_status(status);
+        while (!status[0]) begin
+            polls = polls + 1;
+            if (polls > 400)
+                fail({"STATUS.idle never rose: ", what});
+            read_status(status);
+        end
+    endtask
+
+    task automatic set_enable(input logic enable);
+        apb_write(CTRL_ADDR, {31'd0, enable}, OKAY);
+    endtask
+
+    // Nodes that the run's streams fetch, found by stepping the node words
+    // over each slot's payload as a lane does. The loader skips the rest,
+    // which are never fetched.
+    logic   reached [0:1023];
+    integer walk_node [0:FLOWS-1];
+
+    task automatic check_automaton();
+        integer n;
+        logic [127:0] word;
+        for (n = 0; n < 1024; n = n + 1) begin
+            word = node_word[n];
+            if (word[127:103] != 25'd0)
+                fail($sformatf("nodes.hex: node %0d sets bits above 102", n));
+            if (word[90:85] != popcount16(word[15:0])
+                    || word[96:91] != popcount16(word[15:0]) + popcount16(word[31:16])
+                    || word[102:97] != popcount16(word[15:0]) + popcount16(word[31:16]) + popcount16(word[47:32]))
+                fail($sformatf("nodes.hex: node %0d prefix counts disagree with its bitmap", n));
+            if (word[73:64] + word[102:97] + popcount16(word[63:48]) > 1024)
+                fail($sformatf("nodes.hex: node %0d has children past 1,023", n));
+            reached[n] = 1'b0;
+        end
+        reached[0] = 1'b1;
+    endtask
+
+    task automatic mark_reached(input integer slot);
+        integer i;
+        integer b;
+        integer length;
+        integer flow;
+        integer node;
+        integer group;
+        integer steps;
+        logic [5:0] class_index;
+        logic [127:0] word;
+        logic [167:0] beat;
+        logic in_segment;
+        logic ends;
+        for (flow = 0; flow < FLOWS; flow = flow + 1)
+            walk_node[flow] = 0;
+        in_segment = 1'b0;
+        for (i = slot * SLOT_BEATS; i < slot * SLOT_BEATS + set_beats[slot]; i = i + 1) begin
+            beat = beat_mem[i];
+            if (in_segment || beat[137:136] == 2'b00) begin
+                ends = beat[133] || beat[137:136] == 2'b11;
+                in_segment = !ends;
+                length = (ends && beat[132]) ? beat[131:128] + 1 : 16;
+                flow = beat[167:156];
+                node = walk_node[flow];
+                for (b = 0; b < length; b = b + 1) begin
+                    class_index = byte_class[beat[8 * b +: 8]];
+                    steps = 0;
+                    forever begin
+                        reached[node] = 1'b1;
+                        word = node_word[node];
+                        steps = steps + 1;
+                        if (word[class_index]) begin
+                            group = class_index[5:4];
+                            node = word[73:64] + popcount16(word[16 * group +: 16] & ((16'd1 << class_index[3:0]) - 16'd1));
+                            if (group == 1)
+                                node = node + word[90:85];
+                            else if (group == 2)
+                                node = node + word[96:91];
+                            else if (group == 3)
+                                node = node + word[102:97];
+                            break;
+                        end else if (node == 0 || steps > 1024) begin
+                            break;
+                        end else begin
+                            node = word[83:74];
+                        end
+                    end
+                    reached[node] = 1'b1;
+                end
+                walk_node[flow] = (ends && beat[132]) ? 0 : node;
+            end
+        end
+    endtask
+
+    // The core clock slows to the APB rate while the automaton loads. Each
+    // write costs about 70 core cycles at 1 GHz, and loading would otherwise
+    // take most of the bench's time. Every stream runs at period_ns.
+    task automatic program_automaton();
+        integer n;
+        integer k;
+        integer group;
+        integer nodes;
+        @(negedge clk);
+        clk_half_ns = (period_ns > 10.0) ? period_ns / 2.0 : 5.0;
+        nodes = 0;
+        for (n = 0; n < 1024; n = n + 1) begin
+            if (reached[n]) begin
+                for (k = 0; k < 4; k = k + 1)
+                    apb_write(NODE_WORD_ADDR + 4 * k, node_word[n][32 * k +: 32], OKAY);
+                apb_write(NODE_COMMIT_ADDR, n, OKAY);
+                nodes = nodes + 1;
+            end
+        end
+        for (group = 0; group < 64; group = group + 1)
+            apb_write(CLASS_ADDR, class_word(group, 1'b0), OKAY);
+        @(negedge clk);
+        clk_half_ns = period_ns / 2.0;
+        $display("automaton: %0d nodes written at %0.1f ns", nodes, $realtime);
+    endtask
+
+    function automatic [5:0] popcount16(input [15:0] bits);
+        integer i;
+        popcount16 = 6'd0;
+        for (i = 0; i < 16; i = i + 1)
+            popcount16 = popcount16 + bits[i];
+    endfunction
+
+    function automatic [31:0] class_word(input integer group, input logic spoil);
+        logic [23:0] classes;
+        classes = {byte_class[4 * group + 3], byte_class[4 * group + 2],
+                   byte_class[4 * group + 1], byte_class[4 * group]};
+        if (spoil)
+            classes = ~classes;
+        class_word = {2'b00, group[5:0], classes};
+    endfunction
+
+    // Automaton writes that the top must refuse: a wrong root and a wrong
+    // class group. The stream that follows shows whether either landed.
+    task automatic refused_writes(input string when);
+        integer k;
+        for (k = 0; k < 4; k = k + 1)
+            apb_write(NODE_WORD_ADDR + 4 * k, ~node_word[0][32 * k +: 32], OKAY);
+        apb_access_expect(NODE_COMMIT_ADDR, 32'd0, SLVERR, {"NODE_COMMIT ", when});
+        apb_access_expect(CLASS_ADDR, class_word(busiest_group(), 1'b1), SLVERR, {"CLASS ", when});
+    endtask
+
+    task automatic apb_access_expect(input [11:0] address, input [31:0] data, input integer expected,
+                                     input string what);
+        logic [31:0] unused;
+        integer status;
+        apb_access(1'b1, address, data, unused, status);
+        if (status != expected)
+            fail($sformatf("%s ended %s, expected %s", what, status_name(status), status_name(expected)));
+    endtask
+
+    // class group of the most common byte in slot 0's payload
+    function automatic integer busiest_group();
+        integer hits [0:63];
+        integer i;
+        integer b;
+        integer best;
+        for (i = 0; i < 64; i = i + 1)
+            hits[i] = 0;
+        for (i = 0; i < set_beats[0] && i < 4096; i = i + 1)
+            for (b = 0; b < 16; b = b + 1)
+                hits[beat_mem[i][8 * b + 2 +: 6]] = hits[beat_mem[i][8 * b + 2 +: 6]] + 1;
+        best = 0;
+        for (i = 0; i < 64; i = i + 1)
+            if (hits[i] > hits[best])
+                best = i;
+        busiest_group = best;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Segment stream driver
+    // ------------------------------------------------------------------
+
+    integer drv_busy       = 0;
+    integer drv_stop       = 0;
+    integer drv_stop_end   = 0;
+    integer drv_wrap       = 0;
+    integer drv_wrapped    = 0;
+    integer drv_hold       = 0;
+    integer drv_valid_pct  = 100;
+    integer drv_stray_gap  = 0;
+    integer drv_accepted   = 0;
+    integer drv_strays     = 0;
+    integer drv_position   = 0;
+    integer drv_slot       = 0;
+    integer drv_next       = 0;
+    real    drv_first_ns   = 0.0;
+    integer drv_lane_segments [0:LANES-1];
+    logic [31:0] drive_random = 32'h2545_F491;
+
+    // The stream is driven and sampled at the falling edge of clk. No
+    // clk-domain output follows an input without a clock edge, and resets
+    // change only in the first half of a cycle.
+    task automatic put_beat(input [167:0] beat);
+        seg_data   = beat[127:0];
+        seg_bytes  = beat[131:128];
+        seg_eof    = beat[132];
+        seg_last   = beat[133];
+        seg_offset = beat[153:136];
+        seg_flow   = beat[167:156];
+        seg_valid  = 1'b1;
+    endtask
+
+    task automatic put_idle();
+        drive_random = xorshift(drive_random);
+        seg_valid  = 1'b0;
+        seg_data   = {4{drive_random}};
+        seg_flow   = drive_random[11:0];
+        seg_offset = drive_random[29:12];
+        seg_last   = drive_random[30];
+        seg_eof    = drive_random[31];
+        seg_bytes  = drive_random[3:0];
+    endtask
+
+    // A beat that lies outside any segment: the flow and offset of the
+    // segment just sent, with offset[1:0] not 0 and random payload.
+    function automatic [167:0] stray_beat(input [167:0] previous, input integer count);
+        logic [167:0] beat;
+        logic [31:0] noise;
+        noise = xorshift(32'h9E37_79B9 + count);
+        beat = previous;
+        beat[137:136] = 2'd1 + count % 3;
+        beat[133] = noise[0];
+        beat[132] = noise[1];
+        beat[131:128] = noise[7:4];
+        beat[127:0] = {noise, ~noise, xorshift(noise), noise ^ 32'h5A5A_5A5A};
+        stray_beat = beat;
+    endfunction
+
+    // Sends slot's beats in order; seg_valid is dropped at random between
+    // beats but never while a beat waits. drv_stop ends the pass at once,
+    // drv_stop_end at the end of the current segment.
+    task automatic drive_pass(input integer slot);
+        integer i;
+        integer base;
+        integer segments;
+        integer lane;
+        logic stray_pending;
+        logic in_segment;
+        logic ends;
+        logic [167:0] beat;
+        logic [167:0] previous;
+        base = slot * SLOT_BEATS;
+        i = 0;
+        segments = 0;
+        stray_pending = 1'b0;
+        in_segment = 1'b0;
+        previous = 168'd0;
+        drv_accepted = 0;
+        drv_strays = 0;
+        drv_wrapped = 0;
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            drv_lane_segments[lane] = 0;
+        drv_slot = slot;
+        drv_next = 0;
+        @(negedge clk);
+        while (!drv_stop && (i < set_beats[slot] || stray_pending)) begin
+            drive_random = xorshift(drive_random);
+            if (drv_hold || drive_random % 100 >= drv_valid_pct) begin
+                put_idle();
+                @(negedge clk);
+            end else begin
+                beat = stray_pending ? stray_beat(previous, drv_strays) : beat_mem[base + i];
+                drv_position = i;
+                put_beat(beat);
+                while (seg_ready !== 1'b1 && !drv_stop)
+                    @(negedge clk);
+                if (seg_ready !== 1'b1)
+                    break;
+
+                // taken at the next rising edge
+                drv_accepted = drv_accepted + 1;
+                if (drv_accepted == 1)
+                    drv_first_ns = $realtime + clk_half_ns;
+                ends = 1'b0;
+                if (stray_pending) begin
+                    stray_pending = 1'b0;
+                    drv_strays = drv_strays + 1;
+                end else begin
+                    i = i + 1;
+                    previous = beat;
+                    if (in_segment || beat[137:136] == 2'b00) begin
+                        in_segment = !(beat[133] || beat[137:136] == 2'b11);
+                        ends = !in_segment;
+                    end
+                    if (ends) begin
+                        segments = segments + 1;
+                        lane = beat[156 +: 3];
+                        drv_lane_segments[lane] = drv_lane_segments[lane] + 1;
+                        if (drv_stray_gap != 0 && segments % drv_stray_gap == 0)
+                            stray_pending = 1'b1;
+                    end
+                    if (i == set_beats[slot] && drv_wrap) begin
+                        i = 0;
+                        drv_wrapped = drv_wrapped + 1;
+                    end
+                end
+                drv_next = i;
+                @(negedge clk);
+                if (drv_stop_end && (ends || !in_segment))
+                    break;
+            end
+        end
+        put_idle();
+        drv_stop = 0;
+        drv_stop_end = 0;
+        drv_busy = 0;
+    endtask
+
+    task automatic start_stream(input integer slot);
+        drv_busy = 1;
+        drv_stop = 0;
+        fork
+            drive_pass(slot);
+        join_none
+    endtask
+
+    task automatic wait_stream_done();
+        while (drv_busy)
+            @(negedge clk);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Event sink and per-flow checker
+    // ------------------------------------------------------------------
+
+    integer evt_mode     = READY_HIGH;
+    integer evt_pct      = 95;
+    integer evt_pulse    = 0;
+    integer stretch_left = 0;
+    integer stretch_kind = 0;
+    logic [31:0] event_random = 32'h6C07_8965;
+
+    // evt_ready is driven at the falling edge, and the event that it takes
+    // at the next rising edge is checked there.
+    logic ready_next;
+
+    always @(negedge clk) begin
+        event_random = xorshift(event_random);
+        case (evt_mode)
+            READY_HIGH:
+                ready_next = 1'b1;
+            READY_LOW:
+                if (evt_pulse > 0) begin
+                    ready_next = 1'b1;
+                    evt_pulse = evt_pulse - 1;
+                end else begin
+                    ready_next = 1'b0;
+                end
+            READY_RANDOM:
+                ready_next = (event_random % 100) < evt_pct;
+            default: begin
+                // long low stretches, random toggling and short high runs
+                if (stretch_left == 0) begin
+                    stretch_kind = (stretch_kind + 1 + event_random[8]) % 3;
+                    case (stretch_kind)
+                        0: stretch_left = 300 + event_random[20:10] % 2500;
+                        1: stretch_left = 200 + event_random[20:10] % 800;
+                        default: stretch_left = 50 + event_random[20:10] % 400;
+                    endcase
+                end
+                stretch_left = stretch_left - 1;
+                case (stretch_kind)
+                    0: ready_next = 1'b0;
+                    1: ready_next = event_random[0];
+                    default: ready_next = 1'b1;
+                endcase
+            end
+        endcase
+        if (judge && evt_valid === 1'b1 && ready_next)
+            take_event(evt_flow, evt_offset, evt_node);
+        evt_ready = ready_next;
+    end
+
+    integer ev_first  [0:FLOWS-1];
+    integer ev_count  [0:FLOWS-1];
+    integer ev_next   [0:FLOWS-1];
+    logic   ev_ignore [0:FLOWS-1];
+    logic   ev_ignore_all = 1'b0;
+    integer ev_target = 0;
+    integer ev_got    = 0;
+    integer ev_seen   = 0;
+    integer ev_total  = 0;
+
+    // Expected events become those of one slot, each flow from its first.
+    task automatic expect_events(input integer slot);
+        integer i;
+        integer flow;
+        for (flow = 0; flow < FLOWS; flow = flow + 1) begin
+            ev_first[flow] = 0;
+            ev_count[flow] = 0;
+            ev_next[flow] = 0;
+            ev_ignore[flow] = 1'b0;
+        end
+        for (i = slot * SLOT_EVENTS; i < slot * SLOT_EVENTS + set_events[slot]; i = i + 1) begin
+            flow = event_mem[i][43:32];
+            if (ev_count[flow] == 0)
+                ev_first[flow] = i;
+            ev_count[flow] = ev_count[flow] + 1;
+        end
+        ev_target = set_events[slot];
+        ev_got = 0;
+        ev_seen = 0;
+        ev_ignore_all = 1'b0;
+    endtask
+
+    task automatic take_event(input [11:0] flow, input [21:0] offset, input [9:0] node);
+        integer index;
+        ev_seen = ev_seen + 1;
+        ev_total = ev_total + 1;
+        if (^{flow, offset, node} === 1'bx)
+            fail("event with unknown bits");
+        if (!ev_ignore_all && !ev_ignore[flow]) begin
+            if (ev_next[flow] >= ev_count[flow])
+                fail($sformatf("unexpected event: flow %0d offset %0d node %0d (flow had %0d of %0d)",
+                               flow, offset, node, ev_next[flow], ev_count[flow]));
+            index = ev_first[flow] + ev_next[flow];
+            if (event_mem[index] !== {flow, offset, node})
+                fail($sformatf("event flow %0d offset %0d node %0d, expected offset %0d node %0d (event %0d of the flow)",
+                               flow, offset, node, event_mem[index][31:10], event_mem[index][9:0], ev_next[flow] + 1));
+            ev_next[flow] = ev_next[flow] + 1;
+            ev_got = ev_got + 1;
+        end
+    endtask
+
+
+    task automatic check_events_complete(input string what);
+        integer flow;
+        for (flow = 0; flow < FLOWS; flow = flow + 1)
+            if (!ev_ignore[flow] && ev_next[flow] != ev_count[flow])
+                fail($sformatf("%s: flow %0d gave %0d of its %0d events; next expected offset %0d node %0d",
+                               what, flow, ev_next[flow], ev_count[flow],
+                               event_mem[ev_first[flow] + ev_next[flow]][31:10],
+                               event_mem[ev_first[flow] + ev_next[flow]][9:0]));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Reset rules and watchdogs
+    // ------------------------------------------------------------------
+
+    // No handshake completes while its reset is asserted.
+    always @(negedge clk)
+        if (judge && !rst_n) begin
+            if (seg_ready !== 1'b0)
+                fail("seg_ready is not low during a core reset");
+            if (evt_valid !== 1'b0)
+                fail("evt_valid is not low during a core reset");
+        end
+
+    always @(pclk_sample)
+        if (judge && !presetn && apb_pready !== 1'b0)
+            fail("apb_pready is not low during an APB reset");
+
+    // Each wait in the bench moves something within this many cycles.
+    integer quiet_cycles = 0;
+    integer quiet_limit  = 30000;
+
+    always @(negedge clk) begin
+        if ((seg_valid && seg_ready) || (evt_valid && evt_ready) || apb_pready || !judge)
+            quiet_cycles = 0;
+        else
+            quiet_cycles = quiet_cycles + 1;
+        if (quiet_cycles > quiet_limit)
+            fail($sformatf("nothing moved for %0d cycles (stream at beat %0d, %0d of %0d events)",
+                           quiet_limit, drv_position, ev_got, ev_target));
+    end
+
+    initial begin : watchdog
+        real limit_us;
+        if (!$value$plusargs("timeout_us=%f", limit_us))
+            limit_us = 20000.0;
+        #(limit_us * 1000.0);
+        fail("watchdog: the run did not end");
+    end
+
+    // Asserts rst_n between two clk edges; seg_ready and evt_valid must
+    // fall before the next edge.
+    task automatic assert_core_reset();
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        #(period_ns * 0.1);
+        if (seg_ready !== 1'b0 || evt_valid !== 1'b0)
+            fail("seg_ready or evt_valid did not fall when rst_n fell");
+    endtask
+
+    task automatic release_core_reset();
+        @(posedge clk);
+        #(period_ns * 0.37);
+        rst_n = 1'b1;
+    endtask
+
+    // After release both stay low while the lanes sweep (128 cycles),
+    // then seg_ready must rise.
+    task automatic check_sweep();
+        integer n;
+        for (n = 0; n < 128; n = n + 1) begin
+            @(negedge clk);
+            if (seg_ready !== 1'b0 || evt_valid !== 1'b0)
+                fail($sformatf("seg_ready or evt_valid high %0d cycles after core reset release, before the sweep ended", n));
+        end
+        n = 0;
+        while (seg_ready !== 1'b1) begin
+            @(negedge clk);
+            n = n + 1;
+            if (n > 4000)
+                fail("seg_ready did not rise after the sweep");
+        end
+    endtask
+
+    task automatic assert_apb_reset();
+        @(posedge pclk);
+        #2.1;
+        presetn = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        #1.0;
+        if (apb_pready !== 1'b0)
+            fail("apb_pready did not fall when presetn fell");
+    endtask
+
+    task automatic release_apb_reset();
+        @(posedge pclk);
+        #3.7;
+        presetn = 1'b1;
+    endtask
+
+    // Both resets from the start, then ID and an idle core.
+    task automatic bring_up();
+        logic [31:0] data;
+        #0.3;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        #0.2;
+        judge = 1'b1;
+        repeat (20) @(posedge pclk);
+        release_apb_reset();
+        release_core_reset();
+        check_sweep();
+        apb_read(ID_ADDR, data, OKAY);
+        if (data !== ID_VALUE)
+            fail($sformatf("ID reads 0x%08h, expected 0x%08h", data, ID_VALUE));
+        lanes_seen = data[3:0];
+        apb_expect(CTRL_ADDR, 32'd0, "CTRL after reset");
+        wait_idle("after reset");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Passes
+    // ------------------------------------------------------------------
+
+    logic [31:0] counter_base [0:5*LANES-1];
+    real scan_start_ns = 0.0;
+    real scan_end_ns   = 0.0;
+
+    task automatic snapshot_counters(input integer index);
+        integer lane;
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            read_counter(lane, index, counter_base[5 * lane + index]);
+    endtask
+
+    // Polls one counter of every lane until each has moved by its target.
+    // A read samples the counter about one pclk cycle after it starts. The
+    // time returned is when the last lane reached its target, found from
+    // its last two samples before that and bounded by the sample after.
+    task automatic poll_counters(input integer index, input integer slot, output real done_ns);
+        logic done [0:LANES-1];
+        logic [31:0] value;
+        logic [31:0] last [0:LANES-1];
+        real last_ns [0:LANES-1];
+        real rate;
+        real finish_ns;
+        real sample_ns;
+        logic [31:0] prior [0:LANES-1];
+        real prior_ns [0:LANES-1];
+        integer samples [0:LANES-1];
+        integer lane;
+        integer left;
+        integer target;
+        integer still;
+        logic moved;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            done[lane] = 1'b0;
+            last[lane] = 32'd0;
+            last_ns[lane] = drv_first_ns;
+            prior[lane] = 32'd0;
+            prior_ns[lane] = drv_first_ns;
+            samples[lane] = 0;
+        end
+        left = LANES;
+        still = 0;
+        done_ns = 0.0;
+        while (left > 0) begin
+            moved = 1'b0;
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                if (!done[lane]) begin
+                    target = (index == BYTES) ? lane_bytes[slot * LANES + lane] : drv_lane_segments[lane];
+                    sample_ns = $realtime + 10.0;
+                    read_counter(lane, index, value);
+                    value = value - counter_base[5 * lane + index];
+                    if (value > target)
+                        fail($sformatf("lane %0d counter %0d moved by %0d, expected %0d", lane, index, value, target));
+                    if (value == target) begin
+                        finish_ns = sample_ns;
+                        if (samples[lane] != 0 && last_ns[lane] > prior_ns[lane]) begin
+                            rate = (last[lane] - prior[lane]) / (last_ns[lane] - prior_ns[lane]);
+                            if (rate > 0.0)
+                                finish_ns = last_ns[lane] + (target - last[lane]) / rate;
+                            if (finish_ns > sample_ns)
+                                finish_ns = sample_ns;
+                        end
+                        if (finish_ns > done_ns)
+                            done_ns = finish_ns;
+                        done[lane] = 1'b1;
+                        left = left - 1;
+                    end else if (still > 20) begin
+                        fail($sformatf("lane %0d counter %0d stopped at %0d of %0d", lane, index, value, target));
+                    end else begin
+                        if (value != last[lane])
+                            moved = 1'b1;
+                        samples[lane] = samples[lane] + 1;
+                        prior[lane] = last[lane];
+                        prior_ns[lane] = last_ns[lane];
+                        last[lane] = value;
+                        last_ns[lane] = sample_ns;
+                    end
+                end
+            end
+            still = moved ? 0 : still + 1;
+        end
+    endtask
+
+    task automatic wait_events(input string what);
+        while (ev_got < ev_target)
+            @(negedge clk);
+        repeat (200) @(negedge clk);
+        check_events_complete(what);
+    endtask
+
+    task automatic clear_counter_base();
+        integer n;
+        for (n = 0; n < 5 * LANES; n = n + 1)
+            counter_base[n] = 32'd0;
+    endtask
+
+    // One pass of a slot's stream, checked exactly, ending when every lane
+    // has finished the segments that it was sent.
+    task automatic run_pass(input integer slot, input string what);
+        real end_ns;
+        snapshot_counters(SEGMENTS);
+        expect_events(slot);
+        start_stream(slot);
+        wait_stream_done();
+        poll_counters(SEGMENTS, slot, end_ns);
+        wait_events(what);
+    endtask
+
+    // The window runs from the first beat taken to the last byte scanned.
+    task automatic run_measured_pass(input integer slot, input string what, output real window_ns);
+        real end_ns;
+        snapshot_counters(BYTES);
+        snapshot_counters(SEGMENTS);
+        expect_events(slot);
+        start_stream(slot);
+        wait_stream_done();
+        poll_counters(BYTES, slot, end_ns);
+        scan_start_ns = drv_first_ns;
+        scan_end_ns = end_ns;
+        window_ns = end_ns - drv_first_ns;
+        poll_counters(SEGMENTS, slot, end_ns);
+        wait_events(what);
+    endtask
+
+    task automatic compare_counters();
+        logic [31:0] value;
+        integer lane;
+        integer index;
+        if (!has_counters)
+            fail("counters.hex is missing for this case");
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            for (index = 0; index < 4; index = index + 1) begin
+                read_counter(lane, index, value);
+                if (value !== counter_mem[5 * lane + index])
+                    fail($sformatf("lane %0d counter %0d reads %0d, expected %0d", lane, index, value,
+                                   counter_mem[5 * lane + index]));
+            end
+    endtask
+
+    task automatic check_dropped(input integer beats);
+        apb_expect(DROPPED_BEATS_ADDR, beats, "DROPPED_BEATS");
+        apb_expect(DROPPED_SEGMENTS_ADDR, 32'd0, "DROPPED_SEGMENTS");
+    endtask
+
+    // Reads a case (and a second stream for the same automaton), resets,
+    // loads and enables.
+    task automatic start_case(input string name, input string second);
+        read_automaton({cases_dir, "/", name});
+        read_counters({cases_dir, "/", name});
+        read_stream(0, {cases_dir, "/", name});
+        mark_reached(0);
+        if (second != "") begin
+            read_stream(1, {cases_dir, "/", second});
+            mark_reached(1);
+        end
+        bring_up();
+        program_automaton();
+        set_enable(1'b1);
+        apb_expect(CTRL_ADDR, 32'd1, "CTRL");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------
+
+    // Sustained and peak rates, the worst case and packet order
+    task automatic run_rate(input string name);
+        real window_ns;
+        real rate;
+        start_case(name, "");
+        drv_valid_pct = 95;
+        evt_mode = READY_RANDOM;
+        evt_pct = 95;
+        run_measured_pass(0, name, window_ns);
+        if (window_ns <= 0.0)
+            fail("empty scanning window");
+        rate = 8.0 * set_bytes[0] / window_ns;
+        check_dropped(set_dropped[0]);
+        if (has_counters)
+            compare_counters();
+        $display("%s: %0d bytes, %0d events in %0.1f ns", name, set_bytes[0], set_events[0], window_ns);
+        if (name == "workload") begin
+            $display("FIGURE gbps %0.3f", rate);
+            $display("FIGURE lanes %0d", lanes_seen);
+            $display("FIGURE scan_start_ns %0.1f", scan_start_ns);
+            $display("FIGURE scan_end_ns %0.1f", scan_end_ns);
+        end else if (name == "peak") begin
+            $display("FIGURE peak_gbps %0.3f", rate);
+        end else if (name == "packet") begin
+            $display("FIGURE packet_gbps %0.3f", rate);
+        end else begin
+            rate = set_bytes[0] / (window_ns / period_ns) / LANES;
+            $display("FIGURE worst_bytes_per_cycle %0.3f", rate);
+            if (rate < 0.45)
+                fail($sformatf("worst case scans %0.3f bytes a cycle per lane, below 0.45", rate));
+        end
+    endtask
+
+    // A core reset cut at one of three places, then the fresh stream of
+    // slot 1 on the flows of the reset case's after stream.
+    task automatic core_reset_cut(input integer cut, input string what);
+        logic [31:0] data;
+        integer n;
+        integer dropped;
+        integer first_status;
+        logic [31:0] first_data;
+        real asserted_ns;
+        logic [167:0] pending;
+
+        // Pending events, and a beat offered over the reset: the driver
+        // offers beat drv_next from the next falling edge on.
+        evt_mode = READY_LOW;
+        n = 0;
+        forever begin
+            @(posedge clk);
+            #(period_ns * 0.3);
+            pending = beat_mem[drv_slot * SLOT_BEATS + drv_next];
+            if (evt_valid === 1'b1 && seg_valid && drv_busy && drv_next < set_beats[drv_slot]
+                    && (cut == CUT_NODE_LOAD
+                        || (cut == CUT_SEGMENT_START && pending[137:136] == 2'd0)
+                        || (cut == CUT_MID_SEGMENT && pending[137:136] != 2'd0)))
+                break;
+            n = n + 1;
+            if (n > 20000)
+                fail({"no cut point with a beat offered and an event pending: ", what});
+        end
+        rst_n = 1'b0;
+        asserted_ns = $realtime;
+        evt_mode = READY_HIGH;
+        #(period_ns * 0.1);
+        if (seg_ready !== 1'b0 || evt_valid !== 1'b0)
+            fail({"seg_ready or evt_valid did not fall when rst_n fell: ", what});
+        $display("%s: core reset at %0.3f ns, beat of flow %0d offset %0d offered", what, asserted_ns,
+                 pending[167:156], pending[153:136]);
+        if (cut == CUT_MID_SEGMENT)
+            drv_stop_end = 1;
+        else
+            drv_stop = 1;
+        drv_wrap = 0;
+
+        // core registers refuse; ID and unused addresses answer on the APB side
+        apb_read(STATUS_ADDR, data, SLVERR);
+        apb_read(CTRL_ADDR, data, SLVERR);
+        apb_expect(ID_ADDR, ID_VALUE, "ID during a core reset");
+        apb_expect(12'h00C, 32'd0, "unused 0x00C during a core reset");
+        apb_expect(NODE_COMMIT_ADDR, 32'd0, "NODE_COMMIT read during a core reset");
+        apb_expect(COUNTER_ADDR + 12'h01C, 32'd0, "counter index 7 during a core reset");
+        while ($realtime < asserted_ns + 400.0)
+            @(negedge clk);
+        expect_events(1);
+
+        // release with an APB access and a beat in the first cycle
+        if (cut != CUT_MID_SEGMENT)
+            wait_stream_done();
+        @(posedge clk);
+        #(period_ns * 0.37);
+        rst_n = 1'b1;
+        if (cut != CUT_MID_SEGMENT)
+            start_stream(1);
+        fork
+            check_sweep();
+        join_none
+        if (cut == CUT_NODE_LOAD) begin
+            apb_access(1'b1, NODE_WORD_ADDR + 8, ~node_word[0][95:64], first_data, first_status);
+        end else begin
+            apb_access(1'b0, DROPPED_BEATS_ADDR, 32'd0, first_data, first_status);
+            if (first_status == OKAY && first_data !== 32'd0)
+                fail($sformatf("DROPPED_BEATS read 0x%08h in the first cycle after a core reset", first_data));
+        end
+        if (first_status == ABORTED)
+            fail("first access after a core reset did not end");
+        $display("%s: first access after release ended %s", what, status_name(first_status));
+
+        // the rest of a cut segment is dropped, then the fresh stream
+        dropped = 0;
+        if (cut == CUT_MID_SEGMENT) begin
+            n = drv_accepted;
+            wait_stream_done();
+            dropped = drv_accepted - n;
+            start_stream(1);
+        end
+
+        if (cut == CUT_NODE_LOAD) begin
+            // R5: words 0 and 1 were staged before the reset
+            apb_write(NODE_WORD_ADDR + 12, ~node_word[0][127:96], OKAY);
+            wait_idle("after a core reset");
+            apb_access_expect(NODE_COMMIT_ADDR, 32'd0, SLVERR, "NODE_COMMIT after a core reset between words");
+        end
+        wait_idle("sweep after a core reset");
+        set_enable(1'b1);
+        wait_stream_done();
+        clear_counter_base();
+        poll_counters(SEGMENTS, 1, asserted_ns);
+        wait_events({what, ": after stream"});
+        check_dropped(dropped + set_dropped[1]);
+        $display("%s: %0d beats dropped after release, %0d events after", what, dropped, ev_got);
+        drv_valid_pct = 100;
+        evt_mode = READY_RANDOM;
+    endtask
+
+    task automatic run_core_reset();
+        logic [31:0] status;
+        integer n;
+        start_case("reset", "reset/after");
+        drv_valid_pct = 100;
+        evt_mode = READY_RANDOM;
+        evt_pct = 90;
+
+        // (a) between segments in mid-traffic
+        expect_events(0);
+        start_stream(0);
+        while (drv_accepted < set_beats[0] / 3)
+            @(negedge clk);
+        core_reset_cut(CUT_SEGMENT_START, "core reset between segments");
+
+        // (b) between two beats of a segment
+        expect_events(0);
+        start_stream(0);
+        while (drv_accepted < set_beats[0] / 3)
+            @(negedge clk);
+        core_reset_cut(CUT_MID_SEGMENT, "core reset inside a segment");
+
+        // (c) between NODE_WORD writes, traffic buffered while disabled
+        expect_events(0);
+        drv_wrap = 1;
+        start_stream(0);
+        evt_mode = READY_LOW;
+        n = 0;
+        while (evt_valid !== 1'b1) begin
+            @(negedge clk);
+            n = n + 1;
+            if (n > 20000)
+                fail("no event came before the node load");
+        end
+        set_enable(1'b0);
+        read_status(status);
+        n = 0;
+        while (!status[0]) begin
+            evt_pulse = 1;
+            read_status(status);
+            n = n + 1;
+            if (n > 400)
+                fail("STATUS.idle never rose before the node load");
+        end
+        if (drv_wrapped)
+            ev_ignore_all = 1'b1;
+        apb_write(NODE_WORD_ADDR, ~node_word[0][31:0], OKAY);
+        apb_write(NODE_WORD_ADDR + 4, ~node_word[0][63:32], OKAY);
+        core_reset_cut(CUT_NODE_LOAD, "core reset in a node load");
+        $display("FIGURE core_reset_events %0d", ev_total);
+    endtask
+
+    task automatic run_apb_reset();
+        logic [31:0] data;
+        integer status;
+        start_case("reset", "");
+        drv_valid_pct = 95;
+        evt_mode = READY_RANDOM;
+        evt_pct = 90;
+
+        // mid-traffic, with a counter read in flight
+        snapshot_counters(SEGMENTS);
+        expect_events(0);
+        start_stream(0);
+        while (drv_accepted < set_beats[0] / 3)
+            @(negedge clk);
+        fork
+            apb_access(1'b0, COUNTER_ADDR + 4, 32'd0, data, status);
+        join_none
+        @(posedge pclk);
+        assert_apb_reset();
+        repeat (30) @(posedge pclk);
+        $display("counter read in flight at the APB reset ended %s", status_name(status));
+        release_apb_reset();
+        apb_expect(CTRL_ADDR, 32'd1, "CTRL in the first cycle after an APB reset");
+        wait_stream_done();
+        poll_counters(SEGMENTS, 0, scan_end_ns);
+        wait_events("stream across an APB reset");
+        check_dropped(set_dropped[0]);
+
+        // in a node load, with a word write in flight
+        set_enable(1'b0);
+        wait_idle("before the node load");
+        apb_write(NODE_WORD_ADDR, ~node_word[0][31:0], OKAY);
+        apb_write(NODE_WORD_ADDR + 4, ~node_word[0][63:32], OKAY);
+        fork
+            apb_access(1'b1, NODE_WORD_ADDR + 8, ~node_word[0][95:64], data, status);
+        join_none
+        @(posedge pclk);
+        assert_apb_reset();
+        repeat (20) @(posedge pclk);
+        $display("NODE_WORD2 write in flight at the APB reset ended %s", status_name(status));
+        release_apb_reset();
+        apb_write(NODE_WORD_ADDR + 12, ~node_word[0][127:96], OKAY);
+        apb_access_expect(NODE_COMMIT_ADDR, 32'd0, SLVERR, "NODE_COMMIT after an APB reset between words");
+        apb_expect(CTRL_ADDR, 32'd0, "CTRL after the node load");
+
+        // the automaton is unchanged: the stream again from the root
+        set_enable(1'b1);
+        run_pass(0, "stream after the refused commit");
+        $display("FIGURE apb_reset_events %0d", ev_total);
+    endtask
+
+    task automatic run_reload();
+        logic [31:0] status;
+        logic [31:0] value;
+        logic [31:0] first_counts [0:5*LANES-1];
+        logic [31:0] base_counts [0:5*LANES-1];
+        logic stalled;
+        integer lane;
+        integer k;
+        start_case("reload", "");
+        read_stream(1, {cases_dir, "/reload/second"});
+        read_counters({cases_dir, "/reload"});
+        drv_valid_pct = 95;
+        evt_mode = READY_RANDOM;
+        evt_pct = 95;
+
+        // refused while enabled, under traffic
+        snapshot_counters(SEGMENTS);
+        expect_events(0);
+        start_stream(0);
+        while (drv_accepted < set_beats[0] / 3)
+            @(negedge clk);
+        refused_writes("while enabled");
+        wait_stream_done();
+        poll_counters(SEGMENTS, 0, scan_end_ns);
+        wait_events("first stream");
+        compare_counters();
+
+        // refused while disabled and a context waits on a full event FIFO
+        snapshot_counters(STALLS);
+        snapshot_counters(SEGMENTS);
+        ev_ignore_all = 1'b1;
+        evt_mode = READY_LOW;
+        drv_wrap = 1;
+        start_stream(0);
+        stalled = 1'b0;
+        while (!stalled) begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                read_counter(lane, STALLS, value);
+                if (value != counter_base[5 * lane + STALLS])
+                    stalled = 1'b1;
+            end
+            if (drv_wrapped > 4 && !stalled)
+                fail("no lane stalled on a full event FIFO after four passes of the reload stream");
+        end
+        drv_wrap = 0;
+        drv_stop_end = 1;
+        set_enable(1'b0);
+        read_status(status);
+        if (status[0])
+            fail("STATUS.idle is 1 while a context waits on a full event FIFO");
+        refused_writes("while not idle");
+        read_status(status);
+        if (status[0])
+            fail("STATUS.idle rose while evt_ready was held low");
+        evt_mode = READY_RANDOM;
+        set_enable(1'b1);
+        wait_stream_done();
+        poll_counters(SEGMENTS, 0, scan_end_ns);
+        set_enable(1'b0);
+        wait_idle("after the second pass");
+
+        // nothing changed: the first stream again from the root
+        set_enable(1'b1);
+        run_pass(0, "first stream after refused writes");
+
+        // the reload; the second counters.hex counts both streams
+        set_enable(1'b0);
+        wait_idle("before the reload");
+        read_automaton({cases_dir, "/reload/second"});
+        mark_reached(1);
+        program_automaton();
+        set_enable(1'b1);
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            for (k = 0; k < 4; k = k + 1) begin
+                first_counts[5 * lane + k] = counter_mem[5 * lane + k];
+                read_counter(lane, k, base_counts[5 * lane + k]);
+            end
+        run_pass(1, "second stream");
+        read_counters({cases_dir, "/reload/second"});
+        if (!has_counters)
+            fail("reload/second/counters.hex is missing");
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            for (k = 0; k < 4; k = k + 1) begin
+                read_counter(lane, k, value);
+                value = value - base_counts[5 * lane + k];
+                if (value !== counter_mem[5 * lane + k] - first_counts[5 * lane + k])
+                    fail($sformatf("lane %0d counter %0d moved by %0d over the second stream, expected %0d", lane, k,
+                                   value, counter_mem[5 * lane + k] - first_counts[5 * lane + k]));
+            end
+        $display("FIGURE reload_events %0d", ev_total);
+    endtask
+
+    task automatic run_backpressure();
+        logic [31:0] value;
+        integer lane;
+        integer stalls;
+        start_case("backpressure", "");
+        drv_valid_pct = 95;
+        evt_mode = READY_STRETCH;
+        snapshot_counters(SEGMENTS);
+        expect_events(0);
+        start_stream(0);
+
+        // counter reads go on while the event output is held
+        while (drv_accepted < set_beats[0] / 3 && drv_busy)
+            @(negedge clk);
+        evt_mode = READY_LOW;
+        repeat (1500) @(negedge clk);
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            read_counter(lane, STALLS, value);
+        evt_mode = READY_STRETCH;
+
+        wait_stream_done();
+        poll_counters(SEGMENTS, 0, scan_end_ns);
+        evt_mode = READY_RANDOM;
+        evt_pct = 50;
+        wait_events("backpressure");
+        check_dropped(set_dropped[0]);
+        if (has_counters)
+            compare_counters();
+        stalls = 0;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            read_counter(lane, STALLS, value);
+            stalls = stalls + value;
+        end
+        if (stalls == 0)
+            fail("no stall turns counted under event back-pressure");
+        $display("FIGURE backpressure_stall_turns %0d", stalls);
+    endtask
+
+    // The short case with stray beats, and flows at the top of the ID range.
+    task automatic run_short();
+        integer flow;
+        integer used [0:FLOWS-1];
+        integer fd;
+        integer code;
+        logic [167:0] beat;
+        for (flow = 0; flow < FLOWS; flow = flow + 1) begin
+            flow_map[flow] = flow;
+            used[flow] = 0;
+        end
+        fd = open_file({cases_dir, "/short/beats.hex"});
+        code = $fscanf(fd, "%h", beat);
+        while (code == 1) begin
+            used[beat[167:156]] = 1;
+            code = $fscanf(fd, "%h", beat);
+        end
+        $fclose(fd);
+        for (flow = 0; flow < 4088; flow = flow + 1) begin
+            if (used[flow] && flow % LANES == 7 && !used[4095] && flow_map[4095] == 4095) begin
+                flow_map[flow] = 4095;
+                flow_map[4095] = flow;
+            end
+            if (used[flow] && flow % LANES == 0 && !used[4088] && flow_map[4088] == 4088) begin
+                flow_map[flow] = 4088;
+                flow_map[4088] = flow;
+            end
+        end
+        note("LANES is 8, so every 12-bit flow ID is supported and DROPPED_SEGMENTS must stay 0");
+        start_case("short", "");
+        drv_valid_pct = 90;
+        drv_stray_gap = 3;
+        evt_mode = READY_RANDOM;
+        evt_pct = 80;
+        run_pass(0, "short segments");
+        check_dropped(set_dropped[0] + drv_strays);
+        if (has_counters)
+            compare_counters();
+        $display("FIGURE short_dropped_beats %0d", set_dropped[0] + drv_strays);
+    endtask
+
+    task automatic run_counters();
+        string name;
+        logic [31:0] value;
+        logic [31:0] held [0:5*LANES-1];
+        integer lane;
+        integer index;
+        integer k;
+        integer checked;
+        if (!$value$plusargs("case=%s", name))
+            name = "reload";
+        read_automaton({cases_dir, "/", name});
+        read_counters({cases_dir, "/", name});
+        read_stream(0, {cases_dir, "/", name});
+        mark_reached(0);
+        if (!has_counters)
+            fail({"counters.hex is missing for case ", name});
+        bring_up();
+        apb_expect(STATUS_ADDR, 32'd1, "STATUS after reset");
+
+        // write-only registers read 0, staged or not
+        for (k = 0; k < 4; k = k + 1) begin
+            apb_write(NODE_WORD_ADDR + 4 * k, 32'hA5C3_0000 + k, OKAY);
+            apb_expect(NODE_WORD_ADDR + 4 * k, 32'd0, "NODE_WORD");
+        end
+        apb_expect(NODE_COMMIT_ADDR, 32'd0, "NODE_COMMIT");
+        apb_expect(CLASS_ADDR, 32'd0, "CLASS");
+
+        program_automaton();
+        set_enable(1'b1);
+        evt_mode = READY_RANDOM;
+        evt_pct = 90;
+        drv_valid_pct = 95;
+        run_pass(0, name);
+        compare_counters();
+        check_dropped(set_dropped[0]);
+        checked = 32;
+
+        // ID, unused addresses and the lanes past LANES
+        apb_expect(ID_ADDR, ID_VALUE, "ID");
+        apb_expect(12'h003, ID_VALUE, "ID with address bits 1:0 set");
+        apb_expect(12'h007, 32'd1, "CTRL with address bits 1:0 set");
+        apb_expect(12'h00C, 32'd0, "unused 0x00C");
+        apb_expect(12'h028, 32'd0, "unused 0x028");
+        apb_expect(12'h03C, 32'd0, "unused 0x03C");
+        apb_expect(12'h048, 32'd0, "unused 0x048");
+        apb_expect(12'h0FC, 32'd0, "unused 0x0FC");
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            for (index = 5; index < 8; index = index + 1)
+                apb_expect(COUNTER_ADDR + 32 * lane + 4 * index, 32'd0, "unused counter index");
+        apb_expect(12'h200, 32'd0, "lane 8 counter 0");
+        apb_expect(12'h2E4, 32'd0, "lane 15 counter 1");
+        apb_expect(12'h400, 32'd0, "unused 0x400");
+        apb_expect(12'hFFC, 32'd0, "unused 0xFFC");
+
+        // writes to read-only and unused addresses change nothing
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            for (index = 0; index < 5; index = index + 1)
+                read_counter(lane, index, held[5 * lane + index]);
+        apb_write(ID_ADDR, 32'hFFFF_FFFF, OKAY);
+        apb_write(STATUS_ADDR, 32'hFFFF_FFFF, OKAY);
+        apb_write(DROPPED_BEATS_ADDR, 32'hFFFF_FFFF, OKAY);
+        apb_write(DROPPED_SEGMENTS_ADDR, 32'hFFFF_FFFF, OKAY);
+        apb_write(12'h00C, 32'hFFFF_FFFF, OKAY);
+        apb_write(12'h048, 32'hFFFF_FFFF, OKAY);
+        apb_write(12'h200, 32'hFFFF_FFFF, OKAY);
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            apb_write(COUNTER_ADDR + 32 * lane + 4 * (lane % 5), 32'h0BAD_0000 + lane, OKAY);
+        apb_expect(ID_ADDR, ID_VALUE, "ID after a write");
+        apb_expect(CTRL_ADDR, 32'd1, "CTRL after writes elsewhere");
+        check_dropped(set_dropped[0]);
+        for (lane = 0; lane < LANES; lane = lane + 1)
+            for (index = 0; index < 5; index = index + 1) begin
+                read_counter(lane, index, value);
+                if (value !== held[5 * lane + index])
+                    fail($sformatf("lane %0d counter %0d changed from %0d to %0d while idle", lane, index,
+                                   held[5 * lane + index], value));
+                checked = checked + 1;
+            end
+        $display("FIGURE counters_checked %0d", checked);
+    endtask
+
+    initial begin : main
+        integer flow;
+        for (flow = 0; flow < FLOWS; flow = flow + 1)
+            flow_map[flow] = flow;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if ($value$plusargs("cases=%s", cases_dir))
+            $display("cases from %s", cases_dir);
+        if ($value$plusargs("seed=%d", seed)) begin
+            drive_random = xorshift(drive_random ^ seed);
+            event_random = xorshift(event_random + seed);
+        end
+        $display("test %s", test_name);
+
+        if (test_name == "workload" || test_name == "peak" || test_name == "worst" || test_name == "packet")
+            run_rate(test_name);
+        else if (test_name == "core_reset")
+            run_core_reset();
+        else if (test_name == "apb_reset")
+            run_apb_reset();
+        else if (test_name == "reload")
+            run_reload();
+        else if (test_name == "backpressure")
+            run_backpressure();
+        else if (test_name == "short")
+            run_short();
+        else if (test_name == "counters")
+            run_counters();
+        else
+            fail({"unknown test ", test_name});
+
+        if (!failed) begin
+            $display("%0d APB transfers, %0d events, %0.1f ns", apb_transfers, ev_total, $realtime);
+            $display("BENCH PASS");
+        end
+        $finish;
+    end
+
+endmodule
