@@ -1,0 +1,45 @@
+# pme_lane back end: ORFS run from the repository root, work area build/lane
+
+LANE_WORK = build/lane
+LANE_CONFIG = flow/lane/config.mk
+LANE_RESULTS = $(LANE_WORK)/results/asap7/pme_lane/base
+LANE_THREADS = 8
+LANE_CPUS = 0-7
+
+# DFFHQx4 has no scan twin, so synthesis must not use it. The platform sets
+# DONT_USE_CELLS with '=', so the list is given on the command line.
+LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+LANE_ORFS = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_THREADS) \
+	DONT_USE_CELLS='$(LANE_DONT_USE)'
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check lane-early lane-image lane-clean-floorplan lane-clean-place
+
+lane-synth:
+	$(LANE_ORFS) synth
+
+lane-floorplan: lane-synth
+	$(LANE_ORFS) floorplan
+
+lane-place: lane-floorplan
+	$(LANE_ORFS) place
+	cp $(LANE_RESULTS)/3_place.odb $(LANE_WORK)/pme_lane_placed.odb
+
+lane-check: lane-place
+	taskset -c $(LANE_CPUS) openroad -exit -no_splash -threads $(LANE_THREADS) flow/check_floorplan.tcl
+
+lane-views: lane-place
+	flow/lane/write_views.sh
+
+lane-early: lane-place
+	signoff run signoff/pme_lane.toml --early $(LANE_WORK)/pme_lane_placed.odb --out $(LANE_WORK)/signoff-early
+
+lane-image: lane-place
+	$(PYTHON_EXE) flow/lane/save_image.py $(LANE_RESULTS)/pme_lane_placed.def runs/lane_placed.png
+
+lane-clean-floorplan:
+	$(LANE_ORFS) clean_floorplan clean_place
+
+lane-clean-place:
+	$(LANE_ORFS) clean_place

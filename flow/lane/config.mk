@@ -1,0 +1,78 @@
+# pme_lane: ORFS configuration, paths from the repository root
+
+export PLATFORM = asap7
+export DESIGN_NAME = pme_lane
+export DESIGN_NICKNAME = pme_lane
+
+# Sources
+# The clock gate's RTL body is a simulation model, so synthesis reads the
+# cell-mapped module from flow/common in its place.
+export VERILOG_FILES = $(sort $(wildcard rtl/pme_lane*.v)) \
+                       rtl/pme_node_bank.v \
+                       rtl/pme_segment_ram.v \
+                       rtl/pme_flow_ram.v \
+                       rtl/pme_sync.v \
+                       flow/common/pme_clock_gate.v
+# ORFS drops SDC_FILE after synthesis, so the hooks read LANE_SDC.
+export SDC_FILE = flow/lane/pme_lane.func.sdc
+export LANE_SDC = flow/lane/pme_lane.func.sdc
+
+# Macros
+export LANE_MACROS = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: synthesis maps at the slow one, the back end times slow and fast
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT first gives the flops and clock buffers; SLVT is left to the critical
+# paths. The stock full-adder map and ABC's area script are too slow for 1 GHz.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan: outline from the synthesised cell area, macros and pins by script
+export LANE_UTILIZATION = 0.52
+export LANE_ASPECT = 1.1
+export LANE_CORE_MARGIN = 1.08
+export LANE_BANK_GAP = 4.0
+export LANE_PIPELINE_WIDTH = 30.0
+export LANE_MACRO_HALO = 2.0
+export PRE_FLOORPLAN_TCL = flow/lane/outline.tcl
+export POST_FLOORPLAN_TCL = flow/lane/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/lane/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/lane/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/lane/pdn.tcl
+export POST_PDN_TCL = flow/lane/check_grid.tcl
+
+# Scan: the synchroniser stages stay plain flops
+export SCAN_CHAINS = 2
+export SCAN_EXCLUDE = *u_sync*stage1* *u_sync*stage2*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Placement
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+# The halos and the pin gaps hold no rows, so the placer's lowest uniform
+# density is near 0.69; the target sits a little above it.
+export PLACE_DENSITY_LB_ADDON = 0.05
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = flow/lane/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/lane/post_detail_place.tcl
+
+# Routing layers: the top owns M7 and above
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4

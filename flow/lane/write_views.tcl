@@ -1,0 +1,24 @@
+# Lane abstract and timing model for one corner
+#
+# Run once per corner, in a session of its own: with several corners loaded,
+# every model would get the slow clock-to-output. The SDC is read with
+# LANE_TIMING_VIEW set, so the clock port has no driving cell, which
+# write_timing_model would otherwise count into every arc.
+
+set corner $::env(LANE_VIEW_CORNER)
+set views $::env(LANE_VIEWS)
+
+foreach lib_file $::env(LANE_VIEW_LIBS) {
+    read_liberty $lib_file
+}
+read_db $::env(LANE_VIEW_ODB)
+read_sdc $::env(LANE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name pme_lane_$corner -cell_name pme_lane $views/pme_lane_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/pme_lane.lef
+}
