@@ -16,21 +16,32 @@ TOP_ORFS = taskset -c $(TOP_CPUS) \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ORFS_ARGS)
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT)
+TOP_LANE_VIEWS ?= build/lane/views
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-cts top-route top-final top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-cts top-route top-final top-early top-clean
 
+# The netlist alone: without the lane's views the lane stays a black box, and the
+# database that needs its abstract is made by the floorplan.
 top-synth:
-	$(TOP_ORFS) synth
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/pme_top.synth.v
 
 top-floorplan: top-synth
+	@test -f $(TOP_LANE_VIEWS)/pme_lane.lef || { echo "top-floorplan: no lane abstract in $(TOP_LANE_VIEWS); run make lane-views" >&2; exit 1; }
 	$(TOP_ORFS) floorplan
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
+top-timing: top-place
+	$(TOP_ORFS) TOP_REPORT_DIR=$(TOP_WORK) run RUN_SCRIPT=$(CURDIR)/flow/top/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
 top-congestion: top-place
-	$(TOP_ORFS) TOP_REPORT_DIR=$(TOP_WORK) run RUN_SCRIPT=$(CURDIR)/flow/top/band_congestion.tcl
+	$(TOP_ORFS) TOP_REPORT_DIR=$(TOP_WORK) run RUN_SCRIPT=$(CURDIR)/flow/top/band_congestion.tcl RUN_LOG_NAME_STEM=3_band_congestion
+
+top-image: top-place
+	$(TOP_ORFS) TOP_DEF=$(TOP_WORK)/pme_top_placed.def run RUN_SCRIPT=$(CURDIR)/flow/top/write_def.tcl RUN_LOG_NAME_STEM=3_write_def
+	$(PYTHON_EXE) flow/top/save_image.py $(TOP_WORK)/pme_top_placed.def $(TOP_LANE_VIEWS)/pme_lane.lef runs/top_placed.png
 
 top-cts: top-place
 	$(TOP_ORFS) cts

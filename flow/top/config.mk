@@ -19,16 +19,27 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
 
-# The lane is a macro: its abstract and its timing views
+# The lane is a macro: its abstract and its timing views. A checkout that has placed
+# only the lane has no views yet. Synthesis then reads the lane's RTL and keeps it as a
+# black box, which serves the early sign-off run, and the floorplan stops at the
+# missing abstract.
+ifneq ($(wildcard $(LANE_VIEWS)/pme_lane_slow.lib),)
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/pme_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/pme_lane_slow.lib
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/pme_lane_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/pme_lane_fast.lib
+else
+PME_TOP_RTL += $(sort $(wildcard rtl/pme_lane*.v)) rtl/pme_node_bank.v rtl/pme_segment_ram.v \
+               rtl/pme_flow_ram.v $(sort $(wildcard macros/*.v))
+export SYNTH_BLACKBOXES = pme_lane
+endif
 
-# Floorplan: 1,100 x 147 um strip; the core leaves 1.08 um at each edge for the pins
-export DIE_AREA             = 0 0 1100.088 147.15
-export CORE_AREA            = 1.08 1.08 1099.008 146.07
+# Floorplan: 1,100 x 150 um strip; the core leaves 1.08 um at each edge for the pins.
+# The height takes the lane's 121.77 um outline with a 10 um south band and a 16.2 um
+# north band.
+export DIE_AREA             = 0 0 1100.088 150.12
+export CORE_AREA            = 1.08 1.08 1099.008 149.04
 export POST_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
 export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X    = 1.0
@@ -37,7 +48,10 @@ export PDN_TCL              = $(TOP_DIR)/pdn.tcl
 
 # Placement
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's congestion estimate counts the lanes' M1 to M6 obstructions as overflow
+# (63% of its tiles, the lane area), so routability-driven inflation never settles.
+# Congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place.tcl
 export HOLD_SLACK_MARGIN      = 10

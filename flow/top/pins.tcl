@@ -31,7 +31,7 @@ set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region left:
 # chains sit on its own side of the centre; the top's pclk chain goes west with the APB.
 set lanes [llength [get_cells -filter "ref_name == pme_lane" *]]
 set chains [expr {2 * $lanes + 2}]
-set west {scan_en scan_mode}
+set west {}
 set east {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain < $lanes || $chain == $chains - 1} {
@@ -41,6 +41,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 set_io_pin_constraint -pin_names $west \
-  -region [format "bottom:%.2f-%.2f" 60.0 [expr {$centre - 160}]]
+  -region [format "bottom:%.2f-%.2f" 60.0 [expr {$centre - 190}]]
+
+# scan_en reaches every lane within its one-period bound, so it stands next to the
+# central keep-out, not at the west end.
+set_io_pin_constraint -pin_names {scan_en scan_mode} \
+  -region [format "bottom:%.2f-%.2f" [expr {$centre - 185}] [expr {$centre - 160}]]
 set_io_pin_constraint -pin_names $east \
   -region [format "bottom:%.2f-%.2f" [expr {$centre + 160}] [expr {$die_width - 60.0}]]
