@@ -74,7 +74,8 @@
       "+test=reload",
       "+test=backpressure +seed=7",
       "+test=short",
-      "+test=counters"
+      "+test=counters",
+      "+test=alphabet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -513,6 +513,25 @@ module pme_top #(
         .out_ready (root_ready)
     );
 
+    // The east stage is about 500 um away, so the root's pick is registered
+    // here and both ends of that wire are flops.
+    wire                   root_out_valid;
+    wire [EVENT_WIDTH-1:0] root_out_event;
+    wire                   root_out_ready;
+
+    pme_top_skid #(
+        .WIDTH (EVENT_WIDTH)
+    ) u_merge_root_out (
+        .clk       (clk),
+        .reset_n   (core_reset_n),
+        .in_valid  (root_valid),
+        .in_data   (root_event),
+        .in_ready  (root_ready),
+        .out_valid (root_out_valid),
+        .out_data  (root_out_event),
+        .out_ready (root_out_ready)
+    );
+
     // event port stage at the east end
     wire                   port_valid;
     wire [EVENT_WIDTH-1:0] port_event;
@@ -522,9 +541,9 @@ module pme_top #(
     ) u_event_east (
         .clk       (clk),
         .reset_n   (core_reset_n),
-        .in_valid  (root_valid),
-        .in_data   (root_event),
-        .in_ready  (root_ready),
+        .in_valid  (root_out_valid),
+        .in_data   (root_out_event),
+        .in_ready  (root_out_ready),
         .out_valid (port_valid),
         .out_data  (port_event),
         .out_ready (evt_ready & evt_port_reset_n)

@@ -8,6 +8,7 @@ module pme_tb;
     localparam integer FLOWS       = 4096;
     localparam integer SLOT_BEATS  = 65536;
     localparam integer SLOT_EVENTS = 65536;
+    localparam integer LANE_LOG    = 1024;
 
     // register map
     localparam [11:0] ID_ADDR               = 12'h000;
@@ -656,6 +657,9 @@ module pme_tb;
     integer drv_next       = 0;
     real    drv_first_ns   = 0.0;
     integer drv_lane_segments [0:LANES-1];
+    integer drv_lane_flows    [0:LANES-1];
+    integer drv_lane_flow     [0:LANES*LANE_LOG-1];
+    logic   drv_flow_seen     [0:FLOWS-1];
     logic [31:0] drive_random = 32'h2545_F491;
 
     // The stream is driven and sampled at the falling edge of clk. No
@@ -702,6 +706,7 @@ module pme_tb;
     // drv_stop_end at the end of the current segment.
     task automatic drive_pass(input integer slot);
         integer i;
+        integer flow;
         integer base;
         integer segments;
         integer lane;
@@ -719,8 +724,12 @@ module pme_tb;
         drv_accepted = 0;
         drv_strays = 0;
         drv_wrapped = 0;
-        for (lane = 0; lane < LANES; lane = lane + 1)
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
             drv_lane_segments[lane] = 0;
+            drv_lane_flows[lane] = 0;
+        end
+        for (flow = 0; flow < FLOWS; flow = flow + 1)
+            drv_flow_seen[flow] = 1'b0;
         drv_slot = slot;
         drv_next = 0;
         @(negedge clk);
@@ -756,7 +765,12 @@ module pme_tb;
                     if (ends) begin
                         segments = segments + 1;
                         lane = beat[156 +: 3];
+                        drv_lane_flow[LANE_LOG * lane + drv_lane_segments[lane] % LANE_LOG] = beat[167:156];
                         drv_lane_segments[lane] = drv_lane_segments[lane] + 1;
+                        if (!drv_flow_seen[beat[167:156]]) begin
+                            drv_flow_seen[beat[167:156]] = 1'b1;
+                            drv_lane_flows[lane] = drv_lane_flows[lane] + 1;
+                        end
                         if (drv_stray_gap != 0 && segments % drv_stray_gap == 0)
                             stray_pending = 1'b1;
                     end
@@ -1125,20 +1139,138 @@ module pme_tb;
         wait_events(what);
     endtask
 
-    // The window runs from the first beat taken to the last byte scanned.
-    task automatic run_measured_pass(input integer slot, input string what, output real window_ns);
+    // The whole pass runs from the first beat taken to the last byte
+    // scanned. The steady window (see steady_window) is measured inside it
+    // when steady is set.
+    task automatic run_measured_pass(input integer slot, input string what, input logic steady,
+                                     output real window_ns, output real steady_gbps);
         real end_ns;
         snapshot_counters(BYTES);
         snapshot_counters(SEGMENTS);
         expect_events(slot);
         start_stream(slot);
+        steady_gbps = 0.0;
+        if (steady)
+            steady_window(slot, what, steady_gbps);
         wait_stream_done();
         poll_counters(BYTES, slot, end_ns);
-        scan_start_ns = drv_first_ns;
-        scan_end_ns = end_ns;
+        if (!steady) begin
+            scan_start_ns = drv_first_ns;
+            scan_end_ns = end_ns;
+        end
         window_ns = end_ns - drv_first_ns;
         poll_counters(SEGMENTS, slot, end_ns);
         wait_events(what);
+    endtask
+
+    // Steady window
+    //
+    // The stated rates hold while every lane has segments of at least four
+    // flows waiting, so the rate is taken over a window in which that holds.
+    // It opens 64 cycles after every lane has been sent segments of four
+    // flows, when the last lane to start has loaded its contexts. It closes
+    // once some lane has fewer than STEADY_MARGIN segments left to be sent,
+    // because sampling all lanes takes about 1.2 us, in which a lane scans
+    // about 19 segments at a byte a cycle. At each end we read every lane's
+    // byte counter and then every segment counter, which must still show
+    // unfinished segments of four flows (taken as the newest the lane was
+    // sent), or the run fails. The rate is the sum over the lanes of the
+    // bytes scanned between a lane's two samples over the time between them.
+    localparam integer STEADY_MARGIN = 24;
+
+    real         steady_ns    [0:2*LANES-1];
+    logic [31:0] steady_bytes [0:2*LANES-1];
+
+    // flows among a lane's segments numbered sent - count to sent - 1
+    function automatic integer flows_among_newest(input integer lane, input integer sent, input integer count);
+        integer i;
+        integer j;
+        integer first;
+        integer distinct;
+        logic repeated;
+        first = sent - count;
+        if (first < 0)
+            first = 0;
+        distinct = 0;
+        for (i = first; i < sent; i = i + 1) begin
+            repeated = 1'b0;
+            for (j = first; j < i; j = j + 1)
+                if (drv_lane_flow[LANE_LOG * lane + j % LANE_LOG] == drv_lane_flow[LANE_LOG * lane + i % LANE_LOG])
+                    repeated = 1'b1;
+            if (!repeated)
+                distinct = distinct + 1;
+        end
+        flows_among_newest = distinct;
+    endfunction
+
+    task automatic sample_steady(input integer side, input string what);
+        logic [31:0] value;
+        integer lane;
+        integer sent;
+        integer unfinished;
+        integer flows;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            steady_ns[side * LANES + lane] = $realtime + 10.0;
+            read_counter(lane, BYTES, value);
+            steady_bytes[side * LANES + lane] = value - counter_base[5 * lane + BYTES];
+            if (steady_bytes[side * LANES + lane] == 32'd0)
+                fail($sformatf("%s: lane %0d has not started scanning", what, lane));
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            sent = drv_lane_segments[lane];
+            read_counter(lane, SEGMENTS, value);
+            unfinished = sent - (value - counter_base[5 * lane + SEGMENTS]);
+            flows = flows_among_newest(lane, sent, unfinished);
+            if (flows < 4)
+                fail($sformatf("%s: lane %0d holds %0d unfinished segments of %0d flows, fewer than four",
+                               what, lane, unfinished, flows));
+        end
+    endtask
+
+    task automatic steady_window(input integer slot, input string what, output real gbps);
+        integer lane;
+        integer total;
+        logic opened;
+        logic closing;
+        gbps = 0.0;
+
+        opened = 1'b0;
+        while (!opened) begin
+            @(negedge clk);
+            opened = 1'b1;
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                if (drv_lane_flows[lane] < 4)
+                    opened = 1'b0;
+            if (!drv_busy)
+                fail({what, ": the stream ended before every lane had segments of four flows"});
+        end
+        repeat (64) @(negedge clk);
+        sample_steady(0, {what, ": steady window start"});
+
+        closing = 1'b0;
+        while (!closing) begin
+            @(negedge clk);
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                if (drv_lane_segments[lane] + STEADY_MARGIN >= lane_segments[slot * LANES + lane])
+                    closing = 1'b1;
+            if (!drv_busy)
+                fail({what, ": the stream ended before the steady window closed"});
+        end
+        sample_steady(1, {what, ": steady window end"});
+
+        total = 0;
+        scan_start_ns = steady_ns[0];
+        scan_end_ns = steady_ns[LANES];
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            total = total + steady_bytes[LANES + lane] - steady_bytes[lane];
+            gbps = gbps + 8.0 * (steady_bytes[LANES + lane] - steady_bytes[lane])
+                          / (steady_ns[LANES + lane] - steady_ns[lane]);
+            if (steady_ns[lane] > scan_start_ns)
+                scan_start_ns = steady_ns[lane];
+            if (steady_ns[LANES + lane] < scan_end_ns)
+                scan_end_ns = steady_ns[LANES + lane];
+        end
+        $display("%s: steady window %0.1f to %0.1f ns, %0d bytes scanned in it", what, scan_start_ns, scan_end_ns, total);
     endtask
 
     task automatic compare_counters();
@@ -1182,29 +1314,40 @@ module pme_tb;
     // Runs
     // ------------------------------------------------------------------
 
-    // Sustained and peak rates, the worst case and packet order
+    // Sustained and peak rates, the worst case and packet order. The workload
+    // and peak figures are taken over the steady window, the worst case and
+    // packet order over the whole pass, since neither keeps four flows
+    // waiting in every lane.
     task automatic run_rate(input string name);
         real window_ns;
+        real steady_gbps;
         real rate;
+        logic steady;
         start_case(name, "");
         drv_valid_pct = 95;
         evt_mode = READY_RANDOM;
         evt_pct = 95;
-        run_measured_pass(0, name, window_ns);
+        steady = (name == "workload" || name == "peak");
+        run_measured_pass(0, name, steady, window_ns, steady_gbps);
         if (window_ns <= 0.0)
             fail("empty scanning window");
         rate = 8.0 * set_bytes[0] / window_ns;
         check_dropped(set_dropped[0]);
         if (has_counters)
             compare_counters();
-        $display("%s: %0d bytes, %0d events in %0.1f ns", name, set_bytes[0], set_events[0], window_ns);
+        $display("%s: %0d bytes, %0d events in %0.1f ns, %0.3f Gb/s over the whole pass", name, set_bytes[0],
+                 set_events[0], window_ns, rate);
         if (name == "workload") begin
-            $display("FIGURE gbps %0.3f", rate);
+            // Over the steady window, in which every lane holds segments of
+            // four flows (steady_window). scan_start_ns and scan_end_ns are
+            // its ends, and power is taken between them.
+            $display("FIGURE gbps %0.3f", steady_gbps);
             $display("FIGURE lanes %0d", lanes_seen);
             $display("FIGURE scan_start_ns %0.1f", scan_start_ns);
             $display("FIGURE scan_end_ns %0.1f", scan_end_ns);
         end else if (name == "peak") begin
-            $display("FIGURE peak_gbps %0.3f", rate);
+            // over the steady window, in which every lane holds segments of four flows
+            $display("FIGURE peak_gbps %0.3f", steady_gbps);
         end else if (name == "packet") begin
             $display("FIGURE packet_gbps %0.3f", rate);
         end else begin
@@ -1512,6 +1655,32 @@ module pme_tb;
         $display("FIGURE reload_events %0d", ev_total);
     endtask
 
+    // Every byte value in every lane under two class tables whose classes are
+    // complements, so each table bit is seen at 0 and at 1. Every byte raises
+    // an event that names its class, and probe rules reach all four banks.
+    task automatic run_alphabet();
+        start_case("alphabet", "");
+        read_stream(1, {cases_dir, "/alphabet/second"});
+        drv_valid_pct = 95;
+        evt_mode = READY_RANDOM;
+        evt_pct = 90;
+        run_pass(0, "first class table");
+        compare_counters();
+        check_dropped(set_dropped[0]);
+
+        set_enable(1'b0);
+        wait_idle("before the second class table");
+        read_automaton({cases_dir, "/alphabet/second"});
+        read_counters({cases_dir, "/alphabet/second"});
+        mark_reached(1);
+        program_automaton();
+        set_enable(1'b1);
+        run_pass(1, "second class table");
+        compare_counters();
+        check_dropped(set_dropped[0] + set_dropped[1]);
+        $display("FIGURE alphabet_events %0d", ev_total);
+    endtask
+
     task automatic run_backpressure();
         logic [31:0] value;
         integer lane;
@@ -1700,6 +1869,8 @@ module pme_tb;
             run_short();
         else if (test_name == "counters")
             run_counters();
+        else if (test_name == "alphabet")
+            run_alphabet();
         else
             fail({"unknown test ", test_name});
 

@@ -198,7 +198,7 @@ def summary(name, automaton, segments, result):
 
 def workload(root, automaton):
     rng = random.Random(101)
-    flows = flow_ids(rng, 8, forced=(0, 4 * 8, 5 * 8, 6 * 8, 7 * 8, 511 * 8 + 7, 9 * 8 + 3, 8 * 8 + 3))
+    flows = flow_ids(rng, 16, forced=(0, 4 * 8, 5 * 8, 6 * 8, 7 * 8, 511 * 8 + 7, 9 * 8 + 3, 8 * 8 + 3))
     queues = []
     for flow in flows:
         count = rng.choices(range(8, 13), weights=[1, 1, 2, 3, 3])[0]
@@ -213,8 +213,8 @@ def peak(root, automaton):
     rng = random.Random(102)
     idle = bytes(byte for byte in range(256) if automaton.classes[byte] == 0)
     queues = []
-    for flow in flow_ids(rng, 8):
-        count = rng.choice([10, 11])
+    for flow in flow_ids(rng, 16):
+        count = rng.choice([15, 16])
         length = (count - 1) * SEGMENT + rng.randint(1, SEGMENT - 1)
         queues.append(flow_segments(flow, bytes(rng.choice(idle) for _ in range(length))))
     segments = interleave(rng, queues)
@@ -371,6 +371,111 @@ def reset(root, automaton):
     summary("reset/after", automaton, segments, result)
 
 
+def class_automaton(rules, table):
+    """Compile rules given as class sequences, with every byte in a class of table."""
+    symbolic = model.compile([bytes(rule) for rule in rules])
+    if any(symbolic.classes[cls] not in (0, cls) for cls in range(model.CLASSES)):
+        raise ValueError("rules skip a class, so the compiler numbers them afresh")
+    members = {cls: [byte for byte in range(256) if table[byte] == cls] for cls in set(table)}
+    first = {cls: members[cls][0] for cls in members}
+    return model.Automaton(
+        rules=[bytes(first[cls] for cls in rule) for rule in rules],
+        classes=list(table),
+        nodes=symbolic.nodes,
+        labels=[bytes(first[cls] for cls in label) for label in symbolic.labels],
+        outputs=symbolic.outputs,
+    ), members
+
+
+def alphabet(root):
+    rng = random.Random(109)
+    classes = range(1, 63)
+
+    # every byte in one of the classes 1 to 62, four or five bytes each
+    order = list(range(256))
+    rng.shuffle(order)
+    table = [0] * 256
+    for position, byte in enumerate(order):
+        table[byte] = classes[position % len(classes)]
+    if sorted(set(table)) != list(classes):
+        raise ValueError("alphabet table leaves a class empty")
+
+    # A rule of every single class, so every consumed byte raises an event
+    # whose node names its class. Filler rules under four prefixes push the
+    # deeper nodes of the probe rules into every bank.
+    singles = [(cls,) for cls in classes]
+    starts = rng.sample(list(classes), 4 + 2 * model.LANES)
+    prefixes = [(starts[n], rng.choice(classes)) for n in range(4)]
+    probes = [(starts[4 + n],) + tuple(rng.choice(classes) for _ in range(11)) for n in range(2 * model.LANES)]
+    prefix_set = {rule[:depth] for rule in singles + probes for depth in range(1, len(rule) + 1)}
+    filler = []
+    while True:
+        rule = rng.choice(prefixes) + tuple(rng.choice(classes) for _ in range(rng.randint(2, 7)))
+        added = {rule[:depth] for depth in range(1, len(rule) + 1)} - prefix_set
+        if len(prefix_set) + len(added) + 1 > model.NODES:
+            break
+        prefix_set |= added
+        filler.append(rule)
+    rules = singles + probes + filler
+
+    def check_banks(automaton, probe_rules, table):
+        for rule in probe_rules:
+            node = 0
+            banks = set()
+            for cls in rule:
+                node = model.child_of(model.unpack_node(automaton.nodes[node]), table(cls))
+                banks.add(node >> 8)
+            if automaton.node_count != model.NODES or banks != {0, 1, 2, 3}:
+                raise ValueError("an alphabet probe misses a node bank")
+
+    def lane_texts(members, probe_rules, flows, length):
+        """Every byte value once over the lane's flows, then random bytes with the probes written in."""
+        values = list(range(256))
+        rng.shuffle(values)
+        share = 256 // flows
+        texts = []
+        for number in range(flows):
+            tail = bytes(rng.randrange(256) for _ in range(length - share - rng.randrange(16)))
+            texts.append(bytearray(values[number * share:(number + 1) * share]) + tail)
+        for number, rule in enumerate(probe_rules):
+            text = texts[number % flows]
+            at = rng.randrange(share, len(text) - len(rule) + 1)
+            text[at:at + len(rule)] = bytes(rng.choice(members[cls]) for cls in rule)
+        if set(b"".join(texts)) != set(range(256)):
+            raise ValueError("a lane misses a byte value")
+        return [bytes(text) for text in texts]
+
+    # first table: four flows a lane, two probes each
+    automaton, members = class_automaton(rules, table)
+    check_banks(automaton, probes, lambda cls: cls)
+    flows = flow_ids(rng, 4)
+    queues = []
+    for lane in range(model.LANES):
+        texts = lane_texts(members, probes[2 * lane:2 * lane + 2], 4, 160)
+        for number, text in enumerate(texts):
+            queues.append(flow_segments(flows[4 * lane + number], text))
+    segments = interleave(rng, queues)
+    result, lanes = write_case(root / "alphabet", automaton, segments)
+    if result.total().events != result.total().bytes:
+        raise ValueError("alphabet stream consumes a byte without an event")
+    summary("alphabet", automaton, segments, result)
+
+    # The second table complements every class, so every table bit takes both
+    # values. The rules are the same bytes, so the first table's members spell them.
+    second, _ = class_automaton([tuple(63 - cls for cls in rule) for rule in rules], [63 - cls for cls in table])
+    check_banks(second, probes[0::2], lambda cls: 63 - cls)
+    queues = []
+    for lane in range(model.LANES):
+        texts = lane_texts(members, probes[2 * lane:2 * lane + 1], 4, 96)
+        for number, text in enumerate(texts):
+            queues.append(flow_segments(flows[4 * lane + number], text))
+    segments = interleave(rng, queues)
+    result, _ = write_case(root / "alphabet" / "second", second, segments, earlier=lanes)
+    if result.total().events != result.total().bytes:
+        raise ValueError("second alphabet stream consumes a byte without an event")
+    summary("alphabet/second", second, segments, result)
+
+
 # Read-back check
 
 def read_lines(path, digits, count=None):
@@ -428,7 +533,7 @@ def check_case(folder, earlier=None):
 
 def main():
     root = HERE
-    for name in ("workload", "peak", "worst", "packet", "short", "backpressure", "reload", "reset"):
+    for name in ("workload", "peak", "worst", "packet", "short", "backpressure", "reload", "reset", "alphabet"):
         shutil.rmtree(root / name, ignore_errors=True)
 
     automaton = model.compile(WORKLOAD_RULES)
@@ -440,11 +545,13 @@ def main():
     backpressure(root)
     reload(root)
     reset(root, automaton)
+    alphabet(root)
 
     # the after stream adds no counts to a core reset, which clears them
     for name in ("workload", "peak", "worst", "packet", "short", "backpressure", "reset", "reset/after"):
         check_case(root / name)
     check_case(root / "reload" / "second", earlier=check_case(root / "reload"))
+    check_case(root / "alphabet" / "second", earlier=check_case(root / "alphabet"))
     if (root / "reset" / "after" / "nodes.hex").read_bytes() != (root / "reset" / "nodes.hex").read_bytes():
         raise ValueError("reset/after automaton differs from reset")
     print("read-back check passed")
