@@ -247,18 +247,19 @@ contexts are what sustain a byte a cycle.
      - work
    * - F0
      - The context's address register drives bank select (node bits 9:8) and
-       row (bits 7:0), and one bank's ``ce_in`` rises.  The segment buffer
-       half that holds the context's byte is read.
+       row (bits 7:0), and one bank's ``ce_in`` rises.  The context's byte
+       is selected from its current beat register into the byte register.
    * - F1
      - The bank reads (0.218 ns in its view) and the 4:1 bank mux loads the
        node register.  The byte is selected and looked up in the class table.
    * - F2
      - The bitmap bit of the byte's class is tested, the 16-bit masked
-       popcount is formed and the prefix count is selected.
+       popcount is formed, and the selected prefix count is added to the
+       child base.
    * - F3
-     - Two adders form the child.  The child, the failure link or the root is
-       chosen, the event is decided, and the address register is loaded for
-       the context's next turn.
+     - The popcount is added to form the child.  The child, the failure link
+       or the root is chosen, the event is decided, and the address register
+       is loaded for the context's next turn.
 
 The node word, the child formula and the three cases of a step (transition,
 failure hop, root stay) are those of the interface document, Automaton.  For
@@ -485,9 +486,11 @@ The links carry the flow slot and the lane, and the output stage forms
 ``evt_flow`` = slot x ``LANES`` + lane.  An event is 12 + 22 + 10 = 44
 bits, plus valid and ready.
 
-One register stage at the east end drives the event ports, about 500 um from
-the root, a wire of about 0.47 ns with repeaters.  ``evt_ready`` loads only
-that stage.  At most one event leaves per cycle, and dense matches
+The root's pick is registered in a skid buffer beside it at the south
+centre, and one register stage at the east end drives the event ports, about
+500 um away, a wire of about 0.47 ns with repeaters.  Both ends of that wire
+are flops, because a first placement with the root's arbitration driving it
+directly missed by 59 ps.  ``evt_ready`` loads only the east stage.  At most one event leaves per cycle, and dense matches
 back-pressure the lanes through their FIFOs.
 
 The south band is 10 um high, with 208 M4 and 156 M6 tracks, about 273 at
