@@ -374,16 +374,18 @@ the capturing flop's setup and the clock skew are also taken.
      - about 460 ps
      - about 510 ps
    * - F2
-     - 64:1 bit select, popcount, prefix select
+     - 64:1 bit select, popcount, prefix select, base add
      - about 670 ps
      - about 700 ps
      - about 270 ps
    * - F3
-     - two adders, 3:1 choice, address register
+     - popcount add, 3:1 choice, address register
      - about 800 ps
      - about 840 ps
      - about 130 ps
 
+These are the plan's estimates for two adders in F3; as built, the base and
+prefix add runs in F2 beside the popcount, which takes one adder out of F3.
 F1 counts the bank at 218 x 1.10 = 240 ps plus about 210 ps of mux and wire
 at 5%.  These figures are estimates, because the SRAM views are typical
 only, and the lane's sign-off in runs/ gives the measured slack.  F0 holds
