@@ -1,4 +1,5 @@
-# Project checks beside sign-off: reset X, scan shift, Vt mix
+# Project checks beside sign-off: reset X, scan shift, Vt mix, flat timing,
+# clock skew, utilization and the top's pin sides
 
 CHECKS_LANE_RESULTS ?= build/lane/results/asap7/pme_lane/base
 CHECKS_LANE_REPORTS ?= build/lane/reports/asap7/pme_lane/base
@@ -11,12 +12,18 @@ SCAN_LANE_NETLIST   ?= $(CHECKS_LANE_RESULTS)/6_final.v
 SCAN_TOP_NETLIST    ?= $(CHECKS_TOP_RESULTS)/6_final.v
 VT_LANE_INPUT       ?= $(CHECKS_LANE_RESULTS)/6_final.odb
 VT_TOP_INPUT        ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+FLAT_LANE_OUT       ?= build/lane/signoff
+FLAT_TOP_OUT        ?= build/top/signoff
+UTIL_LANE_INPUT     ?= $(CHECKS_LANE_RESULTS)/6_final.odb
+UTIL_TOP_INPUT      ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+PINS_TOP_INPUT      ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 
 CHECKS_RUN = taskset -c $(CHECKS_CPUS)
 
-.PHONY: checks check-xreset check-xreset-rtl check-scan check-vt
+.PHONY: checks check-xreset check-xreset-rtl check-scan check-vt check-flat-timing check-clock-skew \
+	check-utilization check-top-pins
 
-checks: check-xreset check-scan check-vt
+checks: check-xreset check-scan check-vt check-flat-timing check-clock-skew check-utilization check-top-pins
 
 check-xreset-rtl:
 	$(CHECKS_RUN) checks/xreset.sh --lane
@@ -38,3 +45,17 @@ check-scan:
 check-vt:
 	VT_INPUT=$(VT_LANE_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/vt_mix.tcl
 	VT_INPUT=$(VT_TOP_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/vt_mix.tcl
+
+# Both levels from their sign-off runs' layout and parasitics
+check-flat-timing:
+	$(CHECKS_RUN) checks/flat_sta.sh timing --top-out $(FLAT_TOP_OUT) --lane-out $(FLAT_LANE_OUT)
+
+check-clock-skew:
+	$(CHECKS_RUN) checks/flat_sta.sh skew --top-out $(FLAT_TOP_OUT) --lane-out $(FLAT_LANE_OUT)
+
+check-utilization:
+	UTIL_ODB=$(UTIL_LANE_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/utilization.tcl
+	UTIL_ODB=$(UTIL_TOP_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/utilization.tcl
+
+check-top-pins:
+	PINS_ODB=$(PINS_TOP_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/top_pins.tcl

@@ -1,0 +1,45 @@
+# Flat setup and hold of pme_top with every lane as its netlist, one mode and corner (sta)
+#
+# Run by checks/flat_sta.sh timing; the inputs are named in flat_load.tcl.
+
+source [file join [file dirname [info script]] flat_load.tcl]
+if {$alone} {
+    stop "flat timing needs the top's netlist and SPEF"
+}
+
+# Lane boundary: every port of every lane but the clock
+set boundary {}
+foreach lane $lanes {
+    foreach pin [get_pins -of_objects $lane] {
+        if {[get_property $pin name] ne "clk"} {
+            lappend boundary $pin
+        }
+    }
+}
+
+# Worst paths across a lane boundary
+foreach side {max min} {
+    report_checks -path_delay $side -through $boundary -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
+    report_checks -path_delay $side -through $boundary -sort_by_slack -fields {slew capacitance fanout} -digits 1
+}
+
+# Summary in ps
+set failed 0
+foreach {check side} {setup max hold min} {
+    set wns [worst_slack -$side]
+    set tns [total_negative_slack -$side]
+    puts [format "%-6s %-5s %-5s WNS %8.1f ps  TNS %12.1f ps" $::env(FLAT_MODE) $corner $check $wns $tns]
+    set crossing [lindex [find_timing_paths -path_delay $side -through $boundary -sort_by_slack -group_path_count 1] 0]
+    if {$crossing ne ""} {
+        puts [format "%-6s %-5s %-5s across a lane boundary %8.1f ps at %s" $::env(FLAT_MODE) $corner $check \
+            [sta::time_sta_ui [$crossing slack]] [get_full_name [$crossing pin]]]
+    }
+    if {$wns < 0} {
+        incr failed
+    }
+}
+if {$failed} {
+    puts "FLAT FAIL: $label has negative slack"
+    exit 1
+}
+puts "FLAT PASS: $label"
