@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per run that decided something.  Timing is at SS (0.63 V, 100 C)
+with 5% OCV, 10% on the typical-only SRAM views and 30 ps of setup
+uncertainty; hold at FF.  Before the clock tree, clocks are ideal and hold is
+only indicative.  Each record beside this file gives the tool's lines, the
+cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``lane-place-1``, first
+     - lane
+     - detailed placement
+     - +13.2
+     - 0
+     - -9.1
+     - 0 (scratch global route)
+     - not run
+     - 3,250 um2 cells, 48.9% of the free core
+   * - ``lane-place-1``, third
+     - lane
+     - detailed placement
+     - +18.2
+     - 0
+     - -9.2
+     - 0 (scratch global route)
+     - not run
+     - 3,250 um2 cells, 48.9% of the free core
+   * - ``top-place``, run 2
+     - top, real RTL and lane views
+     - detailed placement
+     - -58.9
+     - -1,163
+     - -5.2
+     - north band 0, south band 1 cell one track over
+     - not run
+     - 16,206 cells, 2,290 um2
+   * - ``top-place-standin``
+     - top, stand-in logic and lanes
+     - detailed placement
+     - -351
+     - -59,286
+     - +34.6
+     - not run
+     - not run
+     - 5,920 stand-in cells
