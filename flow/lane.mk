@@ -14,7 +14,8 @@ LANE_ORFS = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 	DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_THREADS) \
 	DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check lane-early lane-image lane-clean-floorplan lane-clean-place
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-early \
+	lane-image lane-routed-image lane-clean-floorplan lane-clean-place lane-clean-cts
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -29,7 +30,21 @@ lane-place: lane-floorplan
 lane-check: lane-place
 	taskset -c $(LANE_CPUS) openroad -exit -no_splash -threads $(LANE_THREADS) flow/check_floorplan.tcl
 
-lane-views: lane-place
+lane-cts: lane-place
+	$(LANE_ORFS) cts
+
+lane-grt: lane-cts
+	$(LANE_ORFS) grt
+
+lane-route: lane-grt
+	$(LANE_ORFS) route
+
+# Through fill, the final report and the GDS, then the views for the top
+lane-final: lane-route
+	$(LANE_ORFS) finish
+	flow/lane/write_views.sh
+
+lane-views:
 	flow/lane/write_views.sh
 
 lane-early: lane-place
@@ -38,8 +53,14 @@ lane-early: lane-place
 lane-image: lane-place
 	$(PYTHON_EXE) flow/lane/save_image.py $(LANE_RESULTS)/pme_lane_placed.def runs/lane_placed.png
 
+lane-routed-image:
+	$(PYTHON_EXE) flow/lane/save_image.py $(LANE_RESULTS)/6_final.def runs/lane_routed.png routed
+
 lane-clean-floorplan:
 	$(LANE_ORFS) clean_floorplan clean_place
 
 lane-clean-place:
 	$(LANE_ORFS) clean_place
+
+lane-clean-cts:
+	$(LANE_ORFS) clean_cts clean_route clean_finish

@@ -8,7 +8,7 @@ gds = "build/lane/results/asap7/pme_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/lane/pme_lane.func.sdc"]
+sdc = ["flow/lane/pme_lane.func.sdc", "flow/lane/pme_lane.scan_off.sdc"]
 
 [[mode]]
 name = "shift"

@@ -4,7 +4,9 @@
 # on scan_en and SI left open for the stitch after global placement. The
 # stock scan_replace does not handle this kit, and swapMaster refuses masters
 # with different pin sets, so each flop is rebuilt with its own name.
-# Instances that match SCAN_EXCLUDE (synchroniser stages) stay plain.
+# Instances that match SCAN_EXCLUDE (synchroniser stages) stay plain, and so
+# do the reset synchronisers' DFFASRHQN flops, since no scan flop of the kit
+# has an asynchronous reset.
 
 proc scan_replace_flops {} {
     set block [ord::get_db_block]
@@ -22,8 +24,13 @@ proc scan_replace_flops {} {
 
     set flops {}
     set kept 0
+    set reset_stages 0
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
+        if {[string match DFFASRHQN* $master_name]} {
+            incr reset_stages
+            continue
+        }
         if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavor]} {
             if {[regexp {^DFF} $master_name]} {
                 utl::error FLW 911 "scan: [$inst getName] is a $master_name, which has no scan twin"
@@ -67,7 +74,7 @@ proc scan_replace_flops {} {
         incr replaced
     }
 
-    utl::info FLW 913 "scan: $replaced flops replaced by SDFH, $kept kept as synchroniser stages"
+    utl::info FLW 913 "scan: $replaced flops replaced by SDFH, $kept kept as synchroniser stages, $reset_stages reset synchroniser flops kept"
     return $replaced
 }
 

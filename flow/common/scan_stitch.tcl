@@ -1,17 +1,77 @@
 # Scan chain stitching by location
 #
 # The scan flops are split at their median x into SCAN_CHAINS groups of equal
-# size (two: west and east). Each group is walked in vertical columns, up one
-# column and down the next, so a chain starts and ends near the south edge,
-# where scan_in[i] and scan_out[i] sit. SDFH has only QN, so each SI takes the
-# previous flop's QN and the chain inverts at every stage. Buffers at both
-# ports keep the ports off the flops. The RTL ties scan_out to 0, and that tie
-# is removed here.
+# size (two: west and east), or, where SCAN_CHAIN_CLOCKS lists clock ports,
+# into one group for each of those clocks, in that order. The chains take the
+# ports scan_in[i] and scan_out[i] from i = SCAN_CHAIN_FIRST (default 0) up.
+# Each group is walked in vertical columns, up one column and down the next,
+# so a chain starts and ends near the south edge. SDFH has only QN, so each SI
+# takes the previous flop's QN and the chain inverts at every stage. Buffers
+# at both ports keep the ports off the flops. The RTL ties scan_out to 0, and
+# that tie is removed here.
+
+# Clock port of a flop, traced back through buffers, inverters and clock gates
+proc scan_clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set driver_inst [$driver getInst]
+        set iterm NULL
+        if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+            set iterm [$driver_inst findITerm CLK]
+        } else {
+            foreach candidate [$driver_inst getITerms] {
+                if {[$candidate isInputSignal]} {
+                    if {$iterm ne "NULL"} {
+                        return {}
+                    }
+                    set iterm $candidate
+                }
+            }
+        }
+        if {$iterm eq "NULL"} {
+            return {}
+        }
+    }
+    return {}
+}
 
 proc scan_stitch_chains {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set chain_count $::env(SCAN_CHAINS)
+    set first_chain 0
+    if {[info exists ::env(SCAN_CHAIN_FIRST)]} {
+        set first_chain $::env(SCAN_CHAIN_FIRST)
+    }
+    set clocks {}
+    if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
+        set clocks $::env(SCAN_CHAIN_CLOCKS)
+    }
+    if {[llength $clocks]} {
+        set chain_count [llength $clocks]
+        if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) != $chain_count} {
+            utl::error FLW 925 "scan: SCAN_CHAINS is $::env(SCAN_CHAINS) but SCAN_CHAIN_CLOCKS lists $chain_count clocks"
+        }
+    } else {
+        set chain_count $::env(SCAN_CHAINS)
+    }
     set column_width [expr {int(10.0 * [$block getDbUnitsPerMicron])}]
 
     set flops {}
@@ -33,14 +93,38 @@ proc scan_stitch_chains {} {
         utl::error FLW 922 "scan: buffer $::env(SCAN_PORT_BUFFER) is not loaded"
     }
 
+    # Groups by clock, or by x
     set flops [lsort -integer -index 0 $flops]
-    set per_chain [expr {double([llength $flops]) / $chain_count}]
+    set groups {}
+    if {[llength $clocks]} {
+        foreach clock $clocks {
+            dict set groups $clock {}
+        }
+        foreach flop $flops {
+            set clock [scan_clock_port [lindex $flop 2]]
+            if {![dict exists $groups $clock]} {
+                utl::error FLW 926 "scan: [[lindex $flop 2] getName] is clocked by '$clock', which is not in SCAN_CHAIN_CLOCKS"
+            }
+            dict lappend groups $clock $flop
+        }
+        set groups [dict values $groups]
+    } else {
+        set per_chain [expr {double([llength $flops]) / $chain_count}]
+        for {set index 0} {$index < $chain_count} {incr index} {
+            set first [expr {int(round($index * $per_chain))}]
+            set last [expr {int(round(($index + 1) * $per_chain)) - 1}]
+            lappend groups [lrange $flops $first $last]
+        }
+    }
     set lengths {}
+    set ports {}
 
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set first [expr {int(round($chain * $per_chain))}]
-        set last [expr {int(round(($chain + 1) * $per_chain)) - 1}]
-        set group [lrange $flops $first $last]
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set chain [expr {$first_chain + $index}]
+        set group [lindex $groups $index]
+        if {[llength $group] == 0} {
+            utl::error FLW 927 "scan: chain $chain has no flops"
+        }
 
         # Columns, walked up and down in turn
         set columns {}
@@ -111,12 +195,14 @@ proc scan_stitch_chains {} {
         $out_buffer setPlacementStatus PLACED
 
         lappend lengths [llength $order]
+        lappend ports $chain
         utl::info FLW 924 "scan: chain $chain has [llength $order] flops, from [$head getName] to [$previous getName]"
     }
 
     set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
     puts $report "chains $chain_count"
     puts $report "lengths $lengths"
+    puts $report "ports $ports"
     close $report
 }
 

@@ -76,3 +76,17 @@ export POST_DETAIL_PLACE_TCL = flow/lane/post_detail_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Clock tree
+# Timing repair after the tree runs in the hook, once the SDC has been read
+# again against the built tree.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/lane/pre_cts.tcl
+export POST_CTS_TCL = flow/lane/post_cts.tcl
+export LANE_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# SRAM clock ahead of the register mean at the slow corner, in ps
+export LANE_SRAM_CLOCK_ADVANCE = 60
+# Flat timing at the top reads block hold a few ps worse than here.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

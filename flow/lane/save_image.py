@@ -1,4 +1,4 @@
-"""Placed lane picture from its DEF, drawn by KLayout."""
+"""Lane picture from its placed or routed DEF, drawn by KLayout."""
 import os
 import sys
 
@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, image = sys.argv[1], sys.argv[2]
+routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lefs = [os.path.join(platform, name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
@@ -24,6 +25,10 @@ view.max_hier()
 
 # Cells by their M1, macros by their M4 obstruction, pins on M5 and M6
 shown = {"M1": "#4060a0", "M4": "#d08020", "M5.PIN": "#c02020", "M6.PIN": "#20a020", "OUTLINE": "#000000"}
+# Routed: signal wires by layer over the cells
+if routed:
+    shown = {"M1": "#b0c0e0", "M2": "#6080c0", "M3": "#60a060", "M4": "#d08020", "M5": "#c04040",
+             "M6": "#a040a0", "OUTLINE": "#000000"}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

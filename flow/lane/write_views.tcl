@@ -12,13 +12,35 @@ foreach lib_file $::env(LANE_VIEW_LIBS) {
     read_liberty $lib_file
 }
 read_db $::env(LANE_VIEW_ODB)
-read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Routed wires are extracted, a placed database is estimated
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+set ::clock_tree_built $routed
+read_sdc $::env(LANE_SDC)
+if {$routed} {
+    set_propagated_clock [all_clocks]
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name pme_lane_$corner -cell_name pme_lane $views/pme_lane_$corner.lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/pme_lane.lef
+    if {$routed} {
+        write_spef $views/pme_lane.spef
+    }
 }

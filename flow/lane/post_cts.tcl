@@ -1,0 +1,201 @@
+# Clock tree: SRAMs back on the tree, port budgets from the built tree, repair
+source flow/common/checks.tcl
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean register latency (ps) at each corner, SRAMs left out
+proc lane_register_latency {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set latency {}
+    dict for {corner seconds} $means {
+        dict set latency $corner [expr {$seconds * 1e12}]
+    }
+    return $latency
+}
+
+# Slow-corner arrival (ps) of the rising clock at a pin
+proc lane_arrival {pin_name corner} {
+    sta::worst_slack_cmd max
+    set pin [get_pins $pin_name]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk $corner]} {
+        return {}
+    }
+    return [expr {[dict get $arrivals clk $corner] * 1e12}]
+}
+
+# Buffered nets of the register tree, from the clock port down. Nets behind
+# a clock gate are left out, so that an SRAM never stops with a gate.
+set tree_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|CLKBUF|HB)} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+
+set latency [lane_register_latency]
+set slow_corner [lindex [dict keys $latency] 0]
+foreach corner [dict keys $latency] {
+    if {[string match *slow* $corner]} {
+        set slow_corner $corner
+    }
+}
+set register_slow [dict get $latency $slow_corner]
+utl::info FLW 962 [format "clock tree: register latency %s" [dict map {corner ps} $latency {format %.1f $ps}]]
+
+# Each SRAM gets its own buffer near its clock pin, fed from the tree net
+# whose arrival is nearest the register mean less the advance. Clocking the
+# SRAMs ahead of the registers that drive them covers most of their 50 ps
+# hold, and the read path gains the same time.
+set advance $::env(LANE_SRAM_CLOCK_ADVANCE)
+set buffer_delay 20.0
+set buffer_master [[ord::get_db] findMaster $::env(LANE_SRAM_CLOCK_BUFFER)]
+if {$buffer_master eq "NULL"} {
+    utl::error FLW 963 "clock tree: buffer $::env(LANE_SRAM_CLOCK_BUFFER) is not loaded"
+}
+
+set candidates {}
+foreach net $tree_nets {
+    set driver_x {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found driver_x driver_y
+            set arrival [lane_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $slow_corner]
+        }
+    }
+    if {$driver_x eq {}} {
+        set bterm [$block findBTerm clk]
+        lassign [$bterm getFirstPinLocation] found driver_x driver_y
+        set arrival 0.0
+    }
+    if {$arrival ne {}} {
+        lappend candidates [list $net $arrival $driver_x $driver_y]
+    }
+}
+
+# Tree net for one SRAM: arrival plus the buffer and its wire nearest the
+# target, with a small penalty for distance from the SRAM's clock pin
+proc lane_pick_net {candidates pin_x pin_y target extra} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate net arrival x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set score [expr {abs($arrival + $extra - $target) + 0.2 * $distance}]
+        if {$best eq {} || $score < [lindex $best 0]} {
+            set best [list $score $net $arrival]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+set target [expr {$register_slow - $advance}]
+set buffers {}
+set index 0
+foreach entry $::lane_sram_clocks {
+    lassign $entry inst clock_pins
+    set clock_pin [$inst findITerm [lindex $clock_pins 0]]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    lassign [lane_pick_net $candidates $pin_x $pin_y $target $buffer_delay] net arrival
+
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    set buffered [odb::dbNet_create $block "sram_clock_$index"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach pin $clock_pins {
+        [$inst findITerm $pin] connect $buffered
+    }
+
+    # Just outside the macro's halo, level with its clock pin
+    set box [$inst getBBox]
+    set step [expr {int(3.0 * $dbu)}]
+    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $step : [$box xMax] + $step}]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend buffers [list $inst $buffer $arrival [lindex $clock_pins 0]]
+    incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The buffer and its wire take more than the estimate, and differently for
+# each SRAM. Each is measured once and moved to the net that then meets the
+# target.
+foreach entry $buffers {
+    lassign $entry inst buffer arrival pin
+    set clock_pin [$inst findITerm $pin]
+    set measured [lane_arrival "[$inst getName]/$pin" $slow_corner]
+    set extra [expr {$measured - $arrival}]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    lassign [lane_pick_net $candidates $pin_x $pin_y $target $extra] net new_arrival
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    utl::info FLW 964 [format "clock tree: %s from %s (tree %.1f ps, buffer and wire %.1f ps, target %.1f)" \
+        [$inst getName] [$net getName] $new_arrival $extra $target]
+}
+estimate_parasitics -placement
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
+
+# Flow only: scan_en is held low in functional mode and shift runs at 10 ns,
+# so its 1 ns setup to the clock gates binds nothing. Its hold stays, so that
+# shift paths are repaired.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+proc lane_clock_report {title} {
+    puts "Lane clock tree, $title"
+    set latency [lane_register_latency]
+    dict for {corner ps} $latency {
+        puts [format "  register latency %-6s %6.1f ps" $corner $ps]
+    }
+    foreach entry $::lane_sram_clocks {
+        lassign $entry inst clock_pins
+        set pin [lindex $clock_pins 0]
+        set line "  [$inst getName]/$pin"
+        dict for {corner ps} $latency {
+            set arrival [lane_arrival "[$inst getName]/$pin" $corner]
+            append line [format "  %s %.1f ps (%+.1f)" $corner $arrival [expr {$arrival - $ps}]]
+        }
+        puts $line
+    }
+    report_clock_skew -digits 1
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+}
+lane_clock_report "before repair"
+
+# Setup and hold repair after the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+lane_clock_report "after repair"
+
+set timing_report $::env(REPORTS_DIR)/lane_cts_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $timing_report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
