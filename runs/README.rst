@@ -37,6 +37,42 @@ cause and the fix.
      - 0 (scratch global route)
      - not run
      - 3,250 um2 cells, 48.9% of the free core
+   * - ``lane-route-1``, placement
+     - lane, changed event FIFO
+     - detailed placement
+     - +67.3
+     - 0
+     - -6.7
+     - not run
+     - not run
+     - 23,051 cells with taps, 3,296 um2
+   * - ``lane-route-1``, clock tree
+     - lane
+     - clock tree and repair
+     - +31.5
+     - 0
+     - +9.9
+     - not run
+     - not run
+     - 25,129 cells with taps
+   * - ``lane-route-1``, global route
+     - lane
+     - global route
+     - +8.8
+     - 0
+     - +10.0
+     - 0 on every layer
+     - not run
+     - 25,167 cells with taps, 3,528 um2, 53.1%
+   * - ``lane-route-1``, final
+     - lane
+     - detailed route, fill, GDS
+     - +24.6
+     - 0
+     - +2.7 (flow); -0.014 at sign-off
+     - 0
+     - 0 router markers
+     - 25,167 cells with taps, 3,528 um2
    * - ``top-place``, run 2
      - top, real RTL and lane views
      - detailed placement

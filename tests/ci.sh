@@ -39,7 +39,7 @@ signoff_step() {
 
 step model      python3 model/pme_model.py --self-test
 step cases      bash -c 'python3 tests/cases/generate.py && git diff --exit-code --stat -- tests/cases'
-step function   signoff_step build/ci/function.verdict signoff run signoff/pme_top.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function   signoff_step build/ci/function.verdict signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step lane-place make lane-place
 step lane-check make lane-check
 step lane-early signoff_step build/ci/lane-early.verdict signoff run signoff/pme_lane.toml --early build/lane/pme_lane_placed.odb --out build/signoff/ci-lane-early
