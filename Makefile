@@ -27,3 +27,7 @@ mutants:
 	signoff run signoff/pme_top.toml --only mutants --out build/signoff/mutants
 
 early: lane-early top-early
+
+# Every level from a clean checkout to GDS, then sign-off and own checks; outside CI
+signoff:
+	flow/signoff.sh

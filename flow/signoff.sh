@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Rebuild every level from this checkout to GDS, then run sign-off and the
+# project's own checks. Takes hours; every step runs, and the exit status
+# says whether any failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff-all
+
+failed=""
+
+run() {
+    local name="$1"
+    shift
+    echo "== $name"
+    if ! "$@" >"build/signoff-all/$name.log" 2>&1; then
+        failed="$failed $name"
+        echo "   FAIL, see build/signoff-all/$name.log"
+    fi
+    tail -1 "build/signoff-all/$name.log"
+}
+
+# lane: routed database, ECO, views
+run lane-build    make lane-final
+run lane-eco      make lane-eco
+run lane-views    make lane-views
+run lane-signoff  signoff run signoff/pme_lane.toml --out build/lane/signoff
+
+# top: on the lane's final views
+run top-build     make top-final
+run top-signoff   signoff run signoff/pme_top.toml --out build/top/signoff
+
+# the project's own checks
+run checks        make -k checks
+
+if [ -n "$failed" ]; then
+    echo "signoff: failed:$failed"
+    exit 1
+fi
+echo "signoff: every step passed"

@@ -9,13 +9,16 @@ four-context node fetch pipeline over 1,024 nodes in four 256x128 SRAM banks.
 The host loads the automaton and reads counters over APB on its own clock.
 
 The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
-and placed eight times, and the top `pme_top`. It is not signed off yet.
+and placed eight times, and the top `pme_top`. It is not signed off: the lane
+has been routed and run through most of sign-off, and the top is placed and
+being taken through its clock tree and routing.
 
-![placed lane](runs/lane_placed.png)
+![routed lane](runs/lane_routed.png)
 
-The placed lane, 110.9 x 121.8 um: the four node banks along the south edge
-with the fetch pipeline's channel between B1 and B2, the segment buffer and
-flow memory along the north edge (run lane-place-1).
+The routed lane, 110.9 x 121.8 um (run lane-route-1): the four node banks
+along the south edge with the fetch pipeline's channel between B1 and B2,
+the segment buffer halves over B1 and B2 and the flow memory at the
+north-west corner. The placed top is in `runs/top_placed.png`.
 
 ## Targets and measured figures
 
@@ -23,35 +26,54 @@ flow memory along the north edge (run lane-place-1).
 |---|---|---|---|
 | sustained throughput per lane (`lane_gbps`) | at least 4.0 Gb/s | 5.87 Gb/s (46.96 Gb/s over 8 lanes) | testbench test=workload |
 | peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 7.88 Gb/s (63.02 Gb/s over 8 lanes) | testbench test=peak |
+| worst case, one failure hop per byte | one byte in two cycles | 0.512 bytes a cycle per lane | testbench test=worst |
 | packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | testbench test=packet |
-| worst case, one failure hop per byte | one byte in two cycles | 0.512 bytes a cycle | testbench test=worst |
-| lane setup WNS at SS, placed | within 50 ps of 1.0 ns | +18.2 ps, TNS 0 | runs/lane-place-1.rst |
-| lane cells at synthesis | about 24,000 | 21,847 | runs/lane-place-1.rst |
-| lane utilization | 52% at synthesis | 44.1% (the macro floor wins), 48.9% placed | runs/lane-place-1.rst |
-| top's own cells at synthesis | about 16,000 | 13,383 | runs/top-place-standin.rst |
-| SLVT share of cells | at most 32% | lane 9.2% at synthesis, 3.9% placed | runs/lane-place-1.rst |
+| lane setup at SS, routed, flow | 1.0 ns | WNS +24.6 ps, TNS 0 | runs/lane-route-1.rst |
+| lane setup and hold, sign-off | no negative slack | setup met at SS, FF, TT; hold misses by 0.014 ps on one scan-in path at FF | runs/lane-route-1.rst |
+| top setup at SS, placed | within 50 ps of 1.0 ns | WNS +18.3 ps, TNS 0 | runs/top-place.rst, run 6 |
+| lane cells at synthesis | about 24,000 | 21,884 | runs/lane-route-1.rst |
+| top's own cells at synthesis | about 16,000 | 13,383 | runs/synthesis-1.rst |
+| placed cells, 8 lanes and the top | about 208,000 | about 201,000 with taps | runs/synthesis-1.rst |
+| lane utilization | 52% at synthesis | 44.1% (the macro floor wins), 53.1% routed | runs/lane-place-1.rst, lane-route-1.rst |
+| SLVT share of cells | at most 32% | lane 9.2% at synthesis, top 9.3% placed | runs/lane-place-1.rst, top-place.rst |
+| lane router violations and overflow | none | 0 and 0 | runs/lane-route-1.rst |
 | line and branch coverage | 90% | 97.7% lines, 98.5% branches | signoff --only coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff --only mutants |
 
-The figures come from commit c0ffee0 (see "State" below); the throughput
-figures rest on the SRAM models in `macros/`, and the timing figures on the
-typical-only SRAM views with a 10% derate, so both are estimates.
+The figures rest on the RTL at commit a5d1c6e (RTL freeze) and on the flow
+as committed with each run record. The throughput figures rest on the SRAM
+models in `macros/`, and the timing figures on the typical-only SRAM views
+with a 10% derate, so both are estimates.
 
 ## State
+
+RTL freeze is declared at commit a5d1c6e. A later RTL change needs a reason
+from a report, a review finding or a failing test.
 
 Closed:
 
 - Specification, interface and review table (`doc/`).
 - Reference model (`model/`) and generated test cases (`tests/cases/`).
-- The whole RTL at full size (`rtl/`), eight lanes, 56 SRAMs.
-- The self-checking testbench (`tb/`), ten runs, all passing on the RTL.
+- The whole RTL at full size (`rtl/`): eight lanes, 56 SRAMs, `LANES` = 8.
+- The self-checking testbench (`tb/`), eleven runs, all passing on the RTL,
+  with coverage and mutants in CI.
 - SDC for both modes at both levels (`flow/lane/`, `flow/top/`).
-- The lane placed at 1.0 GHz with scan flops and clock gates.
+- Both levels placed at 1.0 GHz with scan flops and clock gates, within the
+  50 ps margin at SS.
+- The lane's clock tree, routing, GDS and hand-off views.
 
-Open:
+Open, with what stands in signoff/pending:
 
-- The top placed on the lane's abstract.
-- Clock trees, routing, GDS and sign-off at both levels.
+- The lane's sign-off: one hold miss of 0.014 ps on scan_in[0] at FF, fixed
+  by a scripted ECO on the routed database that is still being run; the
+  first whole run was cut off after the timing checks, so drc, power, ir,
+  gatesim and the lane's own coverage and mutants have not given a verdict.
+- The top's clock tree, routing, GDS and sign-off.
+- The project's own checks on final netlists and parasitics (flat timing,
+  skew and insertion across the hierarchy, scan shift through every chain
+  of the final netlists). They are written and seen to fail on bad inputs
+  (`checks/README.rst`), and have run only on placed or partial data.
+- The change order (ECO) has not been started.
 
 ## Layout of the repository
 
@@ -83,5 +105,11 @@ It runs the model's self-test, checks that the generated cases are current,
 runs `signoff run --only lock,design,bench,mutants` on the top, takes the
 lane through placement and holds it to the floorplan targets, and runs
 `signoff run --early` on the placed lane and on the top's synthesized
-netlist. Other targets: `make lane-place`, `make top-place`, `make checks`,
-`make cases`.
+netlist. Other targets: `make lane-place`, `make lane-final`, `make top-place`,
+`make checks`, `make cases`, and `make signoff`, which rebuilds every level
+from a clean checkout to GDS and runs the sign-off command and the project's
+own checks (hours; outside CI).
+
+`signoff` is the sign-off command installed on this machine; the project
+needs it, and only its SIGNOFF PASS counts as signed off. The project's own
+scripts in `checks/` cover only what it does not measure.
