@@ -51,6 +51,27 @@ Runs
      - 197
      - -5.1
      - not counted
+   * - 4: register at the root's output (``u_merge_root_out``), guides of run 2
+     - detailed placement
+     - -54.7
+     - -91.6
+     - 2
+     - -5.3
+     - 15,953
+   * - 5: run 4 with scan flops and chains 16 and 17, no rows in the channels
+     - detailed placement
+     - -61.0
+     - -94.0
+     - 2
+     - +0.5
+     - 16,208 before the tree
+   * - 6: run 5 with rows kept in the channels within 15 um of each band
+     - detailed placement
+     - +18.3
+     - 0
+     - 0
+     - 0.0
+     - 16,208 before the tree
 
 The hold figures are the input registers of the segment port before any hold
 repair, with ideal clocks.
@@ -129,6 +150,46 @@ recover the 59 ps of run 2, and the design review's estimate of this wire
 RTL fix is a register at the root's output (out_data and out_valid), so that
 neither select crosses the wire.
 
+Run 4 has the RTL fix: the root's pick is registered at the south centre in
+``u_merge_root_out``, so the east stage's ready and the root's grant no longer
+cross the strip in one cycle. No path of the merge tree fails. Two endpoints
+remain, both in the core-side register read-back, 4.7 ps beyond the -50 ps
+that we allow at placement::
+
+  u_registers.address[9]$_DFFE_PP_/QN       60.0
+  place6036/Y (BUFx6f, fanout 25)          755.5
+  _17617_/Y (OAI22x1, 15.5 fF, slew 277)   879.9
+  u_registers.response_rdata[21]/D         998.0   slack -54.7
+
+The OAI22x1 drives a long wire with a 277 ps slew, which the placement's
+``repair_design`` leaves alone. This is a sizing repair for the timing repair
+after the clock tree, not a structural fault.
+
+Run 6 is the placement that the tree and routing start from. Its setup meets
+at placement, with the root-to-east handshake placed so that the shared gate
+stays at the root.
+
+Run 5 adds the top's scan (3,588 flops swapped for SDFH after floorplan, a
+3,507-flop chain on ``clk`` and an 81-flop chain on ``pclk``) and takes the
+rows out of the channels between lanes (see Congestion). Its setup figure
+leaves out ``scan_en``, which is 0 in functional mode: its 1 ns bound to the
+3,588 scan enables failed by up to 137.8 ps and binds nothing, since shift runs
+at 10 ns. The flow keeps its hold. The read-back path of run 4 now meets, and
+the worst path is the handshake between ``u_merge_root_out`` and the east
+stage again, in a new form::
+
+  u_merge_root_out.head_valid/QN            83.3
+  _16857_/Y (NOR2x2, east end)             447.7
+  wire8666/Y (BUFx16f, back to the root)   819.9
+  u_merge_root_out.spare_valid/D           991.2   slack -61.0
+
+Both ends of the 500 um wire are now registers, so each of the two handshake
+signals need cross it only once. Synthesis computes the transfer (valid and the
+east stage's registered ready) in one gate that both ends read, though, and the
+placer puts it at the east end. A copy of that gate at each end removes the
+return trip. Timing repair after the tree can clone the gate; if it does not,
+we duplicate it in the netlist before placement.
+
 ``scan_en`` to lane 7 missed its one-period bound by 23 ps in run 1, since the
 pin stood at the west end of the south edge. ``scan_en`` and ``scan_mode`` now
 stand just west of the central keep-out, and the path has 50.8 ps to spare.
@@ -155,7 +216,32 @@ to five::
   [INFO FLW-0934] lanes 11.07 to 132.84 um: 428 overflowing gcells, overflow 428
 
 Run 3 gave the same picture (no overflow in either band, 955 gcells over the
-lanes). Both bands route: the north band is clear, and the south band has one gcell one
+lanes). Its markers are all horizontal: five nets (``net6637``, ``net8326``,
+``_01670_`` and two more) run at mid-height across up to three lanes, 191
+gcells each, with a capacity of 0. Their cells stood in the channels between
+the lanes, 611 of them between the bands, where a cell reaches another channel
+or an end only through a band, because over a lane the horizontal layers are
+the lane's and M7 is vertical.
+
+Run 5 took every row out of the channels. The horizontal overflow over the
+lanes went, but the cells that had stood there crowded the south band at the
+merge leaves (253 overflowing gcells, overflow 567). Run 6 keeps the rows
+within 15 um of each band and cuts the rest (339 rows keep only their ends),
+which leaves 16 gcells over in the south band.
+
+The vertical overflow of run 2 stays in both runs: eight nets, each between
+two of ``repair_design``'s long-wire repeaters placed straight below and
+above a lane, cross the lane on M3 with a capacity of 0 (1,498 on M3 and 214
+on M5 in run 6) while M7 carries 13 units in the whole die. A probe with M3
+and M5 closed everywhere sent 87,000 units to M7 and still found a capacity
+of 0 on M7 over every lane, and removing the top's M7 straps changed nothing.
+So the global router gives M7 no capacity over the lanes, although the lane's
+abstract obstructs only M1 to M6. Read against a copy of the abstract without
+its M6 obstruction, the same placement got M7 over the lanes (the router's M7
+resources rose from 955,079 to 2,709,665), so the router closes the layer above
+a macro's obstruction. With its full 30 rip-up passes after the clock tree, the
+router took these nets through the channels instead (M3 and M5 overflow 0),
+as recorded in the first routing record. Both bands route: the north band is clear, and the south band has one gcell one
 track over (capacity 20, usage 21, at x = 685 um). The 428 overflowing gcells
 lie over the lanes, on M3 and M5 where the lanes leave no capacity, and come
 from a few nets that cross a lane from band to band while M7, the only layer
@@ -184,9 +270,12 @@ Figures
 Not run or not checked
 ----------------------
 
-Clock tree, timing repair, detailed routing and the grid's drop were not run.
-Hold is before repair. The placed database of run 2 was kept aside; the
-flow's work area holds run 3 until the next ``make top-place``. The lane's
-typical view (``pme_lane_typ.lib``) was not yet written, so the sign-off early
-run on the real views stopped at the typical corner; with a typical view
-written by the lane's own view script it gave SIGNOFF PARTIAL.
+Runs 5 and 6 were placed with the lane's placement views; the routed views,
+whose abstract is the same file, arrived after placement, and the clock tree
+onwards use them.
+
+Hold at placement is before repair. The placed databases of runs 4, 5 and 6
+are kept under ``build/top-place-run4`` to ``build/top-place-run6``, and the
+flow's work area holds run 6. The sign-off early run on the clock-tree database
+of run 6, with the routed lane views, gave SIGNOFF PARTIAL with lock,
+placement (taps), exceptions, constrained and sdc passing.

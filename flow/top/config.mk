@@ -14,6 +14,8 @@ PME_TOP_RTL ?= $(sort $(wildcard rtl/pme_top*.v)) rtl/pme_sync.v rtl/pme_reset_s
 export VERILOG_FILES  = $(PME_TOP_RTL)
 export CORNER         = WC
 export SDC_FILE       = $(TOP_DIR)/pme_top.func.sdc
+# ORFS drops SDC_FILE after synthesis, so the hooks read TOP_SDC.
+export TOP_SDC        = $(TOP_DIR)/pme_top.func.sdc
 export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
@@ -40,11 +42,17 @@ endif
 # north band.
 export DIE_AREA             = 0 0 1100.088 150.12
 export CORE_AREA            = 1.08 1.08 1099.008 149.04
-export POST_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export PDN_TCL              = $(TOP_DIR)/pdn.tcl
+
+# Scan: the top's own two chains, clk then pclk, after the lanes' chains. The
+# synchroniser stages stay plain flops.
+export SCAN_CHAIN_CLOCKS = clk pclk
+export SCAN_EXCLUDE      = *_sync.stage1* *_sync.stage2*
+export SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 
 # Placement
 export GPL_TIMING_DRIVEN      = 1
@@ -54,11 +62,41 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/post_global_place.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
+# Clock tree: the tree builder balances the top's registers, and the hooks hang each
+# lane on it by the insertion delay in the lane's timing view. Timing repair after
+# the tree runs in the hook, once the SDC has been read again against the built tree.
+# Wider register clusters and 120 um between buffers keep the strip's tree shallow:
+# with the stock settings it was 13 buffers deep and 670 ps long.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -root_buf BUFx12_ASAP7_75t_L \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+                  -distance_between_buffers 120
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
+export TOP_LANE_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
+export TOP_CLOCK_DELAY_BUFFER = BUFx12_ASAP7_75t_L
+export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
+
 # Routing: signals on M1 to M7 only; M8 and M9 carry the grid
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+# The floorplan stores the router's layer settings; the global route stage sets
+# them again, so that a change needs no new floorplan.
+export FASTROUTE_TCL         = $(TOP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/fastroute.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# The lane's layout is merged into the GDS once the lane is routed; before that the
+# merge stops on the empty lane. The lane's SRAMs have no layout of their own.
+ifneq ($(wildcard $(LANE_VIEWS)/pme_lane.gds),)
+export ADDITIONAL_GDS = $(LANE_VIEWS)/pme_lane.gds
+endif
+export GDS_ALLOW_EMPTY = fake.*
 
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

@@ -62,6 +62,38 @@ foreach entry $lanes {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
 }
 
+# Channels: rows only near the bands. Over a lane the only free layer is M7, which is
+# vertical, so a cell in the middle of a channel reaches another channel or an end
+# only through a band, and the global router crossed the lanes instead. The rows near
+# each band relieve it, and the south band's merge leaves stand there. Rows in the
+# middle keep only their two ends; placement blockages there stopped global placement
+# (GPL-0304).
+set channel_reach 15.0
+set channel_ly [expr {round(($row_y + $channel_reach) * $dbu)}]
+set channel_uy [expr {round(($row_top - $channel_reach) * $dbu)}]
+set west_lx [[[lindex $lanes 0 1] getBBox] xMin]
+set east_ux [[[lindex $lanes end 1] getBBox] xMax]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_ly || [$box yMax] > $channel_uy} continue
+  if {[$box xMin] >= $west_lx || [$box xMax] <= $east_ux} continue
+  lappend middle_rows [list $row [$row getName] [$row getSite] [$row getOrient] [$row getSpacing] \
+    [$box xMin] [$box yMin] [$box xMax]]
+}
+foreach entry $middle_rows {
+  lassign $entry row name site orient spacing lx ly ux
+  odb::dbRow_destroy $row
+  set west_sites [expr {($west_lx - $lx) / $spacing}]
+  set east_x [expr {$lx + (($east_ux - $lx + $spacing - 1) / $spacing) * $spacing}]
+  set east_sites [expr {($ux - $east_x) / $spacing}]
+  odb::dbRow_create $block ${name}_west $site $lx $ly $orient HORIZONTAL $west_sites $spacing
+  odb::dbRow_create $block ${name}_east $site $east_x $ly $orient HORIZONTAL $east_sites $spacing
+  incr cut
+}
+utl::info FLW 907 [format "Channels: %d rows kept only at the ends, from %.2f to %.2f um" \
+  $cut [expr {$channel_ly / double($dbu)}] [expr {$channel_uy / double($dbu)}]]
+
 # ECO reserve: free rows at the south centre, beside the merge root. The blockage is soft,
 # so that the rows keep their taps and pass the placement check; global placement keeps
 # cells out of it. The ECO finds it by its property and removes it before it places the

@@ -28,13 +28,19 @@ set_io_pin_constraint -pin_names [port_names {evt_*}] -region right:*
 set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region left:*
 
 # Scan: south, clear of the central 300 um that the ECO's event pins take. Each lane's
-# chains sit on its own side of the centre; the top's pclk chain goes west with the APB.
+# chains sit on its own side of the centre, and the top's pclk chain goes west with the
+# APB. The top's clk chain is stitched from west to east along the strip, so its input
+# stands west and its output east.
 set lanes [llength [get_cells -filter "ref_name == pme_lane" *]]
 set chains [expr {2 * $lanes + 2}]
+set core_chain [expr {2 * $lanes}]
 set west {}
 set east {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  if {$chain < $lanes || $chain == $chains - 1} {
+  if {$chain == $core_chain} {
+    lappend west "scan_in\[$chain\]"
+    lappend east "scan_out\[$chain\]"
+  } elseif {$chain < $lanes || $chain == $chains - 1} {
     lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
   } else {
     lappend east "scan_in\[$chain\]" "scan_out\[$chain\]"

@@ -5,6 +5,10 @@ load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 set reports $::env(TOP_REPORT_DIR)
 
+# Flow only: scan_en is 0 in functional mode and shift runs at 10 ns, so its 1 ns
+# bound to every scan flop binds nothing. Its hold stays.
+set_false_path -setup -from [get_ports scan_en]
+
 # Summary over both corners; the paths below name theirs
 report_worst_slack -max -digits 1
 report_tns -digits 1
