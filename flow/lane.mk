@@ -15,7 +15,7 @@ LANE_ORFS = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 	DONT_USE_CELLS='$(LANE_DONT_USE)'
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-early \
-	lane-image lane-routed-image lane-clean-floorplan lane-clean-place lane-clean-cts
+	lane-eco lane-image lane-routed-image lane-clean-floorplan lane-clean-place lane-clean-cts
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -44,8 +44,29 @@ lane-final: lane-route
 	$(LANE_ORFS) finish
 	flow/lane/write_views.sh
 
+# Hand-off views from the ECO stage, the lane's final database
 lane-views:
-	flow/lane/write_views.sh
+	flow/lane/write_views.sh $(LANE_ECO)
+
+# ECO stage on the routed database, as the ORFS variant eco: delay cells,
+# incremental route and fill in eco.tcl, then the final report and the GDS
+LANE_ECO = $(LANE_WORK)/results/asap7/pme_lane/eco
+LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=eco
+
+$(LANE_RESULTS)/6_final.odb:
+	$(MAKE) lane-final
+
+lane-eco: $(LANE_RESULTS)/6_final.odb
+	mkdir -p $(LANE_ECO)
+	rm -f $(LANE_ECO)/6_*
+	cp $(LANE_RESULTS)/6_1_fill.sdc $(LANE_ECO)/6_1_fill.sdc
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO)/6_final.sdc
+	cp $(LANE_RESULTS)/pme_lane.pins $(LANE_ECO)/pme_lane.pins
+	$(LANE_ECO_ORFS) LANE_ECO_ODB=$(LANE_RESULTS)/6_final.odb LANE_ECO_SIGNOFF=$(LANE_WORK)/signoff \
+		RUN_SCRIPT=flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(LANE_ECO)/6_1_fill.odb
+	$(LANE_ECO_ORFS) do-6_report do-gds
+	flow/lane/write_views.sh $(LANE_ECO)
 
 lane-early: lane-place
 	signoff run signoff/pme_lane.toml --early $(LANE_WORK)/pme_lane_placed.odb --out $(LANE_WORK)/signoff-early

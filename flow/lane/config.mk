@@ -90,3 +90,9 @@ export LANE_SRAM_CLOCK_ADVANCE = 60
 # Flat timing at the top reads block hold a few ps worse than here.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# ECO on the routed database
+# The hold margin covers the small difference between this session's
+# libraries and sign-off's own.
+export LANE_ECO_HOLD_MARGIN = 5
+export LANE_ECO_DELAY_CELL = BUFx2_ASAP7_75t_L

@@ -1,10 +1,11 @@
 #!/bin/sh
 # Lane views for the top: abstract LEF, a timing model a corner, netlist, SPEF, SDC, pin order, GDS
+# Usage: write_views.sh [RESULTS], the stage's results folder (default: the base flow's)
 set -e
 
 work=build/lane
 views=$work/views
-results=$work/results/asap7/pme_lane/base
+results=${1:-$work/results/asap7/pme_lane/base}
 odb=${LANE_VIEW_ODB:-$results/6_final.odb}
 orfs="make --no-print-directory -s -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$work"
 extra_libs=$($orfs print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: *//')

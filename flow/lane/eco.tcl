@@ -1,0 +1,203 @@
+# Lane ECO on the routed database: delay cells on the last hold misses
+
+set results $::env(RESULTS_DIR)
+set hold_margin $::env(LANE_ECO_HOLD_MARGIN)
+set delay_cell $::env(LANE_ECO_DELAY_CELL)
+set modes [list \
+    func [list $::env(LANE_SDC) flow/lane/pme_lane.scan_off.sdc] \
+    shift [list flow/lane/pme_lane.shift.sdc]]
+
+# Libraries and database
+define_corners slow fast
+foreach lib_file $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib_file
+}
+foreach lib_file $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib_file
+}
+read_db $::env(LANE_ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc extract {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
+
+# Parasitics: sign-off's own extraction, if its last run read this database
+proc same_file {first second} {
+    if {![file exists $first] || [file size $first] != [file size $second]} {
+        return 0
+    }
+    set contents {}
+    foreach name [list $first $second] {
+        set channel [open $name rb]
+        lappend contents [read $channel]
+        close $channel
+    }
+    return [string equal {*}$contents]
+}
+
+set signoff $::env(LANE_ECO_SIGNOFF)
+set slow_spef $signoff/parasitics/SS.spef
+set fast_spef $signoff/parasitics/FF.spef
+if {[file exists $slow_spef] && [file exists $fast_spef]
+    && [same_file $signoff/layout/final.odb $::env(LANE_ECO_ODB)]} {
+    puts "eco: parasitics from $signoff/parasitics"
+    read_spef -corner slow $slow_spef
+    read_spef -corner fast $fast_spef
+} else {
+    puts "eco: no sign-off parasitics of this database, extracting"
+    extract $results/6_0_eco_before.spef
+}
+
+# Modes are read one after the other into this session, each over the last.
+# The SDC measures the mean clock arrival as it is read, so the last mode's
+# case value on scan_en is removed first: with it, the reference moved and
+# functional hold read 0.8 ps worse than in a fresh session.
+proc read_mode {files} {
+    if {[info exists ::mode_read]} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    set ::mode_read 1
+    set ::clock_tree_built 1
+    foreach sdc_file $files {
+        read_sdc $sdc_file
+    }
+    set_propagated_clock [all_clocks]
+}
+
+# Endpoints under the margin in every mode and corner, with their worst slack
+proc misses {side margin} {
+    set found {}
+    foreach {mode files} $::modes {
+        read_mode $files
+        foreach corner {slow fast} {
+            set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+            foreach path $paths {
+                set pin [get_full_name [get_property $path endpoint]]
+                set slack [get_property $path slack]
+                if {![dict exists $found $pin] || $slack < [lindex [dict get $found $pin] 0]} {
+                    dict set found $pin [list $slack $mode $corner [get_full_name [get_property $path startpoint]]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc report_slack {title} {
+    puts "eco: $title"
+    foreach {mode files} $::modes {
+        read_mode $files
+        foreach corner {slow fast} {
+            foreach side {max min} {
+                set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
+                    -group_path_count 1 -endpoint_path_count 1] 0]
+                set kind [expr {$side eq "max" ? "setup" : "hold"}]
+                if {$path eq ""} {
+                    puts [format "eco:   %-5s %-4s %-5s no path" $mode $corner $kind]
+                    continue
+                }
+                puts [format "eco:   %-5s %-4s %-5s %8.2f ps  %s" $mode $corner $kind \
+                    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+            }
+        }
+    }
+}
+
+report_slack "slack before"
+
+set setup_misses [misses max 0]
+dict for {pin miss} $setup_misses {
+    puts "eco: setup miss $pin [lindex $miss 0] ps ([lrange $miss 1 end])"
+}
+if {[dict size $setup_misses] > 0} {
+    error "eco: [dict size $setup_misses] setup misses, which delay cells cannot mend"
+}
+
+# Room for the new cells
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+# Delay cells, one a round on each load below the margin. The cell goes on
+# the failing pin alone, so the driver's other loads keep their timing.
+set added {}
+set touched {}
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+    set hold_misses [misses min $hold_margin]
+    if {[dict size $hold_misses] == 0} {
+        break
+    }
+    dict for {pin miss} $hold_misses {
+        lassign $miss slack mode corner start
+        set load [get_pins $pin]
+        set net [get_nets -of_objects $load]
+        set net_name [get_full_name $net]
+        set location [[sta::sta_to_db_inst [$load instance]] getLocation]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell -net $net -load_pins $load \
+            -buffer_name eco_hold_ -net_name eco_hold_net_ \
+            -location [lmap dbu $location {ord::dbu_to_microns $dbu}]]]
+        set new_net [[$buffer findITerm Y] getNet]
+        puts [format "eco: round %d, %s on %s (%.2f ps, %s %s, from %s), from net %s to %s" \
+            $round [$buffer getName] $pin $slack $mode $corner $start $net_name [$new_net getName]]
+        lappend added [$buffer getName]
+        lappend touched $net_name [$new_net getName]
+    }
+}
+set hold_misses [misses min $hold_margin]
+if {[dict size $hold_misses] > 0} {
+    error "eco: [dict size $hold_misses] hold misses left after three rounds"
+}
+puts "eco: [llength $added] delay cells added"
+
+# Legalise the new cells alone
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+foreach name $added {
+    set inst [$block findInst $name]
+    puts "eco: $name at [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}]"
+}
+
+# Incremental route of the touched nets
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $results/6_0_eco.odb
+
+# Slack on the routed result, by a fresh extraction
+extract $results/6_0_eco.spef
+report_slack "slack after"
+set setup_misses [misses max 0]
+set hold_misses [misses min 0]
+dict for {pin miss} [dict merge $setup_misses $hold_misses] {
+    puts "eco: miss after the ECO $pin [lindex $miss 0] ps ([lrange $miss 1 end])"
+}
+if {[dict size $setup_misses] + [dict size $hold_misses] > 0} {
+    error "eco: the routed ECO still misses timing"
+}
+file copy -force $results/6_0_eco.odb $results/6_1_fill.odb
