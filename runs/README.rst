@@ -82,6 +82,51 @@ cause and the fix.
      - north band 0, south band 1 cell one track over
      - not run
      - 16,206 cells, 2,290 um2
+   * - ``lane-eco-1``
+     - lane
+     - ECO on the routed database (being routed)
+     - +25.6 (ECO session, SS)
+     - 0
+     - +0.34 before the fix (ECO session, FF)
+     - 0
+     - being re-routed
+     - one BUFx2 added
+   * - ``top-place``, run 4
+     - top, root's pick registered
+     - detailed placement
+     - -54.7
+     - -91.6
+     - -5.3
+     - not run
+     - not run
+     - 15,953 cells
+   * - ``top-place``, run 5
+     - top, with scan
+     - detailed placement
+     - -61.0
+     - -94.0
+     - +0.5
+     - not run
+     - not run
+     - 16,208 cells
+   * - ``top-place``, run 6
+     - top, rows in the channels near the bands only
+     - detailed placement
+     - +18.3
+     - 0
+     - 0.0
+     - not run
+     - not run
+     - 16,208 cells
+   * - ``top-route-1``
+     - top
+     - clock tree and repair
+     - +1.1
+     - 0
+     - +9.3
+     - 0 on every layer (global route)
+     - not run
+     - 3,385 hold buffers added
    * - ``top-place-standin``
      - top, stand-in logic and lanes
      - detailed placement
