@@ -17,6 +17,9 @@ The project's own checks were run on the lane's routed database and netlist
    * - Vt mix
      - ``VT_INPUT=6_final.odb openroad checks/vt_mix.tcl``
      - VT PASS: SLVT 3.3% of 23,520 cells
+   * - four-state reset simulation
+     - ``checks/xreset.sh --lane 6_final.v``
+     - XRESET PASS: control outputs known (01100) after each reset
    * - utilization
      - ``UTIL_ODB=6_final.odb openroad checks/utilization.tcl``
      - UTIL PASS: 3,479.5 um2 of cells over 6,641.3 um2 left by the macros,
@@ -29,7 +32,8 @@ The printed lines::
     VT PASS: SLVT is 3.3% of the cells, within 32%
     pme_lane: 23520 cells, 3479.5 um2, over 6641.3 um2 (core 13008.3 less macros 6367.0): 52.4%
     UTIL PASS: 52.4% within 70%
+    2465.2 ns: rst_n released, control outputs 01100, 0 errors so far
+    XRESET PASS: pme_lane (netlist)
 
-Not run here: the four-state reset check on this netlist (it passed on the
-synthesized lane netlist), flat timing and skew across the hierarchy, which
+Not run here: flat timing and skew across the hierarchy, which
 need the top's routed database and both sign-off runs' parasitics.
