@@ -68,11 +68,16 @@ Open, with what stands in signoff/pending:
   by a scripted ECO on the routed database that is still being run; the
   first whole run was cut off after the timing checks, so drc, power, ir,
   gatesim and the lane's own coverage and mutants have not given a verdict.
-- The top's clock tree, routing, GDS and sign-off.
-- The project's own checks on final netlists and parasitics (flat timing,
-  skew and insertion across the hierarchy, scan shift through every chain
-  of the final netlists). They are written and seen to fail on bad inputs
-  (`checks/README.rst`), and have run only on placed or partial data.
+- The top: its scan and clock tree are built and its global route has no
+  overflow, but global-route repair leaves setup at -37 ps on the read-back
+  registers, with the top's own registers spread over about 350 ps of clock
+  arrival by the estimate; detailed routing, GDS, IR and sign-off remain.
+- The project's own checks across the hierarchy (flat timing, skew and
+  insertion across both levels, scan shift through the top's chains). They
+  are written and seen to fail on bad inputs (`checks/README.rst`), and have
+  run only on placed data. On the routed lane, scan shift through both
+  chains, the four-state reset simulation, the Vt mix (3.3% SLVT) and the
+  utilization (52.4%) pass (runs/lane-checks-1.rst).
 - The change order (ECO) has not been started.
 
 ## Layout of the repository
