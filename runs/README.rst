@@ -127,6 +127,15 @@ cause and the fix.
      - 0 on every layer (global route)
      - not run
      - 3,385 hold buffers added
+   * - ``top-route-1``, global route
+     - top
+     - global route and repair
+     - -11.0 (one endpoint)
+     - -14.1
+     - +10 (margin met)
+     - 0 on every layer
+     - not run
+     - 18,321 cells
    * - ``top-place-standin``
      - top, stand-in logic and lanes
      - detailed placement

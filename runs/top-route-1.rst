@@ -206,3 +206,27 @@ the routed extraction has to settle. The port-skew rule of sign-off (registers
 on port paths near the mean) was not checked. The bump array for the drop
 check is written in the sign-off configuration, but the drop was not
 computed.
+
+Global route with repair
+------------------------
+
+The global-route stage was run again from the clock-tree database, with the
+layer adjustments of ``fastroute.tcl`` and the flow's timing repair
+(``repair_timing -setup_margin 0 -hold_margin 10``), on CPUs 8 to 11 with 4
+threads. It took 27.7 minutes and ended with no overflow on any layer::
+
+    Total          9223242        797726            8.65%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 498455 um
+    [INFO RSZ-0094] Found 219 endpoints with setup violations.
+        final | ... |   -0.011 |   -14066.0 | ... | u_registers.response_rdata\[12\]$_SDFFE_PN0P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 465 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 751 hold buffers.
+
+Repair took setup from -37.3 ps (the read-back registers, stuck there for
+most of the repair) to -11 ps on one endpoint, the core-side register
+read-back, and met hold with its 10 ps margin. The cells rose from 17,496 to
+18,321. The path itself was not read further, nor how much the spread of the
+top's own clock arrivals (about 350 ps by the clock-wire estimate) adds to it.
+Detailed routing was started from this database because the miss is 1.1% of
+the period and the route has no overflow.
