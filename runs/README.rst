@@ -131,7 +131,7 @@ cause and the fix.
      - top
      - global route and repair
      - -11.0 (one endpoint)
-     - -14.1
+     - not read
      - +10 (margin met)
      - 0 on every layer
      - not run
