@@ -68,10 +68,10 @@ Open, with what stands in signoff/pending:
   by a scripted ECO on the routed database that is still being run; the
   first whole run was cut off after the timing checks, so drc, power, ir,
   gatesim and the lane's own coverage and mutants have not given a verdict.
-- The top: its scan and clock tree are built and its global route has no
-  overflow, but global-route repair leaves setup at -37 ps on the read-back
-  registers, with the top's own registers spread over about 350 ps of clock
-  arrival by the estimate; detailed routing, GDS, IR and sign-off remain.
+- The top: its scan and clock tree are built, and its global route has no
+  overflow, with setup at -11 ps on one read-back endpoint and hold met after
+  repair (runs/top-route-1.rst); detailed routing, GDS, IR and sign-off
+  remain.
 - The project's own checks across the hierarchy (flat timing, skew and
   insertion across both levels, scan shift through the top's chains). They
   are written and seen to fail on bad inputs (`checks/README.rst`), and have
