@@ -44,9 +44,10 @@ lane-final: lane-route
 	$(LANE_ORFS) finish
 	flow/lane/write_views.sh
 
-# Hand-off views from the ECO stage, the lane's final database
+# Hand-off views from the routed database; the ECO stage writes its own
+# views when it succeeds
 lane-views:
-	flow/lane/write_views.sh $(LANE_ECO)
+	flow/lane/write_views.sh
 
 # ECO stage on the routed database, as the ORFS variant eco: delay cells,
 # incremental route and fill in eco.tcl, then the final report and the GDS

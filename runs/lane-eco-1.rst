@@ -106,6 +106,30 @@ corners as passed and slack as failed. Its drc had finished 9 of 36 windows,
 and power, ir, gatesim, coverage and mutants had not reported. Its log is
 kept as build/lane/signoff-run1.log.
 
+Result of the detached run
+--------------------------
+
+The ECO stage failed in its incremental detailed route. The one BUFx2 was
+inserted and legalised, but the route of the touched nets reran the router
+over the whole die: its first pass ended with 342 violations that the base
+database did not have, the second kept them, and the third stopped on pin
+access of two existing flops::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 10% with 342 violations.
+    [ERROR DRT-1231] Pin u_fetch.f2_word\[98\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin contexts\[0\].u_context.refill_request$_SDFFE_PN0P_/D does not have access point
+    Error: eco.tcl, 183 DRT-1231
+
+No ECO database was written, so the second sign-off run did not start. Where
+the 342 violations lie was not read. The likely next step is the closing
+notes' order of a round (fillers removed before the new cell is legalised,
+wires destroyed only on the nets whose pins changed, and the router's
+incremental mode kept to those nets); it has not been tried. The lane's
+sign-off configuration and its views stay on the routed base database
+(``base/6_final``), which is the best routed database, and the two hold rows
+stay in signoff/pending.
+
 Not checked
 -----------
 

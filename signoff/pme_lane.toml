@@ -4,8 +4,8 @@ design = "designs/pme_lane.json"
 [files]
 synth = "build/lane/results/asap7/pme_lane/base/1_2_yosys.v"
 # The routed lane after its ECO stage (make lane-eco)
-odb = "build/lane/results/asap7/pme_lane/eco/6_final.odb"
-gds = "build/lane/results/asap7/pme_lane/eco/6_final.gds"
+odb = "build/lane/results/asap7/pme_lane/base/6_final.odb"
+gds = "build/lane/results/asap7/pme_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
