@@ -64,14 +64,17 @@ Closed:
 
 Open, with what stands in signoff/pending:
 
-- The lane's sign-off: one hold miss of 0.014 ps on scan_in[0] at FF, fixed
-  by a scripted ECO on the routed database that is still being run; the
-  first whole run was cut off after the timing checks, so drc, power, ir,
-  gatesim and the lane's own coverage and mutants have not given a verdict.
+- The lane's sign-off: one hold miss of 0.014 ps on scan_in[0] at FF. The
+  scripted ECO on the routed database (`make lane-eco`) inserts the delay
+  cell, but its incremental route stopped on pin access
+  (runs/lane-eco-1.rst), so the routed base database stays the lane's best.
+  The first whole run was cut off after the timing checks; a second run on
+  the base database was under way at the last commit, so drc, power, ir,
+  gatesim and the lane's own coverage and mutants have no verdict here.
 - The top: its scan and clock tree are built, and its global route has no
   overflow, with setup at -11 ps on one read-back endpoint and hold met after
-  repair (runs/top-route-1.rst); detailed routing, GDS, IR and sign-off
-  remain.
+  repair (runs/top-route-1.rst); its detailed routing was under way at the
+  last commit, and GDS, IR and sign-off remain.
 - The project's own checks across the hierarchy (flat timing, skew and
   insertion across both levels, scan shift through the top's chains). They
   are written and seen to fail on bad inputs (`checks/README.rst`), and have
