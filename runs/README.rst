@@ -82,6 +82,15 @@ cause and the fix.
      - north band 0, south band 1 cell one track over
      - not run
      - 16,206 cells, 2,290 um2
+   * - ``lane-signoff-1``
+     - lane
+     - whole sign-off on the routed base database
+     - +24.6
+     - 0
+     - -0.014 at FF
+     - 0
+     - drc pass, 0 router violations
+     - 23,520 cells, verdict FAIL (mutants, power, ir, record), slack open
    * - ``lane-eco-1``
      - lane
      - ECO on the routed database (being routed)

@@ -7,6 +7,13 @@ synth = "build/lane/results/asap7/pme_lane/base/1_2_yosys.v"
 odb = "build/lane/results/asap7/pme_lane/base/6_final.odb"
 gds = "build/lane/results/asap7/pme_lane/base/6_final.gds"
 
+# the workload run loads the automaton with clk slowed; power is taken over
+# its scanning window, where clk runs at the signed-off period
+[power]
+workload = "test=workload"
+from_ns = "scan_start_ns"
+to_ns = "scan_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/lane/pme_lane.func.sdc", "flow/lane/pme_lane.scan_off.sdc"]
