@@ -230,3 +230,17 @@ read-back, and met hold with its 10 ps margin. The cells rose from 17,496 to
 top's own clock arrivals (about 350 ps by the clock-wire estimate) adds to it.
 Detailed routing was started from this database because the miss is 1.1% of
 the period and the route has no overflow.
+
+Detailed route, first attempt
+-----------------------------
+
+Detailed routing was started from the global-route database at 03:55 on CPUs
+8 to 11 with 4 threads. Its first pass took about 60 minutes and ended with
+10,590 violations; the second pass was at 4,772 violations at 60% after
+another 30 minutes, when the session ended and stopped it::
+
+    [INFO DRT-0199]   Number of violations = 10590.
+        Completing 60% with 4772 violations.
+
+So the top has no routed database, GDS, IR figure or sign-off run yet. Where
+the violations lie was not read.

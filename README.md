@@ -29,7 +29,8 @@ north-west corner. The placed top is in `runs/top_placed.png`.
 | worst case, one failure hop per byte | one byte in two cycles | 0.512 bytes a cycle per lane | testbench test=worst |
 | packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | testbench test=packet |
 | lane setup at SS, routed, flow | 1.0 ns | WNS +24.6 ps, TNS 0 | runs/lane-route-1.rst |
-| lane setup and hold, sign-off | no negative slack | setup met at SS, FF, TT; hold misses by 0.014 ps on one scan-in path at FF | runs/lane-route-1.rst |
+| lane setup and hold, sign-off | no negative slack | setup +24.6 ps; hold misses by 0.014 ps on one scan-in path at FF | runs/lane-signoff-1.rst |
+| lane DRC, LVS, equivalence, gate simulation | clean | pass | runs/lane-signoff-1.rst |
 | top setup at SS, placed | within 50 ps of 1.0 ns | WNS +18.3 ps, TNS 0 | runs/top-place.rst, run 6 |
 | lane cells at synthesis | about 24,000 | 21,884 | runs/lane-route-1.rst |
 | top's own cells at synthesis | about 16,000 | 13,383 | runs/synthesis-1.rst |
@@ -64,17 +65,18 @@ Closed:
 
 Open, with what stands in signoff/pending:
 
-- The lane's sign-off: one hold miss of 0.014 ps on scan_in[0] at FF. The
-  scripted ECO on the routed database (`make lane-eco`) inserts the delay
-  cell, but its incremental route stopped on pin access
-  (runs/lane-eco-1.rst), so the routed base database stays the lane's best.
-  The first whole run was cut off after the timing checks; a second run on
-  the base database was under way at the last commit, so drc, power, ir,
-  gatesim and the lane's own coverage and mutants have no verdict here.
+- The lane's sign-off (runs/lane-signoff-1.rst): a whole run on the routed
+  base database passes 23 checks, drc, lvs, equiv, gatesim and crossings
+  among them, and fails mutants (24 of 30 in the lane's draw), power (the
+  workload loads the automaton at a slow clock; the power window is now set
+  and not yet rerun), ir (not computed) and record, with slack open on a
+  0.014 ps hold miss at scan_in[0]. The scripted ECO for that miss
+  (`make lane-eco`) stopped in its incremental route (runs/lane-eco-1.rst).
 - The top: its scan and clock tree are built, and its global route has no
   overflow, with setup at -11 ps on one read-back endpoint and hold met after
-  repair (runs/top-route-1.rst); its detailed routing was under way at the
-  last commit, and GDS, IR and sign-off remain.
+  repair (runs/top-route-1.rst); its detailed routing had not converged
+  after 90 minutes (4,772 violations in the second pass), and GDS, IR and
+  sign-off remain.
 - The project's own checks across the hierarchy (flat timing, skew and
   insertion across both levels, scan shift through the top's chains). They
   are written and seen to fail on bad inputs (`checks/README.rst`), and have
