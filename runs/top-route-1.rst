@@ -237,7 +237,7 @@ Detailed route, first attempt
 Detailed routing was started from the global-route database at 03:55 on CPUs
 8 to 11 with 4 threads. Its first pass took about 60 minutes and ended with
 10,590 violations; the second pass was at 4,772 violations at 60% after
-another 30 minutes, when the session ended and stopped it::
+another 30 minutes, when this record was written::
 
     [INFO DRT-0199]   Number of violations = 10590.
         Completing 60% with 4772 violations.
