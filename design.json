@@ -14,6 +14,7 @@
     "rtl/pme_lane_fetch.v",
     "rtl/pme_lane_flow_state.v",
     "rtl/pme_lane_match_fifo.v",
+    "rtl/pme_lane_match_flags.v",
     "rtl/pme_lane_scheduler.v",
     "rtl/pme_lane_segment_buffer.v",
     "rtl/pme_lane.v",

@@ -1,4 +1,5 @@
-// Four-state reset bench: no control output is unknown after each reset
+// Four-state reset bench: no control output is unknown after each reset, and
+// the top's control outputs move only on an edge of their own clock
 `timescale 1ns / 1ps
 
 module xreset_tb;
@@ -181,7 +182,44 @@ module xreset_tb;
         if (apb_judged)
             bench.check_apb;
 
-    // Assert between edges, check before the next edge, hold, release
+    // Edge alignment of the top's control outputs. A reset that reached them
+    // between edges would reach the logic behind them between edges too.
+    realtime clk_edge = -1.0;
+    realtime pclk_edge = -1.0;
+    reg      edges_judged = 1'b0;
+
+    always @(posedge clk)
+        clk_edge = $realtime;
+
+    always @(posedge pclk)
+        pclk_edge = $realtime;
+
+    task expect_edge(input [8*16-1:0] name, input realtime last_edge);
+        if (edges_judged && $realtime != last_edge) begin
+            if (errors < 10)
+                $display("ERROR %0.1f ns: %0s changed between edges of its clock", $realtime, name);
+            errors = errors + 1;
+        end
+    endtask
+
+    generate
+        if (!LANE) begin : edges
+            always @(bench.seg_ready)
+                expect_edge("seg_ready", clk_edge);
+
+            always @(bench.evt_valid)
+                expect_edge("evt_valid", clk_edge);
+
+            always @(bench.apb_pready)
+                expect_edge("apb_pready", pclk_edge);
+
+            always @(bench.apb_pslverr)
+                expect_edge("apb_pslverr", pclk_edge);
+        end
+    endgenerate
+
+    // Assert between edges, check after the second edge of each clock, hold,
+    // release
     task apply_reset(input core, input apb);
         begin
             @(posedge pclk);
@@ -190,9 +228,12 @@ module xreset_tb;
                 rst_n = 1'b0;
             if (apb)
                 presetn = 1'b0;
+            repeat (2) @(posedge clk);
             #0.1;
             if (core)
                 bench.check_core_low;
+            repeat (2) @(posedge pclk);
+            #0.1;
             if (apb)
                 bench.check_apb_low;
 
@@ -222,6 +263,7 @@ module xreset_tb;
     initial begin
         #50;
         $display("%0.1f ns: before any reset, control outputs %b", $realtime, bench.control);
+        edges_judged = 1'b1;
         // Power-up asserts both resets. Applied alone from unknown state,
         // rst_n lets the never-reset pclk side's request into the core.
         if (LANE) begin

@@ -5,7 +5,9 @@ The review was made on the plan, before any design work, by readers who had
 no part in it and were given only the statement of work and the plan, and
 the table keeps its result.  Each finding was shown with a failing case, and
 its fix is part of the specification.  A later change to the architecture is
-reviewed in the same way and adds its rows here.
+reviewed in the same way and adds its rows here.  R12 to R16 come from a
+second reading of the plan and the requirements, made after the first full
+pass, and each was run as a directed test on the design as it then stood.
 
 Findings
 --------
@@ -100,7 +102,8 @@ Findings
        the same, and so does ``apb_pready`` under ``presetn``.
      - serious
      - Each of the three is ANDed after its register with the internal
-       reset, which is asserted asynchronously.
+       reset.  Since R15 that reset asserts on a clock edge, the edge at
+       which the logic behind the port enters reset.
      - test=core_reset and test=apb_reset assert the reset between edges
        with valid high, and a testbench assertion checks that no handshake
        completes in reset.  The four-state reset simulation finds no control
@@ -142,6 +145,68 @@ Findings
        without sinks, are the ECO's only removals, listed under its
        ``[frozen]`` exceptions with that reason.
      - The ECO sign-off's frozen check
+   * - R12
+     - A flow sends a full segment with ``seg_eof`` = 0 whose last byte
+       completes a pattern.  The lane sees a node's match flag only when it
+       fetches the node, so the event waits in the saved transition flag for
+       the flow's next segment.  If the sender pauses it is late, and if the
+       host reloads first, the sweep clears the flag and the match is lost
+       although it was complete.
+     - serious
+     - Each lane keeps a copy of the 1,024 match flags in flops, written with
+       every node.  A segment that ends on a transition looks its last node
+       up there in the cycle after F3 and raises the event at once, so the
+       saved flag is always clear.  A flow's last segment keeps its extra
+       fetch, and no fetch is added elsewhere.
+     - test=last_byte, and test=reload, whose matches on a segment's last
+       byte before the reload are now expected
+   * - R13
+     - The receiver holds ``evt_ready`` low while events wait in the lanes'
+       FIFOs and the merge tree.  The host clears enable, and STATUS.idle
+       reads 1 because no context is busy.  The host loads a new automaton,
+       and the queued events leave afterwards with node numbers that it now
+       reads against the new one.
+     - serious
+     - A lane's ``idle`` also needs its event FIFO and segment-end lookup
+       empty, and the top ANDs into STATUS.idle a flag that no merge node or
+       output stage holds an event, sampled after the lanes' idle.
+     - test=idle_events
+   * - R14
+     - A core reset of 3 ns falls just after a ``pclk`` edge while a counter
+       read waits for its acknowledge.  A reset level sampled in ``pclk``
+       would never show it, and the APB side would wait for ever.
+     - serious
+     - The APB side's copy of the core reset is cleared by ``rst_n`` itself,
+       so it holds for at least two ``pclk`` edges however short the reset,
+       and the access ends with ``apb_pslverr``.  The design already had
+       this, and the interface document now says so.
+     - test=short_reset
+   * - R15
+     - ``rst_n`` falls inside the setup window of running flops, and the
+       internal reset, asserted asynchronously, reaches their D inputs through
+       the synchronous reset logic.  Some address flops of a node write take
+       the reset and the write enable does not, so a kept node bank is
+       corrupted.  ``seg_ready`` likewise falls in mid-cycle.  Zero-delay
+       simulation and STA both miss it.
+     - serious
+     - Two plain flops follow each reset synchroniser, and only their output
+       drives synchronous resets and the port gates, so the internal reset
+       asserts on the second edge.  ``seg_ready``, ``evt_valid`` and
+       ``apb_pready`` fall on the edge at which the logic behind them enters
+       reset.  The clocks must run during reset.
+     - test=reset_edge checks at the ports that ``seg_ready`` and
+       ``evt_valid`` move only on ``clk`` edges, and the four-state reset
+       simulation checks the same for all four control outputs
+   * - R16
+     - The domain and reset of CTRL.enable were open.  Held in ``pclk``, an
+       APB reset would stop matching; held in ``clk``, a core reset leaves
+       the lanes taking segments and dispatching none until the host acts.
+     - minor
+     - CTRL.enable is held in the core domain and cleared by ``rst_n`` only.
+       An APB reset leaves it, and the host must set it again after a core
+       reset.  The design already worked so, and the interface document now
+       states it.
+     - test=enable_domain
 
 Found sound
 -----------

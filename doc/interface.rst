@@ -27,7 +27,7 @@ Top-level ports
    * - ``rst_n``
      - in
      - async
-     - core reset, asserted asynchronously, released through a synchroniser
+     - core reset, asynchronous, taken through a synchroniser on both edges
    * - ``pclk``
      - in
      -
@@ -35,7 +35,7 @@ Top-level ports
    * - ``presetn``
      - in
      - async
-     - APB reset, asserted asynchronously, released through a synchroniser
+     - APB reset, asynchronous, taken through a synchroniser on both edges
    * - ``seg_valid``
      - in
      - clk
@@ -277,8 +277,9 @@ states (about 4 to 8 ``pclk`` cycles).
      - STATUS
      - R
      - [0] idle: the core has seen enable at 0, no context is busy in any
-       lane, no save is pending and no sweep runs; [1] sweep: a lane has not
-       yet ended its sweep after a core reset
+       lane, no save is pending, no sweep runs and every raised event has
+       left on the ``evt_`` port; [1] sweep: a lane has not yet ended its
+       sweep after a core reset
    * - 0x010 to 0x01C
      - NODE_WORD0 to NODE_WORD3
      - W
@@ -321,9 +322,10 @@ NODE_COMMIT also ends with ``apb_pslverr`` and writes nothing unless all four
 NODE_WORD valid bits are set.  Every NODE_COMMIT clears the four valid bits,
 refused or not, and so do a core reset and an APB reset.
 
-Events already raised when the lanes go idle may still leave the block after
-a reload starts, and name nodes of the old automaton.  A host that needs to
-tell the two apart drains the event stream before it writes.
+STATUS.idle reads 1 only once every event raised under the old automaton has
+left the block, so no event names a node of the old automaton after the
+reload starts.  While the receiver holds ``evt_ready`` low, idle stays 0 and
+the reload waits.
 
 A reload therefore runs: clear CTRL.enable, read STATUS until idle is 1,
 write the nodes and classes, set CTRL.enable.  When enable goes from 0 to 1
@@ -336,18 +338,25 @@ Resets
 ------
 
 A core reset alone (``rst_n``) clears the lanes and the top's core logic,
-CTRL included.  The node banks and the class table keep their contents.
-``seg_ready`` and ``evt_valid`` fall as soon as ``rst_n`` falls, without a
-clock edge, and stay low until every lane has swept its flow memory (128
-cycles after release).  After release the steering stage drops beats until
+CTRL included.  CTRL.enable is held in the core domain, is cleared by
+``rst_n`` only and reads 0 after a core reset, and the host must set it again
+before the lanes dispatch.  The node banks and the class table keep their
+contents.  ``clk`` must run while ``rst_n`` is low, since the internal reset
+asserts on the second ``clk`` edge after ``rst_n`` falls and releases on the
+fourth after it rises.  ``seg_ready`` and ``evt_valid`` fall on the edge at
+which the logic behind them enters reset, and stay low until every lane has
+swept its flow memory (128 cycles after release).  A transfer taken on an
+earlier edge is taken by logic that is not yet in reset.  After release the steering stage drops beats until
 one starts a segment.  A core-register transfer that is in flight, or starts,
 while the core is in reset ends with ``apb_pslverr``; it may or may not have
-been applied.  After release the core side takes no request until it has
-seen the request low.
+been applied.  The APB side's copy of the core reset is cleared by ``rst_n``
+itself, so even a core reset shorter than a ``pclk`` period holds it for at
+least two ``pclk`` edges, and an access in flight then ends.  After release
+the core side takes no request until it has seen the request low.
 
 An APB reset alone (``presetn``) clears the APB side of the crossing and the
-NODE_WORD valid bits.  ``apb_pready`` falls at once and stays low during the
-reset.  Matching goes on, and CTRL keeps its value.  A request to the core
+NODE_WORD valid bits.  ``apb_pready`` falls on the second ``pclk`` edge
+after ``presetn`` and stays low during the reset.  Matching goes on, and CTRL keeps its value.  A request to the core
 that is in flight is applied whole or not at all, and the core raises no
 acknowledge for a request that fell before it finished.  After release the
 APB side starts no transfer until the core's acknowledge is low.
@@ -451,7 +460,8 @@ the north edge; event, read-back and scan pins on the south edge.
      - low from reset until the flow-memory sweep after it has ended
    * - ``idle``
      - out
-     - enable low, no context busy, no save pending, no sweep running
+     - enable low, no context busy, no save pending, no sweep running, and
+       the event FIFO and segment-end lookup empty
    * - ``evt_valid``, ``evt_ready``
      - out, in
      - event handshake

@@ -117,11 +117,17 @@ Resets
 ------
 
 Each domain has an active-low reset, ``rst_n`` for ``clk`` and
-``presetn`` for ``pclk``.  Each is asserted asynchronously and released
-through a two-flop synchroniser (``pme_reset_sync``) in that domain.  The
-logic behind it resets synchronously, because no ASAP7 scan flop has an
-asynchronous reset.  The synchronisers are not scanned, and ``scan_mode``
-holds the internal resets inactive.
+``presetn`` for ``pclk``.  Each clears a two-flop synchroniser
+(``pme_reset_sync``) in that domain asynchronously and is released through
+it.  Two plain flops follow the synchroniser, and only their output reaches
+the logic and the port gates, so the internal reset asserts on the second
+clock edge after the pin and releases on the fourth.  The logic behind it
+resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
+An asynchronously asserted reset would reach the D inputs of running flops
+at any point in the cycle, so that some flops of a node write or a port
+handshake took the reset and others did not.  The clocks must run while a
+reset is asserted.  The synchronisers and the two flops after them are not
+scanned, and ``scan_mode`` holds the internal resets inactive.
 
 The core reset has one synchroniser at the north centre, beside the
 ``rst_n`` pin, which resets the top's core logic and drives the lanes'
@@ -131,10 +137,11 @@ that the ``evt_valid`` budget leaves.  The APB reset has
 one at the west end.  Each reset also has a synchroniser in the other
 domain, listed with the crossings below.
 
-Three outputs must fall with their reset and not at the next edge, since a
-synchronous reset alone would leave them high for one more edge and hand over
-a beat, an event or a transfer into reset.  Each is the AND of its register
-and the synchroniser output that is asserted asynchronously beside it.
+Three outputs are gated by a reset copy beside them, so that none can hand
+over a beat, an event or a transfer to logic in reset.  ``seg_ready`` and
+``evt_valid`` are the AND of their register and a core reset copy, and fall
+on the edge at which the logic behind them enters reset.  ``apb_pready`` is
+the AND of its register and the APB reset copy.
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +170,10 @@ What each reset does alone:
    * - ``rst_n``
      - Clears the lanes and the top's core logic, CTRL included.  The node
        banks and the class table keep their contents.  ``seg_ready`` and
-       ``evt_valid`` fall at once and stay low until every lane has swept
-       its flow memory, 128 cycles after release.  After release the steering
+       ``evt_valid`` fall on the second ``clk`` edge after ``rst_n`` and stay
+       low until every lane has swept its flow memory, 128 cycles after
+       release.  CTRL.enable reads 0 after a core reset, and the host must
+       set it again before the lanes dispatch.  After release the steering
        stage drops beats until one starts a segment
        (``seg_offset[1:0]`` = 0) and counts them in DROPPED_BEATS.  An APB
        transfer that needs the core ends with ``apb_pslverr`` while the core
@@ -277,14 +286,23 @@ set) and takes the next step.  The event carries the flow, the offset of the
 byte that the transition consumed, and the node.  A node reached by a failure
 hop gives no event, because the host expands suffix matches.
 
-At the end of a segment the context saves, beside the node, a flag that its
-last step was a transition.  The next segment's first fetch reads that node,
-raises the pending event with the previous byte's offset, and takes the
-segment's first step in the same fetch.  Only a flow's last segment
-(``seg_eof``) spends one more fetch to decide its pending event.  Without the
-flag every segment would spend that fetch, which gives 64 bytes in 65 turns (8
-lanes x 8 Gb/s x 64/65 = 63.0 Gb/s) and 64 bytes in 129 fetches in the worst
-case, a rate of 0.496 byte a cycle and under the half byte that is promised.
+The step on a segment's last byte is different, since no later fetch of the
+segment would see the node that it enters.  When a segment other than a
+flow's last one ends on a transition, the lane looks up that node in its own
+copy of the 1,024 match flags in the cycle after F3, and raises the event
+with the last byte's offset at once.  The event therefore never waits for
+the flow's next segment, which may come late or never, and a reload can't
+lose it.  The copy is 1,024 flops in 32 groups behind clock gates, written
+by every node write beside the node banks.  The saved entry's transition
+flag is then always clear.  The FIFO takes one event a cycle and the lookup
+goes first, so a context whose event meets a held lookup gives up its turn,
+as it does on a full FIFO.
+
+A flow's last segment (``seg_eof``) still spends one more fetch on its last
+node, as before.  A fetch after every segment would give 64 bytes in 65 turns
+(8 lanes x 8 Gb/s x 64/65 = 63.0 Gb/s) and 64 bytes in 129 fetches in the
+worst case, a rate of 0.496 byte a cycle and under the half byte that is
+promised.  The lookup costs no fetch.
 
 Class table and segment buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,7 +325,8 @@ Flow memory and scheduler
 The flow memory (``fakeregfile_128x64``) saves the state of 512 flow slots,
 four 16-bit entries a row (row = slot / 4, entry = slot % 4), written under
 ``wmask_in``.  An entry holds the node in bits 9:0 and the transition flag in
-bit 10, and the other bits are zero.  It is read when a segment is dispatched
+bit 10, which the segment-end lookup leaves clear, and the other bits are
+zero.  It is read when a segment is dispatched
 and written when a segment ends, and a ``seg_eof`` segment writes the root
 with the flag clear.  No row is read in the cycle it is written, and a
 restore of another flow in that row waits one cycle.
@@ -351,7 +370,8 @@ waits on the event path.
    * - 3
      - failure hops
    * - 4
-     - fetch turns lost to a full event FIFO
+     - fetch turns lost to the event FIFO, full or taking a segment-end
+       event
 
 Loop timing
 ~~~~~~~~~~~
@@ -473,7 +493,14 @@ the node to all lanes when all four are valid, enable is 0 and STATUS.idle
 is 1, and clears the valid bits in any case.  Otherwise it writes nothing
 and ends with ``apb_pslverr``.  CLASS follows the same enable and idle rule.
 Because each lane sweeps before it dispatches when enable is set again,
-matches that span a reload are lost.
+matches that span a reload are lost.  STATUS.idle also waits until every
+raised event has left on the ``evt_`` port, so no event of the old automaton
+can leave after a reload.  A lane's ``idle`` covers its own event FIFO and
+segment-end lookup, and the top adds a flag that no merge node or output
+stage holds an event.  That flag is sampled at least one edge after the
+lanes' ``idle``, so an event can't pass from a lane into the tree between
+the two samples unseen.  While ``evt_ready`` is held low, a reload therefore
+waits.
 
 Merge tree and event output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -50,7 +50,8 @@ lane-views:
 	flow/lane/write_views.sh
 
 # ECO stage on the routed database, as the ORFS variant eco: delay cells,
-# incremental route and fill in eco.tcl, then the final report and the GDS
+# a new detailed route from the old guides and fill in eco.tcl, then the
+# final report and the GDS
 LANE_ECO = $(LANE_WORK)/results/asap7/pme_lane/eco
 LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=eco
 

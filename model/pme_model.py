@@ -242,12 +242,16 @@ def scan(nodes, classes, segments, flows=None):
                 transition = False
                 position += 1
 
-        # seg_eof decides its last event with one more fetch
+        # seg_eof decides its last event with one more fetch; any other
+        # segment looks its last node up in the lane's copy of the match flags
         if segment.eof:
             if transition:
                 fetch()
             node = 0
-            transition = False
+        elif transition and decoded[node]["match"]:
+            result.events.append(Event(segment.flow, entered, node))
+            events += 1
+        transition = False
         saved.node = node
         saved.transition = transition
 

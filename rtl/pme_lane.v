@@ -182,6 +182,7 @@ module pme_lane (
     wire         match_push;
     wire [40:0]  match_data;
     wire [4:0]   count_increment;
+    wire         end_busy;
 
     pme_lane_fetch u_fetch (
         .clk                (clk),
@@ -219,7 +220,8 @@ module pme_lane (
         .count_segment      (count_increment[1]),
         .count_match        (count_increment[2]),
         .count_hop          (count_increment[3]),
-        .count_stall        (count_increment[4])
+        .count_stall        (count_increment[4]),
+        .end_busy           (end_busy)
     );
 
     // Segment slots, scheduler and segment buffer
@@ -360,12 +362,13 @@ module pme_lane (
         .read_data  (rd_data)
     );
 
-    // Idle
+    // Idle, which also waits for every raised event to leave the lane
     always @(posedge clk) begin
         if (reset)
             idle_q <= 1'b0;
         else
-            idle_q <= ~enable_q & ~(|context_busy) & ~stage_busy & ~pick_valid & ~save_valid & ~sweeping;
+            idle_q <= ~enable_q & ~(|context_busy) & ~stage_busy & ~pick_valid & ~save_valid & ~sweeping
+                      & ~end_busy & ~evt_valid;
     end
 
     assign idle = idle_q;

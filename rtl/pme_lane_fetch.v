@@ -5,7 +5,9 @@
 // the byte class, F2 tests the bitmap bit and counts the set bits below it,
 // and F3 forms the next node, decides the event and writes the context, which
 // is back in F0 on the next cycle. The loop is therefore exactly four cycles,
-// and nothing outside the contexts and the registered FIFO-full flag feeds it.
+// and nothing outside the contexts and two registered flags feeds it. A
+// segment that ends on a transition is not fetched again: its last node's
+// match flag is looked up in a copy of the flags in the cycle after F3.
 module pme_lane_fetch (
     input  wire         clk,
     input  wire         reset,
@@ -48,7 +50,9 @@ module pme_lane_fetch (
     output wire         count_segment,
     output wire         count_match,
     output wire         count_hop,
-    output wire         count_stall
+    output wire         count_stall,
+
+    output wire         end_busy
 );
 
     genvar index;
@@ -271,6 +275,7 @@ module pme_lane_fetch (
     reg          f3_root;
     reg  [8:0]   f3_flow;
     reg  [21:0]  f3_offset;
+    reg  [21:0]  f3_byte_offset;
     reg  [9:0]   f3_node;
 
     always @(posedge clk) begin
@@ -292,16 +297,26 @@ module pme_lane_fetch (
         f3_root <= f2_root;
         f3_flow <= context_flow[9 * f2_context +: 9];
         f3_offset <= (f2_position == 7'd0) ? {f2_segment_before, 6'h3F} : {f2_segment, f2_position_before};
+        f3_byte_offset <= {f2_segment, f2_position[5:0]};
         f3_node <= context_node[10 * f2_context +: 10];
     end
 
     // F3: child, next node, match and context write
+    //
+    // The FIFO takes one event a cycle and a held segment-end lookup goes
+    // first, so F3 gives up its turn while one is held. A segment end that
+    // would need the lookup register also waits while that one is blocked.
     wire         f3_stall;
     wire         f3_update;
     wire [9:0]   f3_child;
     wire         f3_last_byte;
+    wire         f3_end_lookup;
+    reg          end_valid;
+    wire         end_blocked;
 
-    assign f3_stall = f3_match & match_full;
+    assign f3_end_lookup = f3_last_byte & ~f3_eof & f3_hit;
+    assign end_blocked = end_valid & match_full;
+    assign f3_stall = (f3_match & (match_full | end_valid)) | (f3_end_lookup & end_blocked);
     assign f3_update = f3_valid & ~f3_stall;
     assign f3_child = f3_base_prefix + {6'd0, f3_count};
 
@@ -320,7 +335,9 @@ module pme_lane_fetch (
         end
     endgenerate
 
-    // Save at segment end; a flow's last segment leaves the root
+    // Save at segment end; a flow's last segment leaves the root. The event
+    // of the last step is decided by the lookup below, so the saved transition
+    // flag is always clear.
     always @(posedge clk) begin
         if (reset)
             save_valid <= 1'b0;
@@ -330,11 +347,53 @@ module pme_lane_fetch (
 
     always @(posedge clk) begin
         save_flow <= f3_flow;
-        save_pointer <= f3_eof ? 11'd0 : {f3_hit, step_node};
+        save_pointer <= f3_eof ? 11'd0 : {1'b0, step_node};
     end
 
-    assign match_push = f3_valid & f3_match & ~match_full;
-    assign match_data = {f3_flow, f3_offset, f3_node};
+    // Segment-end lookup
+    reg  [8:0]   end_flow;
+    reg  [21:0]  end_offset;
+    reg  [9:0]   end_node;
+    wire         end_flag;
+    wire         end_match;
+    wire         end_push;
+    wire         f3_push;
+
+    pme_lane_match_flags u_match_flags (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .write      (node_write),
+        .write_node (node_index),
+        .write_flag (node_data[84]),
+        .read_node  (end_node),
+        .read_flag  (end_flag)
+    );
+
+    assign end_match = end_valid & end_flag;
+    assign end_push = end_match & ~match_full;
+
+    always @(posedge clk) begin
+        if (reset)
+            end_valid <= 1'b0;
+        else if (f3_update & f3_end_lookup)
+            end_valid <= 1'b1;
+        else if (~(end_match & match_full))
+            end_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (f3_update & f3_end_lookup) begin
+            end_flow <= f3_flow;
+            end_offset <= f3_byte_offset;
+            end_node <= step_node;
+        end
+    end
+
+    assign end_busy = end_valid;
+
+    assign f3_push = f3_valid & f3_match & ~match_full & ~end_valid;
+    assign match_push = end_push | f3_push;
+    assign match_data = end_valid ? {end_flow, end_offset, end_node} : {f3_flow, f3_offset, f3_node};
 
     // Counter increments
     assign count_byte = f3_update & step_consumed;

@@ -1,6 +1,10 @@
-// Reset synchroniser: asserts at once, releases after two edges
+// Reset synchroniser: asserts on the second edge, releases on the fourth
 //
-// scan_mode holds the released state so that shift never resets the logic.
+// Two plain flops follow the synchroniser, so that the reset which the logic
+// and the port gates see also asserts on an edge. A reset that falls inside
+// the setup window of running flops would otherwise reset some of them a
+// cycle before the others. scan_mode holds the released state so that shift
+// never resets the logic.
 module pme_reset_sync (
     input  wire clk,
     input  wire reset_n,
@@ -11,6 +15,8 @@ module pme_reset_sync (
     wire reset_n_gated;
     reg  stage1;
     reg  stage2;
+    reg  stage3;
+    reg  stage4;
 
     assign reset_n_gated = reset_n | scan_mode;
 
@@ -24,6 +30,12 @@ module pme_reset_sync (
         end
     end
 
-    assign sync_reset_n = stage2;
+    // synchronous assertion
+    always @(posedge clk) begin
+        stage3 <= stage2;
+        stage4 <= stage3;
+    end
+
+    assign sync_reset_n = stage4;
 
 endmodule

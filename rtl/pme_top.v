@@ -85,11 +85,13 @@ module pme_top #(
     );
 
     // Port copies of the core reset synchroniser. seg_ready and evt_valid
-    // sit at opposite ends of the strip and fall with rst_n itself, so each
-    // is gated by a synchroniser of its own beside it rather than by the core
-    // reset tree. A copy may release a cycle apart from the core one, which
-    // is harmless because both ports stay idle until the lanes' sweep ends.
-    // keep_hierarchy stops synthesis from merging the copies into one.
+    // sit at opposite ends of the strip and fall on the edge that resets the
+    // logic behind them, so each is gated by a synchroniser of its own beside
+    // it rather than by the core reset tree. A copy may assert or release a
+    // cycle apart from the core one. That is harmless, because the gate acts
+    // on both sides of the port's handshake and both ports stay idle until
+    // the lanes' sweep ends. keep_hierarchy stops synthesis from merging the
+    // copies into one.
     wire seg_port_reset_n;
     wire evt_port_reset_n;
 
@@ -549,7 +551,7 @@ module pme_top #(
         .out_ready (evt_ready & evt_port_reset_n)
     );
 
-    // Valid falls with the reset itself, not at the next edge.
+    // Valid falls on the edge that resets the port stage.
     assign evt_valid = port_valid & evt_port_reset_n;
     assign evt_flow = port_event[43:32];
     assign evt_offset = port_event[31:10];
@@ -628,6 +630,23 @@ module pme_top #(
         .q   (acknowledge_sync)
     );
 
+    // Events in flight
+    //
+    // STATUS.idle also waits until every raised event has left the block, so
+    // that no event of the old automaton leaves after a reload. A lane's idle
+    // already covers its own event FIFO and reaches the steering stage at
+    // least two edges late, so the path below the lanes is sampled later than
+    // the lanes and an event can't pass between the two samples unseen.
+    reg events_empty;
+
+    always @(posedge clk) begin
+        if (!core_reset_n)
+            events_empty <= 1'b0;
+        else
+            events_empty <= ~(|leaf_valid) & ~merge_west_valid & ~merge_east_valid & ~root_valid
+                            & ~root_out_valid & ~port_valid;
+    end
+
     // register crossing, core side
     wire [STATUS_WIDTH-1:0] status_staged;
 
@@ -637,7 +656,7 @@ module pme_top #(
     ) u_status_stage (
         .clk     (clk),
         .reset_n (core_reset_n),
-        .d       ({steer_dropped_segment, steer_dropped_beat, steer_sweep, steer_idle}),
+        .d       ({steer_dropped_segment, steer_dropped_beat, steer_sweep, steer_idle & events_empty}),
         .q       (status_staged)
     );
 

@@ -7,6 +7,8 @@
 // raised. If the request falls before the operation ends, the APB side has
 // been reset and has given up on it: we finish the operation but raise no
 // acknowledge, because a late one could be taken for the next transfer.
+// The address is decoded in a cycle of its own, so that the read-back mux
+// starts from registered selects.
 module pme_top_registers #(
     parameter LANES = 8
 ) (
@@ -43,6 +45,7 @@ module pme_top_registers #(
     localparam [2:0] STATE_READ = 3'd2;
     localparam [2:0] STATE_FINISH = 3'd3;
     localparam [2:0] STATE_ACK = 3'd4;
+    localparam [2:0] STATE_DECODE = 3'd5;
 
     localparam [1:0] KIND_NODE = 2'd1;
     localparam [1:0] KIND_CLASS = 2'd2;
@@ -63,26 +66,28 @@ module pme_top_registers #(
     wire take;
     wire idle;
     wire commit_ready;
-    wire is_ctrl;
-    wire is_status;
-    wire is_word;
-    wire is_commit;
-    wire is_class;
-    wire is_dropped_beats;
-    wire is_dropped_segments;
-    wire is_counter;
+    reg  is_ctrl;
+    reg  is_status;
+    reg  is_word;
+    reg  is_commit;
+    reg  is_class;
+    reg  is_dropped_beats;
+    reg  is_dropped_segments;
+    reg  is_counter;
 
     assign take = (state == STATE_IDLE) & request & armed;
 
-    // decode
-    assign is_ctrl = address == 10'h001;
-    assign is_status = address == 10'h002;
-    assign is_word = address[9:2] == 8'h01;
-    assign is_commit = address == 10'h008;
-    assign is_class = address == 10'h009;
-    assign is_dropped_beats = address == 10'h010;
-    assign is_dropped_segments = address == 10'h011;
-    assign is_counter = (address[9:6] == 4'h1) & ({1'b0, address[5:3]} < LANE_LIMIT) & (address[2:0] < 3'd5);
+    // decode, registered
+    always @(posedge clk) begin
+        is_ctrl <= address == 10'h001;
+        is_status <= address == 10'h002;
+        is_word <= address[9:2] == 8'h01;
+        is_commit <= address == 10'h008;
+        is_class <= address == 10'h009;
+        is_dropped_beats <= address == 10'h010;
+        is_dropped_segments <= address == 10'h011;
+        is_counter <= (address[9:6] == 4'h1) & ({1'b0, address[5:3]} < LANE_LIMIT) & (address[2:0] < 3'd5);
+    end
 
     // automaton writes need the core's enable at 0 and every lane idle
     assign idle = ~enable & lanes_idle;
@@ -115,7 +120,10 @@ module pme_top_registers #(
             case (state)
                 STATE_IDLE: begin
                     if (take)
-                        state <= STATE_EXECUTE;
+                        state <= STATE_DECODE;
+                end
+                STATE_DECODE: begin
+                    state <= STATE_EXECUTE;
                 end
                 STATE_EXECUTE: begin
                     if (!write & is_counter)

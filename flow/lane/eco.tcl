@@ -172,14 +172,19 @@ foreach name $added {
     puts "eco: $name at [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}]"
 }
 
-# Incremental route of the touched nets
-foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+# Route again on the old guides. Routing only the touched nets stopped on
+# pin access (DRT-1231) at nets that the ECO had not changed, so every signal
+# wire is taken off and the whole block is routed again from the guides.
 global_route -end_incremental
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "eco: wires of $cleared nets removed, [llength [lsort -unique $touched]] of them touched by the ECO"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill and supplies

@@ -25,13 +25,20 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif {$::env(LANE_VIEW_STAGE) eq "grt"} {
+    estimate_parasitics -global_routing
 } else {
+    # clock wires on M5, as when the tree was built
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 
-set ::clock_tree_built $routed
+# The clock-tree database has its tree but no wires: its latency comes from
+# the placement estimate.
+set clocked [expr {$routed || $::env(LANE_VIEW_STAGE) in {cts grt}}]
+set ::clock_tree_built $clocked
 read_sdc $::env(LANE_SDC)
-if {$routed} {
+if {$clocked} {
     set_propagated_clock [all_clocks]
 }
 

@@ -37,11 +37,11 @@ PME_TOP_RTL += $(sort $(wildcard rtl/pme_lane*.v)) rtl/pme_node_bank.v rtl/pme_s
 export SYNTH_BLACKBOXES = pme_lane
 endif
 
-# Floorplan: 1,100 x 150 um strip; the core leaves 1.08 um at each edge for the pins.
-# The height takes the lane's 121.77 um outline with a 10 um south band and a 16.2 um
-# north band.
-export DIE_AREA             = 0 0 1100.088 150.12
-export CORE_AREA            = 1.08 1.08 1099.008 149.04
+# Floorplan: 1,100 x 152 um strip; the core leaves 1.08 um at each edge for the pins.
+# The height takes the lane's 123.39 um outline with a 10 um south band and a 16.2 um
+# north band, in whole rows.
+export DIE_AREA             = 0 0 1100.088 151.74
+export CORE_AREA            = 1.08 1.08 1099.008 150.66
 export POST_FLOORPLAN_TCL   = $(TOP_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X    = 1.0
@@ -51,7 +51,7 @@ export PDN_TCL              = $(TOP_DIR)/pdn.tcl
 # Scan: the top's own two chains, clk then pclk, after the lanes' chains. The
 # synchroniser stages stay plain flops.
 export SCAN_CHAIN_CLOCKS = clk pclk
-export SCAN_EXCLUDE      = *_sync.stage1* *_sync.stage2*
+export SCAN_EXCLUDE      = *_sync.stage1* *_sync.stage2* *_reset*stage3* *_reset*stage4*
 export SCAN_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 
 # Placement
@@ -61,6 +61,9 @@ export GPL_TIMING_DRIVEN      = 1
 # Congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.55
+# With the 112 um lanes the placer diverged (GPL-0307) in its last passes, as the
+# small guide regions settled; a smaller largest step lets it converge.
+export MAX_PLACE_STEP_COEF    = 1.03
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/post_global_place.tcl
 export HOLD_SLACK_MARGIN      = 10
