@@ -76,7 +76,8 @@
       "+test=backpressure +seed=7",
       "+test=short",
       "+test=counters",
-      "+test=alphabet"
+      "+test=alphabet",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

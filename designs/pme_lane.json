@@ -64,7 +64,8 @@
       "+test=reload",
       "+test=backpressure +seed=7",
       "+test=short",
-      "+test=counters"
+      "+test=counters",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -158,8 +158,8 @@ Findings
        up there in the cycle after F3 and raises the event at once, so the
        saved flag is always clear.  A flow's last segment keeps its extra
        fetch, and no fetch is added elsewhere.
-     - test=last_byte, and test=reload, whose matches on a segment's last
-       byte before the reload are now expected
+     - test=review, part last_byte, and test=reload, whose matches on a
+       segment's last byte before the reload are now expected
    * - R13
      - The receiver holds ``evt_ready`` low while events wait in the lanes'
        FIFOs and the merge tree.  The host clears enable, and STATUS.idle
@@ -170,7 +170,7 @@ Findings
      - A lane's ``idle`` also needs its event FIFO and segment-end lookup
        empty, and the top ANDs into STATUS.idle a flag that no merge node or
        output stage holds an event, sampled after the lanes' idle.
-     - test=idle_events
+     - test=review, part idle_events
    * - R14
      - A core reset of 3 ns falls just after a ``pclk`` edge while a counter
        read waits for its acknowledge.  A reset level sampled in ``pclk``
@@ -180,7 +180,7 @@ Findings
        so it holds for at least two ``pclk`` edges however short the reset,
        and the access ends with ``apb_pslverr``.  The design already had
        this, and the interface document now says so.
-     - test=short_reset
+     - test=review, part short_reset
    * - R15
      - ``rst_n`` falls inside the setup window of running flops, and the
        internal reset, asserted asynchronously, reaches their D inputs through
@@ -194,7 +194,7 @@ Findings
        asserts on the second edge.  ``seg_ready``, ``evt_valid`` and
        ``apb_pready`` fall on the edge at which the logic behind them enters
        reset.  The clocks must run during reset.
-     - test=reset_edge checks at the ports that ``seg_ready`` and
+     - test=review, part reset_edge, checks at the ports that ``seg_ready`` and
        ``evt_valid`` move only on ``clk`` edges, and the four-state reset
        simulation checks the same for all four control outputs
    * - R16
@@ -206,7 +206,7 @@ Findings
        An APB reset leaves it, and the host must set it again after a core
        reset.  The design already worked so, and the interface document now
        states it.
-     - test=enable_domain
+     - test=review, part enable_domain
 
 Found sound
 -----------

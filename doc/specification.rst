@@ -583,6 +583,11 @@ core is about 108 x 119 um, which leaves 12,852 - 6,367 = 6,485 um2 for cells
 and puts utilization at 46% to 51%.  The lane floorplan script reports the
 figure against 52%, and runs/ records it.
 
+The copy of the match flags (review finding R12) brought the cells at
+synthesis to about 3,630 um2, and the area now wins over the floor.  The core
+is 110.2 x 121.2 um at 52% (die 112.4 x 123.4 um), and the 30 um channel
+holds most of the logic, so it is the lane's most crowded region.
+
 The lane's pins are on M5.  Segment and load beats, ``enable``, ``credit``,
 ``ready``, ``idle``, the clock and the reset are on the north edge
 (176 pins).  Events, read-back and scan are on the south edge (81 pins).
@@ -597,7 +602,8 @@ under a 16 um band to the north and over a 10 um band to the south.
 The strip is 8 x 108 + 7 x 10 + 2 x 75 = 1,084 um long, about 1,100 um with
 edge margins, and 16 + 119 + 10 = 145 um high, about 147 um with margins.
 That gives 1,100 / 147 = 7.5:1, and the channels stay under the 12 um that
-the strip allows.
+the strip allows.  With the 123.4 um lane of R12 the die is 1,100 x 151.7 um
+(7.25:1), and the ends are 64.5 um wide.
 
 The ends of about 75 um follow from the ratio more than from their contents.
 The APB registers and the crossing stand at the west end, and the event

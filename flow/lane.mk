@@ -3,8 +3,8 @@
 LANE_WORK = build/lane
 LANE_CONFIG = flow/lane/config.mk
 LANE_RESULTS = $(LANE_WORK)/results/asap7/pme_lane/base
-LANE_THREADS = 8
-LANE_CPUS = 0-7
+LANE_THREADS ?= 8
+LANE_CPUS ?= 0-7
 
 # DFFHQx4 has no scan twin, so synthesis must not use it. The platform sets
 # DONT_USE_CELLS with '=', so the list is given on the command line.
@@ -52,8 +52,10 @@ lane-views:
 # ECO stage on the routed database, as the ORFS variant eco: delay cells,
 # a new detailed route from the old guides and fill in eco.tcl, then the
 # final report and the GDS
-LANE_ECO = $(LANE_WORK)/results/asap7/pme_lane/eco
-LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=eco
+LANE_ECO_VARIANT ?= eco
+LANE_ECO = $(LANE_WORK)/results/asap7/pme_lane/$(LANE_ECO_VARIANT)
+LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT)
+LANE_ECO_SIGNOFF ?= $(LANE_WORK)/signoff
 
 $(LANE_RESULTS)/6_final.odb:
 	$(MAKE) lane-final
@@ -64,7 +66,7 @@ lane-eco: $(LANE_RESULTS)/6_final.odb
 	cp $(LANE_RESULTS)/6_1_fill.sdc $(LANE_ECO)/6_1_fill.sdc
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO)/6_final.sdc
 	cp $(LANE_RESULTS)/pme_lane.pins $(LANE_ECO)/pme_lane.pins
-	$(LANE_ECO_ORFS) LANE_ECO_ODB=$(LANE_RESULTS)/6_final.odb LANE_ECO_SIGNOFF=$(LANE_WORK)/signoff \
+	$(LANE_ECO_ORFS) LANE_ECO_ODB=$(LANE_RESULTS)/6_final.odb LANE_ECO_SIGNOFF=$(LANE_ECO_SIGNOFF) \
 		RUN_SCRIPT=flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(LANE_ECO)/6_1_fill.odb
 	$(LANE_ECO_ORFS) do-6_report do-gds

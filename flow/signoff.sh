@@ -19,10 +19,14 @@ run() {
     tail -1 "build/signoff-all/$name.log"
 }
 
-# lane: routed database, ECO, views
+# lane: routed database, then the ECO, which writes the views for the top
 run lane-build    make lane-final
-run lane-eco      make lane-eco
-run lane-views    make lane-views
+# timing of the routed base database, for the ECO's parasitics; its misses are the ECO's input
+echo "== lane-timing"
+signoff run signoff/pme_lane.toml -D stage=base --only corners,parasitics,slack,electrical \
+    --out build/lane/signoff-timing >build/signoff-all/lane-timing.log 2>&1
+tail -1 build/signoff-all/lane-timing.log
+run lane-eco      make lane-eco LANE_ECO_SIGNOFF=build/lane/signoff-timing
 run lane-signoff  signoff run signoff/pme_lane.toml --out build/lane/signoff
 
 # top: on the lane's final views

@@ -145,6 +145,42 @@ cause and the fix.
      - 0 on every layer
      - not run
      - 18,321 cells
+   * - ``lane-route-2``, synthesis
+     - lane, review fixes R12 to R16
+     - synthesis and outline
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 26,934 cells, 3,631 um2, area wins at 51.9%
+   * - ``lane-route-2``, global route
+     - lane
+     - global route and repair
+     - +15.1 (flow estimate)
+     - 0
+     - +10 (margin met)
+     - 0
+     - not run
+     - 28,776 cells, 1,675 hold buffers
+   * - ``lane-route-2``, final
+     - lane
+     - routed, fill, GDS, views
+     - -4.6 (sign-off)
+     - -46.6 (flow)
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0 router violations after seven passes
+     - 30,446 cells, 62.2% of the free core
+   * - ``top-route-2``, placement
+     - top, registered decode, lane views of the clock tree
+     - detailed placement
+     - +11.3
+     - 0
+     - -0.3
+     - not run
+     - not run
+     - 1,100 x 151.74 um die
    * - ``top-place-standin``
      - top, stand-in logic and lanes
      - detailed placement

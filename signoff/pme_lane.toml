@@ -1,11 +1,15 @@
 include = "signoff/pme_lane.limits.toml"
 design = "designs/pme_lane.json"
 
+# -D stage=base times the routed database before the ECO
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/lane/results/asap7/pme_lane/base/1_2_yosys.v"
 # The routed lane after its ECO stage (make lane-eco)
-odb = "build/lane/results/asap7/pme_lane/base/6_final.odb"
-gds = "build/lane/results/asap7/pme_lane/base/6_final.gds"
+odb = "build/lane/results/asap7/pme_lane/$stage/6_final.odb"
+gds = "build/lane/results/asap7/pme_lane/$stage/6_final.gds"
 
 # the workload run loads the automaton with clk slowed; power is taken over
 # its scanning window, where clk runs at the signed-off period

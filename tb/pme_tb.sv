@@ -922,18 +922,88 @@ module pme_tb;
     // Reset rules and watchdogs
     // ------------------------------------------------------------------
 
-    // No handshake completes while its reset is asserted.
+    // A reset reaches the logic and the port gates on the second rising
+    // edge of its clock after the pin falls, and leaves on the fourth after
+    // it rises. In between, the port stays low, so no handshake completes.
+    // The counts run from the fall because a pulse shorter than two edges
+    // still asserts the internal reset.
+    integer core_edges_since_fall = 0;
+    integer core_edges_since_rise = 4;
+    integer apb_edges_since_fall  = 0;
+    integer apb_edges_since_rise  = 4;
+
+    always @(negedge rst_n) begin
+        core_edges_since_fall = 0;
+        core_edges_since_rise = 0;
+    end
+
+    always @(posedge clk) begin
+        core_edges_since_fall = core_edges_since_fall + 1;
+        if (rst_n)
+            core_edges_since_rise = core_edges_since_rise + 1;
+    end
+
+    always @(negedge presetn) begin
+        apb_edges_since_fall = 0;
+        apb_edges_since_rise = 0;
+    end
+
+    always @(posedge pclk) begin
+        apb_edges_since_fall = apb_edges_since_fall + 1;
+        if (presetn)
+            apb_edges_since_rise = apb_edges_since_rise + 1;
+    end
+
     always @(negedge clk)
-        if (judge && !rst_n) begin
+        if (judge && core_edges_since_fall >= 2 && core_edges_since_rise < 4) begin
             if (seg_ready !== 1'b0)
-                fail("seg_ready is not low during a core reset");
+                fail("seg_ready is not low from the second clk edge of a core reset to its release");
             if (evt_valid !== 1'b0)
-                fail("evt_valid is not low during a core reset");
+                fail("evt_valid is not low from the second clk edge of a core reset to its release");
         end
 
     always @(pclk_sample)
-        if (judge && !presetn && apb_pready !== 1'b0)
-            fail("apb_pready is not low during an APB reset");
+        if (judge && apb_edges_since_fall >= 2 && apb_edges_since_rise < 4 && apb_pready !== 1'b0)
+            fail("apb_pready is not low from the second pclk edge of an APB reset to its release");
+
+    // Ports move only on a rising edge of their own clock. Each move is
+    // judged 10 ps later, once the edge of its own time step is recorded,
+    // whatever order the blocks ran in.
+    real clk_rise_ns  = 0.0;
+    real pclk_rise_ns = 0.0;
+
+    always @(posedge clk)
+        clk_rise_ns = $realtime;
+
+    always @(posedge pclk)
+        pclk_rise_ns = $realtime;
+
+    always @(seg_ready) begin : seg_ready_watch
+        real moved_ns;
+        moved_ns = $realtime;
+        #0.01;
+        if (judge && clk_rise_ns != moved_ns)
+            fail($sformatf("seg_ready moved to %b at %0.3f ns, %0.3f ns after the last rising clk edge",
+                           seg_ready, moved_ns, moved_ns - clk_rise_ns));
+    end
+
+    always @(evt_valid) begin : evt_valid_watch
+        real moved_ns;
+        moved_ns = $realtime;
+        #0.01;
+        if (judge && clk_rise_ns != moved_ns)
+            fail($sformatf("evt_valid moved to %b at %0.3f ns, %0.3f ns after the last rising clk edge",
+                           evt_valid, moved_ns, moved_ns - clk_rise_ns));
+    end
+
+    always @(apb_pready) begin : apb_pready_watch
+        real moved_ns;
+        moved_ns = $realtime;
+        #0.01;
+        if (judge && pclk_rise_ns != moved_ns)
+            fail($sformatf("apb_pready moved to %b at %0.3f ns, %0.3f ns after the last rising pclk edge",
+                           apb_pready, moved_ns, moved_ns - pclk_rise_ns));
+    end
 
     // Each wait in the bench moves something within this many cycles.
     integer quiet_cycles = 0;
@@ -956,17 +1026,6 @@ module pme_tb;
         #(limit_us * 1000.0);
         fail("watchdog: the run did not end");
     end
-
-    // Asserts rst_n between two clk edges; seg_ready and evt_valid must
-    // fall before the next edge.
-    task automatic assert_core_reset();
-        @(posedge clk);
-        #(period_ns * 0.3);
-        rst_n = 1'b0;
-        #(period_ns * 0.1);
-        if (seg_ready !== 1'b0 || evt_valid !== 1'b0)
-            fail("seg_ready or evt_valid did not fall when rst_n fell");
-    endtask
 
     task automatic release_core_reset();
         @(posedge clk);
@@ -998,9 +1057,10 @@ module pme_tb;
         presetn = 1'b0;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
+        repeat (2) @(posedge pclk);
         #1.0;
         if (apb_pready !== 1'b0)
-            fail("apb_pready did not fall when presetn fell");
+            fail("apb_pready is not low after the second pclk edge of an APB reset");
     endtask
 
     task automatic release_apb_reset();
@@ -1367,38 +1427,44 @@ module pme_tb;
         integer first_status;
         logic [31:0] first_data;
         real asserted_ns;
+        real released_ns;
         logic [167:0] pending;
 
-        // Pending events, and a beat offered over the reset: the driver
-        // offers beat drv_next from the next falling edge on.
+        // A beat offered over the reset, and pending events except in a node
+        // load, where STATUS.idle has already waited for every event to
+        // leave. The driver offers beat drv_next from the next falling edge on.
         evt_mode = READY_LOW;
         n = 0;
         forever begin
             @(posedge clk);
             #(period_ns * 0.3);
             pending = beat_mem[drv_slot * SLOT_BEATS + drv_next];
-            if (evt_valid === 1'b1 && seg_valid && drv_busy && drv_next < set_beats[drv_slot]
+            if ((evt_valid === 1'b1 || cut == CUT_NODE_LOAD) && seg_valid && drv_busy && drv_next < set_beats[drv_slot]
                     && (cut == CUT_NODE_LOAD
                         || (cut == CUT_SEGMENT_START && pending[137:136] == 2'd0)
                         || (cut == CUT_MID_SEGMENT && pending[137:136] != 2'd0)))
                 break;
             n = n + 1;
             if (n > 20000)
-                fail({"no cut point with a beat offered and an event pending: ", what});
+                fail({"no cut point with a beat offered, and an event pending outside a node load: ", what});
         end
         rst_n = 1'b0;
         asserted_ns = $realtime;
         evt_mode = READY_HIGH;
-        #(period_ns * 0.1);
-        if (seg_ready !== 1'b0 || evt_valid !== 1'b0)
-            fail({"seg_ready or evt_valid did not fall when rst_n fell: ", what});
-        $display("%s: core reset at %0.3f ns, beat of flow %0d offset %0d offered", what, asserted_ns,
-                 pending[167:156], pending[153:136]);
         if (cut == CUT_MID_SEGMENT)
             drv_stop_end = 1;
         else
             drv_stop = 1;
         drv_wrap = 0;
+
+        // Beats and events may still be taken on the first two clk edges,
+        // by logic that is not yet in reset.
+        repeat (2) @(posedge clk);
+        #(period_ns * 0.1);
+        if (seg_ready !== 1'b0 || evt_valid !== 1'b0)
+            fail({"seg_ready or evt_valid is not low after the second clk edge of a core reset: ", what});
+        $display("%s: core reset at %0.3f ns, beat of flow %0d offset %0d offered", what, asserted_ns,
+                 pending[167:156], pending[153:136]);
 
         // core registers refuse; ID and unused addresses answer on the APB side
         apb_read(STATUS_ADDR, data, SLVERR);
@@ -1417,6 +1483,7 @@ module pme_tb;
         @(posedge clk);
         #(period_ns * 0.37);
         rst_n = 1'b1;
+        released_ns = $realtime;
         if (cut != CUT_MID_SEGMENT)
             start_stream(1);
         fork
@@ -1432,6 +1499,12 @@ module pme_tb;
         if (first_status == ABORTED)
             fail("first access after a core reset did not end");
         $display("%s: first access after release ended %s", what, status_name(first_status));
+
+        // The APB side's copy of the core reset releases on the fourth pclk
+        // edge after rst_n rises, and core registers refuse until then.
+        while ($realtime < released_ns + 40.0)
+            @(posedge pclk);
+        #1.0;
 
         // the rest of a cut segment is dropped, then the fresh stream
         dropped = 0;
@@ -1841,8 +1914,487 @@ module pme_tb;
         $display("FIGURE counters_checked %0d", checked);
     endtask
 
+    // ------------------------------------------------------------------
+    // Directed runs: last-byte events, idle, short and unaligned resets,
+    // and the reset domain of CTRL.enable
+    // ------------------------------------------------------------------
+
+    // A lane scans a lone flow at one byte a turn of four cycles, so a
+    // segment takes about 256 cycles. Its events may take this much longer.
+    localparam integer EVENT_CYCLES = 200;
+    localparam integer RULE_NODE    = 3;
+
+    function automatic [127:0] node_entry(input [63:0] bitmap, input [9:0] base, input [9:0] failure,
+                                          input logic match);
+        logic [5:0] below16;
+        logic [5:0] below32;
+        logic [5:0] below48;
+        below16 = popcount16(bitmap[15:0]);
+        below32 = below16 + popcount16(bitmap[31:16]);
+        below48 = below32 + popcount16(bitmap[47:32]);
+        node_entry = {25'd0, below48, below32, below16, match, failure, base, bitmap};
+    endfunction
+
+    // one rule, "abc"; every other byte is class 0, which the root keeps
+    task automatic build_rule_automaton();
+        integer n;
+        for (n = 0; n < 1024; n = n + 1)
+            node_word[n] = 128'd0;
+        for (n = 0; n < 256; n = n + 1)
+            byte_class[n] = 6'd0;
+        byte_class["a"] = 6'd1;
+        byte_class["b"] = 6'd2;
+        byte_class["c"] = 6'd3;
+        node_word[0] = node_entry(64'd1 << 1, 10'd1, 10'd0, 1'b0);
+        node_word[1] = node_entry(64'd1 << 2, 10'd2, 10'd0, 1'b0);
+        node_word[2] = node_entry(64'd1 << 3, 10'd3, 10'd0, 1'b0);
+        node_word[3] = node_entry(64'd0, 10'd0, 10'd0, 1'b1);
+        check_automaton();
+    endtask
+
+    // One full segment of "x" with the rule at bytes 20 to 22 and 61 to 63,
+    // so its last transition enters the match node, and its two events.
+    task automatic put_rule_segment(input integer slot, input [11:0] flow, input [17:0] offset, input logic eof);
+        logic [7:0] payload [0:63];
+        logic [167:0] beat;
+        logic [21:0] first_byte;
+        integer b;
+        integer k;
+        integer lane;
+        for (b = 0; b < 64; b = b + 1)
+            payload[b] = "x";
+        for (k = 0; k < 3; k = k + 1) begin
+            payload[20 + k] = "a" + k;
+            payload[61 + k] = "a" + k;
+        end
+
+        for (k = 0; k < 4; k = k + 1) begin
+            beat = 168'd0;
+            beat[167:156] = flow;
+            beat[153:136] = offset + k;
+            beat[133] = (k == 3);
+            beat[132] = eof && (k == 3);
+            beat[131:128] = 4'hF;
+            for (b = 0; b < 16; b = b + 1)
+                beat[8 * b +: 8] = payload[16 * k + b];
+            beat_mem[slot * SLOT_BEATS + k] = beat;
+        end
+
+        first_byte = 16 * offset;
+        event_mem[slot * SLOT_EVENTS]     = {flow, first_byte + 22'd22, RULE_NODE[9:0]};
+        event_mem[slot * SLOT_EVENTS + 1] = {flow, first_byte + 22'd63, RULE_NODE[9:0]};
+        set_beats[slot] = 4;
+        set_events[slot] = 2;
+        set_bytes[slot] = 64;
+        set_segments[slot] = 1;
+        set_dropped[slot] = 0;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            lane_bytes[slot * LANES + lane] = (lane == flow % LANES) ? 64 : 0;
+            lane_segments[slot * LANES + lane] = (lane == flow % LANES) ? 1 : 0;
+        end
+    endtask
+
+    // A match on the last byte of a segment without seg_eof leaves without
+    // the flow's next segment, and a reload does not lose it.
+    task automatic run_last_byte();
+        logic [31:0] value;
+        logic [31:0] finished;
+        integer n;
+        integer lane;
+        integer left_before;
+        build_rule_automaton();
+        put_rule_segment(0, 12'd13, 18'd0, 1'b0);
+        put_rule_segment(1, 12'd42, 18'd8, 1'b0);
+        mark_reached(0);
+        mark_reached(1);
+        bring_up();
+        program_automaton();
+        set_enable(1'b1);
+        evt_mode = READY_HIGH;
+
+        // the sender pauses after the segment
+        expect_events(0);
+        start_stream(0);
+        wait_stream_done();
+        n = 0;
+        while (ev_got < ev_target) begin
+            @(negedge clk);
+            n = n + 1;
+            if (n > 256 + EVENT_CYCLES)
+                fail($sformatf("flow 13: no event for the match on byte 63 of a segment without seg_eof %0d cycles after its last beat (%0d of %0d events)",
+                               256 + EVENT_CYCLES, ev_got, ev_target));
+        end
+        $display("last byte: flow 13's events out %0d cycles after the segment's last beat", n);
+        repeat (EVENT_CYCLES) @(negedge clk);
+        check_events_complete("flow 13");
+
+        // the same on flow 42, then a reload once the lane has finished it
+        lane = 42 % LANES;
+        read_counter(lane, SEGMENTS, finished);
+        expect_events(1);
+        start_stream(1);
+        wait_stream_done();
+        n = 0;
+        read_counter(lane, SEGMENTS, value);
+        while (value == finished) begin
+            n = n + 1;
+            if (n > 100)
+                fail("flow 42: the lane did not finish its segment");
+            read_counter(lane, SEGMENTS, value);
+        end
+        left_before = ev_got;
+        set_enable(1'b0);
+        wait_idle("reload after a segment ending on a match");
+        program_automaton();
+        set_enable(1'b1);
+        repeat (128 + 256 + EVENT_CYCLES) @(negedge clk);
+        $display("last byte: %0d of flow 42's %0d events had left when the reload started", left_before, ev_target);
+        check_events_complete("flow 42, reloaded after its segment");
+    endtask
+
+    // Events held by evt_ready keep STATUS.idle at 0 until the last one has
+    // left. In the worst case every lane ends with four events queued and no
+    // context busy.
+    task automatic run_idle_events();
+        logic [31:0] status;
+        real end_ns;
+        integer polls;
+        start_case("worst", "");
+        drv_valid_pct = 100;
+        evt_mode = READY_LOW;
+
+        snapshot_counters(SEGMENTS);
+        expect_events(0);
+        start_stream(0);
+        wait_stream_done();
+        poll_counters(SEGMENTS, 0, end_ns);
+        set_enable(1'b0);
+        for (polls = 0; polls < 8; polls = polls + 1) begin
+            read_status(status);
+            if (status[0])
+                fail($sformatf("STATUS.idle reads 1 while %0d of %0d events wait for evt_ready",
+                               ev_target - ev_got, ev_target));
+        end
+
+        // slow drain, about one event in 33 cycles
+        evt_mode = READY_RANDOM;
+        evt_pct = 3;
+        polls = 0;
+        read_status(status);
+        while (!status[0]) begin
+            polls = polls + 1;
+            if (polls > 400)
+                fail($sformatf("STATUS.idle never rose; %0d of %0d events out", ev_got, ev_target));
+            read_status(status);
+        end
+        if (ev_got != ev_target)
+            fail($sformatf("STATUS.idle reads 1 while %0d of %0d events have not left",
+                           ev_target - ev_got, ev_target));
+        $display("idle events: STATUS.idle 0 for %0d reads while the events drained, then 1 with all %0d out",
+                 polls + 8, ev_target);
+        check_events_complete("events drained before idle");
+    endtask
+
+    // A 3 ns core reset just after a pclk edge, in a counter read. The read
+    // and the access after it must each end within 20 pclk cycles.
+    task automatic run_short_reset();
+        logic [31:0] data;
+        logic [31:0] counted;
+        logic [31:0] after;
+        integer status;
+        integer next_status;
+        integer edge_index;
+        integer lane;
+        integer n;
+        logic access_done;
+        real done_ns;
+        real pulse_ns;
+        build_rule_automaton();
+        put_rule_segment(0, 12'd7, 18'd0, 1'b1);
+        mark_reached(0);
+        bring_up();
+        program_automaton();
+        lane = 7 % LANES;
+
+        // the reset lands 1 to 8 pclk edges into the read
+        for (edge_index = 1; edge_index <= 8; edge_index = edge_index + 1) begin
+            set_enable(1'b1);
+            expect_events(0);
+            start_stream(0);
+            wait_stream_done();
+            n = 0;
+            while (ev_got < ev_target) begin
+                @(negedge clk);
+                n = n + 1;
+                if (n > 256 + EVENT_CYCLES)
+                    fail("flow 7: its events did not leave");
+            end
+            read_counter(lane, BYTES, counted);
+            if (counted !== 32'd64)
+                fail($sformatf("lane %0d counted %0d bytes of a 64-byte segment after a core reset", lane, counted));
+
+            access_done = 1'b0;
+            apb_timeout = 30;
+            fork
+                begin
+                    apb_access(1'b0, COUNTER_ADDR + 32 * lane + 4 * BYTES, 32'd0, data, status);
+                    done_ns = $realtime;
+                    access_done = 1'b1;
+                end
+            join_none
+            repeat (edge_index) @(posedge pclk);
+            #0.5;
+            rst_n = 1'b0;
+            pulse_ns = $realtime;
+            #3.0;
+            rst_n = 1'b1;
+            while (!access_done)
+                @(negedge clk);
+            apb_timeout = 100;
+            if (done_ns - 1.0 > pulse_ns + 200.0)
+                fail($sformatf("counter read ended %0.1f ns after a 3 ns core reset, over 20 pclk cycles",
+                               done_ns - 1.0 - pulse_ns));
+            if (status == OKAY && data !== counted && data !== 32'd0)
+                fail($sformatf("counter read across a 3 ns core reset returned %0d, neither %0d nor 0", data, counted));
+
+            // the next access at once, then one after the reset has certainly ended
+            apb_timeout = 20;
+            apb_access(1'b0, CTRL_ADDR, 32'd0, after, next_status);
+            apb_timeout = 100;
+            if (next_status == OKAY && after !== 32'd0)
+                fail($sformatf("CTRL reads 0x%08h after a core reset", after));
+            $display("short reset %0d pclk edges into a counter read: read ended %s, the next access %s",
+                     edge_index, status_name(status), status_name(next_status));
+            while ($realtime < pulse_ns + 200.0)
+                @(negedge clk);
+            apb_expect(CTRL_ADDR, 32'd0, "CTRL 20 pclk cycles after a 3 ns core reset");
+        end
+        wait_idle("after the short resets");
+    endtask
+
+    // rst_n falls 0.3 of a period after a clk edge with both ports high.
+    // They must fall on a clk edge, by the second after rst_n.
+    task automatic run_reset_edge();
+        integer n;
+        integer seg_edge;
+        integer evt_edge;
+        real asserted_ns;
+        real end_ns;
+        start_case("backpressure", "");
+        drv_valid_pct = 100;
+        evt_mode = READY_RANDOM;
+        evt_pct = 50;
+
+        expect_events(0);
+        start_stream(0);
+        while (drv_accepted < set_beats[0] / 3)
+            @(negedge clk);
+        n = 0;
+        forever begin
+            @(posedge clk);
+            #(period_ns * 0.3);
+            if (seg_valid && seg_ready === 1'b1 && evt_valid === 1'b1)
+                break;
+            n = n + 1;
+            if (n > 20000)
+                fail("seg_ready and evt_valid were never high together with a beat offered");
+        end
+        rst_n = 1'b0;
+        asserted_ns = $realtime;
+        drv_stop = 1;
+
+        seg_edge = 0;
+        evt_edge = 0;
+        for (n = 1; n <= 4; n = n + 1) begin
+            @(posedge clk);
+            #(period_ns * 0.1);
+            if (seg_edge == 0 && seg_ready === 1'b0)
+                seg_edge = n;
+            if (evt_edge == 0 && evt_valid === 1'b0)
+                evt_edge = n;
+        end
+        $display("reset edge: rst_n fell at %0.3f ns; seg_ready low from rising edge %0d after it, evt_valid from edge %0d",
+                 asserted_ns, seg_edge, evt_edge);
+        repeat (40) @(negedge clk);
+        wait_stream_done();
+        release_core_reset();
+        check_sweep();
+        apb_expect(CTRL_ADDR, 32'd0, "CTRL after a core reset");
+        set_enable(1'b1);
+
+        // the whole stream again; every flow starts at the root after the sweep
+        clear_counter_base();
+        expect_events(0);
+        start_stream(0);
+        wait_stream_done();
+        poll_counters(SEGMENTS, 0, end_ns);
+        evt_mode = READY_HIGH;
+        wait_events("stream after a core reset between clk edges");
+        compare_counters();
+        check_dropped(set_dropped[0]);
+    endtask
+
+    logic events_barred = 1'b0;
+
+    always @(negedge clk)
+        if (judge && events_barred && evt_valid === 1'b1)
+            fail("evt_valid rose while CTRL.enable was 0 after a core reset");
+
+    // CTRL.enable is core logic: an APB reset alone leaves it set and the
+    // lanes matching, a core reset alone clears it and the lanes then buffer
+    // segments without dispatching until the host sets it again.
+    task automatic run_enable_domain();
+        logic [31:0] value;
+        integer n;
+        integer held;
+        integer full;
+        integer lane;
+        integer events_before;
+        real end_ns;
+        start_case("worst", "");
+        drv_valid_pct = 100;
+        evt_mode = READY_RANDOM;
+        evt_pct = 90;
+
+        // APB reset alone under traffic
+        snapshot_counters(SEGMENTS);
+        expect_events(0);
+        start_stream(0);
+        while (drv_accepted < set_beats[0] / 3)
+            @(negedge clk);
+        @(posedge pclk);
+        #2.1;
+        presetn = 1'b0;
+        events_before = ev_got;
+        repeat (4) @(posedge pclk);
+        release_apb_reset();
+        apb_expect(CTRL_ADDR, 32'd1, "CTRL after an APB reset alone");
+        wait_stream_done();
+        poll_counters(SEGMENTS, 0, end_ns);
+        wait_events("stream across an APB reset");
+        if (ev_got == events_before)
+            fail("no event left after the APB reset");
+        compare_counters();
+
+        // core reset alone under traffic
+        expect_events(0);
+        start_stream(0);
+        while (drv_accepted < set_beats[0] / 3)
+            @(negedge clk);
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        drv_stop = 1;
+        repeat (20) @(negedge clk);
+        wait_stream_done();
+        release_core_reset();
+        check_sweep();
+        apb_expect(CTRL_ADDR, 32'd0, "CTRL after a core reset alone");
+
+        // Segments are taken until a lane's 16 slots are full, and none is
+        // dispatched. A lane can be sent more than 16, because the beats of
+        // its next segment wait in the ingress buffer.
+        events_barred = 1'b1;
+        clear_counter_base();
+        expect_events(0);
+        start_stream(0);
+        held = 0;
+        n = 0;
+        while (held < 500) begin
+            @(negedge clk);
+            held = (seg_valid && seg_ready !== 1'b1) ? held + 1 : 0;
+            n = n + 1;
+            if (n > 20000)
+                fail("the stream did not stall while CTRL.enable was 0 after a core reset");
+        end
+        full = 0;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            if (drv_lane_segments[lane] >= 16)
+                full = full + 1;
+            read_counter(lane, BYTES, value);
+            if (value != 32'd0)
+                fail($sformatf("lane %0d consumed %0d bytes while CTRL.enable was 0 after a core reset", lane, value));
+            read_counter(lane, SEGMENTS, value);
+            if (value != 32'd0)
+                fail($sformatf("lane %0d finished %0d segments while CTRL.enable was 0 after a core reset", lane, value));
+        end
+        if (full == 0)
+            fail("the stream stalled before any lane held 16 segments");
+        $display("enable domain: %0d beats taken while enable was 0, %0d lanes sent 16 segments or more, nothing scanned",
+                 drv_accepted, full);
+        events_barred = 1'b0;
+
+        set_enable(1'b1);
+        wait_stream_done();
+        poll_counters(SEGMENTS, 0, end_ns);
+        wait_events("stream after a core reset and enable");
+        compare_counters();
+        check_dropped(set_dropped[0]);
+    endtask
+
+    task automatic run_named(input string name);
+        if (name == "workload" || name == "peak" || name == "worst" || name == "packet")
+            run_rate(name);
+        else if (name == "core_reset")
+            run_core_reset();
+        else if (name == "apb_reset")
+            run_apb_reset();
+        else if (name == "reload")
+            run_reload();
+        else if (name == "backpressure")
+            run_backpressure();
+        else if (name == "short")
+            run_short();
+        else if (name == "counters")
+            run_counters();
+        else if (name == "alphabet")
+            run_alphabet();
+        else if (name == "last_byte")
+            run_last_byte();
+        else if (name == "idle_events")
+            run_idle_events();
+        else if (name == "short_reset")
+            run_short_reset();
+        else if (name == "reset_edge")
+            run_reset_edge();
+        else if (name == "enable_domain")
+            run_enable_domain();
+        else
+            fail({"unknown test ", name});
+    endtask
+
+    // The directed runs in one simulation, for +test=review. Each resets
+    // both domains and loads its own automaton, so only the sink and driver
+    // settings that a run takes as given are put back before the next. Its
+    // resets then start 2.3 ns after a pclk edge, clear of every clk and
+    // pclk edge.
+    localparam integer REVIEW_PARTS = 5;
+
+    task automatic start_review_part(input integer part, output string name);
+        string parts [0:REVIEW_PARTS-1];
+        parts = '{"last_byte", "idle_events", "short_reset", "reset_edge", "enable_domain"};
+        if (part > 0) begin
+            evt_mode = READY_HIGH;
+            evt_pct = 95;
+            evt_pulse = 0;
+            drv_valid_pct = 100;
+            apb_timeout = 100;
+            events_barred = 1'b0;
+            @(posedge pclk);
+            #2.0;
+        end
+        name = parts[part];
+        test_name = {"review/", name};
+        $display("part %s at %0.1f ns", name, $realtime);
+    endtask
+
+    // run_named has this one caller, because Verilator copies a task's body
+    // into every place that calls it.
     initial begin : main
+        string name;
         integer flow;
+        integer parts;
+        integer part;
         for (flow = 0; flow < FLOWS; flow = flow + 1)
             flow_map[flow] = flow;
         if (!$value$plusargs("test=%s", test_name))
@@ -1855,24 +2407,13 @@ module pme_tb;
         end
         $display("test %s", test_name);
 
-        if (test_name == "workload" || test_name == "peak" || test_name == "worst" || test_name == "packet")
-            run_rate(test_name);
-        else if (test_name == "core_reset")
-            run_core_reset();
-        else if (test_name == "apb_reset")
-            run_apb_reset();
-        else if (test_name == "reload")
-            run_reload();
-        else if (test_name == "backpressure")
-            run_backpressure();
-        else if (test_name == "short")
-            run_short();
-        else if (test_name == "counters")
-            run_counters();
-        else if (test_name == "alphabet")
-            run_alphabet();
-        else
-            fail({"unknown test ", test_name});
+        name = test_name;
+        parts = (test_name == "review") ? REVIEW_PARTS : 1;
+        for (part = 0; part < parts; part = part + 1) begin
+            if (parts > 1)
+                start_review_part(part, name);
+            run_named(name);
+        end
 
         if (!failed) begin
             $display("%0d APB transfers, %0d events, %0.1f ns", apb_transfers, ev_total, $realtime);

@@ -91,8 +91,12 @@ export LANE_SRAM_CLOCK_ADVANCE = 60
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# ECO on the routed database
-# The hold margin covers the small difference between this session's
-# libraries and sign-off's own.
-export LANE_ECO_HOLD_MARGIN = 5
+# ECO on the routed database. The session reads sign-off's own SPEF, and its
+# slack has matched sign-off's to 0.01 ps, so the hold margin is 0. Setup is
+# mended by threshold-voltage swaps, which need no new wires; repair_design
+# estimates wires (EST-0027) and its buffers cost a new route, so it is off.
+export LANE_ECO_HOLD_MARGIN = 0
+export LANE_ECO_SETUP_MARGIN = 5
+export LANE_ECO_REPAIR_DESIGN ?= 0
+export LANE_ECO_SLEW_MARGIN = 10
 export LANE_ECO_DELAY_CELL = BUFx2_ASAP7_75t_L

@@ -1,4 +1,5 @@
-# Lane ECO on the routed database: delay cells on the last hold misses
+# Lane ECO on the routed database: faster threshold voltages on the last
+# setup misses, delay cells on the last hold misses
 
 set results $::env(RESULTS_DIR)
 set hold_margin $::env(LANE_ECO_HOLD_MARGIN)
@@ -110,24 +111,50 @@ proc report_slack {title} {
 
 report_slack "slack before"
 
-set setup_misses [misses max 0]
+# Instances and their masters before any edit, to find what changed
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Slew and capacitance: buffers and larger drivers. With extracted wires
+# some long select nets of the match-flag lookup miss the slew limit.
+foreach {mode files} $::modes {
+    if {$mode eq "func"} {
+        read_mode $files
+    }
+}
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+if {$::env(LANE_ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin $::env(LANE_ECO_SLEW_MARGIN) -cap_margin 0
+}
+
+# Setup: faster threshold voltages only. The cells keep their footprint and
+# pins, so the routing stays as it is.
+set setup_margin $::env(LANE_ECO_SETUP_MARGIN)
+set setup_misses [misses max $setup_margin]
 dict for {pin miss} $setup_misses {
     puts "eco: setup miss $pin [lindex $miss 0] ps ([lrange $miss 1 end])"
 }
 if {[dict size $setup_misses] > 0} {
-    error "eco: [dict size $setup_misses] setup misses, which delay cells cannot mend"
+    foreach {mode files} $::modes {
+        if {$mode eq "func"} {
+            read_mode $files
+        }
+    }
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint -verbose
+    set setup_misses [misses max 0]
+    if {[dict size $setup_misses] > 0} {
+        error "eco: [dict size $setup_misses] setup misses left after the threshold-voltage swap"
+    }
 }
 
-# Room for the new cells
-remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
-
-# Delay cells, one a round on each load below the margin. The cell goes on
-# the failing pin alone, so the driver's other loads keep their timing.
-set added {}
-set touched {}
-set block [ord::get_db_block]
+# Hold: delay cells, one a round on each load below the margin. The cell
+# goes on the failing pin alone, so the driver's other loads keep their
+# timing.
 for {set round 1} {$round <= 3} {incr round} {
     set hold_misses [misses min $hold_margin]
     if {[dict size $hold_misses] == 0} {
@@ -145,50 +172,89 @@ for {set round 1} {$round <= 3} {incr round} {
         set new_net [[$buffer findITerm Y] getNet]
         puts [format "eco: round %d, %s on %s (%.2f ps, %s %s, from %s), from net %s to %s" \
             $round [$buffer getName] $pin $slack $mode $corner $start $net_name [$new_net getName]]
-        lappend added [$buffer getName]
-        lappend touched $net_name [$new_net getName]
     }
 }
 set hold_misses [misses min $hold_margin]
 if {[dict size $hold_misses] > 0} {
     error "eco: [dict size $hold_misses] hold misses left after three rounds"
 }
-puts "eco: [llength $added] delay cells added"
 
-# Legalise the new cells alone
-set held {}
+# What changed: new cells, and cells whose master changed. A new threshold
+# voltage keeps the footprint and needs no new wires.
+set added {}
+set resized {}
+set swapped 0
 foreach inst [$block getInsts] {
-    if {[$inst getName] ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+        lappend added $name
+    } elseif {[dict get $masters $name] ne $master} {
+        set before [dict get $masters $name]
+        if {[regsub {_ASAP7_75t_[A-Z]+$} $before {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+            incr swapped
+        } else {
+            lappend resized $name
+        }
+        puts "eco: $name $before -> $master"
     }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-foreach name $added {
-    set inst [$block findInst $name]
-    puts "eco: $name at [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}]"
-}
+puts "eco: [llength $added] cells added, [llength $resized] resized, $swapped swapped to another threshold voltage"
 
-# Route again on the old guides. Routing only the touched nets stopped on
-# pin access (DRT-1231) at nets that the ECO had not changed, so every signal
-# wire is taken off and the whole block is routed again from the guides.
-global_route -end_incremental
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
+set moved [concat $added $resized]
+if {[llength $moved] > 0} {
+    # Legalise the new and resized cells alone
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-}
-puts "eco: wires of $cleared nets removed, [llength [lsort -unique $touched]] of them touched by the ECO"
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
 
-# Fill and supplies
+    # Route the nets of the moved cells again. Where that stops on pin access
+    # (DRT-1231) at nets the ECO did not touch, every signal wire is taken
+    # off and the whole block is routed again on the old guides.
+    set touched {}
+    foreach name $moved {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    global_route -end_incremental
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: wires of [dict size $touched] nets removed"
+    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        puts "eco: the incremental route stopped ($message), routing every net again"
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "eco: wires of $cleared nets removed"
+        detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+} else {
+    global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
+
+# Supplies
 global_connect
 check_placement
 

@@ -7,7 +7,7 @@
 set -e
 
 work=build/lane
-views=$work/views
+views=${LANE_VIEWS_DIR:-$work/views}
 stage=final
 case "$1" in
     --cts) stage=cts; shift; views=$work/views-cts ;;

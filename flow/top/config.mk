@@ -94,6 +94,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = $(TOP_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/fastroute.tcl
 export SKIP_REPORT_METRICS   = 1
+# The router's violation report after every pass, not every fifth, so that
+# where it struggles can be read while it runs
+export DETAILED_ROUTE_ARGS   = -verbose 1 -drc_report_iter_step 1
 
 # The lane's layout is merged into the GDS once the lane is routed; before that the
 # merge stops on the empty lane. The lane's SRAMs have no layout of their own.
