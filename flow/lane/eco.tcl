@@ -118,17 +118,33 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slew and capacitance: buffers and larger drivers. With extracted wires
-# some long select nets of the match-flag lookup miss the slew limit.
-foreach {mode files} $::modes {
-    if {$mode eq "func"} {
-        read_mode $files
+# Slew and capacitance: buffers and larger drivers, where asked for. Every
+# master change needs the incremental global route open, since swapMaster
+# crashes in the router's callback otherwise, and the router then takes the
+# changed cell's nets off their wires, a threshold-voltage swap included.
+set incremental 0
+set fillers_removed 0
+proc open_incremental {} {
+    if {!$::incremental} {
+        source $::env(PLATFORM_DIR)/fastroute.tcl
+        global_route -start_incremental
+        set ::incremental 1
     }
 }
-remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
+proc make_room {} {
+    open_incremental
+    if {!$::fillers_removed} {
+        remove_fillers
+        set ::fillers_removed 1
+    }
+}
 if {$::env(LANE_ECO_REPAIR_DESIGN)} {
+    foreach {mode files} $::modes {
+        if {$mode eq "func"} {
+            read_mode $files
+        }
+    }
+    make_room
     repair_design -slew_margin $::env(LANE_ECO_SLEW_MARGIN) -cap_margin 0
 }
 
@@ -145,6 +161,7 @@ if {[dict size $setup_misses] > 0} {
             read_mode $files
         }
     }
+    open_incremental
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint -verbose
     set setup_misses [misses max 0]
     if {[dict size $setup_misses] > 0} {
@@ -160,6 +177,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[dict size $hold_misses] == 0} {
         break
     }
+    make_room
     dict for {pin miss} $hold_misses {
         lassign $miss slack mode corner start
         set load [get_pins $pin]
@@ -180,10 +198,11 @@ if {[dict size $hold_misses] > 0} {
 }
 
 # What changed: new cells, and cells whose master changed. A new threshold
-# voltage keeps the footprint and needs no new wires.
+# voltage keeps the footprint, so those cells stay put, but their nets are
+# routed again like the others'.
 set added {}
 set resized {}
-set swapped 0
+set swapped {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -192,14 +211,14 @@ foreach inst [$block getInsts] {
     } elseif {[dict get $masters $name] ne $master} {
         set before [dict get $masters $name]
         if {[regsub {_ASAP7_75t_[A-Z]+$} $before {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
-            incr swapped
+            lappend swapped $name
         } else {
             lappend resized $name
         }
         puts "eco: $name $before -> $master"
     }
 }
-puts "eco: [llength $added] cells added, [llength $resized] resized, $swapped swapped to another threshold voltage"
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $swapped] swapped to another threshold voltage"
 
 set moved [concat $added $resized]
 if {[llength $moved] > 0} {
@@ -215,12 +234,14 @@ if {[llength $moved] > 0} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+}
 
+if {[llength $moved] + [llength $swapped] > 0} {
     # Route the nets of the moved cells again. Where that stops on pin access
     # (DRT-1231) at nets the ECO did not touch, every signal wire is taken
     # off and the whole block is routed again on the old guides.
     set touched {}
-    foreach name $moved {
+    foreach name [concat $moved $swapped] {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -249,10 +270,25 @@ if {[llength $moved] > 0} {
         puts "eco: wires of $cleared nets removed"
         detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
     }
-} else {
-    global_route -end_incremental
+    if {$::fillers_removed} {
+        filler_placement $::env(FILL_CELLS)
+    }
 }
-filler_placement $::env(FILL_CELLS)
+
+# Every signal net with two or more pins must still have its wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        puts "eco: no wires on [$net getName]"
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "eco: $unrouted nets have no wires"
+}
 
 # Supplies
 global_connect
