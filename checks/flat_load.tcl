@@ -14,13 +14,18 @@ foreach name {FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF FL
     }
 }
 set alone [expr {$::env(FLAT_TOP_NETLIST) eq ""}]
-set inputs {FLAT_LANE_NETLIST FLAT_LANE_SPEF FLAT_SDC}
+set inputs {FLAT_LANE_NETLIST FLAT_LANE_SPEF}
 if {!$alone} {
     lappend inputs FLAT_TOP_NETLIST FLAT_TOP_SPEF
 }
 foreach name $inputs {
     if {![file readable $::env($name)]} {
         stop "$::env($name) not found"
+    }
+}
+foreach sdc_file [split $::env(FLAT_SDC) ,] {
+    if {![file readable $sdc_file]} {
+        stop "$sdc_file not found"
     }
 }
 set corner $::env(FLAT_CORNER)
@@ -68,7 +73,9 @@ if {$alone} {
 # The SDC measures the mean clock arrival for its port budgets, so the tree
 # must count as built before it is read.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+foreach sdc_file [split $::env(FLAT_SDC) ,] {
+    read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 
 # Shift mode holds every clock gate open through its SE pin, and OpenSTA then

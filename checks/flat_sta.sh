@@ -6,7 +6,8 @@
 #            [--modes "func shift"] [--corners "slow fast"] [--sdc-dir DIR]
 #            [--lane-alone] [--lane-limit PS] [--flat-limit PS]
 # An out folder is a sign-off run's (layout/final.v, parasitics/CORNER.spef);
-# CORNER in a SPEF path stands for each corner's name. skew times the func mode,
+# CORNER in a SPEF path stands for each corner's process name there (SS for
+# slow, FF for fast). skew times the func mode,
 # the lane alone against the lane limit and, unless --lane-alone, the top's own
 # and all registers flat against the flat limit.
 set -euo pipefail
@@ -56,12 +57,15 @@ command -v sta >/dev/null || { echo "FLAT FAIL: sta not found"; exit 1; }
 # Sessions: name, script, mode, SDC, skew limit, and whether the top is read
 sessions=()
 if [[ $check == timing ]]; then
+    # Functional mode holds scan_en at 0, as sign-off's func mode does
     for mode in $modes; do
-        sessions+=("$mode flat_timing $mode $sdc_dir/pme_top.$mode.sdc 0 1")
+        sdc=$sdc_dir/pme_top.$mode.sdc
+        [[ $mode == func ]] && sdc=$sdc,$sdc_dir/pme_top.scan_off.sdc
+        sessions+=("$mode flat_timing $mode $sdc 0 1")
     done
 else
-    sessions+=("lane clock_skew func flow/lane/pme_lane.func.sdc $lane_limit 0")
-    (( lane_alone )) || sessions+=("flat clock_skew func $sdc_dir/pme_top.func.sdc $flat_limit 1")
+    sessions+=("lane clock_skew func flow/lane/pme_lane.func.sdc,flow/lane/pme_lane.scan_off.sdc $lane_limit 0")
+    (( lane_alone )) || sessions+=("flat clock_skew func $sdc_dir/pme_top.func.sdc,$sdc_dir/pme_top.scan_off.sdc $flat_limit 1")
 fi
 
 work=build/checks2/$check
@@ -70,14 +74,19 @@ failures=0
 for corner in $corners; do
     for session in "${sessions[@]}"; do
         read -r name script mode sdc limit with_top <<<"$session"
+        case $corner in
+            slow) process=SS ;;
+            fast) process=FF ;;
+            *)    echo "FLAT FAIL: unknown corner $corner"; exit 1 ;;
+        esac
         log=$work/$name.$corner.log
         status=0
         if (( with_top )); then
-            export FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=${top_spef//CORNER/$corner}
+            export FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=${top_spef//CORNER/$process}
         else
             export FLAT_TOP_NETLIST="" FLAT_TOP_SPEF=""
         fi
-        FLAT_LANE_NETLIST=$lane_netlist FLAT_LANE_SPEF=${lane_spef//CORNER/$corner} \
+        FLAT_LANE_NETLIST=$lane_netlist FLAT_LANE_SPEF=${lane_spef//CORNER/$process} \
         FLAT_SDC=$sdc FLAT_MODE=$mode FLAT_CORNER=$corner SKEW_LIMIT=$limit \
             timeout 3600 sta -no_splash -threads "${FLAT_THREADS:-3}" -exit checks/$script.tcl >"$log" 2>&1 || status=$?
 

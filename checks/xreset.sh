@@ -41,7 +41,13 @@ else
         else
             label="netlist, lane as RTL"
             tag=netlist_lane_rtl
-            sources+=($(ls "$rtl"/*.v | grep -v '/pme_top[._]'))
+            # the lane's RTL, less the top's and any module the netlist already holds
+            for file in "$rtl"/*.v; do
+                module=$(basename "$file" .v)
+                [[ $module == pme_top* ]] && continue
+                grep -q "^module $module(" "$netlist" && continue
+                sources+=("$file")
+            done
         fi
     fi
 fi

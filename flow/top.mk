@@ -18,7 +18,8 @@ TOP_ORFS = taskset -c $(TOP_CPUS) \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT)
 TOP_LANE_VIEWS ?= build/lane/views
 
-.PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-cts top-route top-final top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-cts top-route top-final top-early top-clean \
+	top-routed-image
 
 # The netlist alone: without the lane's views the lane stays a black box, and the
 # database that needs its abstract is made by the floorplan.
@@ -51,6 +52,12 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# Routed pictures from the final report's own images, scaled to a page's width
+top-routed-image:
+	convert $(TOP_WORK)/reports/asap7/pme_top/$(TOP_VARIANT)/final_routing.webp.png -resize 1800x runs/top_routed.png
+	convert $(TOP_WORK)/reports/asap7/pme_top/$(TOP_VARIANT)/final_congestion.webp.png -resize 1800x runs/top_congestion.png
+	convert $(TOP_WORK)/reports/asap7/pme_top/$(TOP_VARIANT)/final_worst_path.webp.png -resize 1800x runs/top_worst_path.png
 
 top-early: top-synth
 	signoff run signoff/pme_top.toml --early $(TOP_WORK)/pme_top.synth.v --out $(TOP_WORK)/signoff-early

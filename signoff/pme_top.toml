@@ -247,6 +247,47 @@ name = "evt_*"
 modes = ["shift"]
 output_ns = [0.0, 0.4]
 
+# Clock-domain crossings of the register path and the resets (interface
+# document, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_registers.acknowledge"]
+reason = "four-phase handshake of the register crossing: the request into clk through u_request_sync, the acknowledge into pclk through u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata"]
+to = ["u_registers.address", "u_registers.write", "u_registers.wdata"]
+reason = "held by the APB side while the request is high, and taken in clk only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_rdata", "u_registers.response_error"]
+to = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "held by the core side until the request falls, and taken in pclk only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2", "u_apb_reset_clk.stage1", "u_apb_reset_clk.stage2"]
+reason = "the APB reset clears a synchroniser in each domain asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "scan_mode"]
+reason = "the core reset clears a synchroniser in each domain, and the two port copies, asynchronously and is released through them; scan_mode holds them released"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+reason = "scan inputs matter only in shift mode; in functional mode scan_en is 0, so the scan flops never take them"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are word-addressed, so the byte bits of the address are ignored, and the response is registered in the cycle after the setup phase, so penable adds nothing (interface document, APB)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
