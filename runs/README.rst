@@ -181,6 +181,33 @@ cause and the fix.
      - not run
      - not run
      - 1,100 x 151.74 um die
+   * - ``lane-signoff-2``
+     - lane, routed base database
+     - whole sign-off run
+     - -4.6 (17 endpoints)
+     - -46.6
+     - +4.7
+     - 0
+     - drc pass
+     - 22 checks pass; slack, electrical fail
+   * - ``top-route-2``, global route
+     - top
+     - global route and repair
+     - +7.6
+     - 0
+     - -7.8 (one read-back input)
+     - 0 on every layer
+     - not run
+     - 3,160 hold buffers with the tree's
+   * - ``top-route-2``, final
+     - top
+     - routed, fill, GDS
+     - setup met at sign-off
+     - 0
+     - -29.4 at FF, -133 in shift (sign-off)
+     - 0
+     - 0 router violations after 17 passes; sign-off drc not reported
+     - 165 pins over the slew limit
    * - ``top-place-standin``
      - top, stand-in logic and lanes
      - detailed placement

@@ -83,26 +83,43 @@ on the same select nets.
 ECO
 ---
 
-``flow/lane/eco.tcl`` now takes three kinds of repair on 6_final.odb, with
+``flow/lane/eco.tcl`` takes three kinds of repair on 6_final.odb, with
 sign-off's own SPEF of the same database: ``repair_design`` for slew and
-capacitance, ``repair_timing -sequence vt_swap -match_cell_footprint`` for
-setup (a faster threshold voltage keeps the cell's footprint and pins, so no
-wire changes), and a BUFx2 on each pin under 5 ps of hold.  New and resized
-cells are legalised with every other cell locked, and only their nets are
-routed again; where that stops on pin access, the script takes every signal
-wire off and routes the block again on the old guides::
+capacitance (off by default), ``repair_timing -sequence vt_swap
+-match_cell_footprint`` for setup, and a BUFx2 on each pin under the hold
+margin.  New and resized cells are legalised with every other cell locked,
+and their nets are routed again.  Three attempts were made, none of which
+gave a database that sign-off could take:
 
-    [INFO RSZ-0034] Found 2 slew violations.
-    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
-    [INFO RSZ-0100] Repair move sequence: VTSwapSpeed
-       0* | ... |   -4.586 | ... | u_match_fifo.entries\[250\]$_DFFE
-    final | ... |    9.640 | ... | u_match_fifo.entries\[250\]$_DFFE
-    eco: round 1, eco_hold_6376 on u_fetch.u_class_table.groups[40].entries[7]$_DFF_P_/SI (4.66 ps, func fast, from u_fetch.f3_node[9]$_DFF_P_/QN), from net _05378_ to eco_hold_net_6375
-    eco: place3561 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
-    eco: _36433_ OA211x2_ASAP7_75t_L -> OA211x2_ASAP7_75t_SL
-    eco: 3 cells added, 0 resized, 2 swapped to another threshold voltage
-    eco: wires of 6 nets removed
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-``repair_design`` warns that it estimates wires (EST-0027) and found two
-nets over the limit, against 63 pins that sign-off reads; whether the two
-buffers clear all 63 is for the next sign-off run to show.
+   * - attempt
+     - outcome
+   * - ``repair_design``, swaps, hold margin 5 ps
+     - ``repair_design`` estimated wires (EST-0027) and found two nets over
+       the slew limit, against 63 pins that sign-off reads, and added two
+       buffers; the swaps took setup from -4.586 to +9.640 ps; one BUFx2 went
+       on a scan input at 4.66 ps.  The route of the six touched nets ran its
+       first pass over the whole block for 25 minutes and had 586
+       violations at 80% of it, and was stopped.
+   * - swaps alone, no new cell
+     - Three cells (a BUFx10, a BUFx3 and the OA211 of the worst path) went
+       to SLVT, and the session read setup +19.7 ps and hold +5.1 ps.  The
+       database kept no wires on the swapped cells' nets, and sign-off's LVS
+       found them open (``fail opens: 9 of 29273 nets open``), so that
+       run's sign-off was stopped.
+   * - swaps with the incremental route left open
+     - Without an open incremental global route, ``swapMaster`` crashed in
+       the router's callback (signal 11 in
+       ``grt::GlobalRouter::addDirtyNet``).  With it open but never closed,
+       the swapped cells' nets still lost their wires, and the new check
+       for signal nets without wires stopped the script on the nine nets.
+
+So a swap takes the cell's nets off their wires whatever is done with the
+global route, and those nets must be routed again.  The script now does
+that for swapped cells as for moved ones; that version has not been run.
+The whole sign-off run of this pass (runs/lane-signoff-2.rst) is on the
+routed base database, and the setup and slew misses stand in
+signoff/pending.

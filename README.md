@@ -9,16 +9,24 @@ four-context node fetch pipeline over 1,024 nodes in four 256x128 SRAM banks.
 The host loads the automaton and reads counters over APB on its own clock.
 
 The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
-and placed eight times, and the top `pme_top`. It is not signed off: the lane
-has been routed and run through most of sign-off, and the top is placed and
-being taken through its clock tree and routing.
+and placed eight times, and the top `pme_top`. It is not signed off. Both
+levels have been through a first full pass; what each sign-off run found
+stands in `signoff/pending` and in the State section below.
 
 ![routed lane](runs/lane_routed.png)
 
-The routed lane, 110.9 x 121.8 um (run lane-route-1): the four node banks
+The routed lane, 112.4 x 123.4 um (run lane-route-2): the four node banks
 along the south edge with the fetch pipeline's channel between B1 and B2,
 the segment buffer halves over B1 and B2 and the flow memory at the
-north-west corner. The placed top is in `runs/top_placed.png`.
+north-west corner. The channel holds most of the logic.
+
+![routed top](runs/top_routed.png)
+
+The routed top, 1,100 x 151.7 um (run top-route-2): eight lanes in one row
+under the 16 um north band (ingress, broadcast bus, register crossing) and
+over the 10 um south band (merge tree, read-back), APB at the west end and
+the event output at the east end. The final report's congestion map and
+worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
 
 ## Targets and measured figures
 
@@ -26,63 +34,94 @@ north-west corner. The placed top is in `runs/top_placed.png`.
 |---|---|---|---|
 | sustained throughput per lane (`lane_gbps`) | at least 4.0 Gb/s | 5.87 Gb/s (46.96 Gb/s over 8 lanes) | testbench test=workload |
 | peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 7.88 Gb/s (63.02 Gb/s over 8 lanes) | testbench test=peak |
-| worst case, one failure hop per byte | one byte in two cycles | 0.512 bytes a cycle per lane | testbench test=worst |
+| worst case, one failure hop per byte | one byte in two cycles | 0.511 bytes a cycle per lane | testbench test=worst |
 | packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | testbench test=packet |
-| lane setup at SS, routed, flow | 1.0 ns | WNS +24.6 ps, TNS 0 | runs/lane-route-1.rst |
-| lane setup and hold, sign-off | no negative slack | setup +24.6 ps; hold misses by 0.014 ps on one scan-in path at FF | runs/lane-signoff-1.rst |
-| lane DRC, LVS, equivalence, gate simulation | clean | pass | runs/lane-signoff-1.rst |
-| top setup at SS, placed | within 50 ps of 1.0 ns | WNS +18.3 ps, TNS 0 | runs/top-place.rst, run 6 |
-| lane cells at synthesis | about 24,000 | 21,884 | runs/lane-route-1.rst |
-| top's own cells at synthesis | about 16,000 | 13,383 | runs/synthesis-1.rst |
-| placed cells, 8 lanes and the top | about 208,000 | about 201,000 with taps | runs/synthesis-1.rst |
-| lane utilization | 52% at synthesis | 44.1% (the macro floor wins), 53.1% routed | runs/lane-place-1.rst, lane-route-1.rst |
-| SLVT share of cells | at most 32% | lane 9.2% at synthesis, top 9.3% placed | runs/lane-place-1.rst, top-place.rst |
-| lane router violations and overflow | none | 0 and 0 | runs/lane-route-1.rst |
-| line and branch coverage | 90% | 97.7% lines, 98.5% branches | signoff --only coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff --only mutants |
+| lane setup and hold, sign-off | no negative slack | setup -4.6 ps on 17 of 12,078 endpoints (the segment-end lookup); hold +4.7 ps at FF | runs/lane-route-2.rst |
+| lane slew, sign-off | at most 320 ps | 63 pins over, worst 400 ps, on the lookup's select nets | runs/lane-route-2.rst |
+| lane LVS, equivalence, RTL match, crossings, routing | clean | pass | runs/lane-signoff-2.rst |
+| top setup at SS, placed | within 50 ps of 1.0 ns | WNS +11.3 ps, TNS 0 | runs/top-route-2.rst |
+| top setup and hold, global route | no negative slack | setup +7.6 ps; hold -7.8 ps on one read-back input | runs/top-route-2.rst |
+| top router violations and overflow | none | 0 and 0 | runs/top-route-2.rst |
+| flat timing, slow corner (both netlists, sign-off SPEF) | no negative slack | func hold -27.0 ps (east bus stage to lane 6), shift hold -80.3 ps | runs/top-route-2.rst |
+| lane cells at synthesis | about 24,000 | 26,934 (21,884 before the match-flag copy) | runs/lane-route-2.rst |
+| top's own cells at synthesis | about 16,000 | about 14,780 | runs/top-route-2.rst |
+| placed cells, 8 lanes and the top | about 208,000 | about 263,000 (8 x 30,446 and about 19,300), over by the flag copy and the hold buffers | runs/lane-route-2.rst, top-route-2.rst |
+| lane utilization | 52% at synthesis | 51.9% (area wins), 61.5% routed | runs/lane-route-2.rst |
+| SLVT share of cells | at most 32% | lane 6.0%, top 14.8%, routed | checks/vt_mix.tcl |
+| lane router violations and overflow | none | 0 and 0 | runs/lane-route-2.rst |
+| line and branch coverage | 90% | top 99.0% lines, 99.1% branches; lane 98.9% and 99.0% | CI function step on 605bc9e; runs/lane-signoff-2.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; lane 23 of 30 and 14 of 20 | CI function step on 605bc9e; runs/lane-signoff-2.rst |
 
-The figures rest on the RTL at commit a5d1c6e (RTL freeze) and on the flow
-as committed with each run record. The throughput figures rest on the SRAM
-models in `macros/`, and the timing figures on the typical-only SRAM views
-with a 10% derate, so both are estimates.
+Every figure comes from a run on the RTL of commit 5d58ae4 (unchanged since)
+and the flow as committed by 2d8a078, with the run named in its row; the
+lane's ECO script changed after its last run, and that version has not been
+run.
+The throughput figures rest on the SRAM models in `macros/`, and the timing
+figures on the typical-only SRAM views with a 10% derate, so both are
+estimates.
 
 ## State
 
-RTL freeze is declared at commit a5d1c6e. A later RTL change needs a reason
+RTL freeze was declared at commit a5d1c6e. The RTL changed after it for the
+review findings R12 to R16, each with a directed test that failed before the
+change or a written case (commit 5d58ae4), and for one timing report: the
+core-side register decode is now registered, which took the placed top from
+-70.1 ps to +11.3 ps on `response_rdata`. A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
 Closed:
 
-- Specification, interface and review table (`doc/`).
+- Specification, interface and review table (`doc/`), with the second review
+  (R12 to R16).
 - Reference model (`model/`) and generated test cases (`tests/cases/`).
 - The whole RTL at full size (`rtl/`): eight lanes, 56 SRAMs, `LANES` = 8.
-- The self-checking testbench (`tb/`), eleven runs, all passing on the RTL,
+- The self-checking testbench (`tb/`), twelve runs, all passing on the RTL,
   with coverage and mutants in CI.
 - SDC for both modes at both levels (`flow/lane/`, `flow/top/`).
-- Both levels placed at 1.0 GHz with scan flops and clock gates, within the
-  50 ps margin at SS.
-- The lane's clock tree, routing, GDS and hand-off views.
+- The lane through placement, clock tree, routing with no violation, fill,
+  GDS and hand-off views (runs/lane-route-2.rst).
 
-Open, with what stands in signoff/pending:
+Open:
 
-- The lane's sign-off (runs/lane-signoff-1.rst): a whole run on the routed
-  base database passes 23 checks, drc, lvs, equiv, gatesim and crossings
-  among them, and fails mutants (24 of 30 in the lane's draw), power (the
-  workload loads the automaton at a slow clock; the power window is now set
-  and not yet rerun), ir (not computed) and record, with slack open on a
-  0.014 ps hold miss at scan_in[0]. The scripted ECO for that miss
-  (`make lane-eco`) stopped in its incremental route (runs/lane-eco-1.rst).
-- The top: its scan and clock tree are built, and its global route has no
-  overflow, with setup at -11 ps on one read-back endpoint and hold met after
-  repair (runs/top-route-1.rst); its detailed routing had not converged
-  after 90 minutes (4,772 violations in the second pass), and GDS, IR and
-  sign-off remain.
-- The project's own checks across the hierarchy (flat timing, skew and
-  insertion across both levels, scan shift through the top's chains). They
-  are written and seen to fail on bad inputs (`checks/README.rst`), and have
-  run only on placed data. On the routed lane, scan shift through both
-  chains, the four-state reset simulation, the Vt mix (3.3% SLVT) and the
-  utilization (52.4%) pass (runs/lane-checks-1.rst).
+- The lane's sign-off (runs/lane-signoff-2.rst): a whole run on the routed
+  base database passes lock, design, placement, grid, size, structure, lvs,
+  equiv, rtl, crossings, routing, parasitics, corners, clocks, sdc,
+  constrained, exceptions, bench, coverage, macros, drc and gatesim, and
+  fails slack (setup
+  -4.6 ps on the segment-end lookup, 17 endpoints) and electrical (63 pins
+  over the 320 ps slew limit on the lookup's select nets). Mutants (23 of 30
+  in the lane's draw), power (sign-off takes the workload's clock as the
+  10 ns of its loading phase), ir (not computed therefore) and record stand
+  open in signoff/pending, and the verdict is SIGNOFF FAIL with 22 checks
+  passing, drc and gatesim among them. The
+  scripted ECO's threshold-voltage swaps reach +19.7 ps in its own session,
+  but a swap takes the cell's nets off their wires, and the version that
+  routes them again has not been run (runs/lane-route-2.rst).
+
+- The top (runs/top-route-2.rst): routed with no violation, filled and
+  merged into a GDS with the lane's layout. Its first whole sign-off run,
+  started at 11:34, had passed lock, design, size, equiv, placement, lvs,
+  grid, parasitics, corners and macros when this was written, and failed
+  structure and crossings (both since listed in its configuration, not yet
+  run), electrical (165 pins over the slew limit at SS) and slack (hold in
+  every corner, -29.4 ps at FF in functional mode and -133 ps at SS in
+  shift); the rest had not reported, so the top has no verdict yet. The tree
+  balances the lanes against the mean of the top's own registers within 4 ps
+  at SS, but the top's own registers spread by 239 ps at SS (525 to 764 ps),
+  and flat timing across both levels (the project's own check, on
+  sign-off's SPEF) finds hold misses at the slow corner: -27.0 ps from the
+  east bus stage into lane 6 in functional mode and -80.3 ps in shift mode.
+  The fast corner was not read.
+
+- The project's own checks: on the routed lane the Vt mix (6.0% SLVT), the
+  utilization (61.5%, within 70%), scan shift through both chains of the
+  final netlist and the four-state reset simulation of its netlist pass.
+  The top's chains were shifted through the final netlists of both levels
+  (18 chains, 48,213 scan flops), the four-state reset simulation passes on
+  the top's netlist with the lanes as RTL, and every top port is on its side
+  with every lane R0. Flat timing fails on hold at both corners (above), and
+  the skew check finds the lane's own skew 66.8 ps against the project's
+  50 ps at SS (31.2 ps at FF) and the top's 239.2 ps against 100 ps.
 - The change order (ECO) has not been started.
 
 ## Layout of the repository
@@ -112,7 +151,7 @@ The test command, which CI runs, is:
     make test
 
 It runs the model's self-test, checks that the generated cases are current,
-runs `signoff run --only lock,design,bench,mutants` on the top, takes the
+runs `signoff run --only lock,design,bench,coverage,mutants` on the top, takes the
 lane through placement and holds it to the floorplan targets, and runs
 `signoff run --early` on the placed lane and on the top's synthesized
 netlist. Other targets: `make lane-place`, `make lane-final`, `make top-place`,
