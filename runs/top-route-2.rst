@@ -205,7 +205,13 @@ at 11:34 on CPUs 0 to 7.  When this record was written it had reported::
 Setup passed in every mode and corner.  The unread APB inputs are unread by
 design and the crossings are the register handshake, its held data and the
 two resets; both are now listed in ``signoff/pme_top.toml`` with their
-reasons, and that has not been run.  The slew misses are on the west bus
+reasons.  ``signoff run signoff/pme_top.toml --only structure,crossings``
+(out ``build/top/signoff-crossings``) then passed both on every item but the
+pending rows, which it asked to remove, and they were removed::
+
+    fail pending/unread_input: nothing fails under the pending row pme_top:structure:unread_input: remove the row
+    fail pending/unlisted/func: nothing fails under the pending row pme_top:crossings:unlisted/func: remove the row
+    note: listed with a reason, and not verified: static/scan_in  The slew misses are on the west bus
 repeater's outputs into the band; the hold misses are the skew above.  Each
 miss has a row in signoff/pending.  Bench, coverage, mutants, gatesim, drc,
 power, ir, clocks, sdc and the other checks had not reported, so the run has
@@ -216,7 +222,7 @@ Not run or not checked
 
 The top's ECO stage does not exist yet, so the global route's -7.8 ps hold
 miss, the sign-off misses and the flat misses above are not mended.  The
-crossing and unread-input entries are not yet run.  The top's sign-off run
+top's sign-off run
 had no verdict when this record was written.  ``make signoff`` was not run as
 one command; its steps were run one by one as this record and the lane's
 describe.

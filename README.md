@@ -102,8 +102,8 @@ Open:
   merged into a GDS with the lane's layout. Its first whole sign-off run,
   started at 11:34, had passed lock, design, size, equiv, placement, lvs,
   grid, parasitics, corners and macros when this was written, and failed
-  structure and crossings (both since listed in its configuration, not yet
-  run), electrical (165 pins over the slew limit at SS) and slack (hold in
+  structure and crossings (both since listed in its configuration, and
+  passed by a run of those two checks), electrical (165 pins over the slew limit at SS) and slack (hold in
   every corner, -29.4 ps at FF in functional mode and -133 ps at SS in
   shift); the rest had not reported, so the top has no verdict yet. The tree
   balances the lanes against the mean of the top's own registers within 4 ps
