@@ -202,6 +202,13 @@ at 11:34 on CPUs 0 to 7.  When this record was written it had reported::
             fail hold/func/FF: -0.029391 ns (at least 0), u_bus_east/bus_out[164]$_DFF_P_/QN to g_lane[6].u_lane/bus_kind[0]; 61 of 8572 endpoints miss, by 0.7254 ns in all
             fail hold/shift/SS: -0.13316 ns (at least 0), scan_in[16] to u_registers.address[9]$_DFFE_PP_/SI; 9 of 8590 endpoints miss, by 0.3011 ns in all
 
+Later it reported::
+
+    FAIL  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.082531 ns (at most 0.05), u_ingress.pin_data[23]$_DFF_P_/CLK at 0.4945, mean 0.577; 33 of 216 port registers over
+            fail slew/func/TT: 160.07 ps (at most 60), u_registers.address[9]$_DFFE_PP_/CLK; 181 of 3625 pins over
+    PASS  constrained, exceptions, sdc, bench
+
 Setup passed in every mode and corner.  The unread APB inputs are unread by
 design and the crossings are the register handshake, its held data and the
 two resets; both are now listed in ``signoff/pme_top.toml`` with their
@@ -213,9 +220,9 @@ pending rows, which it asked to remove, and they were removed::
     fail pending/unlisted/func: nothing fails under the pending row pme_top:crossings:unlisted/func: remove the row
     note: listed with a reason, and not verified: static/scan_in  The slew misses are on the west bus
 repeater's outputs into the band; the hold misses are the skew above.  Each
-miss has a row in signoff/pending.  Bench, coverage, mutants, gatesim, drc,
-power, ir, clocks, sdc and the other checks had not reported, so the run has
-no verdict in this record.
+miss has a row in signoff/pending.  Coverage, mutants, gatesim, drc, power,
+ir, routing and the project checks had not reported, so the run has no
+verdict in this record.
 
 Not run or not checked
 ----------------------

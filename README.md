@@ -101,11 +101,13 @@ Open:
 - The top (runs/top-route-2.rst): routed with no violation, filled and
   merged into a GDS with the lane's layout. Its first whole sign-off run,
   started at 11:34, had passed lock, design, size, equiv, placement, lvs,
-  grid, parasitics, corners and macros when this was written, and failed
+  grid, parasitics, corners and macros when this was written, and had failed
   structure and crossings (both since listed in its configuration, and
   passed by a run of those two checks), electrical (165 pins over the slew limit at SS) and slack (hold in
   every corner, -29.4 ps at FF in functional mode and -133 ps at SS in
-  shift); the rest had not reported, so the top has no verdict yet. The tree
+  shift) and clocks (33 port registers over the 50 ps port skew, clock slew
+  up to 160 ps at TT), and passed bench, sdc, constrained and exceptions; the
+  rest had not reported, so the top has no verdict yet. The tree
   balances the lanes against the mean of the top's own registers within 4 ps
   at SS, but the top's own registers spread by 239 ps at SS (525 to 764 ps),
   and flat timing across both levels (the project's own check, on
