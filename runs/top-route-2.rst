@@ -208,6 +208,8 @@ Later it reported::
             fail port_skew/func/SS/clk: 0.082531 ns (at most 0.05), u_ingress.pin_data[23]$_DFF_P_/CLK at 0.4945, mean 0.577; 33 of 216 port registers over
             fail slew/func/TT: 160.07 ps (at most 60), u_registers.address[9]$_DFFE_PP_/CLK; 181 of 3625 pins over
     PASS  constrained, exceptions, sdc, bench
+    FAIL  power        3 of 4 items passed
+            fail period/clk: the workload test=workload runs clk at 10 ns, and the mode func signs it off at 1 ns; pass the bench that period in power.workload
 
 Setup passed in every mode and corner.  The unread APB inputs are unread by
 design and the crossings are the register handshake, its held data and the
@@ -220,8 +222,8 @@ pending rows, which it asked to remove, and they were removed::
     fail pending/unlisted/func: nothing fails under the pending row pme_top:crossings:unlisted/func: remove the row
     note: listed with a reason, and not verified: static/scan_in  The slew misses are on the west bus
 repeater's outputs into the band; the hold misses are the skew above.  Each
-miss has a row in signoff/pending.  Coverage, mutants, gatesim, drc, power,
-ir, routing and the project checks had not reported, so the run has no
+miss has a row in signoff/pending.  Coverage, mutants, gatesim, drc, ir,
+routing, levels and record had not reported, so the run has no
 verdict in this record.
 
 Not run or not checked
