@@ -119,7 +119,11 @@ gave a database that sign-off could take:
 
 So a swap takes the cell's nets off their wires whatever is done with the
 global route, and those nets must be routed again.  The script now does
-that for swapped cells as for moved ones; that version has not been run.
+that for swapped cells as for moved ones.  That version was started on the
+routed base database with sign-off's SPEF (CPUs 8 to 11, 4 threads): it
+swapped the same three cells, took the wires off their nine nets and was
+still in its first routing pass over the block when this record was
+written, so its result is not known.
 The whole sign-off run of this pass (runs/lane-signoff-2.rst) is on the
 routed base database, and the setup and slew misses stand in
 signoff/pending.

@@ -54,8 +54,8 @@ worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
 
 Every figure comes from a run on the RTL of commit 5d58ae4 (unchanged since)
 and the flow as committed by 2d8a078, with the run named in its row; the
-lane's ECO script changed after its last run, and that version has not been
-run.
+lane's ECO script changed after its last finished run, and that version's
+first run had not finished.
 The throughput figures rest on the SRAM models in `macros/`, and the timing
 figures on the typical-only SRAM views with a 10% derate, so both are
 estimates.
@@ -96,7 +96,8 @@ Open:
   passing, drc and gatesim among them. The
   scripted ECO's threshold-voltage swaps reach +19.7 ps in its own session,
   but a swap takes the cell's nets off their wires, and the version that
-  routes them again has not been run (runs/lane-route-2.rst).
+  routes them again was started at the end of this pass and had not
+  finished its route when this was written (runs/lane-route-2.rst).
 
 - The top (runs/top-route-2.rst): routed with no violation, filled and
   merged into a GDS with the lane's layout. Its first whole sign-off run,
