@@ -38,7 +38,7 @@ worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
 | packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | testbench test=packet |
 | lane setup and hold, sign-off | no negative slack | setup -4.6 ps on 17 of 12,078 endpoints (the segment-end lookup); hold +4.7 ps at FF | runs/lane-route-2.rst |
 | lane slew, sign-off | at most 320 ps | 63 pins over, worst 400 ps, on the lookup's select nets | runs/lane-route-2.rst |
-| lane LVS, equivalence, RTL match, crossings, routing | clean | pass | runs/lane-signoff-2.rst |
+| lane DRC, LVS, equivalence, RTL match, gate simulation, crossings, routing | clean | pass | runs/lane-signoff-2.rst |
 | top setup at SS, placed | within 50 ps of 1.0 ns | WNS +11.3 ps, TNS 0 | runs/top-route-2.rst |
 | top setup and hold, global route | no negative slack | setup +7.6 ps; hold -7.8 ps on one read-back input | runs/top-route-2.rst |
 | top router violations and overflow | none | 0 and 0 | runs/top-route-2.rst |
