@@ -210,6 +210,16 @@ Later it reported::
     PASS  constrained, exceptions, sdc, bench
     FAIL  power        3 of 4 items passed
             fail period/clk: the workload test=workload runs clk at 10 ns, and the mode func signs it off at 1 ns; pass the bench that period in power.workload
+    FAIL  routing      5 of 8 items passed
+            fail rules/Lef58EolKeepOut/M4: 3 in .../routing/violations.txt: net7673 and net7685 at 295.866 140.112 um, ...
+            fail rules/Lef58SpacingEndOfLine/M4: 1 ...: net7673 and net7685 at 295.866 140.124 um
+            fail rules/Metal_Spacing/M4: 1 ...: net7673 and net7685 at 295.866 140.124 um
+    PASS  gatesim      24 of 24 items passed
+
+The five routing violations sit at one spot in the north band, by the west
+bus stage, which the router's last pass reported clean; where they came from
+(fill, or a difference between the router's and sign-off's rule reading) was
+not read.
 
 Setup passed in every mode and corner.  The unread APB inputs are unread by
 design and the crossings are the register handshake, its held data and the
@@ -222,8 +232,8 @@ pending rows, which it asked to remove, and they were removed::
     fail pending/unlisted/func: nothing fails under the pending row pme_top:crossings:unlisted/func: remove the row
     note: listed with a reason, and not verified: static/scan_in  The slew misses are on the west bus
 repeater's outputs into the band; the hold misses are the skew above.  Each
-miss has a row in signoff/pending.  Coverage, mutants, gatesim, drc, ir,
-routing, levels and record had not reported, so the run has no
+miss has a row in signoff/pending.  Coverage, mutants, drc, rtl, ir,
+levels and record had not reported, so the run has no
 verdict in this record.
 
 Not run or not checked

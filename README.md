@@ -107,9 +107,11 @@ Open:
   passed by a run of those two checks), electrical (165 pins over the slew limit at SS) and slack (hold in
   every corner, -29.4 ps at FF in functional mode and -133 ps at SS in
   shift) and clocks (33 port registers over the 50 ps port skew, clock slew
-  up to 160 ps at TT) and power (the workload's 10 ns loading clock, as for
-  the lane), and passed bench, sdc, constrained and exceptions; the rest had
-  not reported, so the top has no verdict yet. The tree
+  up to 160 ps at TT), power (the workload's 10 ns loading clock, as for
+  the lane) and routing (five M4 spacing violations at one spot in the north
+  band), and passed bench, gatesim (all runs on the synthesised and final
+  netlists with the eight lane netlists), sdc, constrained and exceptions;
+  the rest had not reported, so the top has no verdict yet. The tree
   balances the lanes against the mean of the top's own registers within 4 ps
   at SS, but the top's own registers spread by 239 ps at SS (525 to 764 ps),
   and flat timing across both levels (the project's own check, on
