@@ -215,6 +215,16 @@ Later it reported::
             fail rules/Lef58SpacingEndOfLine/M4: 1 ...: net7673 and net7685 at 295.866 140.124 um
             fail rules/Metal_Spacing/M4: 1 ...: net7673 and net7685 at 295.866 140.124 um
     PASS  gatesim      24 of 24 items passed
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 846 of 3671 registers' next states differ from the RTL: u_apb.request, u_apb.request_address[0], u_apb.request_address[1], u_apb.request_address[2], u_apb.request_address[3] and 841 more
+            note: 62 registers of the RTL have no partner: u_registers.dropped_segments[31], u_registers.is_dropped_segments, status_staged[3], steer_dropped_segment, u_steer.segment_drop and 57 more
+            note: 1 registers of the final netlist have no partner: u_apb.state[2]
+
+Equivalence between the synthesised and the final netlist passed, and the
+bench passes on both netlists, so the rtl check's difference lies between
+the RTL and synthesis.  With eight lanes every flow ID is supported, so the
+dropped-segment path is constant and synthesis removed it; why the APB
+side's request registers differ was not read.
 
 The five routing violations sit at one spot in the north band, by the west
 bus stage, which the router's last pass reported clean; where they came from
@@ -232,8 +242,8 @@ pending rows, which it asked to remove, and they were removed::
     fail pending/unlisted/func: nothing fails under the pending row pme_top:crossings:unlisted/func: remove the row
     note: listed with a reason, and not verified: static/scan_in  The slew misses are on the west bus
 repeater's outputs into the band; the hold misses are the skew above.  Each
-miss has a row in signoff/pending.  Coverage, mutants, drc, rtl, ir,
-levels and record had not reported, so the run has no
+miss has a row in signoff/pending.  Coverage, mutants, drc, ir, levels and
+record had not reported, so the run has no
 verdict in this record.
 
 Not run or not checked

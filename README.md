@@ -109,7 +109,9 @@ Open:
   shift) and clocks (33 port registers over the 50 ps port skew, clock slew
   up to 160 ps at TT), power (the workload's 10 ns loading clock, as for
   the lane) and routing (five M4 spacing violations at one spot in the north
-  band), and passed bench, gatesim (all runs on the synthesised and final
+  band) and rtl (846 registers' next states differ from the RTL, not read
+  further; equiv between the netlists passes), and passed bench, gatesim
+  (all runs on the synthesised and final
   netlists with the eight lane netlists), sdc, constrained and exceptions;
   the rest had not reported, so the top has no verdict yet. The tree
   balances the lanes against the mean of the top's own registers within 4 ps
