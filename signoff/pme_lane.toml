@@ -14,7 +14,7 @@ gds = "build/lane/results/asap7/pme_lane/$stage/6_final.gds"
 # the workload run loads the automaton with clk slowed; power is taken over
 # its scanning window, where clk runs at the signed-off period
 [power]
-workload = "test=workload"
+workload = "test=workload +steady_clock"
 from_ns = "scan_start_ns"
 to_ns = "scan_end_ns"
 

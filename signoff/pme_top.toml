@@ -26,7 +26,7 @@ lib = { slow = "$lane_views/pme_lane_slow.lib", typical = "$lane_views/pme_lane_
 
 # the workload run loads the automaton first; power is taken over its scanning window
 [power]
-workload = "test=workload"
+workload = "test=workload +steady_clock"
 from_ns = "scan_start_ns"
 to_ns = "scan_end_ns"
 # Bump array over the M9 straps, one line a bump. Each rail has a bump on every

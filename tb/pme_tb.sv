@@ -562,13 +562,15 @@ module pme_tb;
     // The core clock slows to the APB rate while the automaton loads. Each
     // write costs about 70 core cycles at 1 GHz, and loading would otherwise
     // take most of the bench's time. Every stream runs at period_ns.
+    // +steady_clock keeps period_ns throughout, for the power workload.
     task automatic program_automaton();
         integer n;
         integer k;
         integer group;
         integer nodes;
         @(negedge clk);
-        clk_half_ns = (period_ns > 10.0) ? period_ns / 2.0 : 5.0;
+        if (!$test$plusargs("steady_clock"))
+            clk_half_ns = (period_ns > 10.0) ? period_ns / 2.0 : 5.0;
         nodes = 0;
         for (n = 0; n < 1024; n = n + 1) begin
             if (reached[n]) begin
