@@ -148,26 +148,100 @@ if {$::env(LANE_ECO_REPAIR_DESIGN)} {
     repair_design -slew_margin $::env(LANE_ECO_SLEW_MARGIN) -cap_margin 0
 }
 
-# Setup: faster threshold voltages only. The cells keep their footprint and
-# pins, so the routing stays as it is.
+# Setup: faster threshold voltages only, by odb's swapMaster outside the
+# resizer. The cells keep their footprint and pins, and the swap leaves the
+# nets' wires and the parasitics as they are, so nothing is routed again.
+# Every cell on a missing path that has an SLVT twin is swapped, path by
+# path, until no path is under the margin.
+proc faster_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster ${stem}SL]
+}
+proc swap_faster {inst} {
+    set master [faster_master $inst]
+    if {$master eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $master
+    return 1
+}
+
 set setup_margin $::env(LANE_ECO_SETUP_MARGIN)
 set setup_misses [misses max $setup_margin]
 dict for {pin miss} $setup_misses {
     puts "eco: setup miss $pin [lindex $miss 0] ps ([lrange $miss 1 end])"
 }
-if {[dict size $setup_misses] > 0} {
+set swap_count 0
+for {set round 1} {$round <= 20 && [dict size $setup_misses] > 0} {incr round} {
     foreach {mode files} $::modes {
         if {$mode eq "func"} {
             read_mode $files
         }
     }
-    open_incremental
-    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint -verbose
-    set setup_misses [misses max 0]
-    if {[dict size $setup_misses] > 0} {
-        error "eco: [dict size $setup_misses] setup misses left after the threshold-voltage swap"
+    set paths [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
+    set round_swaps 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst ne "NULL" && [swap_faster $inst]} {
+                incr round_swaps
+            }
+        }
+    }
+    incr swap_count $round_swaps
+    set setup_misses [misses max $setup_margin]
+    puts "eco: setup round $round, $round_swaps cells swapped, [dict size $setup_misses] endpoints under the margin"
+    if {$round_swaps == 0} {
+        break
     }
 }
+set setup_misses [misses max 0]
+if {[dict size $setup_misses] > 0} {
+    error "eco: [dict size $setup_misses] setup misses left after the threshold-voltage swap"
+}
+
+# Slew: the drivers of nets over the limit go to SLVT as well. What is left
+# needs buffers, which only a new route can take.
+foreach {mode files} $::modes {
+    if {$mode eq "func"} {
+        read_mode $files
+    }
+}
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins [get_pins $name]
+        }
+    }
+    return $pins
+}
+set slew_swaps 0
+foreach pin [slew_violators] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {$inst ne "NULL" && [swap_faster $inst]} {
+            incr slew_swaps
+        }
+    }
+}
+puts "eco: $swap_count cells swapped for setup, $slew_swaps drivers for slew"
+report_check_types -max_slew -max_capacitance -violators
 
 # Hold: delay cells, one a round on each load below the margin. The cell
 # goes on the failing pin alone, so the driver's other loads keep their
@@ -198,8 +272,7 @@ if {[dict size $hold_misses] > 0} {
 }
 
 # What changed: new cells, and cells whose master changed. A new threshold
-# voltage keeps the footprint, so those cells stay put, but their nets are
-# routed again like the others'.
+# voltage keeps the footprint and the wires.
 set added {}
 set resized {}
 set swapped {}
@@ -236,12 +309,12 @@ if {[llength $moved] > 0} {
     }
 }
 
-if {[llength $moved] + [llength $swapped] > 0} {
+if {[llength $moved] > 0} {
     # Route the nets of the moved cells again. Where that stops on pin access
     # (DRT-1231) at nets the ECO did not touch, every signal wire is taken
     # off and the whole block is routed again on the old guides.
     set touched {}
-    foreach name [concat $moved $swapped] {
+    foreach name $moved {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
