@@ -56,8 +56,10 @@ proc top_clock_balance {title} {
             lappend lane_lines [format "    %-12s pin %6.1f ps, registers %6.1f ps (%+.1f)" \
                 $lane $arrival $inside [expr {$inside - $register_mean}]]
         }
-        puts [format "  %s: top registers %.1f ps mean over %d, lane insertion %.1f ps, spread %.1f ps" \
-            $corner $register_mean [dict size $pins] $lane_insertion [expr {$high - $low}]]
+        set register_times [lmap {pin corners} $pins {expr {[dict get $corners $corner] * 1e12}}]
+        puts [format "  %s: top registers %.1f ps mean over %d (%.1f to %.1f), lane insertion %.1f ps, spread %.1f ps" \
+            $corner $register_mean [dict size $pins] [tcl::mathfunc::min {*}$register_times] \
+            [tcl::mathfunc::max {*}$register_times] $lane_insertion [expr {$high - $low}]]
         puts [join $lane_lines "\n"]
     }
 }

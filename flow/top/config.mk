@@ -92,7 +92,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # The floorplan stores the router's layer settings; the global route stage sets
 # them again, so that a change needs no new floorplan.
 export FASTROUTE_TCL         = $(TOP_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/pre_global_route.tcl
 export SKIP_REPORT_METRICS   = 1
 # The router's violation report after every pass, not every fifth, so that
 # where it struggles can be read while it runs

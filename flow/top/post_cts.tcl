@@ -23,6 +23,32 @@ proc top_place_buffer {name master net x y} {
     return $output
 }
 
+# A branch longer than 100 um gets evenly spaced repeaters. The routed tree's
+# 275 um first branches had a slew of 366 ps at TT and let the lanes' clock
+# drift between corners.
+set ::top_branch_span [expr {100.0 * $dbu}]
+proc top_net_source {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            return [list $x $y]
+        }
+    }
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+    return [list $x $y]
+}
+proc top_place_branch {name master net x y} {
+    lassign [top_net_source $net] source_x source_y
+    set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    set repeaters [expr {int(ceil($distance / $::top_branch_span)) - 1}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set net [top_place_buffer "${name}_repeater_$index" $master $net \
+            [expr {$source_x + ($x - $source_x) * $fraction}] [expr {$source_y + ($y - $source_y) * $fraction}]]
+    }
+    return [top_place_buffer $name $master $net $x $y]
+}
+
 set lanes [lsort -dictionary -index 0 [lmap inst $::top_lane_clocks {list [$inst getName] $inst}]]
 set lane_count [llength $lanes]
 set tree_master [[ord::get_db] findMaster $::env(TOP_LANE_CLOCK_BUFFER)]
@@ -46,7 +72,7 @@ while {[llength [lindex $level 0 1]] > 2} {
         foreach group [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
             set x [expr {([top_pin_x [lindex $group 0]] + [top_pin_x [lindex $group end]]) / 2}]
             set name "lane_clock_${depth}_[llength $next]"
-            lappend next [list [top_place_buffer $name $tree_master $net $x $band_y] $group]
+            lappend next [list [top_place_branch $name $tree_master $net $x $band_y] $group]
         }
     }
     set level $next
@@ -133,6 +159,64 @@ if {$stages > 0} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Register leaves: the tree builder's H-tree left the top's registers 240 ps
+# apart at the slow corner, the strip's ends and the merge tree's edges late
+# and its centre early. Each clock net that drives registers waits behind delay
+# stages at its driver, up to the 95th percentile of the nets' mean arrivals.
+# The first round stops short, and the second corrects with the measured delay
+# of a stage.
+proc top_register_arrivals {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set found {}
+    dict for {pin corners} $pins {
+        set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+        dict set found [get_full_name $pin] [list $net [expr {[dict get $corners slow] * 1e12}]]
+    }
+    return $found
+}
+set leaf_stage_delay 25.0
+for {set round 0} {$round < 2} {incr round} {
+    set before [top_register_arrivals]
+    set by_net {}
+    dict for {pin entry} $before {
+        dict lappend by_net {*}$entry
+    }
+    set means [dict map {net values} $by_net {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+    set inserted 0
+    set delayed {}
+    dict for {net mean} $means {
+        set stages [expr {int(round(($target - $mean) / $leaf_stage_delay))}]
+        if {$stages > 0} {
+            top_insert_delay $net $stages $delay_master
+            incr inserted $stages
+            dict set delayed $net $stages
+        }
+    }
+    utl::info FLW 977 [format "clock tree: %d register clock nets from %.1f to %.1f ps, to %.1f ps by %d delay stages on %d nets" \
+        [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target $inserted [dict size $delayed]]
+    if {$inserted == 0} {
+        break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set after [top_register_arrivals]
+    set moved 0.0
+    set stage_count 0
+    dict for {pin entry} $before {
+        lassign $entry net arrival
+        if {[dict exists $delayed $net]} {
+            set moved [expr {$moved + [lindex [dict get $after $pin] 1] - $arrival}]
+            incr stage_count [dict get $delayed $net]
+        }
+    }
+    set leaf_stage_delay [expr {max(5.0, $moved / $stage_count)}]
+    utl::info FLW 978 [format "clock tree: a delay stage adds %.1f ps at the leaves" $leaf_stage_delay]
+}
+
 for {set round 0} {$round < 2} {incr round} {
     set offset [top_lane_offset]
     set stages [expr {int(round(abs($offset) / $stage_delay))}]
@@ -165,6 +249,20 @@ set_propagated_clock [all_clocks]
 # bound to every scan flop binds nothing. Its hold stays, so that shift paths are
 # repaired.
 set_false_path -setup -from [get_ports scan_en]
+
+# Flow only: the scan inputs get the shift mode's hold budget against the tree's
+# mean arrival, so that repair pads their paths. Without it, sign-off read -133 ps
+# of shift hold from scan_in[16].
+unset_path_exceptions -hold -from [get_ports {rst_n presetn scan_en scan_mode scan_in[*]}]
+set_false_path -hold -from [get_ports {rst_n presetn scan_en scan_mode}]
+set apb_scan_name "scan_in\[[expr {[llength [get_ports scan_in*]] - 1}]\]"
+set apb_scan_input [get_ports $apb_scan_name]
+set core_scan_inputs [lmap port [get_ports scan_in*] {
+    if {[get_full_name $port] eq [get_full_name $apb_scan_input]} continue
+    set port
+}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 $core_scan_inputs
+set_input_delay {*}[at_mean_arrival pclk] -min 0 $apb_scan_input
 estimate_parasitics -placement
 
 puts "Top timing after the tree, before repair"
