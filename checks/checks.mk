@@ -3,18 +3,20 @@
 
 CHECKS_LANE_RESULTS ?= build/lane/results/asap7/pme_lane/base
 CHECKS_LANE_REPORTS ?= build/lane/reports/asap7/pme_lane/base
-CHECKS_TOP_RESULTS  ?= build/top/results/asap7/pme_top/base
+CHECKS_TOP_RESULTS  ?= build/top/results/asap7/pme_top/tree
+# The lane's final database is its ECO stage's
+CHECKS_LANE_FINAL   ?= build/lane/results/asap7/pme_lane/eco
 CHECKS_CPUS         ?= 12-14
 
 XRESET_LANE_NETLIST ?= $(CHECKS_LANE_RESULTS)/1_2_yosys.v
 XRESET_TOP_NETLIST  ?= $(CHECKS_TOP_RESULTS)/1_2_yosys.v
-SCAN_LANE_NETLIST   ?= $(CHECKS_LANE_RESULTS)/6_final.v
+SCAN_LANE_NETLIST   ?= $(CHECKS_LANE_FINAL)/6_final.v
 SCAN_TOP_NETLIST    ?= $(CHECKS_TOP_RESULTS)/6_final.v
-VT_LANE_INPUT       ?= $(CHECKS_LANE_RESULTS)/6_final.odb
+VT_LANE_INPUT       ?= $(CHECKS_LANE_FINAL)/6_final.odb
 VT_TOP_INPUT        ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 FLAT_LANE_OUT       ?= build/lane/signoff
 FLAT_TOP_OUT        ?= build/top/signoff
-UTIL_LANE_INPUT     ?= $(CHECKS_LANE_RESULTS)/6_final.odb
+UTIL_LANE_INPUT     ?= $(CHECKS_LANE_FINAL)/6_final.odb
 UTIL_TOP_INPUT      ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 PINS_TOP_INPUT      ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 

@@ -1,7 +1,7 @@
 # Top level (pme_top) through ORFS; included from the project's Makefile
 
 TOP_WORK    ?= build/top
-TOP_VARIANT ?= base
+TOP_VARIANT ?= tree
 TOP_CONFIG  ?= flow/top/config.mk
 TOP_CORES   ?= 4
 TOP_CPUS    ?= 8-11

@@ -3,8 +3,10 @@ design = "design.json"
 # the strip's eight lanes and 3,600 scan flops outlast the stock time-outs
 patience = 3
 
+# -D variant=base times the first routed top, before the balanced register tree
 [vars]
 lane_views = "build/lane/views"
+variant = "tree"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -201,8 +203,8 @@ sdc = ["flow/top/pme_top.shift.sdc"]
 
 [files]
 synth = "build/top/pme_top.synth.v"
-odb = "build/top/results/asap7/pme_top/base/6_final.odb"
-gds = "build/top/results/asap7/pme_top/base/6_final.gds"
+odb = "build/top/results/asap7/pme_top/$variant/6_final.odb"
+gds = "build/top/results/asap7/pme_top/$variant/6_final.gds"
 
 # Port environment and the budgets that the specification leaves to the implementation
 [[timing.port]]
