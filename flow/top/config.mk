@@ -105,4 +105,6 @@ export ADDITIONAL_GDS = $(LANE_VIEWS)/pme_lane.gds
 endif
 export GDS_ALLOW_EMPTY = fake.*
 
+# The fill step rewrites the grid's V6 vias, which pdngen spaced under the deck's rule
+export POST_DENSITY_FILL_TCL = $(TOP_DIR)/post_density_fill.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
