@@ -208,6 +208,60 @@ cause and the fix.
      - 0
      - 0 router violations after 17 passes; sign-off drc not reported
      - 165 pins over the slew limit
+   * - ``lane-eco-2``
+     - lane, threshold-voltage swaps on the routed base
+     - ECO, no reroute
+     - +29.5 (ECO session)
+     - 0
+     - +5.1 at FF
+     - unchanged
+     - unchanged wires
+     - 22 cells to SLVT
+   * - ``lane-signoff-3``
+     - lane, ECO database
+     - whole sign-off run
+     - +27.9
+     - 0
+     - +4.7 at FF
+     - 0
+     - drc pass
+     - 24 checks pass; ir fails (1.43%), slew, mutants open
+   * - ``top-signoff-1``
+     - top, base variant of top-route-2
+     - whole sign-off run
+     - +7.4
+     - 0
+     - -29.4 at FF, -133 in shift
+     - 0
+     - 33,581 V6 spacing markers in the grid, 2 on M4
+     - 20 checks pass; power 9.66 mW, drop 2.16%
+   * - ``top-route-3``, clock tree
+     - top, leaf-balanced register tree
+     - clock tree and repair
+     - +5.1
+     - 0
+     - +9.4
+     - not run
+     - not run
+     - registers 559 to 609 ps at SS; 3,695 hold buffers
+   * - ``top-route-3``, global route
+     - top
+     - global route and repair
+     - +0.45
+     - 0
+     - +10.0
+     - 0 on every layer
+     - not run
+     - 199 slew buffers, 173 hold buffers
+   * - ``top-route-3``, final
+     - top, variant tree
+     - routed, fill, GDS
+     - -17.5 (sign-off, 4 endpoints)
+     - -57.2
+     - -24.3 at FF (sign-off)
+     - 0
+     - 0 router violations after 17 passes
+     - 72 pins over the slew limit at SS
    * - ``top-place-standin``
      - top, stand-in logic and lanes
      - detailed placement

@@ -64,19 +64,20 @@ BUFx2 and others on the same path.
    * - hold, FF, shift
      - +5.60 ps
      - +5.22 ps
-   * - pins over the 320 ps slew limit at SS
-     - 63, worst 399.5 ps
-     - 75, worst 416.5 ps
+   * - pins over the 320 ps slew limit, SS / FF (sign-off)
+     - 63 / 78, worst 399.5 / 419 ps
+     - 51 / 75, worst 391.6 / 416.5 ps
    * - cells swapped, added
      -
      - 22, 0
 
 The slew misses are the loads of the lookup's select nets (up to 117
-pins). A faster driver does not mend them, and the SLVT inputs of the
-swapped buffers on those nets add load, so the worst slew rose by 17 ps
-and 12 more pins went over.
-They need buffers, hence routing, which this stage does not do; the
-electrical row stays in signoff/pending.
+pins). A faster driver and faster buffers shave a little off them, but they
+need buffers, hence routing, which this stage does not do; the electrical
+row stays in signoff/pending. The script's own slew report after the swaps
+read 75 pins and 416.5 ps, which are sign-off's FF figures: its
+``report_check_types -scenes slow`` does not keep to the slow corner, so the
+script's slew lines are not a corner's figure.
 
 Not checked here
 ----------------

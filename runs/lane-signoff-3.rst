@@ -1,0 +1,71 @@
+Lane sign-off on the ECO database
+=================================
+
+``signoff run signoff/pme_lane.toml -j 7 --out build/lane/signoff`` on the
+lane's ECO database (``eco/6_final``, lane-eco-2), on CPUs 8 to 14 from
+16:11 to 17:42 (5,448 s), with the bench of commit a1905a8 and the pending
+list of commit dc1ad37.
+
+::
+
+    SIGNOFF FAIL pme_lane (not signed off): 24 passed; failed: ir; open: mutants, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Passed: lock, design, placement, grid, size, structure, lvs, equiv,
+crossings, bench, routing, parasitics, slack, corners, rtl, coverage,
+macros, exceptions, constrained, clocks, sdc, drc, gatesim and power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-signoff-2 (routed base)
+     - this run (ECO)
+   * - setup, SS
+     - -4.6 ps, 17 endpoints
+     - +27.9 ps
+   * - hold, FF (both modes)
+     - +4.7 ps
+     - +4.7 ps
+   * - slew pins over 320 ps, SS / TT / FF
+     - 63 / not read / 78
+     - 51 / 56 / 75, worst 391.6 ps at SS and 416.5 ps at FF
+   * - power at TT, workload window
+     - not computed (10 ns loading clock)
+     - 58.4 mW, of which SRAMs 48.3 mW, clock 4.0 mW, leakage 0.94 mW
+   * - static IR drop, over the M6 pins
+     - not computed
+     - 1.43% (10.0 mV), limit 0.8%
+   * - clock skew, latency
+     - not read
+     - 61.1 ps, 238 ps
+   * - mutants, the lane's draw
+     - 23 of 30, 14 of 20 in control
+     - the same
+
+Setup is met, which closes the slack row of the previous run. Power now
+computes, as the workload keeps ``clk`` at 1 ns throughout
+(``+steady_clock``)::
+
+    note: activity is counted from 214079 to 224344 ns of the run's 231639
+
+IR drop
+-------
+
+The drop check ran for the first time and fails::
+
+    fail drop/VDD: 1.4143 % (at most 0.8), 9.9 mV at u_segment_buffer.u_high.u_ram (77.998, 106.8)
+    fail drop/VSS: 1.4297 % (at most 0.8), 10 mV at u_segment_buffer.u_high.u_ram (77.998, 106.8)
+
+The lane is fed over its 23 M6 pin shapes, and the SRAMs' Liberty power
+(48 mW of the 58 mW, an estimate from the kit's fakeram views) flows down
+through the M5 and M6 straps, 0.12 and 0.288 um wide at a 5.4 um pitch. The
+worst point is the segment buffer's upper SRAM, farthest from the pins in
+the middle of the block. Wider or denser straps are a floorplan change and
+need a new route of the lane, so the item stands in signoff/pending.
+
+Open
+----
+
+Electrical (the lookup's select nets, lane-eco-2), mutants (the same
+survivors as before; better tests are under way separately) and record. The
+run's mutants and coverage used the bench of a1905a8, before those tests.
