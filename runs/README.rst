@@ -262,6 +262,15 @@ cause and the fix.
      - 0
      - 0 router violations after 17 passes
      - 72 pins over the slew limit at SS
+   * - ``top-signoff-2``
+     - top, variant tree
+     - whole sign-off run
+     - -17.5 (4 endpoints)
+     - -57.2
+     - -24.3 at FF
+     - 0
+     - drc pass
+     - 23 checks pass; power 14.18 mW, drop 2.18%
    * - ``top-place-standin``
      - top, stand-in logic and lanes
      - detailed placement

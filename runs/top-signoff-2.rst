@@ -3,9 +3,20 @@ Top sign-off on the balanced tree
 
 ``signoff run signoff/pme_top.toml -j 6 --out build/top/signoff`` on the
 variant ``tree`` (top-route-3), on CPUs 0, 1 and 4 to 7, from 16:37, with
-the ECO lane's views (lane-eco-2) and the pending list of commit dce3452.
+the ECO lane's views (lane-eco-2) and the pending list of commit dce3452,
+to 19:07 (8,976 s).
 
-VERDICT
+::
+
+    SIGNOFF FAIL pme_top (not signed off): 23 passed; failed: routing, slack, clocks, electrical; open: rtl, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Passed: lock, design, size, structure, lvs, placement, equiv, crossings,
+bench, grid, power, coverage, parasitics, corners, macros, ir, exceptions,
+constrained, sdc, gatesim, mutants, drc and goals. Routing, clocks and
+electrical fail only on pending rows that nothing fails under any more
+(the M4 spot, port skew and the capacitance pin), and slack on a new setup
+item; the rows are now removed or added, so the same results would read
+SIGNOFF OPEN. That was not confirmed by another whole run.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +42,12 @@ VERDICT
    * - pins over 320 ps of slew, SS / TT / FF
      - 165 / 21 / 23, worst 431 ps
      - 72 / 5 / 3, worst 406.5 ps
+   * - power at TT, the top's own cells
+     - 9.66 mW, clock 3.14 mW
+     - 14.18 mW, clock 7.65 mW
+   * - static IR drop
+     - 2.16%
+     - 2.18% (15.3 mV)
    * - capacitance pins over
      - 1
      - none
@@ -39,7 +56,7 @@ VERDICT
      - none
    * - DRC
      - 33,581 V6 and 2 M4 markers
-     - DRC_RESULT
+     - pass (356 of 1,776 windows drawn)
 
 The tree did what it was built for: the port skew, the routing spot and
 the capacitance pin pass, shift hold no longer misses by 133 ps, and the
@@ -71,4 +88,10 @@ database that measures each leaf net on sign-off's SPEF, moves the delay
 stages to match (a buffer change on a clock net, so a small reroute), and
 then pads the remaining hold paths, as the lane's ECO stage does for setup.
 
-OTHER
+Cost
+----
+
+The delay stages more than doubled the clock's power, from 3.1 to 7.6 mW
+at TT, and took the top to 22,739 placed cells. A rebalance on the routed
+database can put fewer, smaller stages where the routed trunks need them.
+The lanes' power is not in these figures (their Liberty views state none).

@@ -46,11 +46,12 @@ worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
 | top hold, sign-off | no negative slack | -19.4 ps at SS, -24.3 ps at FF (57 endpoints) | runs/top-signoff-2.rst |
 | top port skew and clock slew | 50 ps; 60 ps at TT | port skew passes; 83 clock pins over, worst 166 ps | runs/top-signoff-2.rst |
 | top slew, sign-off | at most 320 ps | 72 pins over at SS, worst 407 ps; 5 at TT, 3 at FF | runs/top-signoff-2.rst |
-| top power and IR drop | drop at most 5% | 9.66 mW of the top's own cells, 2.16% drop (first run) | runs/top-signoff-1.rst |
+| top power and IR drop | drop at most 5% | 14.18 mW of the top's own cells (clock 7.65 mW), 2.18% drop | runs/top-signoff-2.rst |
+| top DRC | clean | pass (33,581 V6 markers in the grid before the via respacing) | runs/top-signoff-2.rst |
 | top router violations and overflow | none | 0 and 0 | runs/top-route-3.rst |
 | lane cells at synthesis | about 24,000 | 26,934 (21,884 before the match-flag copy) | runs/lane-route-2.rst |
 | top's own cells at synthesis | about 16,000 | about 14,780 | runs/top-route-2.rst |
-| placed cells, 8 lanes and the top | about 208,000 | about 253,000 (8 x 28,776 and 22,739), over by the flag copy and the hold buffers | runs/lane-signoff-3.rst, top-route-3.rst |
+| placed cells, 8 lanes and the top | about 208,000 | 252,947 (8 x 28,776 and 22,739), over by the flag copy, the hold buffers and the tree's delay stages | runs/lane-signoff-3.rst, top-signoff-2.rst |
 | lane utilization | 52% at synthesis | 51.9% (area wins), 61.5% routed | runs/lane-route-2.rst, checks/utilization.tcl |
 | SLVT share of cells | at most 32% | lane 6.0%, top 14.2%, routed | checks/vt_mix.tcl |
 | lane router violations and overflow | none | 0 and 0 | runs/lane-route-2.rst |
@@ -97,7 +98,10 @@ Open, each with its figure in `signoff/pending`:
   buffers and so a route; the static drop of 1.43% against the lane's 0.8%,
   which needs wider straps and so a new floorplan; mutants (23 of 30, the
   survivors listed); and the record row, which follows a passing run.
-- The top (runs/top-route-3.rst, top-signoff-2.rst): the rebuilt tree
+- The top (runs/top-route-3.rst, top-signoff-2.rst; SIGNOFF FAIL with 23
+  checks passing, drc, lvs, equiv, gatesim, power and ir among them; the
+  fails other than slack are pending rows that nothing fails under any
+  more, now removed): the rebuilt tree
   balances the top's registers within 50 ps at SS instead of 240, which
   cleared port skew, the routing spot and the capacitance pin, cut the slew
   pins from 165 to 72 and the clock-slew pins from 181 to 83, and took shift
