@@ -69,3 +69,29 @@ Open
 Electrical (the lookup's select nets, lane-eco-2), mutants (the same
 survivors as before; better tests are under way separately) and record. The
 run's mutants and coverage used the bench of a1905a8, before those tests.
+
+Mutants with the new table tests
+--------------------------------
+
+The bench's ``review`` run gained a part for the two gated tables. Every
+byte value is sent in every lane under a class table and then under its
+complement, to an automaton in which each class enters its own flagged
+node, and two chains of 64 nodes with flags of both values in every group
+of 32 end one segment each without ``seg_eof``, so those events come from
+the flag copy; a last pass ends segments while a segment-end lookup is
+held. A reload may now write only the nodes or only the class table.
+
+``signoff run signoff/pme_lane.toml -j 2 --only bench,coverage,mutants`` on
+a copy of commit a1905a8 with that bench (the bench of commit NEWTB) read::
+
+    all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+    lines: 99.189 % (at least 90), 367 of 370 covered
+
+It failed only on the pending row for mutants, which is now removed. The
+lane's list took 35.3 s of simulation (35.1 s before). Three survivors of
+the main draw remain and want better tests: ``u_scheduler.open_beat[1]``
+stuck at 1, the reset of ``counter_read_q`` lost, and the flow memory's
+read enable stuck at 1; in the control draw, three decodes of the flag
+copy's write member stuck at 1 and one write select of the event FIFO. The
+top's own draw was not run with this bench, and no whole run has used it.

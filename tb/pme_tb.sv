@@ -563,7 +563,8 @@ module pme_tb;
     // write costs about 70 core cycles at 1 GHz, and loading would otherwise
     // take most of the bench's time. Every stream runs at period_ns.
     // +steady_clock keeps period_ns throughout, for the power workload.
-    task automatic program_automaton();
+    // A reload may write only the reached nodes or only the class table.
+    task automatic program_tables(input logic write_nodes, input logic write_classes);
         integer n;
         integer k;
         integer group;
@@ -572,7 +573,7 @@ module pme_tb;
         if (!$test$plusargs("steady_clock"))
             clk_half_ns = (period_ns > 10.0) ? period_ns / 2.0 : 5.0;
         nodes = 0;
-        for (n = 0; n < 1024; n = n + 1) begin
+        for (n = 0; n < 1024 && write_nodes; n = n + 1) begin
             if (reached[n]) begin
                 for (k = 0; k < 4; k = k + 1)
                     apb_write(NODE_WORD_ADDR + 4 * k, node_word[n][32 * k +: 32], OKAY);
@@ -580,11 +581,18 @@ module pme_tb;
                 nodes = nodes + 1;
             end
         end
-        for (group = 0; group < 64; group = group + 1)
+        for (group = 0; group < 64 && write_classes; group = group + 1)
             apb_write(CLASS_ADDR, class_word(group, 1'b0), OKAY);
         @(negedge clk);
         clk_half_ns = period_ns / 2.0;
-        $display("automaton: %0d nodes written at %0.1f ns", nodes, $realtime);
+        if (write_nodes)
+            $display("automaton: %0d nodes written at %0.1f ns", nodes, $realtime);
+        else
+            $display("automaton: class table written at %0.1f ns", $realtime);
+    endtask
+
+    task automatic program_automaton();
+        program_tables(1'b1, 1'b1);
     endtask
 
     function automatic [5:0] popcount16(input [15:0] bits);
@@ -1918,7 +1926,7 @@ module pme_tb;
 
     // ------------------------------------------------------------------
     // Directed runs: last-byte events, idle, short and unaligned resets,
-    // and the reset domain of CTRL.enable
+    // the reset domain of CTRL.enable, and the gated tables
     // ------------------------------------------------------------------
 
     // A lane scans a lone flow at one byte a turn of four cycles, so a
@@ -2334,6 +2342,261 @@ module pme_tb;
         check_dropped(set_dropped[0]);
     endtask
 
+    // Class table and match-flag copy
+    //
+    // Both tables sit behind per-group clock gates and show only through
+    // matching. Every byte value is sent in every lane under a class table
+    // and then under its complement, to an automaton in which each class
+    // enters its own flagged node. Two chains of 64 nodes, each with two
+    // nodes of opposite flags in every group of 32 flags, then end one
+    // segment each without seg_eof, so those events come from the flag copy.
+    // A last pass on the second chain makes segments end while a segment-end
+    // lookup is held.
+    //
+    // The five passes share one place for each call, because Verilator
+    // copies a task's body into every place that calls it.
+    localparam integer TABLE_PASSES = 5;
+    localparam integer CHAIN_NODES  = 64;
+    localparam [7:0]   FILL_BYTE    = 8'h00;
+    localparam [7:0]   STEP_BYTE    = 8'h01;
+
+    logic flow_sent [0:FLOWS-1];
+
+    function automatic integer child_node(input [127:0] word, input [5:0] class_index);
+        integer group;
+        group = class_index[5:4];
+        child_node = word[73:64] + popcount16(word[16 * group +: 16] & ((16'd1 << class_index[3:0]) - 16'd1));
+        if (group == 1)
+            child_node = child_node + word[90:85];
+        else if (group == 2)
+            child_node = child_node + word[96:91];
+        else if (group == 3)
+            child_node = child_node + word[102:97];
+    endfunction
+
+    // Chain node k sits in group g = k / 2, with its flag set for even k.
+    // The first chain (pass 2) takes members 5g + 20 (set) and 5g + 4
+    // (clear), modulo 32, and the second 5g + 8 (set) and 5g + 24 (clear),
+    // so four members of every group are tested, at places that move from
+    // group to group.
+    function automatic integer chain_node(input integer pass, input integer k);
+        integer group;
+        integer offset;
+        group = k / 2;
+        if (pass == 2)
+            offset = (k % 2 == 0) ? 20 : 4;
+        else
+            offset = (k % 2 == 0) ? 8 : 24;
+        chain_node = 32 * group + (5 * group + offset) % 32;
+    endfunction
+
+    function automatic integer chain_index(input integer pass, input integer node);
+        integer k;
+        chain_index = -1;
+        for (k = 2 * (node / 32); k < 2 * (node / 32) + 2; k = k + 1)
+            if (chain_node(pass, k) == node)
+                chain_index = k;
+    endfunction
+
+    // Class passes: the root takes every class c to node 1 + c, whose flag
+    // is set and which has no transitions, so the next byte hops back to
+    // the root. Chains: STEP_BYTE moves from the root along the chain, and
+    // FILL_BYTE keeps the root.
+    task automatic build_table_automaton(input integer pass);
+        integer n;
+        integer k;
+        logic [7:0] value;
+        logic [63:0] bitmap;
+        logic [9:0] base;
+        logic match;
+        logic [5:0] step_class;
+        if (pass < 2)
+            for (n = 0; n < 256; n = n + 1) begin
+                value = n;
+                byte_class[n] = value[5:0] ^ {3{value[7:6]}} ^ {6{pass == 1}};
+            end
+        step_class = byte_class[STEP_BYTE];
+        if (pass >= 2 && byte_class[FILL_BYTE] == step_class)
+            fail("the fill and step bytes share a class");
+
+        for (n = 0; n < 1024; n = n + 1) begin
+            bitmap = 64'd0;
+            base = 10'd0;
+            match = 1'b0;
+            k = chain_index(pass, n);
+            if (pass < 2 && n == 0) begin
+                bitmap = {64{1'b1}};
+                base = 10'd1;
+            end else if (pass < 2) begin
+                match = n <= 64;
+            end else if (n == 0) begin
+                bitmap = 64'd1 << step_class;
+                base = chain_node(pass, 0);
+            end else if (k >= 0) begin
+                bitmap = (k < CHAIN_NODES - 1) ? 64'd1 << step_class : 64'd0;
+                base = (k < CHAIN_NODES - 1) ? chain_node(pass, k + 1) : 0;
+                match = k % 2 == 0;
+            end
+            node_word[n] = node_entry(bitmap, base, 10'd0, match);
+        end
+    endtask
+
+    // Class passes: sixteen flows in each lane, each sending one beat with
+    // seg_eof, so every lane sees the 256 byte values and fills its 16
+    // slots once. Chains: segment k is the first of flow k and ends with
+    // k + 1 step bytes, so its last byte enters chain node k. Held lookups:
+    // in each lane, a segment whose last 40 bytes walk chain nodes 0 to 39
+    // (20 events, more than the lane's FIFO and its share of the merge tree
+    // hold), then four segments that end with one step byte, on flagged
+    // chain node 0.
+    task automatic put_table_stream(input integer pass, input integer slot);
+        logic [167:0] beat;
+        integer beats;
+        integer i;
+        integer b;
+        integer k;
+        integer q;
+        integer steps;
+        beats = (pass < 2) ? 16 * LANES : (pass < 4) ? 4 * CHAIN_NODES : 4 * 5 * LANES;
+        for (i = 0; i < beats; i = i + 1) begin
+            k = (pass < 2) ? i / LANES : i / 4;
+            q = (pass < 2) ? 0 : i % 4;
+            steps = (pass < 4) ? k + 1 : (k < LANES) ? 40 : 1;
+            beat = 168'd0;
+            if (pass < 2)
+                beat[167:156] = i;
+            else if (pass < 4)
+                beat[167:156] = k;
+            else
+                beat[167:156] = CHAIN_NODES + k;
+            beat[153:136] = (pass == 4) ? q : 4 * k + q;
+            beat[133] = (pass < 2) || (q == 3);
+            beat[132] = (pass < 2);
+            beat[131:128] = 4'hF;
+            for (b = 0; b < 16; b = b + 1)
+                beat[8 * b +: 8] = (pass < 2) ? 16 * k + b : (16 * q + b >= 64 - steps) ? STEP_BYTE : FILL_BYTE;
+            beat_mem[slot * SLOT_BEATS + i] = beat;
+        end
+        set_beats[slot] = beats;
+    endtask
+
+    // Expected events of a slot's stream, from the node words and classes
+    // as they stand. Flows are walked one at a time from the root, so each
+    // flow's events are listed together and in order.
+    task automatic walk_events(input integer slot);
+        integer flow;
+        integer i;
+        integer b;
+        integer length;
+        integer node;
+        integer steps;
+        integer count;
+        logic [5:0] class_index;
+        logic [127:0] word;
+        logic [167:0] beat;
+        logic [21:0] offset;
+        logic in_segment;
+        logic ends;
+        for (flow = 0; flow < FLOWS; flow = flow + 1)
+            flow_sent[flow] = 1'b0;
+        for (i = slot * SLOT_BEATS; i < slot * SLOT_BEATS + set_beats[slot]; i = i + 1)
+            flow_sent[beat_mem[i][167:156]] = 1'b1;
+
+        count = 0;
+        for (flow = 0; flow < FLOWS; flow = flow + 1) begin
+            if (flow_sent[flow]) begin
+                node = 0;
+                in_segment = 1'b0;
+                for (i = slot * SLOT_BEATS; i < slot * SLOT_BEATS + set_beats[slot]; i = i + 1) begin
+                    beat = beat_mem[i];
+                    if (in_segment || beat[137:136] == 2'b00) begin
+                        ends = beat[133] || beat[137:136] == 2'b11;
+                        in_segment = !ends;
+                        if (beat[167:156] == flow) begin
+                            length = (ends && beat[132]) ? beat[131:128] + 1 : 16;
+                            for (b = 0; b < length; b = b + 1) begin
+                                class_index = byte_class[beat[8 * b +: 8]];
+                                offset = {beat[153:136], 4'd0} + b;
+                                steps = 0;
+                                forever begin
+                                    word = node_word[node];
+                                    steps = steps + 1;
+                                    if (word[class_index]) begin
+                                        node = child_node(word, class_index);
+                                        if (node_word[node][84]) begin
+                                            event_mem[slot * SLOT_EVENTS + count] = {flow[11:0], offset, node[9:0]};
+                                            count = count + 1;
+                                        end
+                                        break;
+                                    end else if (node == 0 || steps > 1024) begin
+                                        break;
+                                    end else begin
+                                        node = word[83:74];
+                                    end
+                                end
+                            end
+                            if (ends && beat[132])
+                                node = 0;
+                        end
+                    end
+                end
+            end
+        end
+        set_events[slot] = count;
+    endtask
+
+    task automatic run_tables();
+        string what [0:TABLE_PASSES-1];
+        integer counts [0:TABLE_PASSES-1];
+        integer pass;
+        integer slot;
+        what = '{"class table", "complemented class table", "first flag chain", "second flag chain",
+                 "segment ends behind a held lookup"};
+        for (pass = 0; pass < TABLE_PASSES; pass = pass + 1) begin
+            slot = pass % 2;
+            if (pass < 4) begin
+                build_table_automaton(pass);
+                check_automaton();
+            end
+            put_table_stream(pass, slot);
+            walk_events(slot);
+            mark_reached(slot);
+
+            // bring-up, then a reload before each new table
+            if (pass == 0) begin
+                bring_up();
+            end else if (pass < 4) begin
+                set_enable(1'b0);
+                wait_idle({"before the ", what[pass]});
+            end
+            if (pass < 4) begin
+                program_tables(pass != 1, pass < 2);
+                set_enable(1'b1);
+            end
+
+            // The chain passes give the event output 30% of cycles, so that
+            // segment-end lookups meet a full event FIFO. In the last pass
+            // the first segment in each lane fills the FIFO while evt_ready
+            // is low, and the other four end while a lookup is held. The
+            // 1,000 cycles cover the five segments of a lane. Every segment
+            // here raises events, so the events alone show that a pass is over.
+            evt_mode = (pass == 4) ? READY_LOW : READY_RANDOM;
+            evt_pct = (pass < 2) ? 90 : 30;
+            expect_events(slot);
+            start_stream(slot);
+            wait_stream_done();
+            if (pass == 4) begin
+                repeat (1000) @(negedge clk);
+                evt_mode = READY_RANDOM;
+            end
+            wait_events(what[pass]);
+            counts[pass] = set_events[slot];
+        end
+        check_dropped(0);
+        $display("tables: %0d and %0d events under the two class tables, %0d and %0d from the flag chains, %0d behind held lookups",
+                 counts[0], counts[1], counts[2], counts[3], counts[4]);
+    endtask
+
     task automatic run_named(input string name);
         if (name == "workload" || name == "peak" || name == "worst" || name == "packet")
             run_rate(name);
@@ -2361,6 +2624,8 @@ module pme_tb;
             run_reset_edge();
         else if (name == "enable_domain")
             run_enable_domain();
+        else if (name == "tables")
+            run_tables();
         else
             fail({"unknown test ", name});
     endtask
@@ -2370,11 +2635,11 @@ module pme_tb;
     // settings that a run takes as given are put back before the next. Its
     // resets then start 2.3 ns after a pclk edge, clear of every clk and
     // pclk edge.
-    localparam integer REVIEW_PARTS = 5;
+    localparam integer REVIEW_PARTS = 6;
 
     task automatic start_review_part(input integer part, output string name);
         string parts [0:REVIEW_PARTS-1];
-        parts = '{"last_byte", "idle_events", "short_reset", "reset_edge", "enable_domain"};
+        parts = '{"last_byte", "idle_events", "short_reset", "reset_edge", "enable_domain", "tables"};
         if (part > 0) begin
             evt_mode = READY_HIGH;
             evt_pct = 95;
