@@ -82,7 +82,7 @@ the flag copy; a last pass ends segments while a segment-end lookup is
 held. A reload may now write only the nodes or only the class table.
 
 ``signoff run signoff/pme_lane.toml -j 2 --only bench,coverage,mutants`` on
-a copy of commit a1905a8 with that bench (the bench of commit NEWTB) read::
+a copy of commit a1905a8 with that bench (the bench of commit f9f8d38) read::
 
     all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
     control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)

@@ -56,15 +56,15 @@ worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
 | SLVT share of cells | at most 32% | lane 6.0%, top 14.2%, routed | checks/vt_mix.tcl |
 | lane router violations and overflow | none | 0 and 0 | runs/lane-route-2.rst |
 | line and branch coverage | 90% | top 99.0% lines, 99.1% branches; lane 98.9% and 99.0% | CI function step on 605bc9e; runs/lane-signoff-3.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | top passes its draw; lane 23 of 30 and 14 of 20 | runs/top-signoff-1.rst; runs/lane-signoff-3.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | top passes its draw; lane 27 of 30 and 16 of 20 with the table tests of f9f8d38 (23 and 14 before) | runs/top-signoff-2.rst; runs/lane-signoff-3.rst |
 
 Every figure comes from a run on the RTL of commit 5d58ae4 (unchanged since),
 with the run named in its row. The lane's figures are from its ECO
 database and the flow of commit 126ac2c; the top's routed figures are from
 the variant `tree` and the flow of commit dce3452. This README, the run
-records and `signoff/pending` stand at commit 12f40aa, the last whose
-results are described here; a clean clone of dc1ad37 passed CI (8 of 8
-steps). The throughput figures
+records and `signoff/pending` stand at commit f9f8d38 (the bench's table
+tests); a clean clone of dc1ad37 passed CI (8 of 8 steps), and the later
+bench was not run through CI. The throughput figures
 rest on the SRAM models in `macros/`, and the timing and power figures on
 the typical-only SRAM views with a 10% derate, so both are estimates.
 
@@ -99,8 +99,10 @@ Open, each with its figure in `signoff/pending`:
 - The lane (SIGNOFF FAIL, 24 checks passing, slack among them after the
   threshold-voltage ECO): slew on the lookup's select nets, which need
   buffers and so a route; the static drop of 1.43% against the lane's 0.8%,
-  which needs wider straps and so a new floorplan; mutants (23 of 30, the
-  survivors listed); and the record row, which follows a passing run.
+  which needs wider straps and so a new floorplan; and the record row,
+  which follows a passing run. Mutants pass with the bench's new table tests
+  (27 of 30), in a run of those checks alone; three survivors are listed in
+  runs/lane-signoff-3.rst.
 - The top (runs/top-route-3.rst, top-signoff-2.rst; SIGNOFF FAIL with 23
   checks passing, drc, lvs, equiv, gatesim, power and ir among them; the
   fails other than slack are pending rows that nothing fails under any
