@@ -93,5 +93,34 @@ lane's list took 35.3 s of simulation (35.1 s before). Three survivors of
 the main draw remain and want better tests: ``u_scheduler.open_beat[1]``
 stuck at 1, the reset of ``counter_read_q`` lost, and the flow memory's
 read enable stuck at 1; in the control draw, three decodes of the flag
-copy's write member stuck at 1 and one write select of the event FIFO. The
-top's own draw was not run with this bench, and no whole run has used it.
+copy's write member stuck at 1 and one write select of the event FIFO.
+
+What the RTL says of the three main survivors:
+
+- The flow memory's read enable stuck at 1 is read at no port: the flow
+  state takes ``read_data`` only in the cycle after ``pick_accept``, and
+  ``conflict`` keeps writes off that row then, so an extra read changes
+  ``rdata_out`` only when nothing samples it.
+- ``open_beat[1]`` is read only when a start beat arrives while a segment is
+  open (``pme_lane_scheduler.v`` lines 162 to 164, the only lane lines that
+  no run reaches). The interface forbids such traffic and does not say what
+  happens to it, so no documented check can catch the mutant. That path is
+  a weakness: it should be documented and tested, or removed.
+- The lost reset of ``counter_read_q`` matters only if a counter-read beat
+  reaches the lane in its last reset cycle, which the top's bus stage and
+  register block never send. Only a lane-level bench could reach it.
+
+The control survivors 99, 106 and 108 decode flag members that the two
+chains do not test (they cover 128 of the 1,024 flag entries); 96 is
+probably without effect, since the FIFO's registered ``full`` blocks a push
+at eight entries.
+
+The top's draw with the same bench, ``signoff run signoff/pme_top.toml -j 2
+--only bench,coverage,mutants`` on the same copy::
+
+    PASS  bench     16 of 16 items passed
+    PASS  coverage  3 of 3 items passed (lines 98.975 %, branches 99.145 %)
+    PASS  mutants   all 27 of 30 caught (1 others proved equivalent), control 18 of 20
+
+The top's list took 38.2 s of simulation in sign-off's build, close to the
+40 s that sign-off asks for. No whole run and no CI run has used this bench.

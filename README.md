@@ -56,7 +56,7 @@ worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
 | SLVT share of cells | at most 32% | lane 6.0%, top 14.2%, routed | checks/vt_mix.tcl |
 | lane router violations and overflow | none | 0 and 0 | runs/lane-route-2.rst |
 | line and branch coverage | 90% | top 99.0% lines, 99.1% branches; lane 98.9% and 99.0% | CI function step on 605bc9e; runs/lane-signoff-3.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | top passes its draw; lane 27 of 30 and 16 of 20 with the table tests of f9f8d38 (23 and 14 before) | runs/top-signoff-2.rst; runs/lane-signoff-3.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | with the table tests of f9f8d38: top 27 of 30 and 18 of 20, lane 27 of 30 and 16 of 20 (23 and 14 before) | runs/lane-signoff-3.rst |
 
 Every figure comes from a run on the RTL of commit 5d58ae4 (unchanged since),
 with the run named in its row. The lane's figures are from its ECO
@@ -102,7 +102,8 @@ Open, each with its figure in `signoff/pending`:
   which needs wider straps and so a new floorplan; and the record row,
   which follows a passing run. Mutants pass with the bench's new table tests
   (27 of 30), in a run of those checks alone; three survivors are listed in
-  runs/lane-signoff-3.rst.
+  runs/lane-signoff-3.rst, one of them (a start beat into an open segment)
+  on a path the interface leaves undocumented.
 - The top (runs/top-route-3.rst, top-signoff-2.rst; SIGNOFF FAIL with 23
   checks passing, drc, lvs, equiv, gatesim, power and ir among them; the
   fails other than slack are pending rows that nothing fails under any
