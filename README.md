@@ -62,8 +62,8 @@ Every figure comes from a run on the RTL of commit 5d58ae4 (unchanged since),
 with the run named in its row. The lane's figures are from its ECO
 database and the flow of commit 126ac2c; the top's routed figures are from
 the variant `tree` and the flow of commit dce3452. This README, the run
-records and `signoff/pending` stand at commit f9f8d38 (the bench's table
-tests); a clean clone of dc1ad37 passed CI (8 of 8 steps), and the later
+records and `signoff/pending` stand at commit 224319e (the bench's table
+tests came in f9f8d38); a clean clone of dc1ad37 passed CI (8 of 8 steps), and the later
 bench was not run through CI. The throughput figures
 rest on the SRAM models in `macros/`, and the timing and power figures on
 the typical-only SRAM views with a 10% derate, so both are estimates.
