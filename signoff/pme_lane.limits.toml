@@ -9,15 +9,25 @@ cells = 48000
 # 3% static drop per rail, shared: 0.8% in the lane, 2.2% in the top
 ir_drop_pct = 0.8
 
+# outline at the specification's 52% starting utilization and 1:1.1
+# (112.4 x 123.4 um at RTL freeze), with room for the last RTL fixes
+[[goal]]
+figure = "die_area_um2"
+max = 14100
+
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-# assumed SRAM power
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeregfile_64x64 = 1.5
-macro_mw.fakeregfile_128x64 = 1.5
+# The specification assumes 4 mW for each 256x128 SRAM and 1.5 mW for each
+# other SRAM. These figures are added to each instance's Liberty power. The
+# kit's views give about 2.8 mW for a 256x128 SRAM clocked every cycle, so
+# 1.2 mW brings it to 4 mW. A register file's views already give about
+# 5.5 mW for its two clocks, more than assumed, so nothing is added there.
+macro_mw.fakeram_256x128 = 1.2
+macro_mw.fakeregfile_64x64 = 0.0
+macro_mw.fakeregfile_128x64 = 0.0
 
 [[timing.clock]]
 name = "clk"

@@ -9,6 +9,12 @@ cells = 32000
 # 3% static drop per rail, shared: 0.8% in the lane, 2.2% in the top
 ir_drop_pct = 2.2
 
+# outline: the strip of eight lanes at about 7.5:1 (1,100 x 151.7 um at
+# RTL freeze), with room for the last RTL fixes
+[[goal]]
+figure = "die_area_um2"
+max = 169000
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
