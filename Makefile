@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 include flow/lane.mk
 include flow/top.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: test cases model-test function mutants early signoff
 
