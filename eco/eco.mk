@@ -6,8 +6,11 @@
 ECO_WORK       ?= build/eco
 ECO_RTL        := $(ECO_WORK)/rtl
 ECO_PATCH      := eco/pme_top_eco.patch
+ECO_NETLIST    := $(ECO_WORK)/pme_top_eco.synth.v
+ECO_CONFIG     ?= eco/config.mk
+ECO_LANE_VIEWS ?= build/lane/views
 
-.PHONY: eco-rtl
+.PHONY: eco-rtl eco-synth
 
 # patched RTL
 eco-rtl: $(ECO_RTL)/pme_top.v
@@ -17,3 +20,10 @@ $(ECO_RTL)/pme_top.v: $(wildcard rtl/*.v) $(ECO_PATCH)
 	mkdir -p $(ECO_WORK)
 	cp -r rtl $(ECO_RTL)
 	patch -p1 -s -d $(ECO_WORK) < $(ECO_PATCH)
+
+# The top's own synthesis in a work area of its own, so that the ORFS variant eco
+# under build/top stays free for the routed ECO.
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory top-synth TOP_CONFIG=$(ECO_CONFIG) TOP_WORK=$(ECO_WORK)/flow \
+		TOP_VARIANT=eco LANE_VIEWS=$(ECO_LANE_VIEWS)
+	cp $(ECO_WORK)/flow/pme_top.synth.v $(ECO_NETLIST)
