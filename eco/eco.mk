@@ -9,8 +9,9 @@ ECO_PATCH      := eco/pme_top_eco.patch
 ECO_NETLIST    := $(ECO_WORK)/pme_top_eco.synth.v
 ECO_CONFIG     ?= eco/config.mk
 ECO_LANE_VIEWS ?= build/lane/views
+ECO_BASE_ODB   ?= build/top/results/asap7/pme_top/tree/6_final.odb
 
-.PHONY: eco-rtl eco-synth
+.PHONY: eco-rtl eco-synth eco-removed
 
 # patched RTL
 eco-rtl: $(ECO_RTL)/pme_top.v
@@ -27,3 +28,8 @@ eco-synth: eco-rtl
 	$(MAKE) --no-print-directory top-synth TOP_CONFIG=$(ECO_CONFIG) TOP_WORK=$(ECO_WORK)/flow \
 		TOP_VARIANT=eco LANE_VIEWS=$(ECO_LANE_VIEWS)
 	cp $(ECO_WORK)/flow/pme_top.synth.v $(ECO_NETLIST)
+
+# cells of the base database that the ECO removes, for its [frozen] exceptions
+eco-removed:
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_REMOVED=$(ECO_WORK)/removed_cells.txt $(CHECKS_RUN) \
+		openroad -exit -no_splash -threads 1 eco/removed_cells.tcl
