@@ -11,7 +11,7 @@ ECO_CONFIG     ?= eco/config.mk
 ECO_LANE_VIEWS ?= build/lane/views
 ECO_BASE_ODB   ?= build/top/results/asap7/pme_top/tree/6_final.odb
 
-.PHONY: eco-rtl eco-synth eco-removed
+.PHONY: eco-rtl eco-synth eco-function eco-early eco-removed
 
 # patched RTL
 eco-rtl: $(ECO_RTL)/pme_top.v
@@ -28,6 +28,13 @@ eco-synth: eco-rtl
 	$(MAKE) --no-print-directory top-synth TOP_CONFIG=$(ECO_CONFIG) TOP_WORK=$(ECO_WORK)/flow \
 		TOP_VARIANT=eco LANE_VIEWS=$(ECO_LANE_VIEWS)
 	cp $(ECO_WORK)/flow/pme_top.synth.v $(ECO_NETLIST)
+
+eco-function: eco-rtl
+	signoff run signoff/pme_top_eco.toml --only lock,design,bench -j 2 --out build/signoff/eco-function
+
+eco-early: eco-synth
+	signoff run signoff/pme_top_eco.toml --early $(ECO_NETLIST) -D lane_views=$(ECO_LANE_VIEWS) \
+		-j 2 --out $(ECO_WORK)/signoff-early
 
 # cells of the base database that the ECO removes, for its [frozen] exceptions
 eco-removed:
