@@ -1,7 +1,8 @@
 # Pin sides of pme_top and the orientation of its lanes (openroad)
 #
-# Run as: PINS_ODB=FILE [PINS_CENTRE_UM=60] openroad -exit -no_splash checks/top_pins.tcl
+# Run as: PINS_ODB=FILE [PINS_CENTRE_UM=60] [PINS_REVISION=eco] openroad -exit -no_splash checks/top_pins.tcl
 # PINS_CENTRE_UM is how far from the middle of the north edge the ingress pins may stand.
+# PINS_REVISION=eco holds the event pins to the central 300 um of the south edge.
 
 proc stop {message} {
     puts "PINS FAIL: $message"
@@ -24,9 +25,13 @@ set die [$block getDieArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 
 # Sides: edge, patterns, and the distance from the centre of the edge allowed (min, max)
+set events [list east {evt_*} 0 1e9]
+if {[info exists ::env(PINS_REVISION)] && $::env(PINS_REVISION) eq "eco"} {
+    set events [list south {evt_*} 0 150]
+}
 set sides [list \
     [list north {seg_* clk rst_n} 0 $centre_window] \
-    [list east {evt_*} 0 1e9] \
+    $events \
     [list west {apb_* pclk presetn} 0 1e9] \
     [list south {scan_*} 150 1e9]]
 

@@ -10,8 +10,9 @@ ECO_NETLIST    := $(ECO_WORK)/pme_top_eco.synth.v
 ECO_CONFIG     ?= eco/config.mk
 ECO_LANE_VIEWS ?= build/lane/views
 ECO_BASE_ODB   ?= build/top/results/asap7/pme_top/tree/6_final.odb
+ECO_RESULTS    ?= build/top/results/asap7/pme_top/eco
 
-.PHONY: eco-rtl eco-synth eco-function eco-early eco-removed
+.PHONY: eco-rtl eco-synth eco-function eco-early eco-removed eco-pins
 
 # patched RTL
 eco-rtl: $(ECO_RTL)/pme_top.v
@@ -40,3 +41,8 @@ eco-early: eco-synth
 eco-removed:
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_REMOVED=$(ECO_WORK)/removed_cells.txt $(CHECKS_RUN) \
 		openroad -exit -no_splash -threads 1 eco/removed_cells.tcl
+
+# event pins at the south centre, the rest as in the base
+eco-pins:
+	PINS_ODB=$(ECO_RESULTS)/6_final.odb PINS_REVISION=eco $(CHECKS_RUN) \
+		openroad -exit -no_splash -threads 1 checks/top_pins.tcl
