@@ -100,18 +100,18 @@ Event receiver
 --------------
 
 Events leave on ``evt_valid``, ``evt_ready``, ``evt_flow``, ``evt_offset``
-and ``evt_node``.  An event passes the lane's FIFO and four register stages
-of the top (first merge node, half node, root, output stage), so it reaches
-the ports some cycles after the byte that raised it, and later when the
-FIFOs hold events.  The receiver must not rely on a fixed latency, since
+and ``evt_node``.  An event passes the lane's FIFO and five registers of
+the top (first merge node, half node, root, the root's output register and
+the output stage), so it reaches the ports some cycles after the byte that
+raised it, and later when the FIFOs hold events.  The receiver must not rely on a fixed latency, since
 only the order of each flow's events is defined.  The minimum latency has not
 been measured yet, and runs/ will record it.
 
 The receiver may hold ``evt_ready`` low for as long as it needs.  No event is
 lost, and the lanes slow down once their FIFOs are full.  The change order
 allows the ECO revision one cycle more on this path, and the receiver must
-accept it.  The planned patch replaces the east stage with a stage beside
-the new pins, so the count of stages stays four.
+accept it.  The ECO's patch replaces the east stage with a stage beside
+the new pins, so the count of registers stays five.
 
 Loading the automaton
 ---------------------

@@ -202,6 +202,12 @@ different flows leave in no defined order.  At most one event leaves per
 cycle; when ``evt_ready`` is low the lanes' event FIFOs fill and the
 contexts that have an event to write wait, so no event is lost.
 
+Between a lane and the pins an event passes five registers of the top: the
+first merge node, the half node, the root, the root's output register and
+the port stage.  It therefore leaves at the earliest five ``clk`` cycles
+after the lane offers it, and later when the tree holds other events.  The
+receiver must not rely on a fixed latency.
+
 Automaton
 ---------
 
@@ -401,6 +407,55 @@ Where requests meet
      - applied whole or not at all; no response is seen
    * - NODE_WORD writes against a reset of either domain
      - the staged words are invalid; the next NODE_COMMIT fails
+
+Revisions
+---------
+
+The block is delivered in two revisions, the base and the ECO, because the
+rule post-processor's revised floorplan still awaits approval.  They have
+the same ports, register map and behaviour at the ports, and differ in where
+the event pins stand and in two port budgets.  Budgets are external delays
+against ``clk`` or ``pclk``, counted from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - base
+     - ECO
+   * - ``evt_valid``, ``evt_ready``, ``evt_flow``, ``evt_offset``,
+       ``evt_node`` (46 pins)
+     - east short edge
+     - south long edge, centre
+   * - segment inputs (``seg_valid``, ``seg_data`` and the other ``seg_``
+       inputs), input delay
+     - 400 ps
+     - 500 ps
+   * - ``seg_ready``, output delay
+     - 450 ps
+     - 450 ps
+   * - ``evt_valid``, ``evt_flow``, ``evt_offset``, ``evt_node``, output
+       delay
+     - 400 ps
+     - 500 ps
+   * - ``evt_ready``, input delay
+     - 450 ps
+     - 450 ps
+   * - APB, input and output delay
+     - 45% of the ``pclk`` period
+     - 45% of the ``pclk`` period
+   * - registers between a lane and the event pins
+     - five
+     - five
+
+The change order allows the ECO revision one more cycle on the event path.
+The ECO uses none of it, since its port stage at the south centre takes the
+place of the base's stage at the east end, so the receiver sees the same
+minimum latency in both.  In the ECO, ``evt_valid`` is gated by the same
+core reset copy as ``seg_ready``, and both still fall on the second ``clk``
+edge after ``rst_n`` falls.
 
 Lane partition ports
 --------------------

@@ -133,9 +133,11 @@ The core reset has one synchroniser at the north centre, beside the
 ``rst_n`` pin, which resets the top's core logic and drives the lanes'
 ``rst_n`` pins, and a second one at the event output stage.  The east end
 is about 700 um of wire from the centre, some 0.6 ns, against the 570 ps
-that the ``evt_valid`` budget leaves.  The APB reset has
-one at the west end.  Each reset also has a synchroniser in the other
-domain, listed with the crossings below.
+that the ``evt_valid`` budget leaves.  In the ECO revision the event output
+stage stands at the south centre, about 150 um from the copy beside
+``seg_ready``, so that copy gates ``evt_valid`` too and the second one is
+removed.  The APB reset has one at the west end.  Each reset also has a
+synchroniser in the other domain, listed with the crossings below.
 
 Three outputs are gated by a reset copy beside them, so that none can hand
 over a beat, an event or a transfer to logic in reset.  ``seg_ready`` and
@@ -154,7 +156,7 @@ the AND of its register and the APB reset copy.
      - core reset, north centre synchroniser
    * - ``evt_valid``
      - output stage valid
-     - core reset, output stage synchroniser
+     - core reset, output stage synchroniser (ECO: the north centre one)
    * - ``apb_pready``
      - APB side ready
      - APB reset, west end synchroniser
@@ -519,8 +521,22 @@ The root's pick is registered in a skid buffer beside it at the south
 centre, and one register stage at the east end drives the event ports, about
 500 um away, a wire of about 0.47 ns with repeaters.  Both ends of that wire
 are flops, because a first placement with the root's arbitration driving it
-directly missed by 59 ps.  ``evt_ready`` loads only the east stage.  At most one event leaves per cycle, and dense matches
-back-pressure the lanes through their FIFOs.
+directly missed by 59 ps.  ``evt_ready`` loads only the east stage.  At
+most one event leaves per cycle, and dense matches back-pressure the lanes
+through their FIFOs.
+
+In the ECO revision the port stage is a single register beside the root's
+output register at the south centre (``u_event_south``: ``valid`` and
+``data[43:0]``, 45 flops).  It takes an event whenever it is empty or its
+event leaves in the same cycle, so its ready is not registered, and
+``evt_ready`` reaches the root's output register through one gate.  Both
+registers stand within about 60 um of the new pins, so the 520 ps that the
+``evt_ready`` budget leaves hold that path, and the second entry of a skid
+buffer is not needed.
+
+An event passes five registers of the top in both revisions (first node,
+half node, root, root output, port stage), so it leaves the pins at the
+earliest five cycles after a lane offers it.
 
 The south band is 10 um high, with 208 M4 and 156 M6 tracks, about 273 at
 75% use.  Its busiest stretches, under lanes 4 to 6, carry three event
@@ -731,9 +747,11 @@ the centre of the south edge and tightens the segment input and event output
 budgets to 500 ps.  The lanes and the clock tree stay frozen, and the change
 stays in the top.  One register stage beside the new ports, fed by the root,
 is added as an RTL patch, and the east stage is removed, since it then
-drives nothing.  The change order lets the receiver take one extra cycle of
-latency, but because the new stage replaces the east stage, the event path
-keeps its number of register stages.
+drives nothing.  ``make eco-rtl`` applies the patch to a copy of the RTL
+under build/eco, and ``make eco-synth`` synthesizes that copy with the top's
+settings and the ECO's SDC.  The change order lets the receiver take one
+extra cycle of latency, but because the new stage replaces the east stage,
+the event path keeps its number of register stages.
 
 The base is laid out for this change:
 
@@ -741,12 +759,22 @@ The base is laid out for this change:
   are already there for the new stage.
 * The south band keeps free rows at the centre, and no scan pin uses the
   central 300 um of the south edge.
-* The core reset synchroniser at the north centre is about 150 um from the
-  new ports and gates the new ``evt_valid``.
+* The core reset copy beside ``seg_ready`` at the north centre is about
+  150 um from the new ports and gates the new ``evt_valid``.
 
 The new stage is 45 flops (44 event bits and valid) with their enables and
 port buffers, about 100 to 190 cells, against the 3% of the top's cells (480
-of 16,000) that may be added or moved.  Its flops join existing clock leaves
-and scan chains.  The east stage's flops and its reset synchroniser, and any
-clock leaf that is left without sinks, are the only removals, listed under the
-ECO's ``[frozen]`` exceptions with that reason.
+of 16,000, or 682 of the 22,739 placed in the routed base of top-signoff-2)
+that may be added or moved.  Synthesis of the patched RTL gives
+197 cells in the stage's cone (45 flops, 44 NAND2, 44 OA21, 46 inverters,
+12 buffers and 6 control gates), before port buffers and scan.  Its flops
+join the clock leaves of the root's output register and an existing scan
+chain.
+
+The removals are the east stage's 91 flops and the event port's reset copy,
+with the logic, repeaters, hold buffers and port buffers that then drive
+nothing, and the clock buffers left without sinks.  In the routed base
+these are 751 cells, 14 of them clock buffers (``make eco-removed`` lists
+them).  They are listed under the ECO's ``[frozen]`` exceptions with that
+reason, together with the moved event pins and the clock buffers whose
+sinks change.
