@@ -765,16 +765,16 @@ The base is laid out for this change:
 The new stage is 45 flops (44 event bits and valid) with their enables and
 port buffers, about 100 to 190 cells, against the 3% of the top's cells (480
 of 16,000, or 682 of the 22,739 placed in the routed base of top-signoff-2)
-that may be added or moved.  Synthesis of the patched RTL gives
-197 cells in the stage's cone (45 flops, 44 NAND2, 44 OA21, 46 inverters,
+that may be added or moved.  Synthesis of the patched RTL gives 197 cells in
+the stage's cone (run eco-rtl-1: 45 flops, 44 NAND2, 44 OA21, 46 inverters,
 12 buffers and 6 control gates), before port buffers and scan.  Its flops
 join the clock leaves of the root's output register and an existing scan
 chain.
 
 The removals are the east stage's 91 flops and the event port's reset copy,
 with the logic, repeaters, hold buffers and port buffers that then drive
-nothing, and the clock buffers left without sinks.  In the routed base
-these are 751 cells, 14 of them clock buffers (``make eco-removed`` lists
-them).  They are listed under the ECO's ``[frozen]`` exceptions with that
-reason, together with the moved event pins and the clock buffers whose
+nothing, and the clock buffers left without sinks.  In the routed base these
+are 751 cells, 14 of them clock buffers (run eco-rtl-1, ``make eco-removed``
+lists them).  They are listed under the ECO's ``[frozen]`` exceptions with
+that reason, together with the moved event pins and the clock buffers whose
 sinks change.

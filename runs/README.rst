@@ -280,3 +280,12 @@ cause and the fix.
      - not run
      - not run
      - 5,920 stand-in cells
+   * - ``eco-rtl-1``
+     - top, ECO RTL
+     - synthesis, early sign-off, bench
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 13,616 cells at synthesis (base 14,413)
