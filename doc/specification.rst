@@ -651,20 +651,36 @@ down to the lanes' M6 pins.
 Power grid
 ----------
 
-The lane's grid runs from the M1 and M2 rails to M5 and M6 straps.  The
-macros' supply pins are on M4 and are reached from the M5 straps, and the
-lane's supply pins are its M6 straps.  The top's M8 and M9 straps cover the
-strip and reach the lanes' M6 pins through M7.  The top's rows in the
-bands and ends get the same pattern as the lane up to M6, joined to M7.  The
-power sources are modelled as a bump array over the block's M9.
+The lane's grid runs from the M1 and M2 rails to M5 and M6 straps (0.12 and
+0.288 um wide at a 5.4 um pitch), and the lane's supply pins are its M6
+straps.  The top's M8 and M9 straps cover the strip and reach the lanes' M6
+pins through M7.  The top's rows in the bands and ends get the same pattern
+as the lane up to M6, joined to M7.  The power sources are modelled as a
+bump array over the block's M9.
+
+The SRAMs' supply pins are M4 rails 0.096 um wide, full width, one pair every
+1.536 um.  Such a rail has about 5 ohm/um, and a register file draws 7.9 mA
+over some twenty rails, so a rail tapped only where a 5.4 um strap happens to
+cross it drops several millivolts inside the macro.  Each SRAM therefore gets
+M5 straps of its own, 0.216 um wide with one pair every 1.536 um, tapped at
+every rail they cross and joined to the M6 straps above.  With taps 1.5 um
+apart the drop along a rail is a few tenths of a millivolt.  On the lane's
+placed database, with the SRAMs at the figures below and 20 mW of logic spread
+evenly, OpenROAD's solver gave 0.47% at worst with these straps against 1.11%
+with the shared 5.4 um straps alone, and the worst point moved from the
+segment buffer's upper SRAM to the logic beside it.  Sign-off's own figure
+with the workload's power is in runs/.
 
 Static IR drop is at most 3% of the supply in all.  The levels' drops add,
 and the budget is split as 0.8% in a lane and 2.2% in the top, 5.6 mV and
-15.4 mV of 21 mV at the nominal 0.7 V.  The SRAMs are assumed to draw 4 mW
-for each 256x128 and 1.5 mW for each other macro.  A lane's macros then draw
-4 x 4 + 3 x 1.5 = 20.5 mW, about 29 mA, and the eight lanes 164 mW.  Logic
-power comes from the sustained workload (test=workload) at sign-off, and
-runs/ records it with the drop.
+15.4 mV of 21 mV at the nominal 0.7 V.  A 256x128 SRAM is taken at 4 mW,
+which assumes its clock runs every cycle (its Liberty view gives about 2.8 mW
+then, and 1.2 mW is added to it at sign-off).  The register files are taken
+from their views, about 5.5 mW each for their two clocks, which is more than
+the 1.5 mW first assumed.  A lane's macros then draw 4 x 4 + 3 x 5.5 =
+32.5 mW, about 46 mA, and the eight lanes 260 mW.  Logic power comes from the
+sustained workload (test=workload) at sign-off, and runs/ records it with the
+drop.
 
 Timing targets
 --------------

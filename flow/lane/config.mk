@@ -53,6 +53,9 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/lane/pdn.tcl
+export LANE_MACRO_STRAP_WIDTH ?= 0.216
+export LANE_MACRO_STRAP_SPACING ?= 0.552
+export LANE_MACRO_STRAP_PITCH ?= 1.536
 export POST_PDN_TCL = flow/lane/check_grid.tcl
 
 # Scan: the synchroniser stages stay plain flops

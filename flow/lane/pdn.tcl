@@ -18,7 +18,12 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# Macros: their M4 supply rails meet the M5 straps that cross them
+# Macros
+# An SRAM's M4 supply rails are thin (0.096 um) and draw 4 to 8 mA, so they are
+# tapped by M5 straps of their own every 1.536 um, joined to the M6 straps above.
 define_pdn_grid -name lane_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
     -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_stripe -grid lane_macros -layer M5 -width $::env(LANE_MACRO_STRAP_WIDTH) -spacing $::env(LANE_MACRO_STRAP_SPACING) \
+    -pitch $::env(LANE_MACRO_STRAP_PITCH) -offset 0.384
 add_pdn_connect -grid lane_macros -layers {M4 M5}
+add_pdn_connect -grid lane_macros -layers {M5 M6}
