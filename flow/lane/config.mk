@@ -73,21 +73,29 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = flow/lane/post_global_place.tcl
+# Repair aims under the limits: the match-flag lookup's select nets (up to 117
+# loads) read 22% more slew at sign-off than at global route.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 15
 export POST_DETAIL_PLACE_TCL = flow/lane/post_detail_place.tcl
 
 # Routing layers: the top owns M7 and above
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = flow/lane/pre_global_route.tcl
 
 # Clock tree
 # Timing repair after the tree runs in the hook, once the SDC has been read
 # again against the built tree.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# SLVT clock buffers: the lane's insertion is a non-common clock path to every
+# top register at its ports, so it is kept short (226 against 259 ps at SS
+# with LVT, on the same placement).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/lane/pre_cts.tcl
 export POST_CTS_TCL = flow/lane/post_cts.tcl
-export LANE_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export LANE_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 # SRAM clock ahead of the register mean at the slow corner, in ps
 export LANE_SRAM_CLOCK_ADVANCE = 60
 # Flat timing at the top reads block hold a few ps worse than here.

@@ -162,6 +162,13 @@ set_propagated_clock [all_clocks]
 # so its 1 ns setup to the clock gates binds nothing. Its hold stays, so that
 # shift paths are repaired.
 set_false_path -setup -from [get_ports scan_en]
+
+# Flow only: a port path shares little of its clock with the top's register at
+# the other end, and flat timing read it 28 ps short of hold at FF. Port paths
+# are therefore repaired to 25 ps more hold than their budget.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min -25 [delete_from_list [all_inputs] [get_ports clk]]
+set_output_delay {*}$outside -min -25 [all_outputs]
 estimate_parasitics -placement
 
 proc lane_clock_report {title} {
