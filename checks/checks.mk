@@ -25,9 +25,9 @@ IR_LANE_POWER       ?= $(FLAT_LANE_OUT)/power/instances.tsv
 CHECKS_RUN = taskset -c $(CHECKS_CPUS)
 
 .PHONY: checks check-xreset check-xreset-rtl check-scan check-vt check-flat-timing check-clock-skew \
-	check-utilization check-top-pins check-lane-ir
+	check-utilization check-top-pins check-lane-ir check-cells
 
-checks: check-xreset check-scan check-vt check-flat-timing check-clock-skew check-utilization check-top-pins check-lane-ir
+checks: check-xreset check-scan check-vt check-flat-timing check-clock-skew check-utilization check-top-pins check-lane-ir check-cells
 
 check-xreset-rtl:
 	$(CHECKS_RUN) checks/xreset.sh --lane
@@ -70,3 +70,7 @@ check-lane-ir:
 	mkdir -p build/checks/ir
 	IR_ODB=$(IR_LANE_INPUT) IR_POWER=$(IR_LANE_POWER) IR_OUT=build/checks/ir \
 		$(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/lane_ir.tcl
+
+check-cells:
+	CELLS_ODB=$(UTIL_LANE_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/cell_kinds.tcl
+	CELLS_ODB=$(UTIL_TOP_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/cell_kinds.tcl
