@@ -18,7 +18,9 @@ export SDC_FILE       = $(TOP_DIR)/pme_top.func.sdc
 export TOP_SDC        = $(TOP_DIR)/pme_top.func.sdc
 export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+# State machines keep their RTL encoding. Recoded, the APB machine's two-bit state
+# became three bits with no RTL partner, and the rtl check could not match them.
+export SYNTH_ARGS     = -noabc -nofsm
 export ABC_AREA       = 0
 
 # The lane is a macro: its abstract and its timing views. A checkout that has placed
