@@ -430,7 +430,9 @@ each lane, takes one at each segment start and gets it back on the lane's
 credit, the buffer fills and ``seg_ready``, which comes straight from a
 register, falls.  Beats outside a segment that do not start one, and whole
 segments of unsupported flows, are taken and dropped and counted in
-DROPPED_BEATS and DROPPED_SEGMENTS.
+DROPPED_BEATS and DROPPED_SEGMENTS.  With eight lanes every flow ID is
+supported, so the segment drop is not built (no supported bit in the buffer,
+no drop flag, no counter) and DROPPED_SEGMENTS reads 0.
 
 Sixteen slots suit the lane.  Four are held by the running contexts, and the
 other twelve give the scheduler a choice of waiting flows.  The credit loop

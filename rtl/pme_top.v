@@ -48,7 +48,7 @@ module pme_top #(
     localparam BUS_WIDTH = 166;
     localparam EVENT_WIDTH = 44;
     localparam REQUEST_WIDTH = 145;
-    localparam STATUS_WIDTH = 4;
+    localparam STATUS_WIDTH = (LANES == 8) ? 3 : 4;
 
     // resets
     wire core_reset_n;
@@ -648,7 +648,25 @@ module pme_top #(
     end
 
     // register crossing, core side
+    //
+    // With eight lanes the dropped-segment strobe is a constant 0, so the
+    // status stage has no bit for it.
+    wire [STATUS_WIDTH-1:0] status_next;
     wire [STATUS_WIDTH-1:0] status_staged;
+    wire                    dropped_segment_staged;
+
+    generate
+        if (LANES == 8) begin : g_status_all_supported
+            wire unused_dropped_segment;
+
+            assign unused_dropped_segment = steer_dropped_segment;
+            assign status_next = {steer_dropped_beat, steer_sweep, steer_idle & events_empty};
+            assign dropped_segment_staged = 1'b0;
+        end else begin : g_status_some_unsupported
+            assign status_next = {steer_dropped_segment, steer_dropped_beat, steer_sweep, steer_idle & events_empty};
+            assign dropped_segment_staged = status_staged[3];
+        end
+    endgenerate
 
     pme_top_pipe #(
         .WIDTH       (STATUS_WIDTH),
@@ -656,7 +674,7 @@ module pme_top #(
     ) u_status_stage (
         .clk     (clk),
         .reset_n (core_reset_n),
-        .d       ({steer_dropped_segment, steer_dropped_beat, steer_sweep, steer_idle & events_empty}),
+        .d       (status_next),
         .q       (status_staged)
     );
 
@@ -676,7 +694,7 @@ module pme_top #(
         .lanes_idle         (status_staged[0]),
         .lanes_sweep        (status_staged[1]),
         .dropped_beat       (status_staged[2]),
-        .dropped_segment    (status_staged[3]),
+        .dropped_segment    (dropped_segment_staged),
         .readback_valid     (readback_valid[0]),
         .readback_data      (readback_data[31:0]),
         .enable             (core_enable),

@@ -35,7 +35,7 @@ module pme_top_ingress #(
     input  wire         head_pop
 );
 
-    localparam ENTRY_WIDTH = 165;
+    localparam ENTRY_WIDTH = (LANES == 8) ? 164 : 165;
     localparam [11:0] LANE_COUNT = LANES[11:0];
 
     // pin registers
@@ -69,23 +69,28 @@ module pme_top_ingress #(
     end
 
     // lane and slot of the flow
-    wire [2:0] pin_lane;
-    wire [8:0] pin_slot;
-    wire       pin_supported;
+    //
+    // With eight lanes every flow ID is supported, so the entry has no
+    // supported bit.
+    wire [2:0]             pin_lane;
+    wire [8:0]             pin_slot;
+    wire [ENTRY_WIDTH-1:0] pin_entry;
 
     generate
         if (LANES == 8) begin : g_split_slices
             assign pin_lane = pin_flow[2:0];
             assign pin_slot = pin_flow[11:3];
-            assign pin_supported = 1'b1;
+            assign pin_entry = {pin_lane, pin_slot, pin_offset, pin_last, pin_eof, pin_bytes, pin_data};
         end else begin : g_split_divide
             wire [11:0] quotient;
+            wire        pin_supported;
 
             // The remainder is below eight, so three bits of arithmetic give it exactly.
             assign quotient = pin_flow / LANE_COUNT;
             assign pin_lane = pin_flow[2:0] - quotient[2:0] * LANE_COUNT[2:0];
             assign pin_slot = quotient[8:0];
             assign pin_supported = quotient[11:9] == 3'b000;
+            assign pin_entry = {pin_supported, pin_lane, pin_slot, pin_offset, pin_last, pin_eof, pin_bytes, pin_data};
         end
     endgenerate
 
@@ -99,7 +104,6 @@ module pme_top_ingress #(
 
     wire                   push;
     wire                   pop;
-    wire [ENTRY_WIDTH-1:0] pin_entry;
     wire [4:1]             filled_above;
     wire [3:0]             shifted;
     wire [3:0]             write_here;
@@ -107,7 +111,6 @@ module pme_top_ingress #(
 
     assign push = pin_valid & pin_ready;
     assign pop = head_pop & filled[0];
-    assign pin_entry = {pin_supported, pin_lane, pin_slot, pin_offset, pin_last, pin_eof, pin_bytes, pin_data};
     assign filled_above = {1'b0, filled[3:1]};
 
     genvar index;
@@ -159,8 +162,15 @@ module pme_top_ingress #(
     assign ready = ready_reg & port_reset_n;
 
     // head
+    generate
+        if (LANES == 8) begin : g_head_slices
+            assign head_supported = 1'b1;
+        end else begin : g_head_divide
+            assign head_supported = entry[0][164];
+        end
+    endgenerate
+
     assign head_valid = filled[0];
-    assign head_supported = entry[0][164];
     assign head_lane = entry[0][163:161];
     assign head_slot = entry[0][160:152];
     assign head_offset = entry[0][151:134];

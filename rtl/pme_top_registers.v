@@ -61,7 +61,7 @@ module pme_top_registers #(
     reg  [31:0] node_word [0:3];
     reg  [3:0]  word_valid;
     reg  [31:0] dropped_beats;
-    reg  [31:0] dropped_segments;
+    wire [31:0] dropped_segments_read;
 
     wire take;
     wire idle;
@@ -72,7 +72,6 @@ module pme_top_registers #(
     reg  is_commit;
     reg  is_class;
     reg  is_dropped_beats;
-    reg  is_dropped_segments;
     reg  is_counter;
 
     assign take = (state == STATE_IDLE) & request & armed;
@@ -85,7 +84,6 @@ module pme_top_registers #(
         is_commit <= address == 10'h008;
         is_class <= address == 10'h009;
         is_dropped_beats <= address == 10'h010;
-        is_dropped_segments <= address == 10'h011;
         is_counter <= (address[9:6] == 4'h1) & ({1'b0, address[5:3]} < LANE_LIMIT) & (address[2:0] < 3'd5);
     end
 
@@ -171,10 +169,8 @@ module pme_top_registers #(
                 response_rdata <= {30'd0, lanes_sweep, idle};
             else if (is_dropped_beats)
                 response_rdata <= dropped_beats;
-            else if (is_dropped_segments)
-                response_rdata <= dropped_segments;
             else
-                response_rdata <= 32'd0;
+                response_rdata <= dropped_segments_read;
         end else if ((state == STATE_READ) & readback_valid) begin
             response_rdata <= readback_data;
         end
@@ -234,15 +230,38 @@ module pme_top_registers #(
 
     // dropped counts
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_n)
             dropped_beats <= 32'd0;
-            dropped_segments <= 32'd0;
-        end else begin
-            if (dropped_beat)
-                dropped_beats <= dropped_beats + 32'd1;
-            if (dropped_segment)
-                dropped_segments <= dropped_segments + 32'd1;
-        end
+        else if (dropped_beat)
+            dropped_beats <= dropped_beats + 32'd1;
     end
+
+    // With eight lanes no segment is ever dropped, so DROPPED_SEGMENTS has no
+    // counter and reads 0. The read value is 0 at any other address, which
+    // lets it stand last in the response mux.
+    generate
+        if (LANES == 8) begin : g_all_supported
+            wire unused_dropped_segment;
+
+            assign unused_dropped_segment = dropped_segment;
+            assign dropped_segments_read = 32'd0;
+        end else begin : g_some_unsupported
+            reg        is_dropped_segments;
+            reg [31:0] dropped_segments;
+
+            always @(posedge clk) begin
+                is_dropped_segments <= address == 10'h011;
+            end
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    dropped_segments <= 32'd0;
+                else if (dropped_segment)
+                    dropped_segments <= dropped_segments + 32'd1;
+            end
+
+            assign dropped_segments_read = is_dropped_segments ? dropped_segments : 32'd0;
+        end
+    endgenerate
 
 endmodule

@@ -46,7 +46,7 @@ module pme_top_steer #(
     output reg              status_idle,
     output reg              status_sweep,
     output reg              dropped_beat,
-    output reg              dropped_segment
+    output wire             dropped_segment
 );
 
     // settling after reset
@@ -77,7 +77,7 @@ module pme_top_steer #(
 
     // head decode
     reg       in_segment;
-    reg       segment_drop;
+    wire      segment_drop;
     reg [2:0] segment_lane;
     reg [8:0] segment_slot;
 
@@ -107,14 +107,11 @@ module pme_top_steer #(
     always @(posedge clk) begin
         if (!reset_n) begin
             in_segment <= 1'b0;
-            segment_drop <= 1'b0;
         end else if (head_pop) begin
-            if (head_end) begin
+            if (head_end)
                 in_segment <= 1'b0;
-            end else if (!in_segment & head_start) begin
+            else if (!in_segment & head_start)
                 in_segment <= 1'b1;
-                segment_drop <= ~head_supported;
-            end
         end
     end
 
@@ -127,14 +124,41 @@ module pme_top_steer #(
 
     // drop counts
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_n)
             dropped_beat <= 1'b0;
-            dropped_segment <= 1'b0;
-        end else begin
+        else
             dropped_beat <= head_pop & drop_beat;
-            dropped_segment <= head_pop & drop_segment;
-        end
     end
+
+    // Unsupported flows exist only with six lanes. With eight, head_supported
+    // is a constant 1, so the segment drop flag and its strobe get no
+    // registers.
+    generate
+        if (LANES == 8) begin : g_all_supported
+            assign segment_drop = 1'b0;
+            assign dropped_segment = 1'b0;
+        end else begin : g_some_unsupported
+            reg segment_unsupported;
+            reg segment_dropped;
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    segment_unsupported <= 1'b0;
+                else if (head_pop & ~head_end & ~in_segment & head_start)
+                    segment_unsupported <= ~head_supported;
+            end
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    segment_dropped <= 1'b0;
+                else
+                    segment_dropped <= head_pop & drop_segment;
+            end
+
+            assign segment_drop = segment_unsupported;
+            assign dropped_segment = segment_dropped;
+        end
+    endgenerate
 
     // segment credits
     genvar lane;
