@@ -515,9 +515,14 @@ ready signal runs combinationally along the strip.  The first nodes stand in
 the channels between lanes 0 and 1, 2 and 3, 4 and 5, and 6 and 7.  The west
 and east nodes stand beside the first nodes in the channels between lanes 2
 and 3 and between lanes 4 and 5, and the root stands at the south centre.
-The links carry the flow slot and the lane, and the output stage forms
-``evt_flow`` = slot x ``LANES`` + lane.  An event is 12 + 22 + 10 = 44
-bits, plus valid and ready.
+An event is 12 + 22 + 10 = 44 bits at the root, plus valid and ready.  With
+eight lanes a lane sends only the flow slot, offset and node (41 bits), and
+each node adds the input that it took as a new top bit.  The three picks
+are then the bits of the lane, the root's the highest, and after the root
+they move back under the slot to form ``evt_flow`` = slot x 8 + lane.
+Carried from the lane, the lane number would sit as constant bits in the
+registers of every node.  With six lanes ``evt_flow`` = slot x 6 + lane is
+formed as the event leaves the lane, and the nodes carry all 44 bits.
 
 The root's pick is registered in a skid buffer beside it at the south
 centre, and one register stage at the east end drives the event ports, about

@@ -334,12 +334,23 @@ module pme_top #(
         .idle_out         (east_idle)
     );
 
+    // Event widths in the merge tree
+    //
+    // With eight lanes the low three bits of an event's flow are its lane, and
+    // the tree forms them itself: every node adds the input that it took as a
+    // new top bit. A lane's events then enter the tree without their lane, and
+    // no tree register holds a bit that is constant where it sits.
+    localparam TREE_SOURCE = (LANES == 8) ? 1 : 0;
+    localparam LANE_EVENT_WIDTH = EVENT_WIDTH - 3 * TREE_SOURCE;
+    localparam LEAF_WIDTH = LANE_EVENT_WIDTH + TREE_SOURCE;
+    localparam SIDE_WIDTH = LEAF_WIDTH + TREE_SOURCE;
+
     // lanes
-    wire [LANES-1:0]             lane_evt_valid;
-    wire [LANES-1:0]             lane_evt_ready;
-    wire [LANES*EVENT_WIDTH-1:0] lane_event;
-    wire [LANES-1:0]             lane_rd_valid;
-    wire [LANES*32-1:0]          lane_rd_data;
+    wire [LANES-1:0]                  lane_evt_valid;
+    wire [LANES-1:0]                  lane_evt_ready;
+    wire [LANES*LANE_EVENT_WIDTH-1:0] lane_event;
+    wire [LANES-1:0]                  lane_rd_valid;
+    wire [LANES*32-1:0]               lane_rd_data;
 
     genvar lane;
     generate
@@ -353,7 +364,6 @@ module pme_top #(
             wire                 bus_valid;
             wire [BUS_WIDTH-1:0] bus;
             wire [8:0]           event_slot;
-            wire [11:0]          event_flow;
             wire [21:0]          event_offset;
             wire [9:0]           event_node;
 
@@ -403,14 +413,15 @@ module pme_top #(
                 .scan_out   (scan_out[2*lane+1:2*lane])
             );
 
-            // flow ID from slot and lane
+            // event into the tree
             if (LANES == 8) begin : g_flow_slices
-                assign event_flow = {event_slot, INDEX};
+                assign lane_event[LANE_EVENT_WIDTH*lane+LANE_EVENT_WIDTH-1:LANE_EVENT_WIDTH*lane] = {event_slot, event_offset, event_node};
             end else begin : g_flow_multiply
-                assign event_flow = {3'd0, event_slot} * LANE_COUNT + FLOW_INDEX;
-            end
+                wire [11:0] event_flow;
 
-            assign lane_event[EVENT_WIDTH*lane+EVENT_WIDTH-1:EVENT_WIDTH*lane] = {event_flow, event_offset, event_node};
+                assign event_flow = {3'd0, event_slot} * LANE_COUNT + FLOW_INDEX;
+                assign lane_event[LANE_EVENT_WIDTH*lane+LANE_EVENT_WIDTH-1:LANE_EVENT_WIDTH*lane] = {event_flow, event_offset, event_node};
+            end
         end
     endgenerate
 
@@ -422,26 +433,27 @@ module pme_top #(
     assign scan_out[SCAN_CHAINS-1:2*LANES] = {(SCAN_CHAINS-2*LANES){1'b0}};
 
     // merge tree leaves, one per lane pair
-    wire [PAIRS-1:0]             leaf_valid;
-    wire [PAIRS-1:0]             leaf_ready;
-    wire [PAIRS*EVENT_WIDTH-1:0] leaf_event;
+    wire [PAIRS-1:0]            leaf_valid;
+    wire [PAIRS-1:0]            leaf_ready;
+    wire [PAIRS*LEAF_WIDTH-1:0] leaf_event;
 
     genvar pair;
     generate
         for (pair = 0; pair < PAIRS; pair = pair + 1) begin : g_leaf
             pme_top_merge_node #(
-                .WIDTH (EVENT_WIDTH)
+                .WIDTH      (LANE_EVENT_WIDTH),
+                .SOURCE_BIT (TREE_SOURCE)
             ) u_merge_leaf (
                 .clk       (clk),
                 .reset_n   (core_reset_n),
                 .a_valid   (lane_evt_valid[2*pair]),
-                .a_data    (lane_event[EVENT_WIDTH*(2*pair)+EVENT_WIDTH-1:EVENT_WIDTH*(2*pair)]),
+                .a_data    (lane_event[LANE_EVENT_WIDTH*(2*pair)+LANE_EVENT_WIDTH-1:LANE_EVENT_WIDTH*(2*pair)]),
                 .a_ready   (lane_evt_ready[2*pair]),
                 .b_valid   (lane_evt_valid[2*pair+1]),
-                .b_data    (lane_event[EVENT_WIDTH*(2*pair+1)+EVENT_WIDTH-1:EVENT_WIDTH*(2*pair+1)]),
+                .b_data    (lane_event[LANE_EVENT_WIDTH*(2*pair+1)+LANE_EVENT_WIDTH-1:LANE_EVENT_WIDTH*(2*pair+1)]),
                 .b_ready   (lane_evt_ready[2*pair+1]),
                 .out_valid (leaf_valid[pair]),
-                .out_data  (leaf_event[EVENT_WIDTH*pair+EVENT_WIDTH-1:EVENT_WIDTH*pair]),
+                .out_data  (leaf_event[LEAF_WIDTH*pair+LEAF_WIDTH-1:LEAF_WIDTH*pair]),
                 .out_ready (leaf_ready[pair])
             );
         end
@@ -450,24 +462,26 @@ module pme_top #(
     // west and east nodes, root at the south centre
     wire                   merge_west_valid;
     wire                   merge_west_ready;
-    wire [EVENT_WIDTH-1:0] merge_west_event;
+    wire [SIDE_WIDTH-1:0]  merge_west_event;
     wire                   merge_east_valid;
     wire                   merge_east_ready;
-    wire [EVENT_WIDTH-1:0] merge_east_event;
+    wire [SIDE_WIDTH-1:0]  merge_east_event;
     wire                   root_valid;
     wire                   root_ready;
+    wire [EVENT_WIDTH-1:0] root_tree_event;
     wire [EVENT_WIDTH-1:0] root_event;
 
     pme_top_merge_node #(
-        .WIDTH (EVENT_WIDTH)
+        .WIDTH      (LEAF_WIDTH),
+        .SOURCE_BIT (TREE_SOURCE)
     ) u_merge_west (
         .clk       (clk),
         .reset_n   (core_reset_n),
         .a_valid   (leaf_valid[0]),
-        .a_data    (leaf_event[EVENT_WIDTH-1:0]),
+        .a_data    (leaf_event[LEAF_WIDTH-1:0]),
         .a_ready   (leaf_ready[0]),
         .b_valid   (leaf_valid[1]),
-        .b_data    (leaf_event[2*EVENT_WIDTH-1:EVENT_WIDTH]),
+        .b_data    (leaf_event[2*LEAF_WIDTH-1:LEAF_WIDTH]),
         .b_ready   (leaf_ready[1]),
         .out_valid (merge_west_valid),
         .out_data  (merge_west_event),
@@ -477,15 +491,16 @@ module pme_top #(
     generate
         if (PAIRS == 4) begin : g_merge_east
             pme_top_merge_node #(
-                .WIDTH (EVENT_WIDTH)
+                .WIDTH      (LEAF_WIDTH),
+                .SOURCE_BIT (TREE_SOURCE)
             ) u_merge_east (
                 .clk       (clk),
                 .reset_n   (core_reset_n),
                 .a_valid   (leaf_valid[2]),
-                .a_data    (leaf_event[3*EVENT_WIDTH-1:2*EVENT_WIDTH]),
+                .a_data    (leaf_event[3*LEAF_WIDTH-1:2*LEAF_WIDTH]),
                 .a_ready   (leaf_ready[2]),
                 .b_valid   (leaf_valid[3]),
-                .b_data    (leaf_event[4*EVENT_WIDTH-1:3*EVENT_WIDTH]),
+                .b_data    (leaf_event[4*LEAF_WIDTH-1:3*LEAF_WIDTH]),
                 .b_ready   (leaf_ready[3]),
                 .out_valid (merge_east_valid),
                 .out_data  (merge_east_event),
@@ -494,13 +509,14 @@ module pme_top #(
         end else begin : g_merge_east_leaf
             // With six lanes the east leaf feeds the root itself.
             assign merge_east_valid = leaf_valid[2];
-            assign merge_east_event = leaf_event[3*EVENT_WIDTH-1:2*EVENT_WIDTH];
+            assign merge_east_event = leaf_event[3*LEAF_WIDTH-1:2*LEAF_WIDTH];
             assign leaf_ready[2] = merge_east_ready;
         end
     endgenerate
 
     pme_top_merge_node #(
-        .WIDTH (EVENT_WIDTH)
+        .WIDTH      (SIDE_WIDTH),
+        .SOURCE_BIT (TREE_SOURCE)
     ) u_merge_root (
         .clk       (clk),
         .reset_n   (core_reset_n),
@@ -511,9 +527,19 @@ module pme_top #(
         .b_data    (merge_east_event),
         .b_ready   (merge_east_ready),
         .out_valid (root_valid),
-        .out_data  (root_event),
+        .out_data  (root_tree_event),
         .out_ready (root_ready)
     );
+
+    // With eight lanes the root's three top bits are the lane, and they move
+    // back under the slot to form the flow ID.
+    generate
+        if (TREE_SOURCE == 1) begin : g_root_lane
+            assign root_event = {root_tree_event[40:32], root_tree_event[43:41], root_tree_event[31:0]};
+        end else begin : g_root_flow
+            assign root_event = root_tree_event;
+        end
+    endgenerate
 
     // The east stage is about 500 um away, so the root's pick is registered
     // here and both ends of that wire are flops.
