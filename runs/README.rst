@@ -271,6 +271,15 @@ cause and the fix.
      - 0
      - drc pass
      - 23 checks pass; power 14.18 mW, drop 2.18%
+   * - ``top-rtl-1``
+     - top, RTL and synthesis fixes
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 13,874 cells; rtl 3,621 of 3,621 registers proved
    * - ``top-place-standin``
      - top, stand-in logic and lanes
      - detailed placement

@@ -118,11 +118,11 @@ Open, each with its figure in `signoff/pending`:
   estimate, so the leaf balancing made before routing is off on that
   branch. The top has no ECO stage yet; the next step is a routed-database
   stage that balances the leaves again on sign-off's parasitics and pads
-  the remaining hold paths.
-- The top's rtl check: Yosys recodes the APB state machine and drops
-  registers that eight lanes make constant, so 846 registers' next states
-  differ from the RTL (runs/top-signoff-1.rst). Equivalence between the
-  netlists passes. The fix is ahead of synthesis and needs a new top build.
+  the remaining hold paths. The routed top also predates the fix for the
+  rtl check (runs/top-rtl-1.rst): synthesis keeps state encodings and the
+  RTL builds no register that eight lanes make constant, and the check
+  proves all 3,621 registers of the new synthesised netlist, against 846
+  differing before. The top needs a new build for it.
 - Levels waits on a passing lane run, and record on passing runs.
 - The change order (ECO) has not been started.
 
