@@ -1,5 +1,5 @@
 diff --git a/rtl/pme_top.v b/rtl/pme_top.v
-index a3682d3..beefbf2 100644
+index 0021c22..7ad545b 100644
 --- a/rtl/pme_top.v
 +++ b/rtl/pme_top.v
 @@ -84,16 +84,14 @@ module pme_top #(
@@ -41,9 +41,9 @@ index a3682d3..beefbf2 100644
      // segment ingress
      wire         lanes_ready;
      wire         head_valid;
-@@ -515,8 +505,9 @@ module pme_top #(
-         .out_ready (root_ready)
-     );
+@@ -541,8 +531,9 @@ module pme_top #(
+         end
+     endgenerate
  
 -    // The east stage is about 500 um away, so the root's pick is registered
 -    // here and both ends of that wire are flops.
@@ -53,7 +53,7 @@ index a3682d3..beefbf2 100644
      wire                   root_out_valid;
      wire [EVENT_WIDTH-1:0] root_out_event;
      wire                   root_out_ready;
-@@ -534,13 +525,13 @@ module pme_top #(
+@@ -560,13 +551,13 @@ module pme_top #(
          .out_ready (root_out_ready)
      );
  
@@ -70,7 +70,7 @@ index a3682d3..beefbf2 100644
          .clk       (clk),
          .reset_n   (core_reset_n),
          .in_valid  (root_out_valid),
-@@ -548,11 +539,11 @@ module pme_top #(
+@@ -574,11 +565,11 @@ module pme_top #(
          .in_ready  (root_out_ready),
          .out_valid (port_valid),
          .out_data  (port_event),
