@@ -19,7 +19,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT)
 TOP_LANE_VIEWS ?= build/lane/views
 
 .PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-cts top-route top-final top-early top-clean \
-	top-routed-image
+	top-routed-image top-seed top-clock top-clock-report
 
 # The netlist alone: without the lane's views the lane stays a black box, and the
 # database that needs its abstract is made by the floorplan.
@@ -52,6 +52,27 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# A variant that shares another's placement: copy its placed database, then run
+# the clock tree and global route alone, and read the clock at three corners
+TOP_PLACED ?= $(TOP_WORK)/results/asap7/pme_top/tree
+top-seed:
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_PLACED)/3_place.odb $(TOP_PLACED)/3_place.sdc $(TOP_RESULTS)/
+
+top-clock:
+	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) do-5_1_grt
+
+TOP_CLOCK_STAGES ?= 4_cts 5_1_grt
+top-clock-report:
+	for stage in $(TOP_CLOCK_STAGES); do \
+	  for corner in slow fast typ; do \
+	    $(TOP_ORFS) CORNERS=$$corner TOP_CLOCK_STAGE=$$stage run RUN_SCRIPT=$(CURDIR)/flow/top/clock_report.tcl \
+	      RUN_LOG_NAME_STEM=clock_$${stage}_$$corner || exit 1; \
+	  done; \
+	done
+	grep -h "^clock report" $(TOP_WORK)/logs/asap7/pme_top/$(TOP_VARIANT)/clock_*.log
 
 # Routed pictures from the final report's own images, scaled to a page's width
 top-routed-image:

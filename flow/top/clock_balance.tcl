@@ -4,7 +4,7 @@
 # rising max_clock_tree_path of its clk pin
 proc top_lane_insertion {} {
     set insertion {}
-    foreach corner {slow fast} {
+    foreach corner $::env(CORNERS) {
         set variable [string toupper $corner]_LIB_FILES
         set view [lsearch -inline -glob $::env($variable) *pme_lane*]
         if {$view eq ""} {

@@ -31,6 +31,8 @@ export ADDITIONAL_LIBS = $(LANE_VIEWS)/pme_lane_slow.lib
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/pme_lane_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/pme_lane_fast.lib
+# Read only by the clock report, one corner at a time
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/pme_lane_typ.lib
 else
 PME_TOP_RTL += $(sort $(wildcard rtl/pme_lane*.v)) rtl/pme_node_bank.v rtl/pme_segment_ram.v \
                rtl/pme_flow_ram.v $(sort $(wildcard macros/*.v))
@@ -84,6 +86,8 @@ export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export TOP_LANE_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
+# The tree's clock wire estimate, set in pre_cts.tcl
+export TOP_CLOCK_LAYERS       = M5
 
 # Routing: signals on M1 to M7 only; M8 and M9 carry the grid
 export MIN_ROUTING_LAYER     = M2
