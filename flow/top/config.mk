@@ -89,10 +89,50 @@ export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 # The tree's clock wire estimate, set in pre_cts.tcl
 export TOP_CLOCK_LAYERS       = M5
 
+# The variant trunk places both trees by script: for clk a root at the port, a
+# split in the centre channel, a balanced trunk in each band with a tap over
+# every lane, and register leaves three buffers below each tap; for pclk the
+# same leaves below a root at its pin. The lanes hang on the north taps, and
+# delay stages between taps and registers make up the lanes' insertion. The
+# flow still calls the tree builder, which then finds no net left to build
+# (CTS-0041, CTS-0083).
+ifeq ($(FLOW_VARIANT),trunk)
+export CTS_ARGS = -clk_nets pclk
+export PRE_CTS_TCL                = $(TOP_DIR)/clock_trunk.tcl
+export POST_CTS_TCL               = $(TOP_DIR)/post_cts_trunk.tcl
+export TOP_CLOCK_LAYERS           = M6 M7
+export TOP_CLOCK_PITCH            = 65
+export TOP_CLOCK_TRUNK_BUFFER     = BUFx12_ASAP7_75t_L
+export TOP_CLOCK_BRANCH_BUFFERS   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export TOP_CLOCK_LEAF_BUFFERS     = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export TOP_CLOCK_LEAF_SIZE        = 20
+export TOP_CLOCK_LEAF_DIAMETER    = 24
+export TOP_CLOCK_RESERVE_LEAF_SIZE = 15
+export TOP_CLOCK_RESERVE_REACH    = 30
+export TOP_CLOCK_BRANCH_SIZE      = 8
+export TOP_CLOCK_BRANCH_DIAMETER  = 80
+export TOP_CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
+# Cells that the balance after placement may give heads, branches and leaves,
+# and the slew it keeps at their loads at SS (about 1.45 times the slew at TT,
+# whose limit at a register is 60 ps)
+export TOP_CLOCK_SLEW_LIMIT       = 75
+export TOP_CLOCK_BRANCH_SIZES     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                                    BUFx12_ASAP7_75t_L
+export TOP_CLOCK_LEAF_SIZES       = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+                                    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+endif
+
 # Routing: signals on M1 to M7 only; M8 and M9 carry the grid
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+# The router holds only the clock nets that drive no register to this range, and
+# not strictly. From M4 the trunk's spans ran on M4 and M2 in places, and two
+# halves of one balanced net differed by 24 ps at global route; from M6, 94% of
+# their wire is on M6 and M7.
+ifeq ($(FLOW_VARIANT),trunk)
+export MIN_CLK_ROUTING_LAYER = M6
+endif
 # The floorplan stores the router's layer settings; the global route stage sets
 # them again, so that a change needs no new floorplan.
 export FASTROUTE_TCL         = $(TOP_DIR)/fastroute.tcl
