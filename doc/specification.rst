@@ -113,6 +113,102 @@ wrapper, and each gate takes ``scan_en`` on its test enable, so that shift
 clocks all flops.  The class table in each lane is the main gated group,
 since it loads only on CLASS writes.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree follows the strip.  A root buffer beside the ``clk`` pin
+drives a split buffer at the top of the centre channel (between lanes 3 and
+4), and the split drives two trunks, one along the middle of each band.  The
+channels have rows only near the bands, so the south trunk is fed over the
+channel's length from a buffer at its foot.  Each trunk is a balanced binary
+tree over the eight lanes.  Its first node stands at the strip's centre, the
+next two over the channels between lanes 1 and 2 and between lanes 5 and 6,
+the next four over the channels of the pairs, and its eight taps over the
+lanes' centres.  With the lane pitch p = 112.4 + 10 = 122.4 um, the spans are
+2p = 245 um, p = 122 um and p/2 = 61 um, so every tap sits 3.5p = 428 um of
+band from its trunk's first node and behind the same buffers.  The trunks are
+balanced by their shape, not by tuning.
+
+The clock nets that drive no register are routed on M6 along the bands and
+M7 down the channel, and the tree's estimates use those layers
+(``set_wire_rc -clock``).  The router still moves a stretch of a span to M4
+or M2 where M6 is busy.  On M6 (11.9 ohm/um, 0.176 fF/um) a 61 um span
+driving a BUFx12 adds about 5 ps of wire delay, and on M2 (46 ohm/um) the
+same span adds about 19 ps, 14 ps more.  A 122 um span loses 53 ps the same way,
+which is why the repeaters stand at most 65 um apart: three on each 2p span
+and one on each p span.  A BUFx12 and its span take about 40 ps at SS, so a
+north tap is eleven buffers and about 430 ps from the ``clk`` pin at SS
+(460 ps at global route).
+
+Each lane's ``clk`` pin hangs on its north tap.  The registers hang below the
+taps of their own side, cut at the channel centres: a head buffer beside the
+tap, branches of at most 8 leaves within 80 um, and leaves of at most 20
+registers within 24 um (width plus height), so that every register sits
+exactly three buffers below its tap.  Twenty flop clock pins (0.49 fF each)
+and about 80 um of leaf wire load a leaf with about 24 fF, which a BUFx8
+drives with a 29 ps transition at TT.  The leaf wire on M2 and M3 adds about
+10 ps at the farthest pin, which leaves room under the 60 ps clock slew limit
+at TT.  Light leaves
+and branches get weaker cells: once placed, each takes the cell that brings
+its registers nearest the mean of its side at the worse corner, within a slew
+of 75 ps at SS (about 52 ps at TT).
+
+The lanes' registers are clocked at the lane pin plus the lane's own
+insertion, which the flow reads from the lane's timing view
+(``max_clock_tree_path`` of ``clk``: 189.1 ps at SS and 107.5 ps at FF
+today).  Below the tap the top's registers have only their head, branch and
+leaf, about 119 ps at SS and 67 ps at FF.  The difference goes into BUFx2
+delay stages (about 18 ps at SS and 10 ps at FF each) between every north tap
+and its head, and once ahead of the south trunk, which carries no lane.  The
+flow picks the count that leaves the smaller offset at the worse corner: four
+on the north side and one on the south, where the foot's wire already adds
+delay.  A lane with a shorter tree needs fewer stages, and one whose insertion
+falls below the top's leaf insertion gets its stages in front of its pin
+instead.
+
+The change order's event stage (45 flops) joins the leaves beside the ECO
+reserve at the south centre and may add no clock cell.  The south leaves
+within 30 um of the reserve are therefore built to at most 15 registers.
+There are 24 of them with 277 registers, so up to 203 more flops fit before
+any of them reaches 20.
+
+``pclk`` gets the same branches and leaves below a root at its pin, for its
+91 registers at the west end.  It is not balanced against ``clk``, which is
+asynchronous to it.
+
+The figures below are from the clock-tree stage (placement estimates) and
+from global route of the same placement (run top-clock-1).  Spread is the
+range of the top's register arrivals, and the lanes' registers lie within it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock tree
+     - global route
+   * - register insertion, SS / TT / FF
+     - 615 / 456 / 366 ps
+     - 630 / 469 / 377 ps
+   * - register spread, SS / TT / FF
+     - 53 / 40 / 33 ps
+     - 57 / 44 / 39 ps
+   * - lanes' registers against the top's mean, SS / FF
+     - +2 / -1 ps
+     - -7 / -8 ps
+   * - worst clock slew at a register, TT
+     - 51 ps
+     - 56 ps
+   * - clock buffers, of which delay stages
+     - 380, 29
+     - 380, 29
+   * - clock power at TT
+     - 2.9 mW
+     - 3.0 mW
+
+The clock power is mostly switching: about 3.9 pF of register pins, wire and
+buffer inputs at 0.7 V and 1 GHz give 1.9 mW, and the buffers' internal power
+adds 1.1 mW (``report_power`` at TT, default activity).
+
 Resets
 ------
 
