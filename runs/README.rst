@@ -271,6 +271,24 @@ cause and the fix.
      - 0
      - drc pass
      - 23 checks pass; power 14.18 mW, drop 2.18%
+   * - ``top-clock-1``, clock tree
+     - top, variant trunk
+     - clock tree and repair
+     - +10.0
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 18,165 cells, 2,654 um2; 380 clock buffers, 1,202 hold buffers
+   * - ``top-clock-1``, global route
+     - top, variant trunk
+     - global route
+     - +2.6
+     - 0
+     - +10.0
+     - 0 on every layer
+     - not run
+     - 18,501 cells, 2,701 um2; clock 3.0 mW at TT
    * - ``top-place-standin``
      - top, stand-in logic and lanes
      - detailed placement
