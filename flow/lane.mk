@@ -12,7 +12,7 @@ LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 LANE_ORFS = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_THREADS) \
-	DONT_USE_CELLS='$(LANE_DONT_USE)'
+	DONT_USE_CELLS='$(LANE_DONT_USE)' $(LANE_ORFS_ARGS)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-early \
 	lane-eco lane-image lane-routed-image lane-clean-floorplan lane-clean-place lane-clean-cts

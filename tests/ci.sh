@@ -1,27 +1,24 @@
 #!/usr/bin/env bash
-# CI steps: each is run, counted, and its log kept under build/ci/
+# CI steps: each is run, timed and counted, and its log kept under build/ci/
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.result
 
-passed=0
-failed=0
-failed_steps=""
+# Cores for each of the two sign-off runs of the function checks
+SIGNOFF_CORES="${SIGNOFF_CORES:-4}"
 
+# A step leaves "pass SECONDS" or "fail SECONDS" in build/ci/NAME.result.
 step() {
     local name="$1"
     shift
     local start=$SECONDS
-    echo "== $name"
+    local result=fail
     if "$@" >"build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failed_steps="$failed_steps $name"
-        echo "   FAIL ($((SECONDS - start)) s); last lines of build/ci/$name.log:"
-        tail -25 "build/ci/$name.log" | sed 's/^/   | /'
+        result=pass
     fi
+    echo "$result $((SECONDS - start))" >"build/ci/$name.result"
+    echo "   $name: $result ($((SECONDS - start)) s)"
 }
 
 # verdict line of a signoff run: PARTIAL or PASS is the only success for --only and --early
@@ -37,14 +34,51 @@ signoff_step() {
     esac
 }
 
-step model      python3 model/pme_model.py --self-test
-step cases      bash -c 'python3 tests/cases/generate.py && git diff --exit-code --stat -- tests/cases'
-step function   signoff_step build/ci/function.verdict signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-step lane-place make lane-place
-step lane-check make lane-check
-step lane-early signoff_step build/ci/lane-early.verdict signoff run signoff/pme_lane.toml --early build/lane/pme_lane_placed.odb --out build/signoff/ci-lane-early
-step top-synth  make top-synth
-step top-early  signoff_step build/ci/top-early.verdict signoff run signoff/pme_top.toml --early build/top/pme_top.synth.v --out build/signoff/ci-top-early
+lane_chain() {
+    step lane-place make lane-place LANE_ORFS_ARGS=SKIP_REPORT_METRICS=1
+    step lane-check make lane-check LANE_ORFS_ARGS=SKIP_REPORT_METRICS=1
+    step lane-early signoff_step build/ci/lane-early.verdict signoff run signoff/pme_lane.toml -j 2 \
+        --early build/lane/pme_lane_placed.odb --out build/signoff/ci-lane-early
+}
+
+top_chain() {
+    step top-synth make top-synth
+    step top-early signoff_step build/ci/top-early.verdict signoff run signoff/pme_top.toml -j 2 \
+        --early build/top/pme_top.synth.v --out build/signoff/ci-top-early
+}
+
+# The cases must be current before the bench reads them.
+echo "== model, cases"
+step model python3 model/pme_model.py --self-test
+step cases bash -c 'python3 tests/cases/generate.py && git diff --exit-code --stat -- tests/cases'
+
+# The function checks, the lane's placement and the top's synthesis share no
+# files, so they run side by side. Mutants get a run of their own because in
+# one run with the bench their build waits for the bench's.
+echo "== function, mutants, lane, top (side by side)"
+start=$SECONDS
+step function signoff_step build/ci/function.verdict signoff run signoff/pme_top.toml -j "$SIGNOFF_CORES" \
+    --only lock,design,bench,coverage --out build/signoff/ci-function &
+step mutants signoff_step build/ci/mutants.verdict signoff run signoff/pme_top.toml -j "$SIGNOFF_CORES" \
+    --only mutants --out build/signoff/ci-mutants &
+lane_chain &
+top_chain &
+wait
+echo "   all done after $((SECONDS - start)) s"
+
+passed=0
+failed=0
+failed_steps=""
+for name in model cases function mutants lane-place lane-check lane-early top-synth top-early; do
+    if [ -f "build/ci/$name.result" ] && [ "$(cut -d' ' -f1 "build/ci/$name.result")" = pass ]; then
+        passed=$((passed + 1))
+        continue
+    fi
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "== $name FAIL; last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log" 2>/dev/null | sed 's/^/   | /'
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed steps:$failed_steps"; exit 1; }
