@@ -5,9 +5,6 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.result
 
-# Cores for each of the two sign-off runs of the function checks
-SIGNOFF_CORES="${SIGNOFF_CORES:-4}"
-
 # A step leaves "pass SECONDS" or "fail SECONDS" in build/ci/NAME.result.
 step() {
     local name="$1"
@@ -34,9 +31,12 @@ signoff_step() {
     esac
 }
 
+# The lane is placed without the timing- and routability-driven modes and the
+# metrics reports, which no CI check reads.
 lane_chain() {
-    step lane-place make lane-place LANE_ORFS_ARGS=SKIP_REPORT_METRICS=1
-    step lane-check make lane-check LANE_ORFS_ARGS=SKIP_REPORT_METRICS=1
+    local settings="SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
+    step lane-place make lane-place LANE_ORFS_ARGS="$settings"
+    step lane-check make lane-check LANE_ORFS_ARGS="$settings"
     step lane-early signoff_step build/ci/lane-early.verdict signoff run signoff/pme_lane.toml -j 2 \
         --early build/lane/pme_lane_placed.odb --out build/signoff/ci-lane-early
 }
@@ -52,14 +52,17 @@ echo "== model, cases"
 step model python3 model/pme_model.py --self-test
 step cases bash -c 'python3 tests/cases/generate.py && git diff --exit-code --stat -- tests/cases'
 
-# The function checks, the lane's placement and the top's synthesis share no
-# files, so they run side by side. Mutants get a run of their own because in
-# one run with the bench their build waits for the bench's.
-echo "== function, mutants, lane, top (side by side)"
+# Bench, coverage and mutants each build the bench with Verilator, and within
+# one sign-off run those builds wait for each other. They get a run each, and
+# run side by side with the lane's placement and the top's synthesis, which
+# share no files with them.
+echo "== function, coverage, mutants, lane, top (side by side)"
 start=$SECONDS
-step function signoff_step build/ci/function.verdict signoff run signoff/pme_top.toml -j "$SIGNOFF_CORES" \
-    --only lock,design,bench,coverage --out build/signoff/ci-function &
-step mutants signoff_step build/ci/mutants.verdict signoff run signoff/pme_top.toml -j "$SIGNOFF_CORES" \
+step function signoff_step build/ci/function.verdict signoff run signoff/pme_top.toml -j 2 \
+    --only lock,design,bench --out build/signoff/ci-function &
+step coverage signoff_step build/ci/coverage.verdict signoff run signoff/pme_top.toml -j 2 \
+    --only coverage --out build/signoff/ci-coverage &
+step mutants signoff_step build/ci/mutants.verdict signoff run signoff/pme_top.toml -j 4 \
     --only mutants --out build/signoff/ci-mutants &
 lane_chain &
 top_chain &
@@ -69,7 +72,7 @@ echo "   all done after $((SECONDS - start)) s"
 passed=0
 failed=0
 failed_steps=""
-for name in model cases function mutants lane-place lane-check lane-early top-synth top-early; do
+for name in model cases function coverage mutants lane-place lane-check lane-early top-synth top-early; do
     if [ -f "build/ci/$name.result" ] && [ "$(cut -d' ' -f1 "build/ci/$name.result")" = pass ]; then
         passed=$((passed + 1))
         continue
