@@ -63,8 +63,8 @@ with the run named in its row. The lane's figures are from its ECO
 database and the flow of commit 126ac2c; the top's routed figures are from
 the variant `tree` and the flow of commit dce3452. This README, the run
 records and `signoff/pending` stand at commit 224319e (the bench's table
-tests came in f9f8d38); a clean clone of dc1ad37 passed CI (8 of 8 steps), and the later
-bench was not run through CI. The throughput figures
+tests came in f9f8d38); a clean clone of fc4ce44 passed CI (10 of 10 steps)
+with that bench. The throughput figures
 rest on the SRAM models in `macros/`, and the timing and power figures on
 the typical-only SRAM views with a 10% derate, so both are estimates.
 
@@ -152,11 +152,42 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the model's self-test, checks that the generated cases are current,
-runs `signoff run --only lock,design,bench,coverage,mutants` on the top, takes the
-lane through placement and holds it to the floorplan targets, and runs
-`signoff run --early` on the placed lane and on the top's synthesized
-netlist. Other targets: `make lane-place`, `make lane-final`, `make top-place`,
+It runs the model's self-test and checks that the generated cases are
+current. Five jobs then run side by side, since they share no files:
+
+| steps | what they run |
+|---|---|
+| function | `signoff run --only lock,design,bench` on the top |
+| coverage | `signoff run --only coverage` on the top |
+| mutants | `signoff run --only mutants` on the top |
+| lane-place, lane-check, lane-early | the lane through placement, `flow/check_floorplan.tcl` on it, then `signoff run --early` on it |
+| top-synth, top-early | the top's synthesis, then `signoff run --early` on its netlist |
+
+Bench, coverage and mutants each build the bench with Verilator, and within
+one sign-off run those builds wait for each other, so each check has a run
+of its own. CI places the lane without the timing- and routability-driven
+modes of global placement and without ORFS's metrics reports, which no CI
+check reads. `make lane-place` keeps the flow's own settings. Each step's
+log is in `build/ci/`, and a step that cannot run fails.
+
+CI aims at 20 minutes and does not reach it yet. Clean clones were run with
+`taskset -c 8-14` (7 of the machine's 15 cores) while place-and-route and
+other sign-off runs shared those cores (load average 9 to 21):
+
+| commit | CI layout | minutes |
+|---|---|---|
+| 550b7da | every step in sequence, one sign-off run for the function checks | 81 |
+| fb10aa6 | side by side, mutants in their own run | 58 |
+| fc4ce44 | side by side, bench, coverage and mutants in a run each | 63 |
+
+The wall time follows the other runs' load more than the layout. The last
+run used 129 CPU minutes, about two of the seven cores on average. Its
+longest step was mutants (39 minutes of build, then 24 of runs). The floor
+is set by the bench itself. Verilator inlines the bench's tasks into one
+function of about 155,000 lines of C++, whose compile alone takes about 16.5
+CPU minutes, and each of the three builds compiles it again.
+
+Other targets: `make lane-place`, `make lane-final`, `make top-place`,
 `make checks`, `make cases`, and `make signoff`, which rebuilds every level
 from a clean checkout to GDS and runs the sign-off command and the project's
 own checks (hours; outside CI).
