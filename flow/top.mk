@@ -86,3 +86,32 @@ top-early: top-synth
 top-clean:
 	rm -rf $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT) $(TOP_WORK)/logs/asap7/pme_top/$(TOP_VARIANT) \
 	       $(TOP_WORK)/reports/asap7/pme_top/$(TOP_VARIANT) $(TOP_WORK)/objects/asap7/pme_top/$(TOP_VARIANT)
+
+# Event-port change order as a stage on the routed top, written as the ORFS
+# variant eco: eco/eco.tcl edits the tree variant's final database after the
+# ECO netlist, then the final report and the GDS follow
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_ODB     ?= $(TOP_WORK)/results/asap7/pme_top/tree/6_final.odb
+TOP_ECO_SIGNOFF ?= $(TOP_WORK)/signoff
+TOP_ECO_NETLIST ?= build/eco/pme_top_eco.synth.v
+TOP_ECO_CPUS    ?= 8-14
+TOP_ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_L
+TOP_ECO_RESULTS  = $(TOP_WORK)/results/asap7/pme_top/$(TOP_ECO_VARIANT)
+TOP_ECO_ORFS = taskset -c $(TOP_ECO_CPUS) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	TOP_ECO_ODB=$(TOP_ECO_ODB) TOP_ECO_SIGNOFF=$(TOP_ECO_SIGNOFF) \
+	TOP_ECO_NETLIST=$(TOP_ECO_NETLIST) TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_NETLIST_DATA=$(TOP_ECO_RESULTS)/eco_netlist.tcl
+
+.PHONY: top-eco
+
+top-eco:
+	@test -s $(TOP_ECO_NETLIST) || { echo "top-eco: no ECO netlist at $(TOP_ECO_NETLIST)" >&2; exit 1; }
+	@test -s $(TOP_ECO_ODB) || { echo "top-eco: no routed top at $(TOP_ECO_ODB)" >&2; exit 1; }
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_*
+	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/netlist.tcl RUN_LOG_NAME_STEM=6_0_eco_netlist run
+	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_report do-gds

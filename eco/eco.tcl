@@ -1,0 +1,293 @@
+# Event-port change order on the routed top: the ECO netlist's new event
+# stage is copied in at the south centre, the east stage is swept, and the
+# event ports move to the middle of the south edge
+
+source eco/edit.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+# Slack is reported in the functional mode as sign-off reads it. Repair
+# reads the functional SDC alone, with scan_en free, so that hold on the
+# scan inputs is repaired too, as in the flow. The shift mode is not read
+# in this session: its SDC read over the functional one leaves port
+# delays and exceptions of the other mode behind.
+set modes [list func [list eco/pme_top_eco.func.sdc flow/top/pme_top.scan_off.sdc]]
+set repair_mode [list eco/pme_top_eco.func.sdc]
+
+# Libraries and database
+define_corners slow fast
+foreach lib_file $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib_file
+}
+foreach lib_file $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib_file
+}
+read_db $::env(TOP_ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Parasitics: sign-off's extraction, which must be of this very database
+set signoff $::env(TOP_ECO_SIGNOFF)
+if {[catch {exec cmp -s $signoff/layout/final.odb $::env(TOP_ECO_ODB)}]} {
+    error "eco: $signoff/layout/final.odb is not $::env(TOP_ECO_ODB), so its parasitics do not fit"
+}
+read_spef -corner slow $signoff/parasitics/SS.spef
+read_spef -corner fast $signoff/parasitics/FF.spef
+report_interfaces "before, sign-off parasitics of the base"
+
+# Base figures
+set base [snapshot]
+set base_cells [dict get $base placed]
+puts "eco: base: $base_cells placed cells, limit for added or moved cells [expr {int(0.03 * $base_cells)}]"
+set dead_before [dead_cells]
+
+# ECO netlist against the database
+set netlist [read_netlist $::env(TOP_ECO_NETLIST_DATA)]
+set change [compare_netlist $netlist]
+set new_registers [dict get $change new]
+set removed_registers [dict get $change removed]
+set endpoints [dict get $change endpoints]
+puts "eco: netlist: [llength $new_registers] new registers, [llength $removed_registers] removed, [llength $endpoints] endpoints to rebuild"
+foreach endpoint $endpoints {
+    puts "eco: endpoint $endpoint"
+}
+
+# Every edit below runs with the incremental global route open
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source flow/top/fastroute.tcl
+global_route -start_incremental
+
+# Event ports: the south edge's layer, centred, in the order of the bus
+set pin_layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+set track [$block findTrackGrid $pin_layer]
+lassign [$track getGridPatternX 0] track_origin track_count track_step
+set pin_pitch [expr {4 * $track_step}]
+set event_pins [list evt_valid evt_ready]
+foreach {bus width} {evt_flow 12 evt_offset 22 evt_node 10} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend event_pins "$bus\[$bit\]"
+    }
+}
+set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set first_x [expr {$centre - ([llength $event_pins] - 1) * $pin_pitch / 2}]
+set first_x [expr {$track_origin + round(double($first_x - $track_origin) / $track_step) * $track_step}]
+set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
+set pin_depth [expr {[$pin_layer getWidth] * 3.5 / $dbu}]
+set index 0
+foreach name $event_pins {
+    set x [expr {($first_x + $index * $pin_pitch) / double($dbu)}]
+    place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x [expr {$pin_depth / 2}]] \
+        -pin_size [list $pin_width $pin_depth] -force_to_die_boundary -placed_status
+    incr index
+}
+puts "eco: event pins: [llength $event_pins] on $::env(IO_PLACER_V) from [format %.3f [expr {$first_x / double($dbu)}]] um, [format %.3f [expr {$pin_pitch / double($dbu)}]] um apart"
+
+# Scan chains as they stand, then the removed registers spliced out
+set chains [scan_chains]
+foreach chain $chains {
+    puts "eco: scan chain [dict get $chain port]: [llength [dict get $chain flops]] flops"
+}
+set spliced 0
+foreach name $removed_registers {
+    incr spliced [splice_out [$block findInst $name]]
+}
+puts "eco: $spliced removed registers taken out of their chains"
+
+# New registers and their cones from the netlist
+set created [copy_cones $netlist $change]
+set new_insts [dict get $created insts]
+puts "eco: [llength $new_insts] cells copied from the netlist, [llength $new_registers] of them registers"
+foreach name $removed_registers {
+    odb::dbInst_destroy [$block findInst $name]
+}
+
+# Logic left without loads
+set swept [sweep_dead $dead_before]
+puts "eco: [llength $swept] cells swept"
+
+# Placement of the new cells beside what they connect to. Fill goes back
+# in after the route.
+remove_fillers
+place_new $new_insts
+pick_buffered_copies $new_insts
+
+# Clock leaves and scan chains for the new registers
+join_clock_leaves $new_registers
+join_scan_chain $new_registers
+
+global_connect
+global_route -end_incremental
+write_db $results/6_0_eco_edits.odb
+
+# Parasitics: global-route estimates for the changed nets, sign-off's
+# extraction for every other
+proc load_parasitics {base} {
+    estimate_parasitics -global_routing
+    set changed [changed_nets $base]
+    foreach {corner file_name} {slow SS.spef fast FF.spef} {
+        set kept $::env(RESULTS_DIR)/6_0_eco_unchanged_$file_name
+        spef_unchanged $::signoff/parasitics/$file_name $kept $changed
+        read_spef -corner $corner $kept
+    }
+    return $changed
+}
+set changed [load_parasitics $base]
+puts "eco: [dict size $changed] nets changed by the edits"
+report_interfaces "after the edits, global-route estimates on the changed nets"
+
+# Repair on the new cells and the changed nets alone. Every other net, and
+# every cell that touches none of the changed nets, is held, so that nothing
+# outside the ECO moves or is rerouted.
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base cells [$inst getName]] || [is_filler [$inst getMaster]]} {
+        continue
+    }
+    set free 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [dict exists $changed [[$iterm getNet] getName]]} {
+            set free 1
+        }
+    }
+    if {!$free} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+# repair_design is left out: on this database it put 528 buffers on 53
+# nets and took setup on the new stage to -1.25 ns.
+# Buffer removal is left out too: on the spliced scan link it stopped in
+# the incremental router (GRT-0013) or crashed. Setup is repaired in the
+# functional mode as sign-off reads it. repair_timing -hold added nothing
+# here (RSZ-0064 with 230 endpoints), so the new logic's hold misses get
+# delay cells as in the lane's ECO, with scan_en free.
+global_route -start_incremental
+read_mode [dict get $modes func]
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -max_buffer_percent 1
+read_mode $repair_mode
+set new_cells {}
+foreach name $new_insts {
+    dict set new_cells $name 1
+}
+set hold_cells [repair_new_hold $new_cells 10 $::env(TOP_ECO_DELAY_CELL)]
+puts "eco: hold: [llength $hold_cells] delay cells"
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# New repair cells and resized ones legalised alone
+set copied {}
+foreach name $new_insts {
+    dict set copied $name 1
+}
+set repaired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $copied $name] || [is_filler [$inst getMaster]]} {
+        continue
+    }
+    if {![dict exists $base cells $name] || [lindex [dict get $base cells $name] 0] ne [[$inst getMaster] getName]} {
+        dict set repaired $name 1
+    }
+}
+puts "eco: repair: [dict size $repaired] cells added or resized"
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $repaired [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# The strip's base route has overflow in places, which the second
+# incremental route reports as an error (GRT-0116)
+global_route -end_incremental -allow_congestion
+set changed [load_parasitics $base]
+report_interfaces "after repair, global-route estimates on the changed nets"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Detailed route of the changed nets: their old wires go first
+set cleared 0
+dict for {name unused} $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco: wires of $cleared changed nets removed, [dict size $changed] nets to route"
+set route_start [clock seconds]
+detailed_route -output_drc $reports/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: detailed route: [expr {[clock seconds] - $route_start}] s"
+check_antennas -report_file $reports/6_0_eco_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Every signal net with two or more pins must have its wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        puts "eco: no wires on [$net getName]"
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "eco: $unrouted nets have no wires"
+}
+
+# What changed, against the limits of the change order
+set final [snapshot]
+set counts [compare_snapshots $base $final]
+dict with counts {
+    puts "eco: cells: [llength $added] added, [llength $moved] moved, [llength $resized] resized, [llength $removed] removed"
+    puts "eco: clock tree: [llength $clock_removed] cells removed, [llength $clock_changed] moved or resized, [llength $clock_added] added"
+    puts "eco: lanes moved: [llength $lanes_moved]"
+    foreach name $clock_removed {
+        puts "eco: clock cell removed $name"
+    }
+    set limit [expr {int(0.03 * $base_cells)}]
+    set count [expr {[llength $added] + [llength $moved] + [llength $resized]}]
+    puts "eco: added or moved: $count of $base_cells placed cells ([format %.2f [expr {100.0 * $count / $base_cells}]]%), limit $limit"
+    set broken [expr {$count > $limit || [llength $clock_changed] > 0 || [llength $clock_added] > 0 || [llength $lanes_moved] > 0}]
+}
+
+# New cells' outlines in microns, for the picture
+set listing [open $results/eco_new_cells.txt w]
+foreach name [dict get $counts added] {
+    set box [[$block findInst $name] getBBox]
+    puts $listing [list $name [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+close $listing
+
+write_db $results/6_0_eco.odb
+read_mode [dict get $modes func]
+write_sdc $results/6_1_fill.sdc
+if {$broken} {
+    error "eco: the change order's limits are broken"
+}
+
+# Slack on the routed result, by a fresh extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_0_eco.spef
+read_spef -corner slow $results/6_0_eco.spef
+read_spef -corner fast $results/6_0_eco.spef
+report_interfaces "after the route, extracted"
+
+file copy -force $results/6_0_eco.odb $results/6_1_fill.odb
