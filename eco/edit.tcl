@@ -400,13 +400,13 @@ proc netlist_sources {net} {
     }
     dict set ::netlist_memo $net {}
     if {![dict exists $::netlist drivers $net]} {
-        set sources [list "undriven $net"]
+        set sources [list [list undriven $net]]
     } else {
         lassign [dict get $::netlist drivers $net] name pin
         if {$name eq "port"} {
-            set sources [list "port $pin"]
+            set sources [list [list port $pin]]
         } elseif {[is_register_master [dict get $::netlist masters $name]]} {
-            set sources [list "$name $pin"]
+            set sources [list [list $name $pin]]
         } else {
             set sources {}
             foreach {input direction input_net} [dict get $::netlist pins $name] {
@@ -430,7 +430,7 @@ proc db_sources {net} {
     set sources {}
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
-            lappend sources "port [$bterm getName]"
+            lappend sources [list port [$bterm getName]]
         }
     }
     foreach iterm [$net getITerms] {
@@ -439,7 +439,7 @@ proc db_sources {net} {
         }
         set inst [$iterm getInst]
         if {[is_register_master [[$inst getMaster] getName]]} {
-            lappend sources "[$inst getName] [[$iterm getMTerm] getName]"
+            lappend sources [list [$inst getName] [[$iterm getMTerm] getName]]
         } else {
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
@@ -1019,8 +1019,29 @@ proc join_clock_leaves {names} {
         if {!$usable || $sinks == 0 || $driver eq "NULL" || [clock_source $net] ne "clk"} {
             continue
         }
-        dict set leaves [$net getName] [list $sinks [inst_centre $driver]]
+        if {[catch {get_property [get_pins [$driver getName]/Y] arrival_max_rise} arrival]} {
+            continue
+        }
+        dict set leaves [$net getName] [list $sinks [inst_centre $driver] $arrival]
     }
+
+    # Only leaves that arrive with the nearby ones: a late leaf on the new
+    # stage costs hold on its inputs and on the scan links between leaves
+    set centre [inst_centre [$block findInst [lindex $names 0]]]
+    set nearby {}
+    dict for {leaf entry} $leaves {
+        if {[distance [lindex $entry 1] $centre] < 100 * [$block getDbUnitsPerMicron]} {
+            lappend nearby [lindex $entry 2]
+        }
+    }
+    set reference [lindex [lsort -real $nearby] [expr {[llength $nearby] / 2}]]
+    dict for {leaf entry} $leaves {
+        if {abs([lindex $entry 2] - $reference) > 20} {
+            dict unset leaves $leaf
+        }
+    }
+    puts "eco: clock leaves within 20 ps of the nearby median arrival at SS, [format %.1f $reference] ps: [dict size $leaves]"
+
     set joined {}
     foreach name $names {
         set inst [$block findInst $name]
@@ -1028,7 +1049,7 @@ proc join_clock_leaves {names} {
         set best ""
         set best_distance 1e18
         dict for {leaf entry} $leaves {
-            lassign $entry sinks source
+            lassign $entry sinks source arrival
             if {$sinks < $limit && [distance $source $point] < $best_distance} {
                 set best $leaf
                 set best_distance [distance $source $point]
@@ -1038,11 +1059,11 @@ proc join_clock_leaves {names} {
             error "eco: no clock leaf with room for $name"
         }
         [$inst findITerm CLK] connect [$block findNet $best]
-        dict set leaves $best [list [expr {[lindex [dict get $leaves $best] 0] + 1}] [lindex [dict get $leaves $best] 1]]
+        dict set leaves $best [lreplace [dict get $leaves $best] 0 0 [expr {[lindex [dict get $leaves $best] 0] + 1}]]
         dict incr joined $best
     }
     dict for {leaf count} $joined {
-        puts "eco: clock leaf $leaf: $count new registers, [lindex [dict get $leaves $leaf] 0] sinks now"
+        puts "eco: clock leaf $leaf: $count new registers, [lindex [dict get $leaves $leaf] 0] sinks now, [format %.1f [lindex [dict get $leaves $leaf] 2]] ps at SS"
     }
     return $joined
 }
@@ -1240,42 +1261,73 @@ proc hold_misses {margin} {
     return $found
 }
 
-# Delay cells for the new logic's hold: a miss from an event port is taken
-# on the port's net, once for all its loads, and a miss at a new cell on
-# the failing load alone, so that the driver's other loads keep their timing
+# Delay cells for the new logic's hold. Paths from an event input port are
+# delayed on the port's net, once for all its loads; a miss that starts or
+# ends at a new cell gets its cell on the failing load alone, so that the
+# driver's other loads keep their timing.
+proc port_hold_slack {port} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -path_delay min -scenes $corner -from $port -sort_by_slack \
+            -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path ne ""} {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
 proc repair_new_hold {new_cells margin delay_cell} {
     set block [ord::get_db_block]
     set inserted {}
-    for {set round 1} {$round <= 8} {incr round} {
-        set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![string match evt_* [$bterm getName]]} {
+            continue
+        }
+        set port [get_ports [$bterm getName]]
+        set point [lmap value [bterm_centre $bterm] {microns $value}]
+        for {set count 0} {$count < 10 && [port_hold_slack $port] < $margin} {incr count} {
+            set buffer [insert_buffer -buffer_cell $delay_cell -net [get_nets [[$bterm getNet] getName]] \
+                -location $point -buffer_name eco_hold_ -net_name eco_hold_net_]
+            lappend inserted [get_full_name $buffer]
+        }
+        puts "eco: hold: [$bterm getName] delayed by $count cells, [format %.1f [port_hold_slack $port]] ps"
+    }
+    for {set round 1} {$round <= 3} {incr round} {
         set loads {}
         dict for {name miss} [hold_misses $margin] {
             lassign $miss pin slack start
+            if {[$block findBTerm [get_full_name $start]] ne "NULL"} {
+                continue
+            }
             set inst [sta::sta_to_db_inst [$pin instance]]
-            set start_port [$block findBTerm [get_full_name $start]]
-            if {$start_port ne "NULL" && [string match evt_* [$start_port getName]]} {
-                dict set ports [get_full_name $start] $start
-            } elseif {$inst ne "NULL" && [dict exists $new_cells [$inst getName]] && $round <= 3} {
-                lappend loads $pin
+            set start_inst [sta::sta_to_db_inst [$start instance]]
+            foreach candidate [list $inst $start_inst] {
+                if {$candidate ne "NULL" && [dict exists $new_cells [$candidate getName]]} {
+                    lappend loads $pin
+                    break
+                }
             }
         }
-        if {[dict size $ports] + [llength $loads] == 0} {
+        if {[llength $loads] == 0} {
             break
         }
-        dict for {port_name port} $ports {
-            set net [get_nets -of_objects $port]
-            set point [lmap value [bterm_centre [$block findBTerm $port_name]] {microns $value}]
-            set buffer [insert_buffer -buffer_cell $delay_cell -net $net -location $point \
-                -buffer_name eco_hold_ -net_name eco_hold_net_]
-            lappend inserted [get_full_name $buffer]
-        }
+        set refused 0
         foreach pin $loads {
             set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-            set buffer [insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-                -buffer_name eco_hold_ -net_name eco_hold_net_ -location [lmap value $location {microns $value}]]
+            # A load on a held net (behind an old hold buffer) takes no cell
+            if {[catch {insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+                    -buffer_name eco_hold_ -net_name eco_hold_net_ -location [lmap value $location {microns $value}]} buffer]} {
+                puts "eco: hold: no cell on [get_full_name $pin]"
+                incr refused
+                continue
+            }
             lappend inserted [get_full_name $buffer]
         }
-        puts "eco: hold round $round: [dict size $ports] port nets and [llength $loads] loads delayed"
+        puts "eco: hold round $round: [expr {[llength $loads] - $refused}] loads delayed, $refused refused"
+        if {$refused == [llength $loads]} {
+            break
+        }
     }
     return $inserted
 }

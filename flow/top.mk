@@ -104,7 +104,7 @@ TOP_ECO_ORFS = taskset -c $(TOP_ECO_CPUS) \
 	TOP_ECO_ODB=$(TOP_ECO_ODB) TOP_ECO_SIGNOFF=$(TOP_ECO_SIGNOFF) \
 	TOP_ECO_NETLIST=$(TOP_ECO_NETLIST) TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_NETLIST_DATA=$(TOP_ECO_RESULTS)/eco_netlist.tcl
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-image
 
 top-eco:
 	@test -s $(TOP_ECO_NETLIST) || { echo "top-eco: no ECO netlist at $(TOP_ECO_NETLIST)" >&2; exit 1; }
@@ -115,3 +115,8 @@ top-eco:
 	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds
+
+# The ECO's south centre, routed, with its new cells outlined
+top-eco-image:
+	$(PYTHON_EXE) eco/south_image.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_LANE_VIEWS)/pme_lane.lef \
+		$(TOP_ECO_RESULTS)/eco_new_cells.txt runs/top_eco_south.png 490 0 610 36
