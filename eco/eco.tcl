@@ -216,42 +216,8 @@ set changed [load_parasitics $base]
 report_interfaces "after repair, global-route estimates on the changed nets"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Detailed route of the changed nets: their old wires go first
-set cleared 0
-dict for {name unused} $changed {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-puts "eco: wires of $cleared changed nets removed, [dict size $changed] nets to route"
-set route_start [clock seconds]
-detailed_route -output_drc $reports/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts "eco: detailed route: [expr {[clock seconds] - $route_start}] s"
-check_antennas -report_file $reports/6_0_eco_antennas.log
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Every signal net with two or more pins must have its wires
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        puts "eco: no wires on [$net getName]"
-        incr unrouted
-    }
-}
-if {$unrouted > 0} {
-    error "eco: $unrouted nets have no wires"
-}
-
-# What changed, against the limits of the change order
+# What changed, against the limits of the change order. The route and the
+# fill that follow change no cell.
 set final [snapshot]
 set counts [compare_snapshots $base $final]
 dict with counts {
@@ -275,19 +241,26 @@ foreach name [dict get $counts added] {
 }
 close $listing
 
-write_db $results/6_0_eco.odb
-read_mode [dict get $modes func]
-write_sdc $results/6_1_fill.sdc
+# Database for the detailed route, with its guides, the changed nets and
+# the views for the checks
+set listing [open $results/eco_changed_nets.txt w]
+foreach name [dict keys $changed] {
+    puts $listing $name
+}
+close $listing
+write_db $results/6_0_eco_grt.odb
+read_mode $repair_mode
+write_sdc $results/6_0_eco_grt.sdc
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[is_filler $master]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog $results/6_0_eco_grt.v -remove_cells $physical
+write_def $results/6_0_eco_grt.def
 if {$broken} {
     error "eco: the change order's limits are broken"
 }
-
-# Slack on the routed result, by a fresh extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_0_eco.spef
-read_spef -corner slow $results/6_0_eco.spef
-read_spef -corner fast $results/6_0_eco.spef
-report_interfaces "after the route, extracted"
-
-file copy -force $results/6_0_eco.odb $results/6_1_fill.odb

@@ -104,8 +104,10 @@ TOP_ECO_ORFS = taskset -c $(TOP_ECO_CPUS) \
 	TOP_ECO_ODB=$(TOP_ECO_ODB) TOP_ECO_SIGNOFF=$(TOP_ECO_SIGNOFF) \
 	TOP_ECO_NETLIST=$(TOP_ECO_NETLIST) TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_NETLIST_DATA=$(TOP_ECO_RESULTS)/eco_netlist.tcl
 
-.PHONY: top-eco top-eco-image
+.PHONY: top-eco top-eco-route top-eco-image top-eco-placed-image
 
+# The edits, repair and global route write 6_0_eco_grt.odb; the detailed
+# route, which takes over an hour, starts from it and can be run alone
 top-eco:
 	@test -s $(TOP_ECO_NETLIST) || { echo "top-eco: no ECO netlist at $(TOP_ECO_NETLIST)" >&2; exit 1; }
 	@test -s $(TOP_ECO_ODB) || { echo "top-eco: no routed top at $(TOP_ECO_ODB)" >&2; exit 1; }
@@ -113,10 +115,19 @@ top-eco:
 	rm -f $(TOP_ECO_RESULTS)/6_*
 	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/netlist.tcl RUN_LOG_NAME_STEM=6_0_eco_netlist run
 	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(MAKE) --no-print-directory top-eco-route
+
+top-eco-route:
+	@test -s $(TOP_ECO_RESULTS)/6_0_eco_grt.odb || { echo "top-eco-route: run make top-eco first" >&2; exit 1; }
+	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds
 
-# The ECO's south centre, routed, with its new cells outlined
+# The ECO's south centre with its new cells outlined, placed and routed
+top-eco-placed-image:
+	$(PYTHON_EXE) eco/south_image.py $(TOP_ECO_RESULTS)/6_0_eco_grt.def $(TOP_LANE_VIEWS)/pme_lane.lef \
+		$(TOP_ECO_RESULTS)/eco_new_cells.txt runs/top_eco_south.png 490 0 610 36
+
 top-eco-image:
 	$(PYTHON_EXE) eco/south_image.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_LANE_VIEWS)/pme_lane.lef \
 		$(TOP_ECO_RESULTS)/eco_new_cells.txt runs/top_eco_south.png 490 0 610 36
