@@ -298,6 +298,15 @@ cause and the fix.
      - 0 on every layer
      - not run
      - 18,501 cells, 2,701 um2; clock 3.0 mW at TT
+   * - ``top-eco-1``
+     - top, event-port ECO on the tree variant's routed database
+     - ECO edits, repair and global route; detailed route stopped in its second pass
+     - +75.0 (estimates on changed nets)
+     - 0
+     - -65.3 at FF (estimate)
+     - allowed (GRT-0116)
+     - 1,839 router violations when stopped
+     - 493 cells added, 9 resized, 945 removed (2.21% of 22,739)
    * - ``top-place-standin``
      - top, stand-in logic and lanes
      - detailed placement
