@@ -67,8 +67,10 @@ proc top_insert_stages {net loads stages master} {
     foreach iterm $loads {
         $iterm disconnect
     }
+    # A lane and the north head share a tap's net, so names count up rather
+    # than follow the net.
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set name "clock_delay_[$net getId]_$stage"
+        set name "clock_delay_[incr ::top_delay_count]"
         set net [top_place_buffer $name $master $net $x $y]
     }
     foreach iterm $loads {
