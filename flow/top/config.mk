@@ -91,13 +91,13 @@ export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 # The tree's clock wire estimate, set in pre_cts.tcl
 export TOP_CLOCK_LAYERS       = M5
 
-# The variant trunk places both trees by script: for clk a root at the port, a
-# split in the centre channel, a balanced trunk in each band with a tap over
-# every lane, and register leaves three buffers below each tap; for pclk the
-# same leaves below a root at its pin. The lanes hang on the north taps, and
-# delay stages between taps and registers make up the lanes' insertion. The
-# flow still calls the tree builder, which then finds no net left to build
-# (CTS-0041, CTS-0083).
+# The variant trunk places both trees by script. For clk that is a root at the
+# port, a split in the centre channel, a balanced trunk in each band with a tap
+# over every lane, and register leaves three buffers below each tap. For pclk
+# it is the same leaves below a root at its pin. The lanes hang on the north
+# taps, and delay stages between taps and registers make up the lanes'
+# insertion. The flow still calls the tree builder, which then finds no net
+# left to build (CTS-0041, CTS-0083).
 ifeq ($(FLOW_VARIANT),trunk)
 export CTS_ARGS = -clk_nets pclk
 export PRE_CTS_TCL                = $(TOP_DIR)/clock_trunk.tcl
@@ -115,9 +115,10 @@ export TOP_CLOCK_BRANCH_SIZE      = 8
 export TOP_CLOCK_BRANCH_DIAMETER  = 80
 export TOP_CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
 # Cells that the balance after placement may give heads, branches and leaves,
-# and the slew it keeps at their loads at SS (about 1.45 times the slew at TT,
-# whose limit at a register is 60 ps)
-export TOP_CLOCK_SLEW_LIMIT       = 75
+# and the slew it keeps at their loads at SS, about 1.45 times the slew at TT.
+# At 75 ps a BUFx2 was left on 19 registers, which read 55.7 ps at TT at global
+# route against the 60 ps limit, so 65 ps keeps about 10 ps for the route.
+export TOP_CLOCK_SLEW_LIMIT       = 65
 export TOP_CLOCK_BRANCH_SIZES     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
                                     BUFx12_ASAP7_75t_L
 export TOP_CLOCK_LEAF_SIZES       = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
@@ -130,7 +131,7 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 # The router holds only the clock nets that drive no register to this range, and
 # not strictly. From M4 the trunk's spans ran on M4 and M2 in places, and two
-# halves of one balanced net differed by 24 ps at global route; from M6, 94% of
+# halves of one balanced net differed by 24 ps at global route. From M6, 97% of
 # their wire is on M6 and M7.
 ifeq ($(FLOW_VARIANT),trunk)
 export MIN_CLK_ROUTING_LAYER = M6
