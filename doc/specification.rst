@@ -157,7 +157,7 @@ The lanes' registers are clocked at the lane pin plus the lane's own
 insertion, which the flow reads from the lane's timing view
 (``max_clock_tree_path`` of ``clk``: 189.1 ps at SS and 107.5 ps at FF
 today).  Below the tap the top's registers have only their head, branch and
-leaf, about 119 ps at SS and 67 ps at FF.  The difference goes into BUFx2
+leaf, about 118 ps at SS and 67 ps at FF.  The difference goes into BUFx2
 delay stages (about 18 ps at SS and 10 ps at FF each) between every north tap
 and its head, and once ahead of the south trunk, which carries no lane.  The
 flow picks the count that leaves the smaller offset at the worse corner: four
