@@ -151,7 +151,7 @@ drives with a 29 ps transition at TT.  The leaf wire on M2 and M3 adds about
 at TT.  Light leaves
 and branches get weaker cells: once placed, each takes the cell that brings
 its registers nearest the mean of its side at the worse corner, within a slew
-of 75 ps at SS (about 52 ps at TT).
+of 65 ps at SS (about 45 ps at TT).
 
 The lanes' registers are clocked at the lane pin plus the lane's own
 insertion, which the flow reads from the lane's timing view
@@ -188,16 +188,16 @@ range of the top's register arrivals, and the lanes' registers lie within it.
      - global route
    * - register insertion, SS / TT / FF
      - 615 / 456 / 366 ps
-     - 630 / 469 / 377 ps
+     - 629 / 468 / 376 ps
    * - register spread, SS / TT / FF
      - 53 / 40 / 33 ps
-     - 57 / 44 / 39 ps
+     - 58 / 44 / 38 ps
    * - lanes' registers against the top's mean, SS / FF
-     - +2 / -1 ps
-     - -7 / -8 ps
+     - +3 / -1 ps
+     - -6 / -7 ps
    * - worst clock slew at a register, TT
-     - 51 ps
-     - 56 ps
+     - 44 ps
+     - 50 ps
    * - clock buffers, of which delay stages
      - 380, 29
      - 380, 29

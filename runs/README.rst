@@ -283,21 +283,21 @@ cause and the fix.
    * - ``top-clock-1``, clock tree
      - top, variant trunk
      - clock tree and repair
-     - +10.0
+     - +11.2
      - 0
      - +10.0
      - not run
      - not run
-     - 18,165 cells, 2,654 um2; 380 clock buffers, 1,202 hold buffers
+     - 18,190 cells, 2,655 um2; 380 clock buffers, 1,227 hold buffers
    * - ``top-clock-1``, global route
      - top, variant trunk
-     - global route
-     - +2.6
+     - global route and repair
+     - +17.3
      - 0
      - +10.0
      - 0 on every layer
      - not run
-     - 18,501 cells, 2,701 um2; clock 3.0 mW at TT
+     - 18,508 cells, 2,703 um2; clock 3.0 mW at TT
    * - ``top-eco-1``
      - top, event-port ECO on the tree variant's routed database
      - ECO edits, repair and global route; detailed route stopped in its second pass

@@ -32,42 +32,43 @@ Clock tree stage
 
     [INFO FLW-0981] clock trunk: 3534 registers in 15 regions, 229 leaves, 41 branches, 8 lanes on the north taps
     [INFO FLW-0987] clock trunk: pclk, 91 registers, 7 leaves, 4 branches
-    [INFO FLW-0986] clock trunk: 157 of 229 clock_leaf_* resized, worst 23.1 ps from its side's mean, was 30.4
-    [INFO FLW-0982] clock trunk: mean arrivals (ps) lanes slow 617.1, fast 364.2; north slow 546.5, fast 324.1; south slow 588.8, fast 355.4
+    [INFO FLW-0986] clock trunk: 158 of 229 clock_leaf_* resized, worst 17.5 ps from its side's mean, was 29.6
+    [INFO FLW-0982] clock trunk: mean arrivals (ps) lanes slow 617.1, fast 364.2; north slow 546.0, fast 323.9; south slow 589.2, fast 355.7
     [INFO FLW-0983] clock trunk: north take 4 stages at 7 points, against lanes
     [INFO FLW-0983] clock trunk: south take 1 stages at 1 points, against lanes
-    [INFO FLW-0985] clock trunk: mean arrivals (ps) lanes slow 617.1, fast 364.2; north slow 619.7, fast 364.8; south slow 608.4, fast 366.3
-    [INFO RSZ-0032] Inserted 1202 hold buffers.
+    [INFO FLW-0985] clock trunk: mean arrivals (ps) lanes slow 617.1, fast 364.2; north slow 619.2, fast 364.8; south slow 608.8, fast 366.6
+    [INFO RSZ-0032] Inserted 1227 hold buffers.
 
-The lanes' registers sit 70.6 ps (SS) and 40.1 ps (FF) after the north
+The lanes' registers sit 71.1 ps (SS) and 40.3 ps (FF) after the north
 registers before the stages, which is the lane's 189.1 ps less the top's
-119 ps below the tap. The hook after the tree took 459 s of the stage's
-509 s, most of it in the sizing of the leaves. Global route took 18 min.
+118 ps below the tap. The hook after the tree took 502 s of the stage's
+545 s, most of it in the sizing of the leaves. Global route took 14 min.
 
 Global route
 ------------
 
 ::
 
-    [INFO GRT-0018] Total wirelength: 462947 um
-    [INFO RSZ-0038] Inserted 203 buffers in 266 nets.
-    [INFO RSZ-0046] Found 133 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 133 hold buffers.
-    clock report 5_1_grt slow: registers 3534, mean 629.6 ps (598.4 to 655.7), spread 57.3 ps; lanes' registers mean 623.0 ps (-6.6), spread with lanes 57.3 ps; port registers at most 31.1 ps from the mean
-    clock report 5_1_grt typ: clock pins over 60 ps of slew 0 of 3633, worst 55.7 ps at g_leaf[3].u_merge_leaf.u_skid_b.head[22]$_DFFE_PP_/CLK
+    [INFO GRT-0018] Total wirelength: 463060 um
+    [INFO RSZ-0038] Inserted 207 buffers in 273 nets.
+    [INFO RSZ-0046] Found 111 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 111 hold buffers.
+    clock report 5_1_grt slow: registers 3534, mean 628.6 ps (598.3 to 655.9), spread 57.6 ps; lanes' registers mean 622.9 ps (-5.6), spread with lanes 57.6 ps; port registers at most 30.2 ps from the mean
+    clock report 5_1_grt typ: clock pins over 60 ps of slew 0 of 3633, worst 49.7 ps at u_bus_west/idle_out[0]$_SDFF_PN0_/CLK
 
 Overflow is 0 on every layer. A clock path at SS on the global route, from
-the pin to a branch in the north band::
+the pin to a leaf in the north band::
 
     29.6   35.5 ^ clock_root/Y (BUFx12_ASAP7_75t_L)
     37.3  104.7 ^ clock_split/Y (BUFx12_ASAP7_75t_L)
     43.7  148.4 ^ clock_north/Y (BUFx12_ASAP7_75t_L)
-    47.0  322.6 ^ clock_north_0/Y (BUFx12_ASAP7_75t_L)
-    45.6  417.4 ^ clock_north_0_1/Y (BUFx12_ASAP7_75t_L)
-    41.3  458.8 ^ clock_north_tap_2/Y (BUFx12_ASAP7_75t_L)
-    20.5  540.1 ^ clock_delay_15731_2/Y (BUFx2_ASAP7_75t_L)
-    38.5  578.5 ^ clock_north_head_2/Y (BUFx8_ASAP7_75t_L)
-    44.9  623.5 ^ clock_branch_3/Y (BUFx12_ASAP7_75t_L)
+    47.0  320.4 ^ clock_north_1/Y (BUFx12_ASAP7_75t_L)
+    45.8  415.2 ^ clock_north_1_0/Y (BUFx12_ASAP7_75t_L)
+    42.2  457.4 ^ clock_north_tap_4/Y (BUFx12_ASAP7_75t_L)
+    19.8  536.9 ^ clock_delay_15727_2/Y (BUFx2_ASAP7_75t_L)
+    40.5  577.4 ^ clock_north_head_4/Y (BUFx4_ASAP7_75t_L)
+    42.3  619.8 ^ clock_branch_13/Y (BUFx12_ASAP7_75t_L)
+    45.7  665.4 ^ clock_leaf_91/Y (BUFx4_ASAP7_75t_L)
 
 Before and after
 ----------------
@@ -84,27 +85,27 @@ Before and after
      - 572 / 440 / 366
      - 615 / 456 / 366
      - 591 / 455 / 379
-     - 630 / 469 / 377
+     - 629 / 468 / 376
    * - register spread, SS / TT / FF (ps)
      - 50 / 53 / 57
      - 53 / 40 / 33
      - 118 / 134 / 143
-     - 57 / 44 / 39
+     - 58 / 44 / 38
    * - lanes' registers against the mean, SS / FF (ps)
      - -2 / -24
-     - +2 / -1
+     - +3 / -1
      - -3 / -25
-     - -7 / -8
+     - -6 / -7
    * - port registers, farthest from the mean, SS / FF (ps)
      - 33 / 39
      - 25 / 18
      - 45 / 50
-     - 31 / 23
+     - 30 / 22
    * - clock pins over 60 ps at TT, worst
      - 120, 163 ps
-     - 0, 51 ps
+     - 0, 44 ps
      - 139, 240 ps
-     - 0, 56 ps
+     - 0, 50 ps
    * - clock buffers, of which delay stages
      - 871, 678
      - 380, 29
@@ -112,19 +113,19 @@ Before and after
      - 380, 29
    * - hold buffers inserted at the stage
      - 3,695
-     - 1,202
+     - 1,227
      - 173
-     - 133
+     - 111
    * - setup, SS (ps)
      - +5.1
-     - +10.0
+     - +11.2
      - -11.6 (4 endpoints)
-     - +2.6
+     - +17.3
    * - hold, SS / FF (ps)
      - +11.6 / +9.4
      - +24.9 / +10.0
      - +17.0 / +2.8
-     - +24.5 / +10.0
+     - +26.2 / +10.0
    * - clock power at TT (mW)
      - 7.59
      - 2.92
@@ -134,15 +135,15 @@ Before and after
      -
      -
      - 22,739, 3,121 um2
-     - 18,501, 2,701 um2
+     - 18,508, 2,703 um2
 
 Setup and hold are the flow's, after its repair at each stage. The tree's
-spread more than doubled between the two stages. The trunk's grew by 4 to
-6 ps, and its lanes moved by 9 ps against the registers, because the lanes
+spread more than doubled between the two stages. The trunk's grew by about
+5 ps, and its lanes moved by 6 to 8 ps against the registers, because the lanes
 and the registers share the trunk down to the taps and only the short wires
 below them differ. The clock power falls by 4.9 mW, mostly the clock
 buffers' internal power (5.19 against 1.12 mW), which the delay stages made
-up, and the hold buffers fall from 3,868 to 1,335.
+up, and the hold buffers fall from 3,868 to 1,338.
 
 Trials on the way
 -----------------
@@ -154,21 +155,22 @@ net differed by 24 ps, and the registers spread over 84 ps at SS. With the
 clock nets that drive no register on M6 and M7, the south taps still spread
 over 38 ps, with M2 and M4 stretches in the rows next to the lanes. With the
 trunks in the middle of the bands and repeaters at most 65 um apart as well,
-94% of the wire of those nets is on M6 and M7, and the spread moves by 4 to
-6 ps between the stages. Sizing took the worst leaf from 30.4 to 23.1 ps off
-its side's mean. The tree builder left five ``pclk`` registers at 74 ps of
-slew at TT, 76 um from their buffer, so ``pclk`` now gets the same leaves
-from the script.
+97% of the wire of those nets is on M6 and M7, and the spread moves by about
+5 ps between the stages. Sizing took the worst leaf from 29.6 to 17.5 ps off
+its side's mean. With the sizing allowed 75 ps of slew at SS, a BUFx2 was
+left driving 19 registers and the worst clock slew at TT read 55.7 ps at
+global route. At 65 ps it reads 49.7 ps, with the same spread. The tree
+builder left five ``pclk`` registers at 74 ps of slew at TT, 76 um from
+their buffer, so ``pclk`` now gets the same leaves from the script.
 
 Not done
 --------
 
 Neither detailed routing nor extraction nor sign-off was run on this
 variant, and the make targets and sign-off still use the variant ``tree``.
-The worst clock slew at TT is 55.7 ps at global route against the 60 ps
-limit: the leaf sizing allows 75 ps at SS, and a lower limit there would
-leave more room for detailed routing. The insertion at SS is about 40 ps
+The worst clock slew at TT is 49.7 ps at global route against the 60 ps
+limit, which leaves 10 ps for detailed routing. The insertion at SS is about 40 ps
 longer than the tree's, from the repeaters every 65 um, and the same at FF. The lane's insertion
 is read from its current views (189.1 ps at SS), not from the shorter tree
-that the lane is being rebuilt with; the flow recounts the stages from the
+that the lane is being rebuilt with. The flow recounts the stages from the
 views it is given.
