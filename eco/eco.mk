@@ -9,7 +9,7 @@ ECO_PATCH      := eco/pme_top_eco.patch
 ECO_NETLIST    := $(ECO_WORK)/pme_top_eco.synth.v
 ECO_CONFIG     ?= eco/config.mk
 ECO_LANE_VIEWS ?= build/lane/views
-ECO_BASE_ODB   ?= build/top/results/asap7/pme_top/tree/6_final.odb
+ECO_BASE_ODB   ?= build/top/results/asap7/pme_top/trunk/6_final.odb
 ECO_RESULTS    ?= build/top/results/asap7/pme_top/eco
 
 .PHONY: eco-rtl eco-synth eco-function eco-early eco-removed eco-pins

@@ -19,19 +19,19 @@ run() {
     tail -1 "build/signoff-all/$name.log"
 }
 
-# lane: routed database, then the ECO, which writes the views for the top
+# lane: routed database and its views for the top; the lane's ECO stage
+# (make lane-eco) is kept for a build that misses timing
 run lane-build    make lane-final
-# timing of the routed base database, for the ECO's parasitics; its misses are the ECO's input
-echo "== lane-timing"
-signoff run signoff/pme_lane.toml -D stage=base --only corners,parasitics,slack,electrical \
-    --out build/lane/signoff-timing >build/signoff-all/lane-timing.log 2>&1
-tail -1 build/signoff-all/lane-timing.log
-run lane-eco      make lane-eco LANE_ECO_SIGNOFF=build/lane/signoff-timing
 run lane-signoff  signoff run signoff/pme_lane.toml --out build/lane/signoff
 
 # top: on the lane's final views
 run top-build     make top-final
 run top-signoff   signoff run signoff/pme_top.toml --out build/top/signoff
+
+# change order: patched RTL and its netlist, the stage on the routed top, sign-off
+run eco-synth     make eco-synth
+run eco-build     make top-eco
+run eco-signoff   signoff run signoff/pme_top_eco.toml --out build/top/signoff-eco
 
 # the project's own checks
 run checks        make -k checks

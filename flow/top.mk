@@ -1,7 +1,7 @@
 # Top level (pme_top) through ORFS; included from the project's Makefile
 
 TOP_WORK    ?= build/top
-TOP_VARIANT ?= tree
+TOP_VARIANT ?= trunk
 TOP_CONFIG  ?= flow/top/config.mk
 TOP_CORES   ?= 4
 TOP_CPUS    ?= 8-11
@@ -88,10 +88,10 @@ top-clean:
 	       $(TOP_WORK)/reports/asap7/pme_top/$(TOP_VARIANT) $(TOP_WORK)/objects/asap7/pme_top/$(TOP_VARIANT)
 
 # Event-port change order as a stage on the routed top, written as the ORFS
-# variant eco: eco/eco.tcl edits the tree variant's final database after the
+# variant eco: eco/eco.tcl edits the base variant's final database after the
 # ECO netlist, then the final report and the GDS follow
 TOP_ECO_VARIANT ?= eco
-TOP_ECO_ODB     ?= $(TOP_WORK)/results/asap7/pme_top/tree/6_final.odb
+TOP_ECO_ODB     ?= $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT)/6_final.odb
 TOP_ECO_SIGNOFF ?= $(TOP_WORK)/signoff
 TOP_ECO_NETLIST ?= build/eco/pme_top_eco.synth.v
 TOP_ECO_CPUS    ?= 8-14

@@ -3,10 +3,10 @@ design = "design.json"
 # the strip's eight lanes and 3,600 scan flops outlast the stock time-outs
 patience = 3
 
-# -D variant=base times the first routed top, before the balanced register tree
+# -D variant=tree times the top whose registers were balanced by delay stages
 [vars]
 lane_views = "build/lane/views"
-variant = "tree"
+variant = "trunk"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -208,7 +208,7 @@ odb = "build/top/results/asap7/pme_top/eco/6_final.odb"
 gds = "build/top/results/asap7/pme_top/eco/6_final.gds"
 
 [frozen]
-start = "build/top/results/asap7/pme_top/tree/6_final.odb"
+start = "build/top/results/asap7/pme_top/trunk/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = """The ECO removes the east event stage (u_event_east, 91 flops) and its reset copy (u_evt_port_reset), together with the logic, repeaters, hold buffers and port buffers that then drive nothing (make eco-removed lists them from the base database). The clock buffers that fed only those flops are left without sinks, and three more lose some of theirs. The new port stage's 45 flops join the leaves that clock the root's output register at the south centre. The 46 event pins move from the east edge to the centre of the south edge."""
 except = [
