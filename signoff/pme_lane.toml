@@ -1,13 +1,13 @@
 include = "signoff/pme_lane.limits.toml"
 design = "designs/pme_lane.json"
 
-# -D stage=base times the routed database before the ECO
+# -D stage=eco reads the ECO stage's database (make lane-eco)
 [vars]
-stage = "eco"
+stage = "base"
 
 [files]
 synth = "build/lane/results/asap7/pme_lane/base/1_2_yosys.v"
-# The routed lane after its ECO stage (make lane-eco)
+# The routed lane (make lane-final), which meets timing without its ECO stage
 odb = "build/lane/results/asap7/pme_lane/$stage/6_final.odb"
 gds = "build/lane/results/asap7/pme_lane/$stage/6_final.gds"
 
