@@ -158,6 +158,27 @@ A beat that arrives outside a segment and does not start one
 After a core reset this drops the rest of a segment that was cut by the
 reset, so scanning resumes at the next segment start.
 
+A beat that starts a segment while another segment is still open breaks the
+rules above, and the block takes it as follows.  The open segment ends after
+the beats already taken, all 16 bytes of each counting as payload, and it is
+not the flow's last.  The new beat begins another segment of the open
+segment's flow, whatever its own ``seg_flow``.  That segment takes its offset
+from this beat, runs to the next beat that ends a segment, and is scanned
+after the open one, from the state that the open one left.  Its events carry
+the open segment's flow ID and the offsets of its own beats, and nothing is
+counted in DROPPED_BEATS.  For example, if flow 16 sends a beat at offset 0
+without ``seg_last`` and the next beat names flow 5 at offset 40, flow 16
+gets a 16-byte segment at offset 0 and another segment at offset 40.  If the
+open segment's flow is unsupported, the new segment is dropped with it.
+
+The top takes no credit for such a segment, although it fills a slot in the
+lane, so each one leaves the top counting one free slot too many for that
+lane.  While an extra credit stands, a segment sent to that lane when all 16
+of its slots are in use is taken and lost whole, with no events and no count,
+and the loss uses the extra credit up.  A core reset clears every extra
+credit.  If the lane has no free slot when the start beat arrives, the new
+segment is lost in the same way at once and leaves no extra credit.
+
 ``seg_ready`` comes straight from a register.  It is low while the input
 buffer is full, which happens when the head beat starts a segment for a lane
 that has no free segment slot (each lane holds 16), and for one cycle for
@@ -407,6 +428,9 @@ Where requests meet
      - applied whole or not at all; no response is seen
    * - NODE_WORD writes against a reset of either domain
      - the staged words are invalid; the next NODE_COMMIT fails
+   * - a segment start against an open segment
+     - the open segment ends, and the start begins another segment of its
+       flow without a credit (Segment stream)
 
 Revisions
 ---------

@@ -528,7 +528,12 @@ register, falls.  Beats outside a segment that do not start one, and whole
 segments of unsupported flows, are taken and dropped and counted in
 DROPPED_BEATS and DROPPED_SEGMENTS.  With eight lanes every flow ID is
 supported, so the segment drop is not built (no supported bit in the buffer,
-no drop flag, no counter) and DROPPED_SEGMENTS reads 0.
+no drop flag, no counter) and DROPPED_SEGMENTS reads 0.  The stage sends
+every beat to the open segment's lane and slot until a beat ends the segment,
+so a start beat that breaks into an open segment goes there too, and takes no
+credit.  The lane's scheduler then closes the open segment at its last beat
+and gives the new one a slot of its own, so the stage's count for that lane
+runs one credit high (interface document, Segment stream).
 
 Sixteen slots suit the lane.  Four are held by the running contexts, and the
 other twelve give the scheduler a choice of waiting flows.  The credit loop

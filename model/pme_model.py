@@ -311,15 +311,23 @@ def stream_beats(segments):
 
 
 def beats_segments(beats):
-    """Rebuild segments from a beat list, as the steering stage groups them."""
+    """Rebuild segments from a beat list, as the steering stage groups them.
+
+    A start beat inside an open segment ends that segment and begins another
+    of the same flow, whatever flow the beat and those after it name.
+    """
     segments = []
     current = None
     for beat in beats:
         if current is None:
             if beat.offset % 4:
                 raise ValueError(f"flow {beat.flow}: beat at {beat.offset:#x} outside a segment")
-            current = [beat.flow, beat.offset, bytearray()]
-        elif beat.flow != current[0] or beat.offset != current[1] + len(current[2]) // BEAT_BYTES:
+            current = [beat.flow, beat.offset, bytearray(), False]
+        elif beat.offset % 4 == 0:
+            segments.append(Segment(current[0], current[1], bytes(current[2]), False))
+            current = [current[0], beat.offset, bytearray(), True]
+        elif ((beat.flow != current[0] and not current[3])
+              or beat.offset != current[1] + len(current[2]) // BEAT_BYTES):
             raise ValueError(f"flow {beat.flow}: beat at {beat.offset:#x} breaks a segment")
         ends = beat.last or beat.offset % 4 == 3
         valid = beat.bytes + 1 if ends and beat.eof else BEAT_BYTES
@@ -501,6 +509,14 @@ def self_test(trials, seed, verbose):
         total = result.total()
         if total.fetches != sum(counts.fetches for counts in result.flows.values()):
             report(f"trial {trial}: lane and flow fetch counts differ")
+
+    # a start beat cuts flow 16's segment after its second beat
+    text = bytes(range(64, 128))
+    beats = stream_beats([Segment(16, 0, text, False), Segment(5, 40, text[:48], True)])
+    cut = beats[:2] + beats[4:]
+    expected = [Segment(16, 0, text[:32], False), Segment(16, 40, text[:48], True)]
+    if beats_segments(cut) != expected:
+        report("a start beat inside an open segment does not begin a segment of its flow")
 
     # compile limits
     try:
