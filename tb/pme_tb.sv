@@ -276,6 +276,49 @@ module pme_tb;
         end
     endtask
 
+    // Segments, bytes and dropped beats of a slot's stream as the steering
+    // stage sees them. A start beat inside an open segment ends that segment
+    // and begins another in the same lane and flow.
+    task automatic tally_stream(input integer slot);
+        integer i;
+        integer lane;
+        integer length;
+        logic in_segment;
+        logic ends;
+        logic [167:0] beat;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            lane_bytes[slot * LANES + lane] = 0;
+            lane_segments[slot * LANES + lane] = 0;
+        end
+        set_bytes[slot] = 0;
+        set_dropped[slot] = 0;
+        set_segments[slot] = 0;
+        in_segment = 1'b0;
+        lane = 0;
+        for (i = slot * SLOT_BEATS; i < slot * SLOT_BEATS + set_beats[slot]; i = i + 1) begin
+            beat = beat_mem[i];
+            ends = beat[133] || beat[137:136] == 2'b11;
+            if (!in_segment && beat[137:136] != 2'b00) begin
+                set_dropped[slot] = set_dropped[slot] + 1;
+            end else begin
+                if (!in_segment) begin
+                    lane = beat[156 +: 3];
+                end else if (beat[137:136] == 2'b00) begin
+                    set_segments[slot] = set_segments[slot] + 1;
+                    lane_segments[slot * LANES + lane] = lane_segments[slot * LANES + lane] + 1;
+                end
+                in_segment = !ends;
+                length = (ends && beat[132]) ? beat[131:128] + 1 : 16;
+                set_bytes[slot] = set_bytes[slot] + length;
+                lane_bytes[slot * LANES + lane] = lane_bytes[slot * LANES + lane] + length;
+                if (ends) begin
+                    set_segments[slot] = set_segments[slot] + 1;
+                    lane_segments[slot * LANES + lane] = lane_segments[slot * LANES + lane] + 1;
+                end
+            end
+        end
+    endtask
+
     // Reads a stream into slot 0 or 1 and works out what the top must see.
     task automatic read_stream(input integer slot, input string dir);
         integer fd;
@@ -283,9 +326,6 @@ module pme_tb;
         integer n;
         integer i;
         integer base;
-        integer lane;
-        integer length;
-        logic in_segment;
         logic [167:0] beat;
         logic [43:0] event_word;
         logic [11:0] previous_flow;
@@ -329,38 +369,13 @@ module pme_tb;
         $fclose(fd);
         set_events[slot] = n;
 
-        // segments, bytes and dropped beats as the steering stage sees them
         base = slot * SLOT_BEATS;
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            lane_bytes[slot * LANES + lane] = 0;
-            lane_segments[slot * LANES + lane] = 0;
-        end
-        set_bytes[slot] = 0;
-        set_dropped[slot] = 0;
-        set_segments[slot] = 0;
-        in_segment = 1'b0;
         for (i = 0; i < set_beats[slot]; i = i + 1) begin
             beat = beat_mem[base + i];
             if (beat[155:154] != 2'b00 || beat[135:134] != 2'b00)
                 fail($sformatf("%s/beats.hex: line %0d has bits set outside its fields", dir, i + 1));
-            if (!in_segment && beat[137:136] != 2'b00) begin
-                set_dropped[slot] = set_dropped[slot] + 1;
-            end else begin
-                in_segment = 1'b1;
-                lane = beat[156 +: 3];
-                if ((beat[133] || beat[137:136] == 2'b11) && beat[132])
-                    length = beat[131:128] + 1;
-                else
-                    length = 16;
-                set_bytes[slot] = set_bytes[slot] + length;
-                lane_bytes[slot * LANES + lane] = lane_bytes[slot * LANES + lane] + length;
-                if (beat[133] || beat[137:136] == 2'b11) begin
-                    in_segment = 1'b0;
-                    set_segments[slot] = set_segments[slot] + 1;
-                    lane_segments[slot * LANES + lane] = lane_segments[slot * LANES + lane] + 1;
-                end
-            end
         end
+        tally_stream(slot);
         if (set_bytes[slot] != meta[2])
             fail($sformatf("%s: beats carry %0d payload bytes, meta gives %0d", dir, set_bytes[slot], meta[2]));
         if (set_segments[slot] != meta[5])
@@ -524,10 +539,11 @@ module pme_tb;
         for (i = slot * SLOT_BEATS; i < slot * SLOT_BEATS + set_beats[slot]; i = i + 1) begin
             beat = beat_mem[i];
             if (in_segment || beat[137:136] == 2'b00) begin
+                if (!in_segment)
+                    flow = beat[167:156];
                 ends = beat[133] || beat[137:136] == 2'b11;
                 in_segment = !ends;
                 length = (ends && beat[132]) ? beat[131:128] + 1 : 16;
-                flow = beat[167:156];
                 node = walk_node[flow];
                 for (b = 0; b < length; b = b + 1) begin
                     class_index = byte_class[beat[8 * b +: 8]];
@@ -1925,8 +1941,9 @@ module pme_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Directed runs: last-byte events, idle, short and unaligned resets,
-    // the reset domain of CTRL.enable, and the gated tables
+    // Directed runs: last-byte events, starts inside an open segment, idle,
+    // short and unaligned resets, the reset domain of CTRL.enable, and the
+    // gated tables
     // ------------------------------------------------------------------
 
     // A lane scans a lone flow at one byte a turn of four cycles, so a
@@ -2482,9 +2499,11 @@ module pme_tb;
 
     // Expected events of a slot's stream, from the node words and classes
     // as they stand. Flows are walked one at a time from the root, so each
-    // flow's events are listed together and in order.
+    // flow's events are listed together and in order. The beats of a
+    // segment belong to the flow of the beat that opened it.
     task automatic walk_events(input integer slot);
         integer flow;
+        integer segment_flow;
         integer i;
         integer b;
         integer length;
@@ -2507,12 +2526,15 @@ module pme_tb;
             if (flow_sent[flow]) begin
                 node = 0;
                 in_segment = 1'b0;
+                segment_flow = 0;
                 for (i = slot * SLOT_BEATS; i < slot * SLOT_BEATS + set_beats[slot]; i = i + 1) begin
                     beat = beat_mem[i];
                     if (in_segment || beat[137:136] == 2'b00) begin
+                        if (!in_segment)
+                            segment_flow = beat[167:156];
                         ends = beat[133] || beat[137:136] == 2'b11;
                         in_segment = !ends;
-                        if (beat[167:156] == flow) begin
+                        if (segment_flow == flow) begin
                             length = (ends && beat[132]) ? beat[131:128] + 1 : 16;
                             for (b = 0; b < length; b = b + 1) begin
                                 class_index = byte_class[beat[8 * b +: 8]];
@@ -2597,6 +2619,144 @@ module pme_tb;
                  counts[0], counts[1], counts[2], counts[3], counts[4]);
     endtask
 
+    // Segment starts inside an open segment
+    //
+    // Three segments of lane 0 are cut after one, two and three beats by a
+    // start beat that names a flow of another lane. Each start ends the open
+    // segment and begins another of the open segment's flow, which goes on
+    // from the state that the cut segment left. The top takes no credit for
+    // the new segments, so it then counts three slots too many for lane 0.
+    // With enable at 0, three of twenty one-beat segments are lost, and the
+    // seventeen after them show that the count is right again.
+    localparam integer OPEN_CUTS = 3;
+
+    function automatic [167:0] text_beat(input [11:0] flow, input [17:0] offset, input logic last,
+                                         input logic eof, input [3:0] bytes, input string text);
+        logic [167:0] beat;
+        integer b;
+        beat = 168'd0;
+        beat[167:156] = flow;
+        beat[153:136] = offset;
+        beat[133] = last;
+        beat[132] = eof;
+        beat[131:128] = bytes;
+        for (b = 0; b < 16; b = b + 1)
+            if (!eof || b <= bytes)
+                beat[8 * b +: 8] = (b < text.len()) ? text[b] : "x";
+        text_beat = beat;
+    endfunction
+
+    task automatic add_beat(input integer slot, input [167:0] beat);
+        beat_mem[slot * SLOT_BEATS + set_beats[slot]] = beat;
+        set_beats[slot] = set_beats[slot] + 1;
+    endtask
+
+    // The rule's first two bytes end each cut segment, and its last byte
+    // opens the segment that the start beat begins. The second cut's new
+    // segment has seg_eof, so the flow's next segment starts at the root.
+    localparam integer OPEN_BEATS = 15;
+
+    task automatic put_open_stream();
+        string        text   [0:OPEN_BEATS-1];
+        logic [11:0]  flow   [0:OPEN_BEATS-1];
+        logic [17:0]  offset [0:OPEN_BEATS-1];
+        logic [1:0]   ends   [0:OPEN_BEATS-1];
+        integer       i;
+        text = '{"xxxxxxxxxxxxxxab", "cxxxxabcxxxxxxxx", "xxxxxxxxxxxxxxxx", "xxxabcxxxxxxxxxx",
+                 "xxxxxxxxxxxxxxxx", "xxxxxxxxabcxxxxa", "bcxxab", "cxxxxxxxxxxxxxxx",
+                 "xxxxxxxxxxxxxxxx", "xxxxxxxxxxxxxxxx", "xxxxxxxxxxxxxxxa", "bcxxxxxxxxxxxxxx",
+                 "xxxxxxxxxxxxxxxx", "xxxxxxxxxxxxxxxx", "xxxxxxxxxxxxxabc"};
+        flow = '{12'd16, 12'd5, 12'd5, 12'd5, 12'd24, 12'd24, 12'd6, 12'd24,
+                 12'd32, 12'd32, 12'd32, 12'd7, 12'd7, 12'd7, 12'd7};
+        offset = '{18'd0, 18'd40, 18'd41, 18'd42, 18'd100, 18'd101, 18'd8, 18'd200,
+                   18'd0, 18'd1, 18'd2, 18'd4, 18'd5, 18'd6, 18'd7};
+        // {seg_last, seg_eof}
+        ends = '{2'b00, 2'b00, 2'b00, 2'b10, 2'b00, 2'b00, 2'b11, 2'b10,
+                 2'b00, 2'b00, 2'b00, 2'b00, 2'b00, 2'b00, 2'b00};
+        set_beats[0] = 0;
+        for (i = 0; i < OPEN_BEATS; i = i + 1)
+            add_beat(0, text_beat(flow[i], offset[i], ends[i][1], ends[i][0],
+                                  ends[i][0] ? 4'(text[i].len() - 1) : 4'hF, text[i]));
+    endtask
+
+    // Lane's segment and byte counters against their expected values, once
+    // the segments have finished
+    task automatic check_lane_counts(input integer lane, input [31:0] segments, input [31:0] bytes,
+                                     input string what);
+        logic [31:0] value;
+        integer polls;
+        polls = 0;
+        read_counter(lane, SEGMENTS, value);
+        while (value != segments) begin
+            if (value > segments || polls > 50)
+                fail($sformatf("%s: lane %0d finished %0d segments, expected %0d", what, lane, value, segments));
+            polls = polls + 1;
+            read_counter(lane, SEGMENTS, value);
+        end
+        read_counter(lane, BYTES, value);
+        if (value != bytes)
+            fail($sformatf("%s: lane %0d consumed %0d bytes, expected %0d", what, lane, value, bytes));
+    endtask
+
+    // One-beat segments on lane 0, each with one event. Slot 0 is sent, and
+    // slot 1 holds those that the lane keeps.
+    task automatic put_held_segments(input integer first, input integer count, input integer lost);
+        logic [167:0] beat;
+        integer k;
+        set_beats[0] = 0;
+        set_beats[1] = 0;
+        for (k = 0; k < count; k = k + 1) begin
+            beat = text_beat(LANES * (first + k), 18'd0, 1'b1, 1'b0, 4'hF, "xxxxxabcxxxxxxxx");
+            add_beat(0, beat);
+            if (k < 16 || k >= 16 + lost)
+                add_beat(1, beat);
+        end
+    endtask
+
+    // Each phase is sent with enable at 0 and scanned once enable is set:
+    // the cut segments, then twenty segments past the three extra credits,
+    // then seventeen after them. Every call has one place, because Verilator
+    // copies a task's body into each.
+    task automatic run_open_start();
+        string       what [0:2];
+        logic [31:0] segments;
+        logic [31:0] bytes;
+        integer      phase;
+        integer      slot;
+        what = '{"segments cut by a start beat", "segments past the extra credits",
+                 "segments after the lost ones"};
+        build_rule_automaton();
+        put_open_stream();
+        mark_reached(0);
+        bring_up();
+        program_automaton();
+        evt_mode = READY_HIGH;
+        segments = 32'd0;
+        bytes = 32'd0;
+        for (phase = 0; phase < 3; phase = phase + 1) begin
+            set_enable(1'b0);
+            wait_idle({"before the ", what[phase]});
+            if (phase > 0)
+                put_held_segments((phase == 1) ? 10 : 30, (phase == 1) ? 16 + OPEN_CUTS + 1 : 17,
+                                  (phase == 1) ? OPEN_CUTS : 0);
+            slot = (phase == 0) ? 0 : 1;
+            tally_stream(slot);
+            walk_events(slot);
+            expect_events(slot);
+            start_stream(0);
+            wait_stream_done();
+            repeat (50) @(negedge clk);
+            set_enable(1'b1);
+            wait_events(what[phase]);
+            segments = segments + lane_segments[slot * LANES];
+            bytes = bytes + lane_bytes[slot * LANES];
+            check_lane_counts(0, segments, bytes, what[phase]);
+            $display("open start: %s, %0d segments and %0d events in lane 0", what[phase],
+                     lane_segments[slot * LANES], set_events[slot]);
+        end
+        check_dropped(0);
+    endtask
+
     task automatic run_named(input string name);
         if (name == "workload" || name == "peak" || name == "worst" || name == "packet")
             run_rate(name);
@@ -2616,6 +2776,8 @@ module pme_tb;
             run_alphabet();
         else if (name == "last_byte")
             run_last_byte();
+        else if (name == "open_start")
+            run_open_start();
         else if (name == "idle_events")
             run_idle_events();
         else if (name == "short_reset")
@@ -2635,11 +2797,11 @@ module pme_tb;
     // settings that a run takes as given are put back before the next. Its
     // resets then start 2.3 ns after a pclk edge, clear of every clk and
     // pclk edge.
-    localparam integer REVIEW_PARTS = 6;
+    localparam integer REVIEW_PARTS = 7;
 
     task automatic start_review_part(input integer part, output string name);
         string parts [0:REVIEW_PARTS-1];
-        parts = '{"last_byte", "idle_events", "short_reset", "reset_edge", "enable_domain", "tables"};
+        parts = '{"last_byte", "open_start", "idle_events", "short_reset", "reset_edge", "enable_domain", "tables"};
         if (part > 0) begin
             evt_mode = READY_HIGH;
             evt_pct = 95;
