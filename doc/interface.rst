@@ -571,3 +571,11 @@ arrives.  A counter read is answered with ``rd_valid`` two cycles after its bus
 beat, and no second read is sent to any lane before the answer.  The top
 ignores the lanes' ``ready`` and ``credit`` for 16 cycles after a core reset,
 so that nothing left from before the reset is counted.
+
+The lane registers ``rst_n`` once more, so its reset acts from the edge after
+the first one that samples ``rst_n`` low to the edge after the first one that
+samples it high.  A bus beat is ignored when ``rst_n`` is low at the edge that
+takes it or at the edge before, and a counter read ignored in this way is
+never answered.  The exception is a node or class write taken at the first
+edge with ``rst_n`` low, which is still made.  The counters read 0 after the
+reset.  The top never sends a beat this close to a reset.

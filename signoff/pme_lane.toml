@@ -18,6 +18,14 @@ workload = "test=workload +steady_clock"
 from_ns = "scan_start_ns"
 to_ns = "scan_end_ns"
 
+# The lane's own reset against bus beats, which the top's bench cannot reach
+# because the top sends no beat near a reset
+[[extra_bench]]
+top = "pme_lane_tb"
+files = ["tb/pme_lane_tb.sv"]
+plusargs = ["+test=reset"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["flow/lane/pme_lane.func.sdc", "flow/lane/pme_lane.scan_off.sdc"]
