@@ -226,6 +226,15 @@ cause and the fix.
      - 0
      - drc pass
      - 24 checks pass; ir fails (1.43%), slew, mutants open
+   * - ``lane-mut``, ``top-mut``
+     - lane and top, bench of b6627e1
+     - function checks only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 29 of 30 (lane), 27 of 30 (top)
    * - ``top-signoff-1``
      - top, base variant of top-route-2
      - whole sign-off run

@@ -55,16 +55,17 @@ worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
 | lane utilization | 52% at synthesis | 51.9% (area wins), 61.5% routed | runs/lane-route-2.rst, checks/utilization.tcl |
 | SLVT share of cells | at most 32% | lane 6.0%, top 14.2%, routed | checks/vt_mix.tcl |
 | lane router violations and overflow | none | 0 and 0 | runs/lane-route-2.rst |
-| line and branch coverage | 90% | top 99.0% lines, 99.1% branches; lane 98.9% and 99.0% | CI function step on 605bc9e; runs/lane-signoff-3.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | with the table tests of f9f8d38: top 27 of 30 and 18 of 20, lane 27 of 30 and 16 of 20 (23 and 14 before) | runs/lane-signoff-3.rst |
+| line and branch coverage | 90% | top 99.4% lines, 99.4% branches; lane 100% and 100% | runs/mutants-1.rst (top-mut, lane-mut) |
+| mutants caught | 26 of 30, 14 of 20 in control | bench of b6627e1: top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst (top-mut, lane-mut) |
 
 Every figure comes from a run on the RTL of commit 5d58ae4 (unchanged since),
 with the run named in its row. The lane's figures are from its ECO
 database and the flow of commit 126ac2c; the top's routed figures are from
 the variant `tree` and the flow of commit dce3452. This README, the run
 records and `signoff/pending` stand at commit 224319e (the bench's table
-tests came in f9f8d38); a clean clone of fc4ce44 passed CI (10 of 10 steps)
-with that bench. The throughput figures
+tests came in f9f8d38, the open-segment and lane-reset tests in a5f43ed and
+b6627e1); a clean clone of fc4ce44 passed CI (10 of 10 steps) with the bench
+before those two tests. The throughput figures
 rest on the SRAM models in `macros/`, and the timing and power figures on
 the typical-only SRAM views with a 10% derate, so both are estimates.
 
@@ -84,7 +85,8 @@ Closed:
 - Reference model (`model/`) and generated test cases (`tests/cases/`).
 - The whole RTL at full size (`rtl/`): eight lanes, 56 SRAMs, `LANES` = 8.
 - The self-checking testbench (`tb/`), twelve runs, all passing on the RTL,
-  with coverage and mutants in CI. Its power workload keeps `clk` at its
+  with coverage and mutants in CI, and a lane bench of the lane's own reset
+  that the lane's configuration runs beside it. Its power workload keeps `clk` at its
   period while the automaton loads (`+steady_clock`), so both levels'
   power and drop now compute.
 - SDC for both modes at both levels (`flow/lane/`, `flow/top/`).
@@ -100,10 +102,10 @@ Open, each with its figure in `signoff/pending`:
   threshold-voltage ECO): slew on the lookup's select nets, which need
   buffers and so a route; the static drop of 1.43% against the lane's 0.8%,
   which needs wider straps and so a new floorplan; and the record row,
-  which follows a passing run. Mutants pass with the bench's new table tests
-  (27 of 30), in a run of those checks alone; three survivors are listed in
-  runs/lane-signoff-3.rst, one of them (a start beat into an open segment)
-  on a path the interface leaves undocumented.
+  which follows a passing run. Mutants pass (29 of 30) in a run of the
+  function checks alone with the open-segment and lane-reset tests; the one
+  survivor of the main draw, the flow memory's read enable, changes no port
+  (runs/mutants-1.rst).
 - The top (runs/top-route-3.rst, top-signoff-2.rst; SIGNOFF FAIL with 23
   checks passing, drc, lvs, equiv, gatesim, power and ir among them; the
   fails other than slack are pending rows that nothing fails under any
