@@ -8,6 +8,9 @@ its fix is part of the specification.  A later change to the architecture is
 reviewed in the same way and adds its rows here.  R12 to R16 come from a
 second reading of the plan and the requirements, made after the first full
 pass, and each was run as a directed test on the design as it then stood.
+R17 to R19 come from a reading of the clock plan, made after the first full
+pass, and were worked through on the lane's timing view and on the
+databases and reports of run top-clock-1.
 
 Findings
 --------
@@ -207,6 +210,82 @@ Findings
        reset.  The design already worked so, and the interface document now
        states it.
      - test=review, part enable_domain
+   * - R17
+     - The change order's 45 flops join the leaves beside the reserve, whose
+       room the plan counts in registers (24 leaves with 277, so 203 to
+       spare).  To slow them toward the mean, the sizing left 15 of those
+       leaves on a BUFx2, ten of them with 14 or 15 registers, and it read
+       their slew on estimates that give every clock net the M6 and M7
+       resistance, although leaves route on M1 to M3.  On a copy of the
+       clock-tree database of top-clock-1, five more flops on each of the
+       eight BUFx2 leaves with 15 registers take their clock slew from 39
+       to 43 ps to 51 to 56 ps at TT, and to 75 to 81 ps at SS against the
+       sizing's own 75 ps.  In that run the worst clock slew at TT rose by
+       4.6 ps from the clock tree to global route.  The ECO stage joins each
+       flop to the nearest leaf with fewer than 38 sinks, a limit set for
+       the tree variant's leaves of 30, so on the trunk it can put 23 flops
+       on one leaf such as ``clock_leaf_134``.  That leaf then reads 90.8 ps
+       at TT against the 60 ps limit, and its 15 merge-root registers are
+       clocked 22 ps later at TT and 17 ps later at FF, more than the 10 ps
+       of hold margin that repair leaves.
+     - serious
+     - The leaves beside the reserve keep at least a BUFx4, which reads
+       33 ps at TT with 20 registers on the same copy, and leaf nets are
+       estimated with M2 and M3 resistance.  The plan states the ECO's join
+       rule: at most 20 registers on a leaf, so that the 45 flops spread
+       over at least nine leaves, and no clock pin over 60 ps at TT after
+       the join.  The ECO stage's limit and its ``[frozen]`` list move to
+       the trunk base, where the east stage empties seven leaves and
+       ``clock_branch_32`` above them.
+     - The ECO stage on the trunk's routed database, which stops when a
+       joined leaf passes 20 registers, then the clock report at TT and the
+       ECO's sign-off (clocks, slack, frozen)
+   * - R18
+     - The lanes are balanced at their pin plus ``max_clock_tree_path``
+       (189.1 ps at SS, 107.5 ps at FF), the latest clock pin in the lane.
+       The same view gives ``min_clock_tree_path`` as 112.2 and 57.9 ps.
+       At global route of top-clock-1 the lanes' pins arrive at 433.9 ps at
+       SS, so their clock pins run from 546 ps, 52 ps before the top's
+       earliest register (598 ps), to 623 ps.  The spread with the lanes is
+       then 110 ps at SS and 73 ps at FF, not the 57 and 39 ps stated, and
+       the lanes' clock pins do not lie within the top's range.  The lane's
+       500 ps port budgets count from its mean arrival, inside that span, so
+       the even split of the cycle between the levels does not hold.  The top
+       catches lane outputs later than the lane assumed, and the hold
+       endpoints that repair listed at global route were, but for one scan
+       input, registers that catch lane outputs (read-back data, merge-leaf
+       skid registers, a bus-stage credit).
+     - minor
+     - The lane flow writes its mean register arrival at each corner with
+       its views, and the delay stages balance the top's registers against
+       that, the arrival from which both levels' budgets count.  The clock
+       report and the specification give the lanes' span from the minimum
+       to the maximum path.
+     - The top's clock report, with the lanes' earliest and latest clock
+       pins at SS, TT and FF, and sign-off setup and hold in func on the
+       lane ports at SS and FF
+   * - R19
+     - Neither the spread nor the insertion shows what 5% OCV takes.  A port
+       budget counts from a register near the mean arrival, and that
+       reference gets no common-path credit.  At global route of
+       top-clock-1, ``evt_ready`` to ``u_event_east.head[14]`` keeps 17.3 ps
+       at SS, with the reference ``u_bus_centre.bus_out[149]`` at 666.7 ps
+       late and the capture at 589.0 ps early.  About 63 ps, 10% of the
+       630 ps insertion, goes to OCV on every port path, and the tree
+       variant missed this input by 17.5 ps at sign-off.  Between the bands
+       the two trunks share only the 104 ps up to the split.  At the clock
+       tree stage ``u_core_reset.stage4`` (north) to
+       ``u_event_east.spare_valid`` (south) carries 556 and 473 ps of
+       separate clock, about 51 ps of OCV against 11.9 ps of common-path
+       credit, and keeps 11.2 ps.
+     - minor
+     - The plan states both costs, about 10% of the insertion on each port
+       path at SS and 5% of the separate clock between the bands, and the
+       port budgets and the long paths between the bands are checked with
+       them.  Each delay stage adds up to about 2 ps to every port path at
+       SS, so the stage count follows the lower target of R18.
+     - Sign-off setup in func at SS on the routed trunk, for the port paths
+       and the paths between the bands
 
 Found sound
 -----------
@@ -231,4 +310,28 @@ The readers worked the following through and found no fault:
   0.47 ns,
 * the size of the ECO, 100 to 190 cells against 3% of the top's cells,
 * the lane's static IR drop, well under 0.8%,
-* the loop's independence of SLVT cells.
+* the loop's independence of SLVT cells,
+* the trunk's spans, 61 um apart on M6 at about 5 ps each where M2 would
+  cost 19 ps, with three repeaters on each 2p span and one on each p span
+  as the trunk script rounds them, so that every north tap is eleven
+  buffers from the pin,
+* the span down the centre channel to the south trunk's foot, the only
+  trunk span over 65 um, which stays on M7 at global route (132 um of its
+  guide),
+* a full leaf of 20 registers and 80 um of wire, about 24 fF, which a BUFx8
+  drives with a 30 ps transition at TT,
+* the delay stages, four at each of the seven north heads and one ahead of
+  the south trunk, which leave both sides within 9 ps of the lanes at SS
+  and 3 ps at FF, under half a stage,
+* the count of the reserve leaves, 24 with 277 registers and so 203 places
+  before one reaches 20,
+* the clock power, 3.9 pF switched at 0.7 V and 1 GHz for 1.9 mW,
+* the clock sinks, since the top has no clock gate and every load that the
+  trunk script takes off ``clk`` is a flop or a lane pin, while the lanes'
+  gates take ``scan_en``, so the lane's insertion is the same in both modes,
+* ``pclk``, which is asynchronous to ``clk`` and needs no balance against
+  it, with none of its 91 clock pins over 60 ps at TT,
+* the port registers, at most 31 ps from the mean at SS at global route
+  against the 50 ps that sign-off allows at 1.0 GHz,
+* the shift mode, which uses the same tree with both clocks at 10 ns and
+  chains that stay within one domain.
