@@ -226,6 +226,51 @@ cause and the fix.
      - 0
      - drc pass
      - 24 checks pass; ir fails (1.43%), slew, mutants open
+   * - ``power-1``
+     - both levels, existing databases
+     - power and ir only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - top 14.18 mW, 2.18%; lane's power step stops (macro_mw 0.0), 42.7 mW, 1.12% by checks/lane_ir.tcl
+   * - ``lane-route-3``, placement
+     - lane, own SRAM straps, slew margin
+     - detailed placement
+     - +14.9
+     - 0
+     - -6.3
+     - not run
+     - not run
+     - 0.45% estimated drop (0.16 of it at the SRAMs)
+   * - ``lane-route-3``, clock tree
+     - lane, SLVT clock buffers
+     - clock tree and repair
+     - -0.7
+     - -3.6
+     - +9.5
+     - not run
+     - not run
+     - insertion 226.4 ps at SS, 135.9 at FF (259.2, 145.4 before); 1,652 hold buffers
+   * - ``lane-route-3``, global route
+     - lane
+     - global route
+     - +10.8
+     - 0
+     - +10 (repaired)
+     - 0
+     - not run
+     - M2 47%, M3 46%, M5 17%, M6 15%
+   * - ``lane-route-3``, final
+     - lane
+     - GDS
+     - +3.30
+     - 0
+     - +4.9 at FF (flow)
+     - 0
+     - 0 router violations
+     - 10,720 um2 of cells; no slew or capacitance violation in the flow
    * - ``lane-mut``, ``top-mut``
      - lane and top, bench of b6627e1
      - function checks only
