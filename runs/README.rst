@@ -272,7 +272,7 @@ cause and the fix.
      - 0 router violations
      - 10,720 um2 of cells; no slew or capacitance violation in the flow
    * - ``lane-mut``, ``top-mut``
-     - lane and top, bench of b6627e1
+     - lane and top, bench of a8aaea5
      - function checks only
      - not run
      - not run

@@ -2,7 +2,7 @@ Mutants with the open-segment and lane-reset tests
 ==================================================
 
 Two runs of the function checks, on CPUs 12 to 14, with the bench of commit
-b6627e1 and the RTL unchanged::
+a8aaea5 and the RTL unchanged::
 
     signoff run signoff/pme_lane.toml -j 2 --only lock,design,bench,coverage,mutants --out build/signoff/lane-mut
     signoff run signoff/pme_top.toml -j 2 --only lock,design,bench,coverage,mutants --out build/signoff/top-mut
@@ -22,7 +22,7 @@ Both ended SIGNOFF PARTIAL with the five checks passing, in 5,159 s
 
    * - figure
      - bench of f9f8d38 (lane-signoff-3)
-     - bench of b6627e1 (these runs)
+     - bench of a8aaea5 (these runs)
    * - lane, main draw
      - 27 of 30
      - 29 of 30 (28 by the top's bench alone)

@@ -58,7 +58,7 @@ Results
 
    * - figure
      - before (550b7da)
-     - after (7d4473a)
+     - after (49d4fbd)
    * - rtl, registers
      - 846 of 3,665 differ
      - 3,621 of 3,621 proved

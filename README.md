@@ -56,15 +56,15 @@ worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
 | SLVT share of cells | at most 32% | lane 6.0%, top 14.2%, routed | checks/vt_mix.tcl |
 | lane router violations and overflow | none | 0 and 0 | runs/lane-route-2.rst |
 | line and branch coverage | 90% | top 99.4% lines, 99.4% branches; lane 100% and 100% | runs/mutants-1.rst (top-mut, lane-mut) |
-| mutants caught | 26 of 30, 14 of 20 in control | bench of b6627e1: top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst (top-mut, lane-mut) |
+| mutants caught | 26 of 30, 14 of 20 in control | bench of a8aaea5: top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst (top-mut, lane-mut) |
 
 Every figure comes from a run on the RTL of commit 5d58ae4 (unchanged since),
 with the run named in its row. The lane's figures are from its ECO
 database and the flow of commit 126ac2c; the top's routed figures are from
 the variant `tree` and the flow of commit dce3452. This README, the run
 records and `signoff/pending` stand at commit 224319e (the bench's table
-tests came in f9f8d38, the open-segment and lane-reset tests in a5f43ed and
-b6627e1); a clean clone of fc4ce44 passed CI (10 of 10 steps) with the bench
+tests came in f9f8d38, the open-segment and lane-reset tests in 51a1040 and
+a8aaea5); a clean clone of a47ade5 passed CI (10 of 10 steps) with the bench
 before those two tests. The throughput figures
 rest on the SRAM models in `macros/`, and the timing and power figures on
 the typical-only SRAM views with a 10% derate, so both are estimates.
@@ -179,8 +179,8 @@ other sign-off runs shared those cores (load average 9 to 21):
 | commit | CI layout | minutes |
 |---|---|---|
 | 550b7da | every step in sequence, one sign-off run for the function checks | 81 |
-| fb10aa6 | side by side, mutants in their own run | 58 |
-| fc4ce44 | side by side, bench, coverage and mutants in a run each | 63 |
+| ac33873 | side by side, mutants in their own run | 58 |
+| a47ade5 | side by side, bench, coverage and mutants in a run each | 63 |
 
 The wall time follows the other runs' load more than the layout. The last
 run used 129 CPU minutes, about two of the seven cores on average. Its
