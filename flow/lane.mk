@@ -79,7 +79,7 @@ lane-image: lane-place
 	$(PYTHON_EXE) flow/lane/save_image.py $(LANE_RESULTS)/pme_lane_placed.def runs/lane_placed.png
 
 lane-routed-image:
-	$(PYTHON_EXE) flow/lane/save_image.py $(LANE_ECO)/6_final.def runs/lane_routed.png routed
+	$(PYTHON_EXE) flow/lane/save_image.py $(LANE_RESULTS)/6_final.def runs/lane_routed.png routed
 
 lane-clean-floorplan:
 	$(LANE_ORFS) clean_floorplan clean_place
