@@ -271,6 +271,15 @@ cause and the fix.
      - 0
      - 0 router violations
      - 10,720 um2 of cells; no slew or capacitance violation in the flow
+   * - ``top-route-4``, global route
+     - top, new RTL, trunk tree, lane of lane-route-3
+     - global route
+     - +20.7
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - 441 slew violations repaired at global route; detailed route started
    * - ``lane-mut``, ``top-mut``
      - lane and top, bench of a8aaea5
      - function checks only
