@@ -33,8 +33,10 @@ followed::
     [INFO FLW-0983] clock trunk: north take 3 stages at 7 points, against south
     [INFO FLW-0985] clock trunk: mean arrivals (ps) lanes slow 594.1, fast 356.2; north slow 597.9, fast 353.7; south slow 588.6, fast 355.6
 
-So 29 BUFx2 stages of the earlier lane shrink to 1 at each lane and 3 at
-each north head.  Global route, no overflow::
+The earlier lane's views gave 4 stages at each north head and 1 ahead of
+the south trunk.  The new lane is now 6 ps ahead of the south side rather
+than the latest, so it takes 1 stage in front of each lane pin and the north
+heads 3, still 29 BUFx2 in all.  Global route, no overflow::
 
     M2             1870615        234756           12.55%             0 /  0 /  0
     M4             1731707        277239           16.01%             0 /  0 /  0
