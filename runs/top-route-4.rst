@@ -34,7 +34,7 @@ followed::
     [INFO FLW-0985] clock trunk: mean arrivals (ps) lanes slow 594.1, fast 356.2; north slow 597.9, fast 353.7; south slow 588.6, fast 355.6
 
 The earlier lane's views gave 4 stages at each north head and 1 ahead of
-the south trunk.  The new lane is now 6 ps ahead of the south side rather
+the south trunk.  The new lane is now 16 ps ahead of the south side rather
 than the latest, so it takes 1 stage in front of each lane pin and the north
 heads 3, still 29 BUFx2 in all.  Global route, no overflow::
 
