@@ -280,6 +280,15 @@ cause and the fix.
      - 0
      - not run
      - 441 slew violations repaired at global route; detailed route started
+   * - ``lane-signoff-4``
+     - lane, rebuilt (lane-route-3), base database
+     - whole sign-off run
+     - +3.3
+     - 0
+     - +7.9 at FF
+     - 0
+     - drc pass
+     - 25 checks pass; electrical and record fail only on stale pending rows; power, ir open (tool); 0 slew pins; drop 0.88% by checks/lane_ir.tcl
    * - ``lane-mut``, ``top-mut``
      - lane and top, bench of a8aaea5
      - function checks only
