@@ -9,26 +9,31 @@ four-context node fetch pipeline over 1,024 nodes in four 256x128 SRAM banks.
 The host loads the automaton and reads counters over APB on its own clock.
 
 The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
-and placed eight times, and the top `pme_top`. It is not signed off. Both
-levels have been through a full pass to GDS and a whole sign-off run each;
-what those runs found stands in `signoff/pending` and in the State section
-below.
+and placed eight times, and the top `pme_top`. It is not signed off. The
+lane has been rebuilt and run whole through sign-off (run lane-signoff-4: 25 checks pass, slack, slew, drc, lvs and mutants among them; power and ir cannot run, a fault of the command against the locked limits). The top
+has new RTL and a new clock tree, judged at global route on the rebuilt
+lane's views; its detailed route had not finished when these figures were
+taken, so its routed figures below are still those of the earlier tree
+variant. The change order (ECO) exists as an RTL patch, a sign-off
+configuration and a scripted stage, run to global route on the earlier top.
 
 ![routed lane](runs/lane_routed.png)
 
-The routed lane, 112.4 x 123.4 um (run lane-route-2): the four node banks
+The routed lane, 112.4 x 123.4 um (run lane-route-3): the four node banks
 along the south edge with the fetch pipeline's channel between B1 and B2,
 the segment buffer halves over B1 and B2 and the flow memory at the
-north-west corner. The channel holds most of the logic. Its ECO stage
-(lane-eco-2) changed 22 cells' threshold voltage and no wire.
+north-west corner. Every SRAM carries its own M5 straps (red), which tap its
+M4 supply rails every 1.5 um. The channel holds most of the logic.
 
 ![routed top](runs/top_routed.png)
 
-The routed top, 1,100 x 151.7 um (run top-route-3): eight lanes in one row
-under the 16 um north band (ingress, broadcast bus, register crossing) and
-over the 10 um south band (merge tree, read-back), APB at the west end and
-the event output at the east end. The final report's congestion map and
-worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
+The routed top of the earlier lane and tree variant, 1,100 x 151.7 um (run
+top-route-3): eight lanes in one row under the 16 um north band (ingress,
+broadcast bus, register crossing) and over the 10 um south band (merge tree,
+read-back), APB at the west end and the event output at the east end. The
+final report's congestion map and worst path are `runs/top_congestion.png`
+and `runs/top_worst_path.png`. The change order's south centre is
+`runs/top_eco_south.png` (run top-eco-1).
 
 ## Targets and measured figures
 
@@ -38,95 +43,90 @@ worst path are `runs/top_congestion.png` and `runs/top_worst_path.png`.
 | peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 7.88 Gb/s (63.02 Gb/s over 8 lanes) | testbench test=peak |
 | worst case, one failure hop per byte | one byte in two cycles | 0.511 bytes a cycle per lane | testbench test=worst |
 | packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | testbench test=packet |
-| lane setup and hold, sign-off | no negative slack | setup +27.9 ps at SS, hold +4.7 ps at FF | runs/lane-signoff-3.rst |
-| lane slew, sign-off | at most 320 ps | 51 pins over at SS (worst 392 ps), 75 at FF (417 ps), on the lookup's select nets | runs/lane-signoff-3.rst |
-| lane IR drop, static | at most 0.8% | 1.43% (10.0 mV) at 58.4 mW | runs/lane-signoff-3.rst |
-| lane DRC, LVS, equivalence, RTL match, gate simulation, crossings, routing, clocks | clean | pass | runs/lane-signoff-3.rst |
-| top setup, sign-off | no negative slack | -17.5 ps at SS on 4 endpoints from `evt_ready` | runs/top-signoff-2.rst |
-| top hold, sign-off | no negative slack | -19.4 ps at SS, -24.3 ps at FF (57 endpoints) | runs/top-signoff-2.rst |
-| top port skew and clock slew | 50 ps; 60 ps at TT | port skew passes; 83 clock pins over, worst 166 ps | runs/top-signoff-2.rst |
-| top slew, sign-off | at most 320 ps | 72 pins over at SS, worst 407 ps; 5 at TT, 3 at FF | runs/top-signoff-2.rst |
-| top power and IR drop | drop at most 5% | 14.18 mW of the top's own cells (clock 7.65 mW), 2.18% drop | runs/top-signoff-2.rst |
-| top DRC | clean | pass (33,581 V6 markers in the grid before the via respacing) | runs/top-signoff-2.rst |
-| top router violations and overflow | none | 0 and 0 | runs/top-route-3.rst |
-| lane cells at synthesis | about 24,000 | 26,934 (21,884 before the match-flag copy) | runs/lane-route-2.rst |
-| top's own cells at synthesis | about 16,000 | about 14,780 | runs/top-route-2.rst |
-| placed cells, 8 lanes and the top | about 208,000 | 252,947 (8 x 28,776 and 22,739), over by the flag copy, the hold buffers and the tree's delay stages | runs/lane-signoff-3.rst, top-signoff-2.rst |
-| lane utilization | 52% at synthesis | 51.9% (area wins), 61.5% routed | runs/lane-route-2.rst, checks/utilization.tcl |
-| SLVT share of cells | at most 32% | lane 6.0%, top 14.2%, routed | checks/vt_mix.tcl |
-| lane router violations and overflow | none | 0 and 0 | runs/lane-route-2.rst |
-| line and branch coverage | 90% | top 99.4% lines, 99.4% branches; lane 100% and 100% | runs/mutants-1.rst (top-mut, lane-mut) |
-| mutants caught | 26 of 30, 14 of 20 in control | bench of a8aaea5: top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst (top-mut, lane-mut) |
+| lane setup and hold, sign-off | no negative slack | setup +3.3 ps at SS, hold +7.9 ps at FF, no ECO stage | runs/lane-signoff-4.rst |
+| lane slew, capacitance, fanout | at most 320 ps | no pin over at any corner, worst 265 ps at SS (51 pins over, 392 ps, before the slew margin) | runs/lane-signoff-4.rst |
+| lane IR drop, static | at most 0.8% | 0.88% on VDD, 0.53% on VSS at 43.6 mW by `checks/lane_ir.tcl`, over the limit at one row fragment (1.12% on the earlier grid); sign-off's power step stops on the locked `macro_mw` of 0.0 | runs/lane-signoff-4.rst, runs/power-1.rst |
+| lane clock insertion | as short as the tree allows | 226.4 ps at SS, 135.9 ps at FF at the clock-tree stage (259.2 and 145.4 before) | runs/lane-route-3.rst |
+| lane DRC, LVS, equivalence, RTL match, crossings, clocks | clean | pass | runs/lane-signoff-4.rst |
+| lane die area | at most 14,100 um2 | 13,866 um2 (112.4 x 123.4 um) | runs/lane-route-3.rst |
+| top setup, sign-off | no negative slack | -17.5 ps at SS on 4 endpoints from `evt_ready` (tree variant); +20.7 ps at global route (trunk) | runs/top-signoff-2.rst, runs/top-route-4.rst |
+| top hold, sign-off | no negative slack | -24.3 ps at FF, 57 endpoints (tree); +10.1 ps at global route (trunk) | runs/top-signoff-2.rst, runs/top-route-4.rst |
+| top clock slew and skew | 60 ps at TT; 50 ps port skew | 83 clock pins over (tree); none over at global route, register spread 58 ps at SS (trunk, earlier lane) | runs/top-signoff-2.rst, runs/top-clock-1.rst |
+| top slew, sign-off | at most 320 ps | 72 pins over at SS, worst 407 ps (tree) | runs/top-signoff-2.rst |
+| top power and IR drop | drop at most 2.2% in the top | 14.18 mW of the top's own cells (clock 7.65 mW), 2.18% (tree); clock 3.0 mW at TT at global route (trunk) | runs/power-1.rst, runs/top-clock-1.rst |
+| top rtl check | every register matched | 3,621 of 3,621 proved on the new synthesis (846 differed before) | runs/top-rtl-1.rst |
+| top DRC | clean | pass (tree) | runs/top-signoff-2.rst |
+| top die area | at most 169,000 um2 | 166,927 um2 (1,100.1 x 151.7 um) | runs/top-route-4.rst |
+| placed cells, 8 lanes and the top | about 208,000 | about 249,400: 8 x 28,859 and 18,508 (trunk at global route) | checks/cell_kinds.tcl, runs/top-clock-1.rst |
+| lane utilization | 52% at synthesis | 51.9% at synthesis, 61.5% routed | checks/utilization.tcl |
+| SLVT share of cells | at most 32% | lane 9.4% (rebuilt), top 14.2% (tree) | checks/vt_mix.tcl |
+| line and branch coverage | 90% | top 99.4% and 99.4%, lane 100% and 100% | runs/mutants-1.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst |
+| ECO size | at most 3% of the top's cells added or moved | 502 of 22,739 (2.21%) on the tree top, to global route | runs/top-eco-1.rst |
 
-Every figure comes from a run on the RTL of commit 5d58ae4 (unchanged since),
-with the run named in its row. The lane's figures are from its ECO
-database and the flow of commit 126ac2c; the top's routed figures are from
-the variant `tree` and the flow of commit dce3452. This README, the run
-records and `signoff/pending` stand at commit 224319e (the bench's table
-tests came in f9f8d38, the open-segment and lane-reset tests in 51a1040 and
-a8aaea5); a clean clone of a47ade5 passed CI (10 of 10 steps) with the bench
-before those two tests. The throughput figures
-rest on the SRAM models in `macros/`, and the timing and power figures on
-the typical-only SRAM views with a 10% derate, so both are estimates.
+The lane's figures come from the rebuilt lane (flow of commit d71142a, RTL
+unchanged since 5d58ae4) and its whole sign-off run at commit f7406c0's
+content, with the bench before the open-segment and lane-reset tests. The
+mutant and coverage figures come from runs/mutants-1.rst with those tests
+(commit 487b517). The top's routed figures are from the tree variant and the
+flow of commit dce3452 on the RTL of 5d58ae4; the top's new RTL (commit
+49d4fbd) and trunk tree have figures only up to global route. This README,
+the run records and `signoff/pending` stand at commit 6543ce8. A clean
+clone of a47ade5 passed CI (10 of 10 steps) under load. The throughput
+figures rest on the SRAM models in `macros/`, and the timing and power
+figures on the typical-only SRAM views with a 10% derate, so both are
+estimates.
 
 ## State
 
 RTL freeze was declared at commit a5d1c6e. The RTL changed after it for the
-review findings R12 to R16, each with a directed test that failed before the
-change or a written case (commit 5d58ae4), and for one timing report: the
-core-side register decode is now registered, which took the placed top from
--70.1 ps to +11.3 ps on `response_rdata`. A later RTL change needs a reason
-from a report, a review finding or a failing test.
+review findings R12 to R16 (commit 5d58ae4), for one timing report (the
+core-side register decode), and for the top's rtl check: synthesis no longer
+recodes state machines, and with eight lanes the RTL builds no register that
+the lane count makes constant (commits 683072f, 63c6c3e, 49d4fbd). A later
+RTL change needs a reason from a report, a review finding or a failing test.
 
 Closed:
 
-- Specification, interface and review table (`doc/`), with the second review
-  (R12 to R16).
+- Specification, interface and review table (`doc/`), with the reading of
+  the new clock plan (R17 to R19, open below).
 - Reference model (`model/`) and generated test cases (`tests/cases/`).
 - The whole RTL at full size (`rtl/`): eight lanes, 56 SRAMs, `LANES` = 8.
-- The self-checking testbench (`tb/`), twelve runs, all passing on the RTL,
-  with coverage and mutants in CI, and a lane bench of the lane's own reset
-  that the lane's configuration runs beside it. Its power workload keeps `clk` at its
-  period while the automaton loads (`+steady_clock`), so both levels'
-  power and drop now compute.
-- SDC for both modes at both levels (`flow/lane/`, `flow/top/`).
-- Both levels routed with no violation, filled and written to GDS from
-  committed files, with a whole sign-off run each: the lane on its ECO
-  database (runs/lane-signoff-3.rst), the top on its base database
-  (runs/top-signoff-1.rst) and on the rebuilt tree (runs/top-signoff-2.rst).
-- The project's own checks on the final databases (checks/README.rst).
+- The self-checking testbench (`tb/`), with the open-segment rule and a
+  lane-level bench of the lane's own reset; coverage and mutants clear their
+  bars at both levels.
+- The lane: own SRAM straps, a slew margin in repair, a shorter SLVT clock
+  tree and port paths repaired to 25 ps more hold, rebuilt to GDS from
+  committed files (runs/lane-route-3.rst) and run whole (runs/lane-signoff-4.rst).
+- The top's rtl check (runs/top-rtl-1.rst) and a clock tree built from the
+  strip (variant `trunk`, doc/specification.rst Clock tree): no clock pin
+  over 60 ps, a third of the clock buffers and 3.0 mW of clock power where
+  the earlier tree took 7.9 mW (runs/top-clock-1.rst).
+- Project checks: cell count by kind, and a stand-in for the lane's drop
+  (checks/README.rst).
 
 Open, each with its figure in `signoff/pending`:
 
-- The lane (SIGNOFF FAIL, 24 checks passing, slack among them after the
-  threshold-voltage ECO): slew on the lookup's select nets, which need
-  buffers and so a route; the static drop of 1.43% against the lane's 0.8%,
-  which needs wider straps and so a new floorplan; and the record row,
-  which follows a passing run. Mutants pass (29 of 30) in a run of the
-  function checks alone with the open-segment and lane-reset tests; the one
-  survivor of the main draw, the flow memory's read enable, changes no port
-  (runs/mutants-1.rst).
-- The top (runs/top-route-3.rst, top-signoff-2.rst; SIGNOFF FAIL with 23
-  checks passing, drc, lvs, equiv, gatesim, power and ir among them; the
-  fails other than slack are pending rows that nothing fails under any
-  more, now removed): the rebuilt tree
-  balances the top's registers within 50 ps at SS instead of 240, which
-  cleared port skew, the routing spot and the capacitance pin, cut the slew
-  pins from 165 to 72 and the clock-slew pins from 181 to 83, and took shift
-  hold from -133 ps to -24 ps. Hold still misses by up to 24 ps at FF on 57
-  endpoints, and setup by 17.5 ps on 4 endpoints from `evt_ready`. The worst
-  hold path shows the cause: a long-wire buffer that the tree builder put
-  on one trunk reads 126 ps at FF once routed, against its placement
-  estimate, so the leaf balancing made before routing is off on that
-  branch. The top has no ECO stage yet; the next step is a routed-database
-  stage that balances the leaves again on sign-off's parasitics and pads
-  the remaining hold paths. The routed top also predates the fix for the
-  rtl check (runs/top-rtl-1.rst): synthesis keeps state encodings and the
-  RTL builds no register that eight lanes make constant, and the check
-  proves all 3,621 registers of the new synthesised netlist, against 846
-  differing before. The top needs a new build for it.
-- Levels waits on a passing lane run, and record on passing runs.
-- The change order (ECO) has not been started.
+- Lane power and IR: the locked limits add 0.0 mW to the register files,
+  and the sign-off command takes only `macro_mw` entries above zero, so its
+  power and ir checks stop (a fault of the command, listed with `tool:`).
+  `checks/lane_ir.tcl` solves the lane's rails from the power step's own
+  instance table instead: 0.88% on VDD, over the 0.8% only at 15 nodes of one row fragment beside the segment buffer, whose rails reach an M5 strap only along M2 (the SRAMs themselves read 0.22% at worst). Two attempts so far: the shared straps (1.43%) and the SRAMs' own straps (0.88%); the third is a strap or M6 pin over that fragment.
+- The top has not been routed on the new RTL, the trunk tree and the rebuilt
+  lane: its detailed route was started from the global-route database of
+  run top-route-4. Its sign-off figures, and the top rows in
+  `signoff/pending`, are still those of the tree variant (runs/top-signoff-2.rst).
+- Review findings R17 to R19 on the clock plan: the ECO's flops on the
+  small leaves beside the reserve, lanes balanced at their latest clock pin
+  rather than their mean, and the OCV that port paths pay. None is fixed.
+- The change order: the patch, SDC, configuration and stage exist, and the
+  stage ran to global route on the tree top (2.21% of cells, hold -65.3 ps
+  on an estimate); its detailed route, sign-off and hand-off views are not
+  done, and it has to move to the trunk top.
+- Levels, record and the release follow passing runs. `make signoff` has not
+  been run as one command.
+- CI aims at 20 minutes and takes about an hour under load; the floor is the
+  bench's compile (below).
 
 ## Layout of the repository
 
