@@ -72,7 +72,8 @@ mutant and coverage figures come from runs/mutants-1.rst with those tests
 flow of commit dce3452 on the RTL of 5d58ae4; the top's new RTL (commit
 49d4fbd) and trunk tree have figures only up to global route. This README,
 the run records and `signoff/pending` stand at commit 6543ce8. A clean
-clone of a47ade5 passed CI (10 of 10 steps) under load. The throughput
+clone of 4c648c0, which has the current bench, passed CI (10 of 10 steps) in
+59 minutes on three cores under load. The throughput
 figures rest on the SRAM models in `macros/`, and the timing and power
 figures on the typical-only SRAM views with a 10% derate, so both are
 estimates.
