@@ -280,6 +280,15 @@ cause and the fix.
      - 0
      - not run
      - 441 slew violations repaired at global route; detailed route started
+   * - ``top-route-4``, routed
+     - top, trunk, rebuilt lane
+     - GDS and sign-off's timing checks
+     - +42.8
+     - 0
+     - -26.8 at FF (128 endpoints)
+     - 0
+     - 0 router violations; drc not run
+     - 17,616 cells; 0 clock-slew pins, 50 slew pins
    * - ``lane-signoff-4``
      - lane, rebuilt (lane-route-3), base database
      - whole sign-off run

@@ -62,7 +62,57 @@ heads 3, still 29 BUFx2 in all.  Global route, no overflow::
      - +10.1
      - 441 slew violations, 251 buffers; 51 hold buffers
 
-The detailed route was started from this database (variant ``trunk``,
-seven threads).  It and the final report, the GDS and the whole sign-off
-run of the top had not finished when this record was written, so the top
-has no routed database on the new lane yet.
+Detailed routing (variant ``trunk``, seven threads on CPUs 8 to 14) ended
+with 0 violations in under an hour, and the final report and GDS followed.
+The routed top has 17,616 cells (``checks/cell_kinds.tcl``): 9,638 logic,
+3,593 scan flops, 28 plain flops, 377 clock-tree cells, 1,039 hold and
+2,899 repair buffers, 42 ties.  SLVT is 8.1% of them, and every pin is on
+its side.  Scan shift (``checks/scan.sh``) passes through all 18 chains with
+the rebuilt lane's netlist.
+
+Sign-off's timing checks on it, ``signoff run signoff/pme_top.toml -D
+variant=trunk --only corners,parasitics,slack,clocks,electrical -j 8``::
+
+    PASS  parasitics   3 of 3 items passed, 104 s
+    OPEN  electrical   11 of 13 items passed, 104 s
+            fail slew/func/SS: 50 pins over; worst place6977/Y 0.4012 ns (at most 0.32), place6963/Y 0.3936 ns (at most 0.32)
+    FAIL  slack        27 of 34 items passed, 105 s
+            fail pending/setup/func/SS: nothing fails under the pending row pme_top:slack:setup/func/SS: remove the row
+            fail hold/func/FF: -0.026801 ns (at least 0), g_lane[6].u_lane/rd_data[2] to g_readback[3].u_readback.data[2]$_DFF_P_/D; 128 of 8564 endpoints miss, by 1.094 ns in all
+    PASS  corners      11 of 11 items passed, 105 s
+    FAIL  clocks       16 of 17 items passed, 264 s
+            fail pending/slew/*: nothing fails under the pending row pme_top:clocks:slew/*: remove the row
+    figures: period_ns=1 setup_slack_ns=0.042847 hold_slack_ns=-0.026801
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree variant, earlier lane and RTL (top-signoff-2)
+     - trunk, rebuilt lane, new RTL
+   * - setup at SS
+     - -17.5 ps (4 endpoints)
+     - +42.8 ps
+   * - hold at FF
+     - -24.3 ps (57 endpoints)
+     - -26.8 ps (128 endpoints)
+   * - clock pins over 60 ps at TT
+     - 83
+     - 0
+   * - slew pins over 320 ps at SS
+     - 72
+     - 50
+   * - cells
+     - 22,739
+     - 17,616
+
+Setup and clock slew now pass, and their pending rows are removed.  Of the
+128 hold misses at FF, 125 are lane outputs into the merge leaves and the
+read-back stages of lanes 4 to 7 (44 into ``g_leaf[3]``, 35 into
+``g_leaf[2]``, 46 into ``g_readback[2]`` and ``[3]``).  That is review
+finding R18: the trunk balances each lane at its latest clock pin, so the
+lane's output registers, which sit nearer its mean, launch early against the
+top's leaves.  The fix is to balance against the lane's mean arrival, and
+then to pad what is left in a routed-database stage.  The rest of the whole
+run (drc, lvs, power, ir and the function checks) was not run on this
+database.
