@@ -11,10 +11,10 @@ The host loads the automaton and reads counters over APB on its own clock.
 The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`. It is not signed off. The
 lane has been rebuilt and run whole through sign-off (run lane-signoff-4: 25 checks pass, slack, slew, drc, lvs and mutants among them; power and ir cannot run, a fault of the command against the locked limits). The top
-has new RTL and a new clock tree, judged at global route on the rebuilt
-lane's views; its detailed route had not finished when these figures were
-taken, so its routed figures below are still those of the earlier tree
-variant. The change order (ECO) exists as an RTL patch, a sign-off
+has new RTL and a new clock tree, and was routed on the rebuilt lane's views
+(run top-route-4); sign-off's timing checks on it pass setup and clock slew
+and miss hold by 26.8 ps, and its other checks (drc, lvs, power, function)
+were not run on it. The change order (ECO) exists as an RTL patch, a sign-off
 configuration and a scripted stage, run to global route on the earlier top.
 
 ![routed lane](runs/lane_routed.png)
@@ -49,17 +49,17 @@ and `runs/top_worst_path.png`. The change order's south centre is
 | lane clock insertion | as short as the tree allows | 226.4 ps at SS, 135.9 ps at FF at the clock-tree stage (259.2 and 145.4 before) | runs/lane-route-3.rst |
 | lane DRC, LVS, equivalence, RTL match, crossings, clocks | clean | pass | runs/lane-signoff-4.rst |
 | lane die area | at most 14,100 um2 | 13,866 um2 (112.4 x 123.4 um) | runs/lane-route-3.rst |
-| top setup, sign-off | no negative slack | -17.5 ps at SS on 4 endpoints from `evt_ready` (tree variant); +20.7 ps at global route (trunk) | runs/top-signoff-2.rst, runs/top-route-4.rst |
-| top hold, sign-off | no negative slack | -24.3 ps at FF, 57 endpoints (tree); +10.1 ps at global route (trunk) | runs/top-signoff-2.rst, runs/top-route-4.rst |
-| top clock slew and skew | 60 ps at TT; 50 ps port skew | 83 clock pins over (tree); none over at global route, register spread 58 ps at SS (trunk, earlier lane) | runs/top-signoff-2.rst, runs/top-clock-1.rst |
-| top slew, sign-off | at most 320 ps | 72 pins over at SS, worst 407 ps (tree) | runs/top-signoff-2.rst |
+| top setup, sign-off | no negative slack | +42.8 ps (trunk, rebuilt lane; -17.5 ps on the tree variant) | runs/top-route-4.rst |
+| top hold, sign-off | no negative slack | -26.8 ps at FF on 128 endpoints, 125 of them lane outputs (trunk); -24.3 ps on 57 (tree) | runs/top-route-4.rst |
+| top clock slew and skew | 60 ps at TT; 50 ps port skew | sign-off's clocks check passes, no clock pin over (trunk; 83 over on the tree variant) | runs/top-route-4.rst |
+| top slew, sign-off | at most 320 ps | 50 pins over at SS, worst 401 ps (trunk; 72 on the tree variant) | runs/top-route-4.rst |
 | top power and IR drop | drop at most 2.2% in the top | 14.18 mW of the top's own cells (clock 7.65 mW), 2.18% (tree); clock 3.0 mW at TT at global route (trunk) | runs/power-1.rst, runs/top-clock-1.rst |
 | top rtl check | every register matched | 3,621 of 3,621 proved on the new synthesis (846 differed before) | runs/top-rtl-1.rst |
 | top DRC | clean | pass (tree) | runs/top-signoff-2.rst |
 | top die area | at most 169,000 um2 | 166,927 um2 (1,100.1 x 151.7 um) | runs/top-route-4.rst |
-| placed cells, 8 lanes and the top | about 208,000 | about 249,400: 8 x 28,859 and 18,508 (trunk at global route) | checks/cell_kinds.tcl, runs/top-clock-1.rst |
+| placed cells, 8 lanes and the top | about 208,000 | 248,488: 8 x 28,859 and 17,616, routed | checks/cell_kinds.tcl |
 | lane utilization | 52% at synthesis | 51.9% at synthesis, 61.5% routed | checks/utilization.tcl |
-| SLVT share of cells | at most 32% | lane 9.4% (rebuilt), top 14.2% (tree) | checks/vt_mix.tcl |
+| SLVT share of cells | at most 32% | lane 9.4%, top 8.1%, routed | checks/vt_mix.tcl |
 | line and branch coverage | 90% | top 99.4% and 99.4%, lane 100% and 100% | runs/mutants-1.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst |
 | ECO size | at most 3% of the top's cells added or moved | 502 of 22,739 (2.21%) on the tree top, to global route | runs/top-eco-1.rst |
@@ -68,10 +68,12 @@ The lane's figures come from the rebuilt lane (flow of commit d71142a, RTL
 unchanged since 5d58ae4) and its whole sign-off run at commit f7406c0's
 content, with the bench before the open-segment and lane-reset tests. The
 mutant and coverage figures come from runs/mutants-1.rst with those tests
-(commit 487b517). The top's routed figures are from the tree variant and the
-flow of commit dce3452 on the RTL of 5d58ae4; the top's new RTL (commit
-49d4fbd) and trunk tree have figures only up to global route. This README,
-the run records and `signoff/pending` stand at commit 6543ce8. A clean
+(commit 487b517). The top's routed figures are from the trunk variant on the RTL of
+commit 49d4fbd and the flow of commit 2a4d75d with the stage naming fix of
+b671525 (run top-route-4); where a row names the tree variant, its figure
+is from top-signoff-2 (flow dce3452, RTL 5d58ae4), and the drc and power rows
+are still that variant's. This README, the run records and `signoff/pending`
+stand at commit 8111116. A clean
 clone of 4c648c0, which has the current bench, passed CI (10 of 10 steps) in
 59 minutes on three cores under load. The throughput
 figures rest on the SRAM models in `macros/`, and the timing and power
@@ -113,10 +115,11 @@ Open, each with its figure in `signoff/pending`:
   power and ir checks stop (a fault of the command, listed with `tool:`).
   `checks/lane_ir.tcl` solves the lane's rails from the power step's own
   instance table instead: 0.88% on VDD, over the 0.8% only at 15 nodes of one row fragment beside the segment buffer, whose rails reach an M5 strap only along M2 (the SRAMs themselves read 0.22% at worst). Two attempts so far: the shared straps (1.43%) and the SRAMs' own straps (0.88%); the third is a strap or M6 pin over that fragment.
-- The top has not been routed on the new RTL, the trunk tree and the rebuilt
-  lane: its detailed route was started from the global-route database of
-  run top-route-4. Its sign-off figures, and the top rows in
-  `signoff/pending`, are still those of the tree variant (runs/top-signoff-2.rst).
+- Top hold: -26.8 ps at FF on 128 endpoints, 125 of them lane outputs of
+  lanes 4 to 7 into the merge leaves and read-back stages, the case of
+  review finding R18 (runs/top-route-4.rst). Top slew: 50 pins. The top's
+  drc, lvs, power, ir and function checks have not been run on the routed
+  trunk database, nor flat timing and skew with the lanes.
 - Review findings R17 to R19 on the clock plan: the ECO's flops on the
   small leaves beside the reserve, lanes balanced at their latest clock pin
   rather than their mean, and the OCV that port paths pay. None is fixed.
