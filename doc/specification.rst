@@ -54,9 +54,9 @@ the measured ones with the decision.
 Measured, the routed lane has 28,859 cells (run lane-route-3,
 ``checks/cell_kinds.tcl``): 19,085 logic cells, 5,577 scan flops, 96 clock
 gates, 758 clock-tree cells, 1,749 hold buffers, 1,435 repair buffers and 152
-tie cells.  The top has 18,508 cells at global route with its trunk tree
-(run top-clock-1), so the block comes to about 8 x 28,859 + 18,508 =
-249,400 placed cells.  The lane is over its plan mainly by the match-flag
+tie cells.  The routed top has 17,616 cells with its trunk tree (run
+top-route-4), so the block comes to 8 x 28,859 + 17,616 = 248,488 placed
+cells.  The lane is over its plan mainly by the match-flag
 copy, which synthesis put at 5,000 cells, and by its hold buffers.  Eight
 lanes stay, because the rule above compares lanes at synthesis, where the
 lane had 26,934 cells, under the 27,400 that would favour six.
