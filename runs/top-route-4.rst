@@ -109,10 +109,16 @@ variant=trunk --only corners,parasitics,slack,clocks,electrical -j 8``::
 Setup and clock slew now pass, and their pending rows are removed.  Of the
 128 hold misses at FF, 125 are lane outputs into the merge leaves and the
 read-back stages of lanes 4 to 7 (44 into ``g_leaf[3]``, 35 into
-``g_leaf[2]``, 46 into ``g_readback[2]`` and ``[3]``).  That is review
-finding R18: the trunk balances each lane at its latest clock pin, so the
-lane's output registers, which sit nearer its mean, launch early against the
-top's leaves.  The fix is to balance against the lane's mean arrival, and
-then to pad what is left in a routed-database stage.  The rest of the whole
+``g_leaf[2]``, 46 into ``g_readback[2]`` and ``[3]``).  Review finding R18
+expected such misses, since the trunk balances each lane at its latest
+clock pin.  The flat skew run (``checks/flat_sta.sh skew`` on this run's and
+lane-signoff-4's parasitics) does not bear that cause out on average: at SS
+the top's own registers have a mean insertion of 639.5 ps and all registers
+flat 688.9 ps, so the lanes' registers sit later than the top's, and the
+lane alone spreads 73.9 ps (179.8 to 253.7 ps).  The misses therefore come
+from where the lanes' read-back and event output registers sit in that
+spread against the east half's leaves, which is not yet settled.  The
+remedy either way is to balance against the port registers' arrival and pad
+what is left in a routed-database stage.  The rest of the whole
 run (drc, lvs, power, ir and the function checks) was not run on this
 database.
