@@ -118,7 +118,23 @@ flat 688.9 ps, so the lanes' registers sit later than the top's, and the
 lane alone spreads 73.9 ps (179.8 to 253.7 ps).  The misses therefore come
 from where the lanes' read-back and event output registers sit in that
 spread against the east half's leaves, which is not yet settled.  The
-remedy either way is to balance against the port registers' arrival and pad
-what is left in a routed-database stage.  The rest of the whole
+project's flat timing (``checks/flat_sta.sh timing``, both netlists with
+their sign-off SPEF) reads those same paths with slack to spare::
+
+    func   slow  hold  across a lane boundary     46.4 ps at g_readback[3].u_readback.data[2]$_DFF_P_/D
+    func   fast  hold  WNS    -20.8 ps  TNS        -28.7 ps
+    func   fast  hold  across a lane boundary      9.4 ps at g_readback[3].u_readback.data[2]$_DFF_P_/D
+    shift  fast  hold  WNS    -20.8 ps  TNS        -33.1 ps
+    shift  fast  hold  across a lane boundary     -2.5 ps at g_lane[1].u_lane/u_counters.read_data[10]$_SDFF_PN0_/SI
+
+So the lane's timing view makes the top's hold at the lane outputs about
+36 ps worse at FF and 63 ps worse at SS than the flat netlists show, and
+the view, not the trees, is the first thing to examine.  Flat, setup passes
+everywhere (+3.3 ps at SS, inside the lane), and hold misses by 20.8 ps at
+FF on a path inside one level, not at a boundary in func mode, plus one
+shift path into a lane at -2.5 ps.  Flat clock skew (``checks/flat_sta.sh
+skew``): the lane alone 73.9 ps at SS against its 50 ps (41.3 ps at FF), the
+top's own registers 88.5 ps, and all registers flat 155.4 ps at SS and
+100.9 ps at FF against 100 ps.  The rest of the whole
 run (drc, lvs, power, ir and the function checks) was not run on this
 database.

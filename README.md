@@ -117,7 +117,10 @@ Open, each with its figure in `signoff/pending`:
   instance table instead: 0.88% on VDD, over the 0.8% only at 15 nodes of one row fragment beside the segment buffer, whose rails reach an M5 strap only along M2 (the SRAMs themselves read 0.22% at worst). Two attempts so far: the shared straps (1.43%) and the SRAMs' own straps (0.88%); the third is a strap or M6 pin over that fragment.
 - Top hold: -26.8 ps at FF on 128 endpoints, 125 of them lane outputs of
   lanes 4 to 7 into the merge leaves and read-back stages, which review
-  finding R18 expected; their cause is not settled (runs/top-route-4.rst). Top slew: 50 pins. The top's
+  finding R18 expected. Flat timing reads those paths at +9.4 ps at FF, so
+  the lane's timing view is about 36 ps pessimistic there; flat, hold misses
+  by 20.8 ps at FF inside one level, and clock skew is over its targets
+  (lane 73.9 ps at SS, flat 155.4 ps) (runs/top-route-4.rst). Top slew: 50 pins. The top's
   drc, lvs, power, ir and function checks have not been run on the routed
   trunk database, nor flat timing and skew with the lanes.
 - Review findings R17 to R19 on the clock plan: the ECO's flops on the
