@@ -26,7 +26,7 @@ extra_libs=$($orfs print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: *//')
 
 test -s $odb || { echo "write_views: $odb missing"; exit 1; }
 mkdir -p $views
-rm -f $views/READY
+rm -f $views/READY $views/pme_lane.spef
 
 # One session a corner: with several corners loaded, every model would get
 # the slow corner's clock-to-output.

@@ -23,8 +23,21 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # OpenROAD times an in-session extraction without its coupling
+    # capacitance: at FF the lane's clock input net read 1.7 fF in place of
+    # the 10.0 fF of the written SPEF, and the model's clock-to-output arcs
+    # came out about 37 ps short of sign-off's, which made the top's hold
+    # on lane outputs look worse than flat timing. The extraction is
+    # therefore written and read back, as sign-off reads it; the slow
+    # session writes it and the others read the same file (the kit has one
+    # set of extraction rules).
+    set spef $views/pme_lane.spef
+    if {$corner eq "slow" || ![file exists $spef]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $spef
+    }
+    read_spef $spef
 } elseif {$::env(LANE_VIEW_STAGE) eq "grt"} {
     estimate_parasitics -global_routing
 } else {
@@ -47,7 +60,4 @@ write_timing_model -library_name pme_lane_$corner -cell_name pme_lane $views/pme
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/pme_lane.lef
-    if {$routed} {
-        write_spef $views/pme_lane.spef
-    }
 }
