@@ -3,13 +3,13 @@
 
 CHECKS_LANE_RESULTS ?= build/lane/results/asap7/pme_lane/base
 CHECKS_LANE_REPORTS ?= build/lane/reports/asap7/pme_lane/base
-CHECKS_TOP_RESULTS  ?= build/top/results/asap7/pme_top/trunk
+CHECKS_TOP_RESULTS  ?= build/top/results/asap7/pme_top/closed
 # The lane's final database is its base flow's, which meets timing
 CHECKS_LANE_FINAL   ?= build/lane/results/asap7/pme_lane/base
 CHECKS_CPUS         ?= 12-14
 
 XRESET_LANE_NETLIST ?= $(CHECKS_LANE_RESULTS)/1_2_yosys.v
-XRESET_TOP_NETLIST  ?= $(CHECKS_TOP_RESULTS)/1_2_yosys.v
+XRESET_TOP_NETLIST  ?= build/top/pme_top.synth.v
 SCAN_LANE_NETLIST   ?= $(CHECKS_LANE_FINAL)/6_final.v
 SCAN_TOP_NETLIST    ?= $(CHECKS_TOP_RESULTS)/6_final.v
 VT_LANE_INPUT       ?= $(CHECKS_LANE_FINAL)/6_final.odb

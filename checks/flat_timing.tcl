@@ -23,6 +23,12 @@ foreach side {max min} {
     report_checks -path_delay $side -through $boundary -sort_by_slack -fields {slew capacitance fanout} -digits 1
 }
 
+# Worst paths anywhere, so that a miss inside one level is shown too
+foreach side {max min} {
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end
+    report_checks -path_delay $side -sort_by_slack -fields {slew capacitance fanout} -digits 1
+}
+
 # Summary in ps
 set failed 0
 foreach {check side} {setup max hold min} {

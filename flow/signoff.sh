@@ -26,6 +26,9 @@ run lane-signoff  signoff run signoff/pme_lane.toml --out build/lane/signoff
 
 # top: on the lane's final views
 run top-build     make top-final
+# closure stage: slew and hold on the routed top, on sign-off's parasitics of it
+run top-base-rc   make top-closure-signoff
+run top-closure   make top-closure
 run top-signoff   signoff run signoff/pme_top.toml --out build/top/signoff
 
 # change order: patched RTL and its netlist, the stage on the routed top, sign-off

@@ -91,7 +91,7 @@ top-clean:
 # variant eco: eco/eco.tcl edits the base variant's final database after the
 # ECO netlist, then the final report and the GDS follow
 TOP_ECO_VARIANT ?= eco
-TOP_ECO_ODB     ?= $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT)/6_final.odb
+TOP_ECO_ODB     ?= $(TOP_WORK)/results/asap7/pme_top/closed/6_final.odb
 TOP_ECO_SIGNOFF ?= $(TOP_WORK)/signoff
 TOP_ECO_NETLIST ?= build/eco/pme_top_eco.synth.v
 TOP_ECO_CPUS    ?= 8-14
@@ -131,3 +131,41 @@ top-eco-placed-image:
 top-eco-image:
 	$(PYTHON_EXE) eco/south_image.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_LANE_VIEWS)/pme_lane.lef \
 		$(TOP_ECO_RESULTS)/eco_new_cells.txt runs/top_eco_south.png 490 0 610 36
+
+# Closure stage on the routed base, written as the ORFS variant closed:
+# flow/top/closure.tcl repairs slew and hold on the base's final database
+# with sign-off's parasitics of that database (a sign-off run of the base,
+# at least its parasitics, in TOP_CLOSE_SIGNOFF), then the final report and
+# the GDS follow. Sign-off and the ECO read the closed variant.
+TOP_CLOSE_VARIANT ?= closed
+TOP_CLOSE_BASE    ?= trunk
+TOP_CLOSE_ODB     ?= $(TOP_WORK)/results/asap7/pme_top/$(TOP_CLOSE_BASE)/6_final.odb
+TOP_CLOSE_SIGNOFF ?= $(TOP_WORK)/signoff-base
+TOP_CLOSE_CPUS    ?= 7-14
+TOP_CLOSE_CORES   ?= 8
+TOP_CLOSE_RESULTS  = $(TOP_WORK)/results/asap7/pme_top/$(TOP_CLOSE_VARIANT)
+TOP_CLOSE_ORFS = taskset -c $(TOP_CLOSE_CPUS) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) \
+	NUM_CORES=$(TOP_CLOSE_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	TOP_CLOSE_ODB=$(TOP_CLOSE_ODB) TOP_CLOSE_SIGNOFF=$(TOP_CLOSE_SIGNOFF) \
+	TOP_CLOSE_SLEW_MARGIN=35 TOP_CLOSE_CAP_MARGIN=15 TOP_CLOSE_HOLD_MARGIN=8 \
+	TOP_CLOSE_DELAY_CELL=BUFx2_ASAP7_75t_L TOP_CLOSE_DELAY_PS=8 \
+	TOP_CLOSE_SHIFT_MISSES=$(abspath $(TOP_CLOSE_RESULTS))/closure_shift_misses.txt
+
+.PHONY: top-closure-signoff top-closure
+
+# Sign-off's parasitics of the base, which the closure stage reads
+top-closure-signoff:
+	signoff run signoff/pme_top.toml -D variant=$(TOP_CLOSE_BASE) --only parasitics --out $(TOP_CLOSE_SIGNOFF)
+
+top-closure:
+	@test -s $(TOP_CLOSE_ODB) || { echo "top-closure: no routed base at $(TOP_CLOSE_ODB)" >&2; exit 1; }
+	@test -s $(TOP_CLOSE_SIGNOFF)/parasitics/SS.spef || { echo "top-closure: no sign-off parasitics in $(TOP_CLOSE_SIGNOFF); run make top-closure-signoff" >&2; exit 1; }
+	mkdir -p $(TOP_CLOSE_RESULTS)
+	rm -f $(TOP_CLOSE_RESULTS)/6_*
+	cp $(dir $(TOP_CLOSE_ODB))6_final.sdc $(TOP_CLOSE_RESULTS)/6_1_fill.sdc
+	$(TOP_CLOSE_ORFS) RUN_SCRIPT=flow/top/closure_shift.tcl RUN_LOG_NAME_STEM=6_0_closure_shift run
+	$(TOP_CLOSE_ORFS) RUN_SCRIPT=flow/top/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
+	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
+	$(TOP_CLOSE_ORFS) do-6_report do-gds

@@ -3,10 +3,12 @@ design = "design.json"
 # the strip's eight lanes and 3,600 scan flops outlast the stock time-outs
 patience = 3
 
-# -D variant=tree times the top whose registers were balanced by delay stages
+# The closed variant is the routed trunk top after its closure stage (make
+# top-closure); -D variant=trunk reads the routed top before that stage, and
+# -D variant=tree the top whose registers were balanced by delay stages
 [vars]
 lane_views = "build/lane/views"
-variant = "trunk"
+variant = "closed"
 
 [[macro]]
 name = "fakeram_256x128"
