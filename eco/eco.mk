@@ -9,10 +9,10 @@ ECO_PATCH      := eco/pme_top_eco.patch
 ECO_NETLIST    := $(ECO_WORK)/pme_top_eco.synth.v
 ECO_CONFIG     ?= eco/config.mk
 ECO_LANE_VIEWS ?= build/lane/views
-ECO_BASE_ODB   ?= build/top/results/asap7/pme_top/trunk/6_final.odb
+ECO_BASE_ODB   ?= build/top/results/asap7/pme_top/closed/6_final.odb
 ECO_RESULTS    ?= build/top/results/asap7/pme_top/eco
 
-.PHONY: eco-rtl eco-synth eco-function eco-early eco-removed eco-pins
+.PHONY: eco-rtl eco-synth eco-function eco-early eco-removed eco-pins eco-frozen
 
 # patched RTL
 eco-rtl: $(ECO_RTL)/pme_top.v
@@ -46,3 +46,10 @@ eco-removed:
 eco-pins:
 	PINS_ODB=$(ECO_RESULTS)/6_final.odb PINS_REVISION=eco $(CHECKS_RUN) \
 		openroad -exit -no_splash -threads 1 checks/top_pins.tcl
+
+# [frozen] exceptions of signoff/pme_top_eco.toml from the base and the ECO's
+# database: cells removed and clock-tree cells whose sinks changed
+ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
+eco-frozen:
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_ODB) ECO_EXCEPT=$(ECO_WORK)/frozen_except.txt $(CHECKS_RUN) \
+		openroad -exit -no_splash -threads 1 eco/frozen_except.tcl

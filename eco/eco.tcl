@@ -120,21 +120,34 @@ global_connect
 global_route -end_incremental
 write_db $results/6_0_eco_edits.odb
 
-# Parasitics: global-route estimates for the changed nets, sign-off's
-# extraction for every other
+# Parasitics: placement estimates for the changed nets, sign-off's
+# extraction for every other. read_spef drops the estimates of every net,
+# so the estimates are written as SPEF too, cut down to the changed nets and
+# read after sign-off's (-increment). Read the other way round, the copied
+# cones' new nets had no wire at all: the stage read +41.6 ps where the
+# routed ECO missed setup by 861 ps on a 446 um net (93.7 fF).
 proc load_parasitics {base} {
-    estimate_parasitics -global_routing
     set changed [changed_nets $base]
+    set others {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+            dict set others [$net getName] 1
+        }
+    }
+    estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/6_0_eco_estimated.spef
     foreach {corner file_name} {slow SS.spef fast FF.spef} {
         set kept $::env(RESULTS_DIR)/6_0_eco_unchanged_$file_name
         spef_unchanged $::signoff/parasitics/$file_name $kept $changed
         read_spef -corner $corner $kept
+        set estimated $::env(RESULTS_DIR)/6_0_eco_changed_$corner.spef
+        spef_unchanged $::env(RESULTS_DIR)/6_0_eco_estimated_$corner.spef $estimated $others
+        read_spef -corner $corner -increment $estimated
     }
     return $changed
 }
 set changed [load_parasitics $base]
 puts "eco: [dict size $changed] nets changed by the edits"
-report_interfaces "after the edits, global-route estimates on the changed nets"
+report_interfaces "after the edits, placement estimates on the changed nets"
 
 # Repair on the new cells and the changed nets alone. Every other net, and
 # every cell that touches none of the changed nets, is held, so that nothing
@@ -213,7 +226,7 @@ foreach inst $locked {
 # incremental route reports as an error (GRT-0116)
 global_route -end_incremental -allow_congestion
 set changed [load_parasitics $base]
-report_interfaces "after repair, global-route estimates on the changed nets"
+report_interfaces "after repair, placement estimates on the changed nets"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # What changed, against the limits of the change order. The route and the

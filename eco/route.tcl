@@ -35,7 +35,53 @@ puts "eco: wires of $cleared changed nets removed"
 # The router's first pass walks every gcell of the strip however few nets
 # changed: about an hour on four threads
 set route_start [clock seconds]
-detailed_route -output_drc $reports/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A pin without an access point (DRT-1231) can stop the router on a net
+# that the edits did not touch. That net loses its wires too, and the route
+# runs again; after four such stops every signal wire goes and the whole
+# strip is routed again on its guides.
+proc route_eco {reports} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        if {![catch {detailed_route -output_drc $reports/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+            return
+        }
+        puts "eco: detailed route attempt $attempt stopped: $message"
+        if {$attempt == 4} {
+            set cleared 0
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+            puts "eco: wires of all $cleared signal nets removed"
+            continue
+        }
+        set log [open $::env(LOG_DIR)/6_0_eco_route.log]
+        set text [read $log]
+        close $log
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {[llength $pins] == 0} {
+            error "eco: detailed route stopped without a pin to free: $message"
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for $pin"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    puts "eco: wires of [$net getName] removed (at $pin)"
+                }
+            }
+        }
+    }
+    error "eco: detailed route failed five times"
+}
+route_eco $reports
 puts "eco: detailed route: [expr {[clock seconds] - $route_start}] s"
 check_antennas -report_file $reports/6_0_eco_antennas.log
 
