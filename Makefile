@@ -8,6 +8,7 @@ include flow/lane.mk
 include flow/top.mk
 include checks/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 .PHONY: test cases model-test function mutants early signoff
 

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Dunnage-PME is delivered as one hard block, ``pme_top``, a strip of about
-1,100 x 147 um that holds eight hardened ``pme_lane`` instances.  It sits
+Dunnage-PME is delivered as one hard block, ``pme_top``, a strip of
+1,100.1 x 151.7 um that holds eight hardened ``pme_lane`` instances.  It sits
 between the packet buffer to the north and the rule post-processor to the
 south.  Its ports and registers are specified in the interface document, and
 its floorplan, clocks and timing targets in the specification.
@@ -10,39 +10,210 @@ its floorplan, clocks and timing targets in the specification.
 Hand-off views
 --------------
 
-The Makefile builds all of these views from a clean checkout, for the base
-revision and for the ECO revision.
+Both revisions are handed over with the same set of views, and the lane's
+views come with them.  ``make handoff`` writes them from the routed
+databases into ``build/handoff``: ``base`` from the top after its closure
+stage (ORFS variant ``closed``), ``eco`` from the change order's database
+(variant ``eco``), and ``lane`` from the lane views that both tops were
+built with.  ``make handoff-base`` and ``make handoff-eco`` build one
+revision each.  Every step stops with a message when an input is missing,
+and a last step checks that every segment, event and APB pin of each timing
+model has an arc, apart from the three APB inputs that the block ignores.  Nothing under ``build`` is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 16 26 58
 
    * - view
-     - levels
+     - files
      - notes
+   * - database
+     - ``pme_top.odb``
+     - The routed OpenROAD database of the revision.
    * - GDS
-     - lane, top
+     - ``pme_top.gds``, ``pme_lane.gds``
      - The top's GDS contains the lanes.
    * - LEF abstract
-     - lane, top
-     - Pins, blockages and supply pins, the top's on M9.
+     - ``pme_top.lef``, ``pme_lane.lef``
+     - Pins, obstructions over every occupied layer, and the supply pins
+       (Power, below).
    * - Liberty
-     - lane, top
-     - SS (0.63 V, 100 C) and FF.  Arcs through the SRAMs rest on their
-       typical-only views with a 10% derate, so they are estimates.
+     - ``pme_top_slow.lib``, ``_typ``, ``_fast``, the same for the lane
+     - SS, TT and FF in the functional mode (Timing models, below).
    * - netlist
-     - lane, top
+     - ``pme_top.v``, ``pme_lane.v``
      - Verilog after scan insertion and routing.
    * - SPEF
-     - lane, top
-     - Extracted from the final layout, one file for each corner.
+     - ``pme_top.spef``, ``pme_lane.spef``
+     - One file serves every corner, since the kit has one set of
+       extraction rules.  The base's is sign-off's own extraction of that
+       database, and the ECO's is extracted from its database with the same
+       rules.
    * - SDC
-     - top
-     - One file for each mode, ``func`` and ``shift``.
-   * - pin order
-     - lane
-     - Edge, layer and order of the lane's pins, which the top's bands are
-       routed against.  A lane that is hardened again must keep it.
+     - ``pme_top.func.sdc``, ``pme_top.shift.sdc``
+     - Written by OpenSTA from the project's SDC on the routed database, so
+       every port budget names its reference register and the files need
+       nothing else.  The functional file holds ``scan_en`` at 0.  The
+       lane's two SDC files are the project's own and source the sign-off
+       command's ``sdc.tcl``.
+   * - pin list
+     - ``pme_top.pins``, ``pme_lane.pins``
+     - Port, edge, layer and position along the edge.
+
+Pins
+~~~~
+
+The top's pins in the base revision, from its pin list (run handoff-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - position along the edge
+   * - north
+     - segment stream, ``seg_ready``, ``clk``, ``rst_n``
+     - 168
+     - M5
+     - x = 490.1 to 610.0 um
+   * - east
+     - events, ``evt_ready``
+     - 46
+     - M4
+     - y = 3.9 to 12.8 um
+   * - west
+     - APB, ``pclk``, ``presetn``
+     - 83
+     - M4
+     - y = 24.0 to 150.9 um
+   * - south
+     - scan
+     - 38
+     - M5
+     - x = 60.0 to 991.8 um, none in the central 300 um
+
+In the ECO revision the 46 event pins stand on the south edge inside the
+central 300 um, and every other pin is where the base has it.  Its own pin
+list comes with its views.
+
+The lane's pin order has 176 pins on its north edge and 81 on its south
+edge, all on M5.  The top's bands are routed against it, so a lane that is
+hardened again must keep it.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is an external delay counted from the clock's arrival at one
+register inside the block, the one nearest the mean arrival of its clock,
+and not from the clock pin.  The written SDC names it with
+``-reference_pin``.  In the base these are
+``u_registers.node_word[3][19]`` for ``clk`` and ``u_apb.prdata[17]`` for
+``pclk``.  The chip's skew between its own registers and that point
+therefore comes out of the budget.  Every minimum external delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - kind
+     - clock
+     - base
+     - ECO
+   * - ``seg_*``
+     - input
+     - ``clk``
+     - 400 ps
+     - 500 ps
+   * - ``seg_ready``
+     - output
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``evt_*`` but ``evt_ready``
+     - output
+     - ``clk``
+     - 400 ps
+     - 500 ps
+   * - ``evt_ready``
+     - input
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``apb_*``
+     - input and output
+     - ``pclk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_out``, the top's APB chain
+     - output
+     - ``pclk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_out``, the other chains
+     - output
+     - ``clk``
+     - 450 ps
+     - 450 ps
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs carry 2 fF.
+``rst_n``, ``presetn``, ``scan_en``, ``scan_mode`` and ``scan_in`` have no
+clocked budget, and their wires are held to one core period.
+
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty models describe the functional mode at each corner, written
+from the same parasitics that sign-off reads.  Each corner is written in an
+OpenROAD session of its own, because with several corners loaded the fast
+model got the slow corner's delays.  Some of the base's arcs (run
+handoff-1), at 1.44 fF and the smallest slews, for the worst pin of each
+group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+   * - ``clk`` to ``evt_valid``
+     - 837.9 ps
+     - 492.7 ps
+   * - ``clk`` to ``seg_ready``
+     - 793.2 ps
+     - 458.9 ps
+   * - ``seg_*`` setup, hold
+     - -383.4, 468.8 ps
+     - -255.3, 302.5 ps
+   * - ``pclk`` to ``apb_pready``
+     - 386.4 ps
+     - 207.6 ps
+
+Note the following when these models are used:
+
+* The project's SDC drives ``clk`` and ``pclk`` with the same
+  ``BUFx4_ASAP7_75t_R`` as every input, and the models count that driver
+  into every clock arc.  It moves the arcs by at most 9.1 ps at SS and
+  4.0 ps at FF (clock-to-output and hold values larger, setup values
+  smaller).  The SDC was left as it is because the base is frozen for the
+  change order.
+* The clock-tree arcs of ``clk`` (431.5 to 515.2 ps at SS) are narrower
+  than the spread of the registers' clock arrival (444.8 to 643.3 ps at SS
+  without derates).  Time the ports by their own arcs, which carry each
+  port register's latency.
+* ``apb_penable`` and ``apb_paddr[1:0]`` have no arc, because the APB block
+  ignores them.  ``scan_en`` has none either, since the functional mode
+  holds it at 0.  ``rst_n``, ``presetn``, ``scan_mode`` and ``scan_in``
+  have setup arcs only, from their one-period wire bound.  Shift timing
+  comes from the netlist, the SPEF and the shift SDC.
+* Every lane port but ``clk`` and ``lane_id`` meets a register beside its
+  pin, and ``lane_id`` is tied to the lane's index in the top, so no arc of
+  the lane's or the top's model passes through an SRAM.  The SRAMs' typical-only
+  views enter the models only as loads on the lanes' clock trees.
+
+Figures that rest on the SRAMs' typical-only views are estimates: the
+lane's own slack, its power and every drop figure under Power.
 
 Clocks and resets
 -----------------
@@ -66,8 +237,8 @@ Clocks and resets
      - active low, asynchronous
      - west edge
 
-The clock trees are inside the block, and the Liberty gives their insertion
-delay.  Either reset may be asserted at any time without a clock and must be
+The clock trees are inside the block, and the Liberty's port arcs include
+the insertion delay of each port register.  Either reset may be asserted at any time without a clock and must be
 free of glitches.  Each is released through a synchroniser inside the block,
 and each may be used alone, with the effects given in the interface
 document, Resets.  After ``rst_n`` is released ``seg_ready`` stays low for
@@ -147,14 +318,39 @@ Chain lengths come with the netlist from scan insertion.
 Power
 -----
 
-The block is fed on its M9 straps.  Sign-off models the supply as a bump
-array over the block's M9, and the processor's bumps must land on those
-straps.  The static drop inside the block stays within 3% of the supply
-counted from the bumps, 0.8% in a lane and 2.2% in the top, and the
-processor's grid and package come on top of that.  The SRAMs are assumed
-to draw 4 mW for each of the 32 256x128 macros and 1.5 mW for each of
-the 24 others, 164 mW in all.  Logic power is measured on the sustained
-workload at sign-off, and runs/ records it.
+The block is fed on its M9 straps, which are its supply pins in the LEF:
+51 ``VDD`` and 51 ``VSS`` straps, 1.6 um wide and the full height of the
+block, the two rails alternating every 10.8 um.  The lane's supply pins are
+its M6 straps, which the top's M7 reaches.  Sign-off models the supply as a
+bump array over the block's M9, and the processor's bumps must land on
+those straps.
+
+The static drop is at most 3% of the supply, counted from the bumps.  The
+drops of the two levels add, so the limit is shared as 0.8% in a lane and
+2.2% in the top.  The processor's grid and package come on top of that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - lane
+     - 0.8%
+     - 0.88% on VDD, 0.53% on VSS at 43.6 mW, over its share at one row
+       fragment (``checks/lane_ir.tcl``)
+     - lane-signoff-4
+   * - top
+     - 2.2%
+     - 1.65% (11.6 mV), 9.48 mW of the top's own cells, ``closed``
+       variant
+     - top-signoff-4
+
+The top's drop has not been measured on the ECO revision.  A 256x128 SRAM is taken at 4 mW and a register file at about
+5.5 mW from its view, 32.5 mW for a lane's seven SRAMs and 260 mW for the
+eight lanes.  Logic power is measured on the sustained workload at
+sign-off, and runs/ records it.
 
 Change order revision
 ---------------------
@@ -162,8 +358,7 @@ Change order revision
 The ECO revision moves the event pins (``evt_valid``, ``evt_ready``,
 ``evt_flow``, ``evt_offset``, ``evt_node``, 46 pins) from the east edge to
 the centre of the south edge, inside the central 300 um, which the scan pins
-leave free.  Its budgets are 500 ps for the segment inputs and the event
-outputs, and the other ports and budgets are those of the base.  The lanes
+leave free.  Its budgets are given under Port budgets.  The lanes
 and the clock tree are the same in both revisions.  Both are delivered because
 the post-processor's revised floorplan still awaits approval, so the
 processor integrates the revision that matches the floorplan it uses.
