@@ -406,3 +406,66 @@ cause and the fix.
      - not run
      - not run
      - 13,616 cells at synthesis (base 14,413)
+   * - ``top-closure-1``
+     - top, variant closed (trunk with the closure stage), lane views from sign-off's parasitics
+     - closure stage on the routed database, incremental detailed route
+     - +46.6 (own extraction)
+     - 0
+     - +7.7 at FF (functional)
+     - not run
+     - 0 router violations
+     - 162 buffers, 198 resized, 28 delay cells; 749 nets routed again
+   * - ``top-signoff-3``
+     - top, variant closed
+     - whole sign-off run
+     - +46.6
+     - 0
+     - +7.8 functional, -13.5 shift at FF (2 endpoints)
+     - 0
+     - 22,475 M4.W.3 markers (SRAM tap landings, listed as the command's)
+     - 17,806 placed cells, 9.44 mW, IR 1.58%
+   * - ``top-eco-2``
+     - top, change order on the closed variant
+     - ECO edits, global route, detailed route
+     - -861.2 (events_empty)
+     - not read
+     - -2.2 at FF
+     - not run
+     - 462 router violations left
+     - 475 added, 861 removed (2.67% of 17,806)
+   * - ``handoff-1``
+     - top, closed variant, and lane
+     - hand-off views
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - every seg/evt/apb pin with an arc but the three unread APB inputs
+   * - ``lane-grid-3``
+     - lane, core M5 straps three tracks west
+     - detailed route, sign-off's timing checks
+     - -33.6 (evt_ready input)
+     - 88 endpoints
+     - +5.0
+     - not read
+     - not run
+     - IR stand-in at placement 0.24% VDD, 0.26% VSS (0.38% and 0.22% on lane-route-3's placement); 26 slew pins at SS
+   * - ``top-closure-2``
+     - top, variant closed, shift-mode session and 35% slew margin in the stage
+     - closure stage, incremental detailed route, sign-off's timing checks
+     - +24.5
+     - 0
+     - +7.7 at FF, both modes
+     - not run
+     - 0 router violations
+     - 496 buffers, 282 resized, 32 + 48 delay cells; 18,200 placed cells
+   * - ``top-signoff-4``
+     - top, variant closed after the second closure run
+     - whole sign-off run, SIGNOFF OPEN
+     - +24.5
+     - 0
+     - +7.7 at FF, both modes
+     - 0
+     - 22,309 M4.W.3 markers (listed as the command's)
+     - 18,192 placed cells, 9.48 mW, IR 1.65%

@@ -2,7 +2,7 @@ Lane, whole sign-off run on the rebuilt lane (lane-signoff-4)
 ============================================================
 
 ``signoff run signoff/pme_lane.toml -j 7 --record --out build/lane/signoff``
-on the base database of run lane-route-3, from a checkout of commit f7406c0
+on the base database of run lane-route-3, from a checkout with the content of commit fd6c332
 (lane RTL unchanged since 5d58ae4; the bench before the open-segment and
 lane-reset tests of runs/mutants-1.rst).  CPUs 0 to 7.
 
