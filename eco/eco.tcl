@@ -53,6 +53,14 @@ foreach endpoint $endpoints {
     puts "eco: endpoint $endpoint"
 }
 
+# Gates of the rebuilt cones that the base already has, found by simulation
+# (TOP_ECO_REUSE=0 copies every cone whole, as the stage first did)
+if {![info exists ::env(TOP_ECO_REUSE)] || $::env(TOP_ECO_REUSE)} {
+    set ::reuse [reuse_map $netlist $change]
+} else {
+    set ::reuse {}
+}
+
 # Every edit below runs with the incremental global route open
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source flow/top/fastroute.tcl
@@ -62,7 +70,11 @@ global_route -start_incremental
 set pin_layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
 set track [$block findTrackGrid $pin_layer]
 lassign [$track getGridPatternX 0] track_origin track_count track_step
-set pin_pitch [expr {4 * $track_step}]
+# Sixteen tracks (0.768 um) between pins, 34.6 um for the 46: at four
+# tracks (8.8 um in all) the routed ECO left 462 router violations at
+# x = 520 to 560 um, y = 2 to 6 um, where every event net and the new
+# stage's cells met under the pins (run top-eco-2)
+set pin_pitch [expr {16 * $track_step}]
 set event_pins [list evt_valid evt_ready]
 foreach {bus width} {evt_flow 12 evt_offset 22 evt_node 10} {
     for {set bit 0} {$bit < $width} {incr bit} {
