@@ -56,7 +56,7 @@ foreach endpoint $endpoints {
 # Gates of the rebuilt cones that the base already has, found by simulation
 # (TOP_ECO_REUSE=0 copies every cone whole, as the stage first did)
 if {![info exists ::env(TOP_ECO_REUSE)] || $::env(TOP_ECO_REUSE)} {
-    set ::reuse [reuse_map $netlist $change]
+    set ::reuse [reuse_map $netlist change]
 } else {
     set ::reuse {}
 }
@@ -186,8 +186,11 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
-# repair_design is left out: on this database it put 528 buffers on 53
-# nets and took setup on the new stage to -1.25 ns.
+# repair_design runs on the changed nets alone (every other net is held)
+# when TOP_ECO_REPAIR_DESIGN is 1: with the cones copied whole it had put
+# 528 buffers on 53 nets and taken setup on the new stage to -1.25 ns, but
+# a new register's output that now drives the base's buffer tree at the
+# east end is a long unbuffered net that only it repairs.
 # Buffer removal is left out too: on the spliced scan link it stopped in
 # the incremental router (GRT-0013) or crashed. Setup is repaired in the
 # functional mode as sign-off reads it. repair_timing -hold added nothing
@@ -195,7 +198,13 @@ foreach net [$block getNets] {
 # delay cells as in the lane's ECO, with scan_en free.
 global_route -start_incremental
 read_mode [dict get $modes func]
-repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -max_buffer_percent 1
+if {[info exists ::env(TOP_ECO_REPAIR_DESIGN)] && $::env(TOP_ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin 20 -cap_margin 10
+}
+# Pin swaps and gate clones reconnect inputs, which a held net refuses
+# (ODB-0372 on a base gate beside a reused net)
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+    -max_buffer_percent 1
 read_mode $repair_mode
 set new_cells {}
 foreach name $new_insts {
