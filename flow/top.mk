@@ -19,7 +19,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT)
 TOP_LANE_VIEWS ?= build/lane/views
 
 .PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-cts top-route top-final top-early top-clean \
-	top-routed-image top-seed top-clock top-clock-report
+	top-routed-image top-seed top-clock top-clock-report top-clock-groups
 
 # The netlist alone: without the lane's views the lane stays a black box, and the
 # database that needs its abstract is made by the floorplan.
@@ -73,6 +73,16 @@ top-clock-report:
 	  done; \
 	done
 	grep -h "^clock report" $(TOP_WORK)/logs/asap7/pme_top/$(TOP_VARIANT)/clock_*.log
+
+# Mean clock arrivals of the trunk's groups on a stage's database, with its
+# estimates and with sign-off's SPEF of it (TOP_GROUPS_SPEF_DIR, for a routed
+# database: the parasitics folder of a sign-off run on it)
+TOP_GROUPS_STAGE ?= 6_final
+TOP_GROUPS_SPEF_DIR ?=
+top-clock-groups:
+	$(TOP_ORFS) TOP_GROUPS_ODB=$(CURDIR)/$(TOP_RESULTS)/$(TOP_GROUPS_STAGE).odb TOP_GROUPS_SPEF_DIR=$(TOP_GROUPS_SPEF_DIR) \
+		run RUN_SCRIPT=$(CURDIR)/flow/top/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups_$(TOP_GROUPS_STAGE)
+	grep -h "^clock groups" $(TOP_WORK)/logs/asap7/pme_top/$(TOP_VARIANT)/clock_groups_$(TOP_GROUPS_STAGE).log
 
 # Routed pictures from the final report's own images, scaled to a page's width
 top-routed-image:
