@@ -164,11 +164,22 @@ TOP_CLOSE_ORFS = taskset -c $(TOP_CLOSE_CPUS) \
 	TOP_CLOSE_DELAY_CELL=BUFx2_ASAP7_75t_L TOP_CLOSE_DELAY_PS=8 \
 	TOP_CLOSE_SHIFT_MISSES=$(abspath $(TOP_CLOSE_RESULTS))/closure_shift_misses.txt
 
-.PHONY: top-closure-signoff top-closure
+.PHONY: top-closure-signoff top-closure top-closure-resume
 
 # Sign-off's parasitics of the base, which the closure stage reads
 top-closure-signoff:
 	signoff run signoff/pme_top.toml -D variant=$(TOP_CLOSE_BASE) --only parasitics --out $(TOP_CLOSE_SIGNOFF)
+
+# The stage again from its own database before the detailed route, with the
+# router's passes capped (TOP_CLOSE_DRT_END_ITER)
+TOP_CLOSE_DRT_END_ITER ?= 64
+top-closure-resume:
+	@test -s $(TOP_CLOSE_RESULTS)/6_0_closure_grt.odb || { echo "top-closure-resume: run make top-closure first" >&2; exit 1; }
+	rm -f $(TOP_CLOSE_RESULTS)/6_0_closure.odb $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_final.*
+	$(TOP_CLOSE_ORFS) TOP_CLOSE_RESUME=1 TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
+		RUN_SCRIPT=flow/top/closure.tcl RUN_LOG_NAME_STEM=6_0_closure_resume run
+	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
+	$(TOP_CLOSE_ORFS) do-6_report do-gds
 
 top-closure:
 	@test -s $(TOP_CLOSE_ODB) || { echo "top-closure: no routed base at $(TOP_CLOSE_ODB)" >&2; exit 1; }

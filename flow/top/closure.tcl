@@ -39,7 +39,14 @@ foreach lib_file $::env(SLOW_LIB_FILES) {
 foreach lib_file $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib_file
 }
-read_db $::env(TOP_CLOSE_ODB)
+# TOP_CLOSE_RESUME=1 starts again from the stage's own database before the
+# detailed route (6_0_closure_grt.odb), with its repair done
+set resume [expr {[info exists ::env(TOP_CLOSE_RESUME)] && $::env(TOP_CLOSE_RESUME)}]
+if {$resume} {
+    read_db $results/6_0_closure_grt.odb
+} else {
+    read_db $::env(TOP_CLOSE_ODB)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -82,6 +89,7 @@ proc report_state {title} {
     puts "closure:   slew and capacitance items over the limit: [slew_violators]"
 }
 
+if {!$resume} {
 foreach {corner file_name} {slow SS.spef fast FF.spef} {
     read_spef -corner $corner $signoff/parasitics/$file_name
 }
@@ -195,9 +203,14 @@ foreach name [dict keys $changed] {
 }
 puts "closure: [dict size $changed] nets changed, wires of $cleared removed"
 write_db $results/6_0_closure_grt.odb
+}
 
+# The router's last passes on stubborn tiles took 17 minutes each on the
+# rebuilt top with 2 violations left (run top-closure-3): TOP_CLOSE_DRT_END_ITER
+# caps them
+set end_iter [expr {[info exists ::env(TOP_CLOSE_DRT_END_ITER)] ? $::env(TOP_CLOSE_DRT_END_ITER) : 64}]
 set route_start [clock seconds]
-if {[catch {detailed_route -output_drc $reports/6_0_closure_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $reports/6_0_closure_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} {
     # A pin without access (DRT-1231) on an untouched net: every signal
     # wire is taken off and the block routed again on its guides
     puts "closure: the incremental route stopped ($message), routing every net again"
@@ -206,7 +219,7 @@ if {[catch {detailed_route -output_drc $reports/6_0_closure_drc.rpt -droute_end_
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route -output_drc $reports/6_0_closure_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/6_0_closure_drc.rpt -droute_end_iter $end_iter -verbose 1
 }
 puts "closure: detailed route: [expr {[clock seconds] - $route_start}] s"
 check_antennas -report_file $reports/6_0_closure_antennas.log
