@@ -469,3 +469,39 @@ cause and the fix.
      - 0
      - 22,309 M4.W.3 markers (listed as the command's)
      - 18,192 placed cells, 9.48 mW, IR 1.65%
+   * - ``lane-route-4``
+     - lane, rebuilt from synthesis in a clean work area (commit b1d38b6)
+     - detailed route, fill, GDS, views
+     - +3.30 (flow's final report)
+     - 0
+     - as lane-route-3
+     - 0 on every layer
+     - 0 router violations
+     - identical to lane-route-3 at every recorded figure; detailed route 61 min on eight threads
+   * - ``lane-signoff-5``
+     - lane, lane-route-4's base database
+     - whole sign-off run, SIGNOFF OPEN
+     - +3.3
+     - 0
+     - +7.9 at FF
+     - 0
+     - drc pass
+     - 26 checks pass; power, ir open (tool); IR stand-in 0.88%; runs/signoff.csv rows unchanged
+   * - ``top-route-5``
+     - top, rebuilt from synthesis on the lane's clock-tree views (same abstract as the routed lane's)
+     - detailed route, sign-off's timing checks
+     - +19.6
+     - 0
+     - -43.8 at SS, -33.7 at FF (325 endpoints)
+     - 0
+     - 0 router violations
+     - 53 slew pins at SS; lanes' registers balanced at 224.4 ps of insertion; extracted east-west clock tilt of 30 to 40 ps
+   * - ``top-eco-3``
+     - top, reworked ECO stage tried on top-route-5's trunk variant
+     - ECO edits and global route
+     - -70.9 (events_empty), event outputs +75.6
+     - not read
+     - +12.8 at FF on evt_ready
+     - not read
+     - not run
+     - 322 added, 6 resized, 800 removed (1.82% of 17,980)

@@ -1,0 +1,35 @@
+Lane, whole sign-off run on the lane rebuilt from a clean work area (lane-signoff-5)
+===================================================================================
+
+``signoff run signoff/pme_lane.toml --record -j 7 --out build/lane/signoff``
+on the base database of run lane-route-4, at commit b1d38b6 (the lane bench
+with the open-segment and lane-reset tests), signoff 1.6d, CPUs 0 to 7.  The
+run took 67 minutes.  Verdict::
+
+    PASS  lock, design, placement, grid, size, structure, lvs, equiv, crossings,
+          bench, routing, electrical, parasitics, corners, slack, coverage,
+          exceptions, constrained, clocks, sdc, macros, rtl, drc, gatesim,
+          mutants, goals
+    OPEN  power        0 of 1 items passed, 4001 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero [open: tool: ...]
+    OPEN  ir           0 of 1 items passed, 4001 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.003301 hold_slack_ns=0.007872 timed_endpoints=24316 ...
+    SIGNOFF OPEN pme_lane (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that can run passes (26, where lane-signoff-4 read 25 and
+failed electrical and record on stale pending rows, since removed).  The
+rows that ``--record`` wrote into runs/signoff.csv are the same as
+lane-signoff-4's, so the file is unchanged: setup +3.3 ps at SS, hold
++7.9 ps at FF, 24,316 timed endpoints, 26,927 cells at synthesis.  Mutants:
+29 of 30 and 16 of 20 in control, as in runs/mutants-1.rst; coverage 100% of
+lines and branches.
+
+The power and ir checks were tried again, as their pending rows are the
+command's fault: signoff 1.6d still stops on the register files'
+``macro_mw`` of 0.0.  The project's stand-in, ``make check-lane-ir`` on this
+run's instance table, reads as before::
+
+    IR VSS worst drop 3.73 mV, 0.53%
+    IR FAIL: worst drop 0.88% over 0.80%

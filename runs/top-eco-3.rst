@@ -1,0 +1,94 @@
+Change order, reworked stage, trial on the rebuilt trunk top (top-eco-3)
+========================================================================
+
+The closed variant of the rebuilt top (runs/top-route-5.rst) did not exist
+yet, so the reworked stage was tried on its routed trunk variant, with the
+parasitics of sign-off's run on it (``build/top/signoff-base``), up to its
+global route: ``eco/netlist.tcl`` and ``eco/eco.tcl`` run as ``make
+top-eco`` runs them, as ORFS variant ``eco-trial``, four threads on CPUs 0
+to 3.  A trial on a base that is not the closed one, and no detailed route:
+its figures judge the stage, not the change order.
+
+Changes to the stage, each from the misses of run top-eco-2:
+
+- **Reuse of the base's gates.**  Both netlists are simulated on the same
+  2,048 random patterns of registers, lanes and ports (a quarter at even
+  odds, the rest biased so that wide AND and OR terms switch).  A net of a
+  rebuilt cone whose patterns equal a database net's is taken from the
+  database.  A kept register whose cone differs from the base's only in one
+  new register for one removed one keeps the base's cone when the two agree
+  with the removed register's state taken as the new one's; the removed
+  register's loads then pass to the new one.  Matching by simulation is no
+  proof: the ECO's equivalence is for sign-off's equiv check to judge.
+- Event pins 16 tracks (0.768 um) apart, 34.6 um for the 46, since at 4
+  tracks the router left 462 violations under them.
+- A clock leaf ends with at most 20 registers and takes at most 8 new ones
+  (review finding R17).
+- Buffers that fed only a removed flop's scan input are swept with it; cells
+  that drive an output port stand at its pin; repair_design runs on the
+  changed nets (every other net held); repair_timing skips pin swaps and
+  gate clones, which a held net refuses (ODB-0372).
+
+From the stage's log::
+
+    eco: base: 17980 placed cells, limit for added or moved cells 539
+    eco: netlist: 45 new registers, 95 removed, 138 endpoints to rebuild
+    eco: reuse: u_event_east.head_valid$_SDFF_PN0_/QN hands its loads to u_event_south.valid$_SDFFE_PN0P_/QN, and 1 endpoints keep the base's cone: events_empty$_SDFF_PN0_/D
+    eco: reuse: 57 nets of the rebuilt cones taken from the database by simulation (18346 database nets, 640 netlist nets simulated)
+    eco: event pins: 46 on M5 from 532.764 um, 0.768 um apart
+    eco: 294 cells copied from the netlist, 45 of them registers
+    eco: 705 cells swept
+    eco: clock leaf clock_leaf_140_net: 6 new registers, 20 sinks now, 743.2 ps at SS
+      (nine leaves in all, none over 20 sinks)
+    eco: scan: 45 flops join the chain of scan_in[16] (clk) after 540.9, 5.8 um; 3467 flops now
+    eco: cells: 322 added, 0 moved, 6 resized, 800 removed
+    eco: clock tree: 10 cells removed, 0 moved or resized, 0 added
+    eco: lanes moved: 0
+    eco: added or moved: 328 of 17980 placed cells (1.82%), limit 539
+
+Slack by interface (functional mode, ps; the base with sign-off's SPEF, the
+ECO with global-route estimates on its changed nets and sign-off's SPEF on
+the rest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - base (routed trunk)
+     - after the edits
+     - after the stage's repair
+   * - event outputs, setup SS
+     - +195.8
+     - -940.2
+     - +75.6
+   * - evt_ready, setup SS / hold FF
+     - +97.2 / +3.8
+     - -266.5 / +30.7
+     - -28.5 / +12.8
+   * - segment inputs, setup SS / hold FF
+     - +139.2 / +20.6
+     - +104.7 / +26.4
+     - +104.7 / +26.4
+   * - whole top, setup SS
+     - +19.6
+     - -940.2 (evt_valid)
+     - -70.9 (events_empty)
+
+Five trials on this base led to the list above, each changing what the
+one before showed.  Without reuse the stage copies 466 cells (a count on
+the placed database); with reuse of nets alone it copied 296, but
+``events_empty``'s new last gate still stood between two far ends (-972 ps
+after the edits) and repair stopped on ODB-0372.  With the removed valid
+flag's loads handed over, ``evt_valid`` took the east stage's inverted flag
+out to the east end and back (-1,044 ps).  With nets behind that flag kept
+out of reuse, the removed flops' 14 scan-input hold buffers stayed in the
+chain's new last link to ``scan_out[16]`` (-224 ps) and ``evt_valid``'s
+gate stood halfway to the north band (-198 ps).  With both fixed the stage
+read -139.2 ps after its repair, and with repair_design on the changed nets
+the run above.  Two misses remain
+at global route: ``events_empty`` (-70.9 ps), whose kept AND tree now
+starts from the new stage's valid flag at the south centre and still runs
+through the east stage's old buffer tree at the east end, and
+``evt_ready`` into the new stage's valid flag (-28.5 ps, behind the delay
+cell that its hold takes).  Not done: the stage on the closed top, its
+detailed route, the ECO's sign-off run, project checks and hand-off views.
