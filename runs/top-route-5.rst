@@ -96,3 +96,14 @@ which reuses the tree stage's ``flow/top/clock_balance.tcl``):
 ``TOP_GROUPS_STAGE=4_cts`` for the first column, and on the routed
 database with ``TOP_GROUPS_SPEF_DIR=build/top/signoff-base/parasitics`` for
 the other two.
+
+Sign-off's macros check on the routed trunk (``signoff run
+signoff/pme_top.toml -D variant=trunk --only macros -j 4``, out folder
+``build/top/signoff-macros-trunk``) passes every item but the pending row
+for the lane's abstract, which nothing fails any more::
+
+    FAIL  macros       7 of 8 items passed, 142 s
+            fail pending/lef/pme_lane: nothing fails under the pending row pme_top:macros:lef/pme_lane: remove the row
+
+The row is removed: the top built on the current abstract carries the lane
+master that the lane writes.
