@@ -28,6 +28,9 @@ Changes to the stage, each from the misses of run top-eco-2:
   that drive an output port stand at its pin; repair_design runs on the
   changed nets (every other net held); repair_timing skips pin swaps and
   gate clones, which a held net refuses (ODB-0372).
+- The loads handed from a removed register to a new one are taken through
+  the removed register's own buffers, which stand where it stood; the
+  buffers are swept.
 
 From the stage's log::
 
@@ -90,5 +93,11 @@ at global route: ``events_empty`` (-70.9 ps), whose kept AND tree now
 starts from the new stage's valid flag at the south centre and still runs
 through the east stage's old buffer tree at the east end, and
 ``evt_ready`` into the new stage's valid flag (-28.5 ps, behind the delay
-cell that its hold takes).  Not done: the stage on the closed top, its
+cell that its hold takes).  A sixth trial took the handed-over loads
+through the removed flag's buffers: ``events_empty`` then passes, 313 cells
+are added or resized (1.74%), the event outputs read +52.7 ps, and the
+worst path is ``evt_ready`` into ``u_merge_root_out.spare_valid`` (-86.2 ps),
+behind five hold delay cells that the stage puts on the ``evt_ready`` net
+for all of its loads.  Delay cells on the failing loads alone, rather than
+on the port's net, are the next step there.  Not done: the stage on the closed top, its
 detailed route, the ECO's sign-off run, project checks and hand-off views.
