@@ -98,6 +98,11 @@ through the removed flag's buffers: ``events_empty`` then passes, 313 cells
 are added or resized (1.74%), the event outputs read +52.7 ps, and the
 worst path is ``evt_ready`` into ``u_merge_root_out.spare_valid`` (-86.2 ps),
 behind five hold delay cells that the stage puts on the ``evt_ready`` net
-for all of its loads.  Delay cells on the failing loads alone, rather than
-on the port's net, are the next step there.  Not done: the stage on the closed top, its
+for all of its loads.  A seventh trial put those delay cells on the failing loads
+alone (``TOP_ECO_PORT_HOLD_ON_LOADS=1``): ``evt_ready`` then reads
++23.5 ps, but its fan-out took 266 delay cells, the change grew to 570
+cells (3.17%, over the 539 allowed) and the stage stopped at its limit
+check, with ``events_empty`` at -59.7 ps.  The option stays off; a mix of
+cells on the port's net up to what setup allows and on the loads after it
+is not written.  Not done: the stage on the closed top, its
 detailed route, the ECO's sign-off run, project checks and hand-off views.
