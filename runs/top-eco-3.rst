@@ -106,3 +106,40 @@ check, with ``events_empty`` at -59.7 ps.  The option stays off; a mix of
 cells on the port's net up to what setup allows and on the loads after it
 is not written.  Not done: the stage on the closed top, its
 detailed route, the ECO's sign-off run, project checks and hand-off views.
+
+On the closed top
+-----------------
+
+The stage then ran on the closed variant of the rebuilt top
+(runs/top-route-5.rst, top-closure-3) with the parasitics of sign-off's
+checks on it (``build/top/signoff-timing-5``), as ORFS variant ``eco``,
+four threads on CPUs 7 to 10, with the flow of commit 3882f24 (hand-over
+through the removed flag's buffers, port hold cells on the port's net)::
+
+    eco: base: 20623 placed cells, limit for added or moved cells 618
+    eco: reuse: u_event_east.head_valid$_SDFF_PN0_/QN hands its loads to u_event_south.valid$_SDFFE_PN0P_/QN, and 1 endpoints keep the base's cone: events_empty$_SDFF_PN0_/D
+    eco: 1 removed register outputs handed to new registers, 5 loads moved
+    eco: 294 cells copied from the netlist, 45 of them registers
+    eco: 766 cells swept
+    eco: clock leaf clock_leaf_140_net: 6 new registers, 20 sinks now, 742.3 ps at SS
+      (nine leaves, none over 20 sinks)
+    eco:   func  whole top            setup SS     23.0  hold SS     23.8  hold FF      6.1   (before)
+    eco:   func  whole top            setup SS   -174.1  hold SS    -38.5  hold FF    -53.4   (after the edits)
+    eco: hold: 9 delay cells
+    eco:   func  event outputs        setup SS     51.6  hold SS     99.8  hold FF     56.6
+    eco:   func  event ready          setup SS    -87.7  hold SS     75.4  hold FF     17.4
+    eco:   func  into the event stage setup SS     51.0  hold SS     25.1  hold FF      9.6
+    eco:   func  whole top            setup SS    -87.7  hold SS    -38.5  hold FF    -53.4   (after repair)
+    eco: cells: 311 added, 0 moved, 4 resized, 861 removed
+    eco: added or moved: 315 of 20623 placed cells (1.53%), limit 618
+
+The change stays inside its limits (1.53% of cells, no lane moved, no clock
+cell added, moved or resized).  At global route the worst setup is
+``evt_ready`` into ``u_merge_root_out.spare_valid`` (-87.7 ps), as on the
+trunk, and a hold miss of -53.4 ps at FF appears on
+``g_readback[0].u_readback.data[2]``, a path that the change does not touch
+and that passed on the base (+6.1 ps); it is read with placement
+estimates on the nets whose loads moved, and its cause was not traced.
+``runs/top_eco_south.png`` is the south centre of this database before
+its detailed route (``make top-eco-placed-image``), new cells outlined in
+red.

@@ -107,3 +107,93 @@ for the lane's abstract, which nothing fails any more::
 
 The row is removed: the top built on the current abstract carries the lane
 master that the lane writes.
+
+Closure stage (top-closure-3)
+-----------------------------
+
+``make top-closure-signoff`` (sign-off's parasitics of the routed trunk,
+``build/top/signoff-base``, lane views of lane-route-4), then ``make
+top-closure TOP_CLOSE_CPUS=8-14`` (eight threads).  From the stage's log::
+
+    closure: 416 shift-mode loads under 8 ps
+    closure: before, sign-off parasitics
+    closure:   func  setup SS     19.6  hold SS    -47.9  hold FF    -35.0
+    closure:   slew and capacitance items over the limit: 55
+    [INFO RSZ-0034] Found 611 slew violations.
+    [INFO RSZ-0039] Resized 183 instances.
+    [INFO RSZ-0038] Inserted 486 buffers in 428 nets.
+    closure: hold misses left before the route: 0      (966 delay cells)
+    closure: 1191 delay cells for shift-mode hold
+    closure: cells: 2643 added, 183 resized, 0 removed
+    closure: 3810 nets changed, wires of 0 removed
+
+where top-closure-2 added 576 cells: the hold misses of the extracted
+clock tilt above (up to 47.9 ps at SS) take 2,157 delay cells of 8 ps.  The
+detailed route reached 2 violations at its 27th pass, after 67 minutes,
+and its passes on stubborn tiles then took up to 17 minutes each without
+change (the 43rd took 16 min 51 s).  That run was stopped at its 44th
+pass, and the stage was run again from its own database before the route
+with the passes capped at 28 (``make top-closure-resume
+TOP_CLOSE_DRT_END_ITER=28``, eight threads on CPUs 7 to 14; commit
+b6da3cb).  It repeated the first run's passes and ended with the same 2
+violations, two M2 shorts at x = 689.8 um, y = 5.7 and 7.1 um in the south
+band (``_00503_`` with ``close_hold_net_11891``, ``_00561_`` with
+``_05341_``)::
+
+    closure: detailed route: 3593 s
+    closure: after the route, extracted
+    closure:   func  setup SS     23.0  hold SS     23.8  hold FF      6.1
+    closure:   slew and capacitance items over the limit: 0
+
+Sign-off's checks on the closed variant (``signoff run
+signoff/pme_top.toml --only
+corners,parasitics,slack,clocks,electrical,macros,routing,lvs,placement,structure,grid
+-j 7``, out folder ``build/top/signoff-timing-5``)::
+
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  electrical   13 of 13 items passed, 98 s
+    PASS  parasitics   3 of 3 items passed, 98 s
+    PASS  slack        33 of 33 items passed, 99 s
+    PASS  corners      11 of 11 items passed, 100 s
+    PASS  placement    4 of 4 items passed, 107 s
+    PASS  grid         7 of 7 items passed, 165 s
+    PASS  clocks       16 of 16 items passed, 237 s
+    PASS  macros       7 of 7 items passed, 251 s
+    FAIL  routing      4 of 6 items passed, 499 s
+            fail rules/Short/M2: 2 in .../routing/violations.txt: _00503_ and close_hold_net_11891 at 689.881 5.715 um, _00561_ and _05341_ at 689.783 7.101 um
+            fail shorts: 2 shorts: _00561_ to _05341_ on M2 at 689.780 7.101 um, _00503_ to close_hold_net_11891 on M2 at 689.889 5.715 um
+    FAIL  lvs          6 of 7 items passed, 399 s
+            fail shorts: 2 shorts: _00503_ to close_hold_net_11891, _00561_ to _05341_
+    figures: die_area_um2=1.6693e+05 core_area_um2=1.6423e+05 cell_area_um2=2878.7 wire_length_um=4.4054e+05 period_ns=1 setup_slack_ns=0.02295 hold_slack_ns=0.006354
+
+Setup, hold, slew, capacitance, clock slew and skew and the lane abstract
+pass in both modes at every corner.  The router's two M2 shorts fail
+routing and lvs; they need a scripted repair on the routed database (their
+four nets' wires taken off and routed again), which was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +23.0
+     - +23.8
+     - +200.5
+     - +15.0
+     - +281.0
+     - +6.4
+   * - shift
+     - +431.4
+     - +23.8
+     - +575.7
+     - +15.0
+     - +652.6
+     - +6.4
+
+(ps, the worst path of each report in ``timing/MODE/CORNER``).

@@ -10,18 +10,24 @@ The host loads the automaton and reads counters over APB on its own clock.
 
 The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`. It is not signed off, and
-release 1.0 has not been made. The lane's whole run (lane-signoff-4) passes
-every check that can run; its power and ir checks stop on the locked
-register-file entries, a fault of the command. The top's whole run on its
-closed variant (top-signoff-4) reads SIGNOFF OPEN: 26 checks pass, among
-them slack, electrical, clocks, lvs, power, ir, equivalence, the rtl check,
-the bench, gate-level simulation and mutants, and the three that do not are
-listed. Its drc markers are the lane's SRAM tap landings, which the command
-reads without the SRAMs' pins (listed as its fault), its database carries
-the lane's earlier abstract (`macros`), and its `levels` check waits for a
-passing lane. The change order has been applied to
-the closed top and routed, but misses setup and leaves router violations
-(top-eco-2).
+release 1.0 has not been made.
+
+Every database was built again from committed files in a clean work area.
+The lane came out identical to the lane of record (lane-route-4), and its
+whole run (lane-signoff-5) passes every check that can run, 26 of them; its
+power and ir checks stop on the locked register-file entries, a fault of
+the command, and the project's stand-in reads 0.88% of drop against 0.8%.
+The top was built again from synthesis on the lane's current abstract
+(top-route-5), so sign-off's `macros` check now passes; its tree is
+balanced against the lane's true insertion, but sign-off's extraction shows
+an east-west clock tilt of 30 to 40 ps that the estimates do not, and hold
+misses by up to 43.8 ps before the closure stage. CLOSURE_SUMMARY The top's
+whole sign-off run was not made on this build; the figures of the earlier
+build's whole run (top-signoff-4) are kept below where no newer one exists,
+and say so. The change order's stage now reuses the base's logic found by
+simulation and was tried on the rebuilt top's trunk variant to global route
+(top-eco-3): 1.74% of cells, no lane or clock-tree cell touched, with
+setup misses left on `evt_ready`.
 
 ![routed lane](runs/lane_routed.png)
 
@@ -50,26 +56,26 @@ outlined in red).
 | peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 7.88 Gb/s (63.02 Gb/s over 8 lanes) | testbench test=peak |
 | worst case, one failure hop per byte | one byte in two cycles | 0.511 bytes a cycle per lane | testbench test=worst |
 | packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | testbench test=packet |
-| lane setup and hold, sign-off | no negative slack | setup +3.3 ps at SS, hold +7.9 ps at FF, no ECO stage | runs/lane-signoff-4.rst |
-| lane slew, capacitance, fanout | at most 320 ps | no pin over at any corner, worst 265 ps at SS (51 pins over, 392 ps, before the slew margin) | runs/lane-signoff-4.rst |
-| lane IR drop, static | at most 0.8% | 0.88% on VDD, 0.53% on VSS at 43.6 mW by `checks/lane_ir.tcl`, over the limit at one row fragment whose VDD strap the SRAMs' halo cut (1.12% on the earlier grid); sign-off's power step stops on the locked `macro_mw` of 0.0 (again with signoff 1.6d, run lane-pwr-2). The grid with that strap restored reads 0.24% at placement; its routed lane was not finished | runs/lane-signoff-4.rst, runs/power-1.rst |
+| lane setup and hold, sign-off | no negative slack | setup +3.3 ps at SS, hold +7.9 ps at FF, no ECO stage | runs/lane-signoff-5.rst |
+| lane slew, capacitance, fanout | at most 320 ps | no pin over at any corner, worst 265 ps at SS (51 pins over, 392 ps, before the slew margin) | runs/lane-signoff-5.rst, runs/lane-signoff-4.rst |
+| lane IR drop, static | at most 0.8% | 0.88% on VDD, 0.53% on VSS at 43.6 mW by `checks/lane_ir.tcl`, over the limit at one row fragment whose VDD strap the SRAMs' halo cut (1.12% on the earlier grid); sign-off's power step stops on the locked `macro_mw` of 0.0 (again with signoff 1.6d in lane-signoff-5). The grid with that strap restored reads 0.24% at placement; its routed lane missed setup | runs/lane-signoff-5.rst, runs/lane-grid-3.rst |
 | lane clock insertion | as short as the tree allows | 226.4 ps at SS, 135.9 ps at FF at the clock-tree stage (259.2 and 145.4 before) | runs/lane-route-3.rst |
-| lane DRC, LVS, equivalence, RTL match, crossings, clocks | clean | pass | runs/lane-signoff-4.rst |
+| lane DRC, LVS, equivalence, RTL match, crossings, clocks | clean | pass | runs/lane-signoff-5.rst |
 | lane die area | at most 14,100 um2 | 13,866 um2 (112.4 x 123.4 um) | runs/lane-route-3.rst |
-| top setup, sign-off | no negative slack | +24.5 ps at SS (closed variant; +46.6 ps after the first closure run) | runs/top-signoff-4.rst |
-| top hold, sign-off | no negative slack | +7.7 ps at FF in both modes (the first closure run left -13.5 ps in shift on 2 scan-in paths) | runs/top-signoff-4.rst |
-| top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 47.4 ps, port skew 20.9 ps, skew 78.1 ps, latency 598.1 ps at SS | runs/top-signoff-4.rst |
-| top slew, sign-off | at most 320 ps | no pin over (1 after the first closure run, 102 before the stage) | runs/top-signoff-4.rst |
-| top power and IR drop | drop at most 2.2% in the top | 9.48 mW of the top's own cells (clock 3.02 mW), 1.65% (pass) | runs/top-signoff-4.rst |
+| top setup, sign-off | no negative slack | +23.0 ps at SS (closed variant of the rebuilt top; +24.5 ps on the earlier build) | runs/top-route-5.rst (top-closure-3) |
+| top hold, sign-off | no negative slack | +6.4 ps at FF in both modes (-43.8 ps at SS before the closure stage) | runs/top-route-5.rst (top-closure-3) |
+| top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 44.4 ps at TT, port skew 27.5 ps, mean latency 660.4 ps at SS | runs/top-route-5.rst (top-closure-3) |
+| top slew, sign-off | at most 320 ps | no pin over (53 before the closure stage) | runs/top-route-5.rst (top-closure-3) |
+| top power and IR drop | drop at most 2.2% in the top | not run on the rebuilt top; the earlier build read 9.48 mW of the top's own cells (clock 3.02 mW), 1.65% | runs/top-signoff-4.rst |
 | top rtl check | every register matched | 3,621 of 3,621 proved on the new synthesis (846 differed before) | runs/top-rtl-1.rst |
-| top DRC, LVS | clean | lvs passes; drc reads 22,309 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault) | runs/top-signoff-4.rst, runs/top-signoff-3.rst |
-| top die area | at most 169,000 um2 | 166,927 um2 (1,100.1 x 151.7 um) | runs/top-route-4.rst |
+| top DRC, LVS | clean | rebuilt top: lvs and routing fail on 2 M2 shorts that the closure stage's route left, drc not run; the earlier build passed lvs and its drc read 22,309 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault) | runs/top-route-5.rst, runs/top-signoff-4.rst |
+| top die area | at most 169,000 um2 | 166,927 um2 (1,100.1 x 151.7 um) | runs/top-route-5.rst |
 | placed cells, 8 lanes and the top | about 208,000 | 249,064: 8 x 28,859 and 18,192, routed (closed variant) | checks/cell_kinds.tcl, runs/top-signoff-4.rst |
 | lane utilization | 52% at synthesis | 51.9% at synthesis, 61.5% routed | checks/utilization.tcl |
 | SLVT share of cells | at most 32% | lane 9.4%, top 8.0%, routed | checks/vt_mix.tcl |
 | line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/top-signoff-4.rst, runs/mutants-1.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst |
-| ECO size | at most 3% of the top's cells added or moved | 475 of 17,806 (2.67%) on the closed top, routed with 462 router violations; setup -861.2 ps | runs/top-eco-2.rst |
+| ECO size | at most 3% of the top's cells added or moved | 315 of 20,623 (1.53%) on the rebuilt closed top, to global route; event outputs +51.6 ps, evt_ready -87.7 ps there | runs/top-eco-3.rst |
 
 The lane's figures come from the rebuilt lane (flow of commit d71142a, RTL
 unchanged since 5d58ae4) and its whole sign-off run with the content of
@@ -111,7 +117,13 @@ Closed:
   bars at both levels.
 - The lane: own SRAM straps, a slew margin in repair, a shorter SLVT clock
   tree and port paths repaired to 25 ps more hold, rebuilt to GDS from
-  committed files (runs/lane-route-3.rst) and run whole (runs/lane-signoff-4.rst).
+  committed files (runs/lane-route-3.rst), built again in a clean work area
+  to the same database (runs/lane-route-4.rst) and run whole
+  (runs/lane-signoff-5.rst).
+- The top built on the lane's current abstract (runs/top-route-5.rst):
+  sign-off's `macros` check passes, and the clock-tree views' abstract is
+  the routed lane's own file, so the top can be placed and its tree built
+  while the lane routes.
 - The top's rtl check (runs/top-rtl-1.rst) and a clock tree built from the
   strip (variant `trunk`, doc/specification.rst Clock tree): no clock pin
   over 60 ps, a third of the clock buffers and 3.0 mW of clock power where
@@ -137,42 +149,49 @@ Open, each with its figure in `signoff/pending`:
 - Lane power and IR: the locked limits add 0.0 mW to the register files,
   and the sign-off command takes only `macro_mw` entries above zero, so its
   power and ir checks stop (a fault of the command, listed with `tool:`;
-  tried again with signoff 1.6d). `checks/lane_ir.tcl` stands in: 0.88% on
-  the routed lane, at rows whose VDD strap at x = 71.7 um the SRAMs' halo
-  took away. Third attempt: the core's M5 straps three tracks west keep
-  that strap (0.24% VDD, 0.26% VSS at placement, runs/lane-grid-3.rst). That
-  lane, routed, misses setup by 33.6 ps on the evt_ready input and has 26
-  slew pins at SS in sign-off's timing checks, where the earlier placement
-  met both; its drop and whole run are not done.
-- The top's database holds the lane abstract it was floorplanned with,
-  which lacks two M6 VSS pin shapes of the rebuilt lane (`macros`); the fix
-  is the top built again from its floorplan on the current views, which
-  would also balance its tree against the lane's true insertion (216.1 ps at
-  SS, where the old views gave 144.7 ps). Flat timing passes on the second
-  closure result; flat clock skew (154.4 ps against 100 ps at SS) and the
-  lane's own skew (73.9 ps against 50 ps) are over their targets.
+  tried again with signoff 1.6d in lane-signoff-5). `checks/lane_ir.tcl`
+  stands in: 0.88% on the routed lane, at rows whose VDD strap at x =
+  71.7 um the SRAMs' halo took away. Third attempt: the core's M5 straps
+  three tracks west keep that strap (0.24% VDD, 0.26% VSS at placement,
+  runs/lane-grid-3.rst), now a flow option (`LANE_M5_OFFSET=0.156`). That
+  lane, routed, missed setup by 33.6 ps on the evt_ready input and had 26
+  slew pins at SS in sign-off's timing checks, where the lane of record
+  meets both, so the lane of record keeps the first grid; its drop and
+  whole run are not done.
+- Clock skew: the lane alone spreads 73.9 ps at SS against 50 ps, and flat
+  over both levels the spread was 154.4 ps against 100 ps on the earlier
+  build. On the rebuilt top the trunk is balanced against the lane's true
+  insertion, but sign-off's extraction puts the east half's lane clock pins
+  30 ps early and the south band's east end 40 ps late, which neither the
+  placement nor the global-route estimates show (`make top-clock-groups`,
+  runs/top-route-5.rst); the hold misses of lanes 4 to 7 into the south
+  band's east leaves come from it. Reading the trunk's routed layers and
+  balancing on the extraction is the next step.
 - The top's drc reads the lane's SRAM tap landings without the SRAMs' pins
   (M4.W.3, listed with `tool:`).
 - Levels: the top's `levels` check waits for a passing lane run.
 - Review findings R17 to R19 on the clock plan. R17 (the ECO's flops on
-  small leaves) is now seen: the leaf that took 24 new flops reads 98.3 ps
-  of clock slew at TT.
-- The change order (runs/top-eco-2.rst): applied to the first closure
-  result within its 3% and frozen limits, but its rebuilt `events_empty`
-  cone misses setup by 861 ps (two AND4 cells 446 um apart, unbuffered), 462
-  router violations remain under the new south pins, and its whole sign-off
-  run, project checks and hand-off views are not done. The missed setup
-  came from the stage's parasitics: sign-off's SPEF, read after the
-  estimates, dropped them, so the copied cones' new nets had no wire. The
-  stage now reads the changed nets' estimates after that SPEF. Run again on
-  the second closure result it sees the -1,340 ps, repairs to -843.4 ps and
-  stops at its own limit check at 3.12% of cells: the cone of
-  `events_empty` is copied whole where only its last gate changes, and
-  reusing the base's gates is the next step. The congestion under the new pins is not yet addressed.
+  small leaves): the earlier build's ECO put 24 new flops on one leaf,
+  98.3 ps of clock slew at TT; the stage now keeps every leaf to 20
+  registers (nine leaves took the 45 flops in top-eco-3), which its clock
+  slew on a routed ECO has yet to show. R18 and R19 are open with the clock
+  skew above.
+- The change order: the stage now takes gates that the base already has,
+  found by simulating both netlists on the same biased random patterns,
+  keeps `events_empty`'s AND tree by handing the east stage's valid flag
+  over to the new stage's, spreads the event pins over 34.6 um, puts no
+  more than 20 registers on a clock leaf (R17), and repairs the changed
+  nets (runs/top-eco-3.rst). Tried on the rebuilt trunk top to global route:
+  1.74% of cells, event outputs +52.7 ps, `evt_ready` -86.2 ps behind the
+  five hold cells that the stage puts on its net. Not done on the closed
+  top, nor routed, signed off, checked or handed off in this build; the
+  routed ECO of the earlier build (runs/top-eco-2.rst) missed setup by
+  861 ps.
 - `make signoff` has not been run as one command from a clean checkout, so
   release 1.0 has not been made.
-- CI aims at 20 minutes and takes about an hour under load; the floor is the
-  bench's compile (below).
+- CI aims at 20 minutes: a clean clone of b1d38b6 passed in 36 minutes on
+  three cores beside place-and-route runs; the floor is the bench's compile
+  (below).
 
 ## Layout of the repository
 
@@ -227,6 +246,12 @@ other sign-off runs shared those cores (load average 9 to 21):
 | 550b7da | every step in sequence, one sign-off run for the function checks | 81 |
 | ac33873 | side by side, mutants in their own run | 58 |
 | a47ade5 | side by side, bench, coverage and mutants in a run each | 63 |
+| b1d38b6 | as a47ade5; `taskset -c 12-14`, three cores, beside a lane and a top place-and-route run on the other twelve | 36 |
+
+In the last row the steps took: model 3 s, cases 2 s, top synthesis 24 s,
+its early check 176 s, lane placement 367 s, floorplan check 3 s, the
+lane's early check 175 s, function 1,045 s, coverage 1,163 s and mutants
+2,171 s, the four side by side.
 
 The wall time follows the other runs' load more than the layout. The last
 run used 129 CPU minutes, about two of the seven cores on average. Its
