@@ -70,9 +70,9 @@ outlined in red).
 | top rtl check | every register matched | 3,621 of 3,621 proved on the new synthesis (846 differed before) | runs/top-rtl-1.rst |
 | top DRC, LVS | clean | rebuilt top: lvs and routing fail on 2 M2 shorts that the closure stage's route left, drc not run; the earlier build passed lvs and its drc read 22,309 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault) | runs/top-route-5.rst, runs/top-signoff-4.rst |
 | top die area | at most 169,000 um2 | 166,927 um2 (1,100.1 x 151.7 um) | runs/top-route-5.rst |
-| placed cells, 8 lanes and the top | about 208,000 | 249,064: 8 x 28,859 and 18,192, routed (closed variant) | checks/cell_kinds.tcl, runs/top-signoff-4.rst |
-| lane utilization | 52% at synthesis | 51.9% at synthesis, 61.5% routed | checks/utilization.tcl |
-| SLVT share of cells | at most 32% | lane 9.4%, top 8.0%, routed | checks/vt_mix.tcl |
+| placed cells, 8 lanes and the top | about 208,000 | 251,503: 8 x 28,859 and 20,631, routed (rebuilt closed top) | checks/cell_kinds.tcl, runs/top-route-5.rst |
+| lane utilization | 52% at synthesis | 51.9% at synthesis, 61.5% routed (lane-route-4) | checks/utilization.tcl |
+| SLVT share of cells | at most 32% | lane 9.4%, top 6.9%, routed (rebuilt closed top) | checks/vt_mix.tcl |
 | line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/top-signoff-4.rst, runs/mutants-1.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst |
 | ECO size | at most 3% of the top's cells added or moved | 315 of 20,623 (1.53%) on the rebuilt closed top, to global route; event outputs +51.6 ps, evt_ready -87.7 ps there | runs/top-eco-3.rst |
