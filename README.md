@@ -21,7 +21,11 @@ The top was built again from synthesis on the lane's current abstract
 (top-route-5), so sign-off's `macros` check now passes; its tree is
 balanced against the lane's true insertion, but sign-off's extraction shows
 an east-west clock tilt of 30 to 40 ps that the estimates do not, and hold
-misses by up to 43.8 ps before the closure stage. CLOSURE_SUMMARY The top's
+misses by up to 43.8 ps before the closure stage. After the closure stage
+(top-closure-3) sign-off's timing, electrical, clocks and macros checks pass
+in both modes at every corner (setup +23.0 ps, hold +6.4 ps), but the
+closure's route left two M2 shorts, which fail routing and lvs, and the
+project's flat timing misses hold at FF by up to 19.7 ps. The top's
 whole sign-off run was not made on this build; the figures of the earlier
 build's whole run (top-signoff-4) are kept below where no newer one exists,
 and say so. The change order's stage now reuses the base's logic found by
@@ -77,21 +81,24 @@ outlined in red).
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst |
 | ECO size | at most 3% of the top's cells added or moved | 315 of 20,623 (1.53%) on the rebuilt closed top, to global route; event outputs +51.6 ps, evt_ready -87.7 ps there | runs/top-eco-3.rst |
 
-The lane's figures come from the rebuilt lane (flow of commit d71142a, RTL
-unchanged since 5d58ae4) and its whole sign-off run with the content of
-commit fd6c332, with the bench before the open-segment and lane-reset
-tests. The mutant figures come from runs/mutants-1.rst (commit 487b517).
-The top's figures come from the closed variant: the trunk top of run
-top-route-4 (RTL of commit 49d4fbd, flow of 2a4d75d and b671525) after the
-closure stage of commit 895de78 and the lane's views written by the view
-writer of commit 06cb520, run whole first with a 25% slew margin
-(top-signoff-3), then after the stage's second run with the 35% margin of
-895de78 (top-closure-2), run whole again (top-signoff-4); the top's rows come
-from that last run. The change order's figures are from top-eco-2. This
-README, the run records and `signoff/pending` stand at commit 079f589's
-flow. A clean clone of 4c648c0, which has the current bench, passed CI (10
-of 10 steps) in 59 minutes on three cores under load; CI was not run on the
-later commits.
+The lane's figures come from the lane rebuilt in a clean work area at
+commit b1d38b6 (lane-route-4; flow of d71142a, RTL unchanged since
+5d58ae4), identical to the lane of record, and its whole sign-off run at
+that commit (lane-signoff-5); the clock insertion and die area rows come
+from lane-route-3, whose figures lane-route-4 repeats. The mutant figures
+come from runs/mutants-1.rst (commit 487b517), which lane-signoff-5 repeats
+for the lane. The top's rows come from the top rebuilt at commit b1d38b6
+(top-route-5) and its closure stage run with the flow of commit b6da3cb
+(top-closure-3), checked by sign-off's timing, electrical, clocks, macros,
+routing and lvs checks and by the project's checks; where a row names the
+earlier build (top-signoff-4: power, IR, coverage, drc), no run of the
+rebuilt top has measured it. The change order's figures come from the
+stage of commit 3882f24 on the rebuilt closed top, to global route
+(top-eco-3). This README, the run records and `signoff/pending` stand at
+the commit that holds them. A clean clone of b1d38b6 passed CI (10 of 10
+steps) in 36 minutes on three cores; the later commits change the ECO
+stage, the closure stage's route, the cell count's kinds and the
+documents, none of which CI runs.
 The throughput
 figures rest on the SRAM models in `macros/`, and the timing and power
 figures on the typical-only SRAM views with a 10% derate, so both are
@@ -135,10 +142,10 @@ Closed:
   (runs/top-closure-1.rst).
 - The top's closure stage on the routed database (`make top-closure`,
   variant `closed`), on sign-off's own parasitics, with a shift-mode session
-  of its own: sign-off's timing checks pass every item on its second result
-  (setup +24.5 ps, hold +7.7 ps, no slew pin), and so does the project's
-  flat timing with the lanes (runs/top-closure-1.rst); the whole runs are
-  runs/top-signoff-3.rst (first result) and runs/top-signoff-4.rst.
+  of its own (runs/top-closure-1.rst; whole runs of the earlier build in
+  runs/top-signoff-3.rst and runs/top-signoff-4.rst). On the rebuilt top it
+  clears setup, hold and slew at every corner in sign-off's checks
+  (runs/top-route-5.rst, top-closure-3), with 2,157 hold delay cells.
 - Hand-off views (`make handoff`, runs/handoff-1.rst) for the base top and
   the lane, and doc/integration.rst for chip integration.
 - Project checks: cell count by kind, and a stand-in for the lane's drop
@@ -158,15 +165,23 @@ Open, each with its figure in `signoff/pending`:
   slew pins at SS in sign-off's timing checks, where the lane of record
   meets both, so the lane of record keeps the first grid; its drop and
   whole run are not done.
-- Clock skew: the lane alone spreads 73.9 ps at SS against 50 ps, and flat
-  over both levels the spread was 154.4 ps against 100 ps on the earlier
-  build. On the rebuilt top the trunk is balanced against the lane's true
+- Clock skew: the lane alone spreads 73.9 ps at SS against 50 ps; flat over
+  both levels the rebuilt closed top spreads 200.6 ps at SS, its own
+  registers 128.9 ps, against 100 ps (154.4 ps flat on the earlier build).
+  On the rebuilt top the trunk is balanced against the lane's true
   insertion, but sign-off's extraction puts the east half's lane clock pins
   30 ps early and the south band's east end 40 ps late, which neither the
   placement nor the global-route estimates show (`make top-clock-groups`,
   runs/top-route-5.rst); the hold misses of lanes 4 to 7 into the south
   band's east leaves come from it. Reading the trunk's routed layers and
-  balancing on the extraction is the next step.
+  balancing on the extraction is the next step. Flat timing with the lanes
+  (`make check-flat-timing`) misses hold at FF by 18.2 ps in func, on the
+  east event stage where sign-off on the top alone reads +6.1 ps, and by
+  19.7 ps in shift, 18.3 ps of it on a lane's scan input.
+- The closure route's two M2 shorts at x = 689.8 um in the south band
+  (`routing`, `lvs`): its passes on stubborn tiles took up to 17 minutes
+  each without removing them; a repair that frees their four nets and
+  routes them again was not run.
 - The top's drc reads the lane's SRAM tap landings without the SRAMs' pins
   (M4.W.3, listed with `tool:`).
 - Levels: the top's `levels` check waits for a passing lane run.
