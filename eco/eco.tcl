@@ -222,19 +222,27 @@ foreach name $new_insts {
     dict set copied $name 1
 }
 set repaired {}
+set legalised {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $copied $name] || [is_filler [$inst getMaster]]} {
+    if {[is_filler [$inst getMaster]]} {
+        continue
+    }
+    # The copied cells are legalised again too: repair resizes some of them
+    # (u_event_south.valid grew over its neighbour while held in place)
+    if {[dict exists $copied $name]} {
+        dict set legalised $name 1
         continue
     }
     if {![dict exists $base cells $name] || [lindex [dict get $base cells $name] 0] ne [[$inst getMaster] getName]} {
         dict set repaired $name 1
+        dict set legalised $name 1
     }
 }
 puts "eco: repair: [dict size $repaired] cells added or resized"
 set locked {}
 foreach inst [$block getInsts] {
-    if {![dict exists $repaired [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $legalised [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

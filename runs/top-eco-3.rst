@@ -143,3 +143,28 @@ estimates on the nets whose loads moved, and its cause was not traced.
 ``runs/top_eco_south.png`` is the south centre of this database before
 its detailed route (``make top-eco-placed-image``), new cells outlined in
 red.
+
+That first run's route (``make top-eco-route``, eight threads on CPUs 0 to
+7) ended with 0 router violations after 736 s, but the placement check
+after fill failed: repair had resized ``u_event_south.valid`` (a copied
+cell) to SDFHx2 while the stage held the copied cells in place, and it
+overlapped ``eco__22784_``.  The stage now legalises the copied cells with
+the repaired ones (commit of this record), and ran again with eight threads
+on CPUs 0 to 7, then ``make top-eco-route``.  The edits gave the same
+counts (315 of 20,623, 1.53%).  The route::
+
+    eco: detailed route: 780 s                     (0 violations)
+    eco: after the route, extracted
+    eco:   func  event outputs        setup SS     27.5  hold SS    104.1  hold FF     58.8
+    eco:   func  event ready          setup SS    -56.3  hold SS    105.8  hold FF     43.2
+    eco:   func  into the event stage setup SS     49.1  hold SS     30.0  hold FF     12.5
+    eco:   func  segment inputs       setup SS    144.5  hold SS     53.2  hold FF     14.1
+    eco:   func  segment ready        setup SS    320.9  hold SS    149.6  hold FF     68.2
+    eco:   func  whole top            setup SS    -56.3  hold SS     10.6  hold FF      4.2
+
+Routed and extracted in the stage's own session, the change order meets
+hold everywhere (+4.2 ps at FF; the -53.4 ps read at global route came from
+estimates) and the event outputs' and segment inputs' budgets, and misses
+setup by 56.3 ps on ``evt_ready`` into the merge root's output stage,
+behind the five delay cells that the stage put on the ``evt_ready`` net for
+hold.
