@@ -149,7 +149,7 @@ That first run's route (``make top-eco-route``, eight threads on CPUs 0 to
 after fill failed: repair had resized ``u_event_south.valid`` (a copied
 cell) to SDFHx2 while the stage held the copied cells in place, and it
 overlapped ``eco__22784_``.  The stage now legalises the copied cells with
-the repaired ones (commit of this record), and ran again with eight threads
+the repaired ones (commit 4dae153), and ran again with eight threads
 on CPUs 0 to 7, then ``make top-eco-route``.  The edits gave the same
 counts (315 of 20,623, 1.53%).  The route::
 

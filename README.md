@@ -29,9 +29,9 @@ project's flat timing misses hold at FF by up to 19.7 ps. The top's
 whole sign-off run was not made on this build; the figures of the earlier
 build's whole run (top-signoff-4) are kept below where no newer one exists,
 and say so. The change order's stage now reuses the base's logic found by
-simulation and was tried on the rebuilt top's trunk variant to global route
-(top-eco-3): 1.74% of cells, no lane or clock-tree cell touched, with
-setup misses left on `evt_ready`.
+simulation; on the rebuilt closed top it routes with 0 router violations
+inside its limits (1.53% of cells, no lane or clock-tree cell touched) and
+misses setup by 56.3 ps on `evt_ready` (top-eco-3).
 
 ![routed lane](runs/lane_routed.png)
 
@@ -79,7 +79,7 @@ outlined in red).
 | SLVT share of cells | at most 32% | lane 9.4%, top 6.9%, routed (rebuilt closed top) | checks/vt_mix.tcl |
 | line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/top-signoff-4.rst, runs/mutants-1.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst |
-| ECO size | at most 3% of the top's cells added or moved | 315 of 20,623 (1.53%) on the rebuilt closed top, to global route; event outputs +51.6 ps, evt_ready -87.7 ps there | runs/top-eco-3.rst |
+| ECO size | at most 3% of the top's cells added or moved | 315 of 20,623 (1.53%) on the rebuilt closed top, routed with 0 router violations; setup -56.3 ps on evt_ready, hold +4.2 ps, event outputs +27.5 ps (stage's own extraction) | runs/top-eco-3.rst |
 
 The lane's figures come from the lane rebuilt in a clean work area at
 commit b1d38b6 (lane-route-4; flow of d71142a, RTL unchanged since
@@ -93,8 +93,7 @@ for the lane. The top's rows come from the top rebuilt at commit b1d38b6
 routing and lvs checks and by the project's checks; where a row names the
 earlier build (top-signoff-4: power, IR, coverage, drc), no run of the
 rebuilt top has measured it. The change order's figures come from the
-stage of commit 3882f24 on the rebuilt closed top, to global route
-(top-eco-3). This README, the run records and `signoff/pending` stand at
+stage of commit 4dae153 on the rebuilt closed top, routed (top-eco-3). This README, the run records and `signoff/pending` stand at
 the commit that holds them. A clean clone of b1d38b6 passed CI (10 of 10
 steps) in 36 minutes on three cores; the later commits change the ECO
 stage, the closure stage's route, the cell count's kinds and the
@@ -196,12 +195,14 @@ Open, each with its figure in `signoff/pending`:
   keeps `events_empty`'s AND tree by handing the east stage's valid flag
   over to the new stage's, spreads the event pins over 34.6 um, puts no
   more than 20 registers on a clock leaf (R17), and repairs the changed
-  nets (runs/top-eco-3.rst). Tried on the rebuilt trunk top to global route:
-  1.74% of cells, event outputs +52.7 ps, `evt_ready` -86.2 ps behind the
-  five hold cells that the stage puts on its net. Not done on the closed
-  top, nor routed, signed off, checked or handed off in this build; the
-  routed ECO of the earlier build (runs/top-eco-2.rst) missed setup by
-  861 ps.
+  nets (runs/top-eco-3.rst). On the rebuilt closed top it changes 1.53% of
+  cells, touches no lane or clock-tree cell, and routes with 0 router
+  violations; in its own extraction it meets hold (+4.2 ps) and the event
+  and segment budgets, and misses setup by 56.3 ps on `evt_ready`, behind
+  the five hold cells that the stage puts on that port's net (cells on the
+  failing loads instead took the change over 3% on a trial). Its sign-off
+  run, project checks and hand-off views are not done; the routed ECO of
+  the earlier build (runs/top-eco-2.rst) missed setup by 861 ps.
 - `make signoff` has not been run as one command from a clean checkout, so
   release 1.0 has not been made.
 - CI aims at 20 minutes: a clean clone of b1d38b6 passed in 36 minutes on
