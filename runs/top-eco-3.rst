@@ -168,3 +168,38 @@ estimates) and the event outputs' and segment inputs' budgets, and misses
 setup by 56.3 ps on ``evt_ready`` into the merge root's output stage,
 behind the five delay cells that the stage put on the ``evt_ready`` net for
 hold.
+
+Sign-off's checks on the routed ECO (``signoff run signoff/pme_top_eco.toml
+--only corners,parasitics,slack,clocks,electrical,routing -j 7``, out folder
+``build/top/signoff-eco-timing``)::
+
+    PASS  parasitics   3 of 3 items passed, 74 s
+    FAIL  electrical   12 of 13 items passed, 74 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: evt_valid
+    PASS  corners      11 of 11 items passed, 74 s
+    FAIL  slack        32 of 33 items passed, 74 s
+            fail setup/func/SS: -0.054454 ns (at least 0), evt_ready to u_merge_root_out.spare_valid$_SDFF_PN0_/D; 2 of 8489 endpoints miss, by 0.09714 ns in all
+    FAIL  clocks       14 of 16 items passed, 146 s
+            fail slew/func/TT: 79.331 ps (at most 60), u_event_south.data[42]$_DFFE_PP_/CLK; 120 of 3571 pins over
+    PASS  routing      6 of 6 items passed, 220 s
+    figures: wire_length_um=4.1479e+05 period_ns=1 setup_slack_ns=-0.054454 hold_slack_ns=0.004179
+
+and the project's pin check on it (``make eco-pins``)::
+
+    south: 84 pins in place
+    PINS PASS: every pin on its side, every lane R0
+
+Three misses are left.  Setup on ``evt_ready`` (-54.5 ps, 2 endpoints),
+behind the port's hold cells.  ``evt_valid`` is driven by the copied AND
+gate itself, with no port buffer, which sign-off's electrical check asks
+for: the stage keeps the netlist's gate on the port and adds no buffer.
+The leaves that took the new flops read 79.3 ps of clock slew at TT on 120
+pins: with at most 20 registers on a leaf, the new flops at the south edge
+still lie far from their leaf buffers, so R17's count limit alone does not
+hold the slew; a limit on distance, or the reserve leaves of the clock plan
+at the south centre, is the next step.  The router's two shorts of the
+closed base lie in this database's rerouted area and are gone (routing
+passes).  The [frozen] list of ``signoff/pme_top_eco.toml`` is still the
+earlier build's; it was not generated again (``make eco-frozen``), and
+frozen, the other checks, the project's checks and the hand-off views of the
+ECO were not run.

@@ -31,7 +31,8 @@ build's whole run (top-signoff-4) are kept below where no newer one exists,
 and say so. The change order's stage now reuses the base's logic found by
 simulation; on the rebuilt closed top it routes with 0 router violations
 inside its limits (1.53% of cells, no lane or clock-tree cell touched) and
-misses setup by 56.3 ps on `evt_ready` (top-eco-3).
+misses setup by 54.5 ps on `evt_ready` and clock slew on its new flops'
+leaves (top-eco-3).
 
 ![routed lane](runs/lane_routed.png)
 
@@ -79,7 +80,7 @@ outlined in red).
 | SLVT share of cells | at most 32% | lane 9.4%, top 6.9%, routed (rebuilt closed top) | checks/vt_mix.tcl |
 | line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/top-signoff-4.rst, runs/mutants-1.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst |
-| ECO size | at most 3% of the top's cells added or moved | 315 of 20,623 (1.53%) on the rebuilt closed top, routed with 0 router violations; setup -56.3 ps on evt_ready, hold +4.2 ps, event outputs +27.5 ps (stage's own extraction) | runs/top-eco-3.rst |
+| ECO size | at most 3% of the top's cells added or moved | 315 of 20,623 (1.53%) on the rebuilt closed top, routed with 0 router violations; sign-off: setup -54.5 ps on evt_ready, hold +4.2 ps, clock slew 79.3 ps at TT on 120 pins, south-centre pins pass | runs/top-eco-3.rst |
 
 The lane's figures come from the lane rebuilt in a clean work area at
 commit b1d38b6 (lane-route-4; flow of d71142a, RTL unchanged since
@@ -197,12 +198,17 @@ Open, each with its figure in `signoff/pending`:
   more than 20 registers on a clock leaf (R17), and repairs the changed
   nets (runs/top-eco-3.rst). On the rebuilt closed top it changes 1.53% of
   cells, touches no lane or clock-tree cell, and routes with 0 router
-  violations; in its own extraction it meets hold (+4.2 ps) and the event
-  and segment budgets, and misses setup by 56.3 ps on `evt_ready`, behind
-  the five hold cells that the stage puts on that port's net (cells on the
-  failing loads instead took the change over 3% on a trial). Its sign-off
-  run, project checks and hand-off views are not done; the routed ECO of
-  the earlier build (runs/top-eco-2.rst) missed setup by 861 ps.
+  violations. Sign-off's checks on it pass routing, parasitics and
+  corners, hold (+4.2 ps) and the event and segment budgets, and the
+  project's pin check passes; it misses setup by 54.5 ps on `evt_ready`
+  (2 endpoints, behind the five hold cells that the stage puts on that
+  port's net; cells on the failing loads instead took the change over 3%
+  on a trial), has no port buffer on `evt_valid`, and its new flops' leaves
+  read 79.3 ps of clock slew at TT on 120 pins (R17: 20 registers a leaf is
+  not enough where the flops lie far from the leaf). Its [frozen] list is
+  the earlier build's; its other checks and hand-off views are not done.
+  The routed ECO of the earlier build (runs/top-eco-2.rst) missed setup by
+  861 ps.
 - `make signoff` has not been run as one command from a clean checkout, so
   release 1.0 has not been made.
 - CI aims at 20 minutes: a clean clone of b1d38b6 passed in 36 minutes on
