@@ -496,12 +496,21 @@ cause and the fix.
      - 0
      - 0 router violations
      - 53 slew pins at SS; lanes' registers balanced at 224.4 ps of insertion; extracted east-west clock tilt of 30 to 40 ps
-   * - ``top-eco-3``
-     - top, reworked ECO stage tried on top-route-5's trunk variant
-     - ECO edits and global route
-     - -70.9 (events_empty), event outputs +75.6
-     - not read
-     - +12.8 at FF on evt_ready
-     - not read
+   * - ``top-closure-3``
+     - top, closed variant of top-route-5
+     - closure stage, resumed with the router's passes capped at 28; sign-off's timing, electrical, clocks, macros, routing and lvs checks
+     - +23.0
+     - 0
+     - +6.4 at FF, both modes
      - not run
-     - 322 added, 6 resized, 800 removed (1.82% of 17,980)
+     - 2 M2 shorts left (routing and lvs fail)
+     - 2,643 cells added (2,157 hold delay cells), 183 resized; 20,631 cells; flat skew 200.6 ps at SS, flat hold -19.7 ps at FF
+   * - ``top-eco-3``
+     - top, reworked ECO stage on top-closure-3 (trial on top-route-5's trunk first)
+     - ECO edits, detailed route, sign-off's timing, clocks, electrical and routing checks
+     - -54.5 (evt_ready, 2 endpoints)
+     - -97.1
+     - +4.2 at FF
+     - not read
+     - 0 router violations; routing passes
+     - 311 added, 4 resized, 861 removed (1.53% of 20,623); clock slew 79.3 ps at TT on 120 pins; evt_valid without port buffer

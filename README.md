@@ -44,14 +44,15 @@ M4 supply rails every 1.5 um. The channel holds most of the logic.
 
 ![routed top](runs/top_routed.png)
 
-The routed top, closed variant, 1,100 x 151.7 um (run top-closure-2, the
-final report's picture): eight lanes in one row under the 16 um north band
-(ingress, broadcast bus, register crossing) and over the 10 um south band
-(merge tree, read-back), APB at the west end and the event output at the
-east end. The final report's congestion map and worst path are
-`runs/top_congestion.png` and `runs/top_worst_path.png`. The change order's south centre, routed on
-the closed top, is `runs/top_eco_south.png` (run top-eco-2, new cells
-outlined in red).
+The routed top, closed variant of the rebuilt top, 1,100 x 151.7 um (run
+top-route-5, its closure stage top-closure-3, the final report's picture):
+eight lanes in one row under the 16 um north band (ingress, broadcast bus,
+register crossing) and over the 10 um south band (merge tree, read-back),
+APB at the west end and the event output at the east end. The final
+report's congestion map and worst path are `runs/top_congestion.png` and
+`runs/top_worst_path.png`. The change order's south centre, routed on that
+top, is `runs/top_eco_south.png` (run top-eco-3, new cells outlined in
+red).
 
 ## Targets and measured figures
 
