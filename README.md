@@ -148,7 +148,8 @@ Closed:
   clears setup, hold and slew at every corner in sign-off's checks
   (runs/top-route-5.rst, top-closure-3), with 2,157 hold delay cells.
 - Hand-off views (`make handoff`, runs/handoff-1.rst) for the base top and
-  the lane, and doc/integration.rst for chip integration.
+  the lane, and doc/integration.rst for chip integration; written for the
+  earlier build, not yet for the rebuilt top or the ECO.
 - Project checks: cell count by kind, and a stand-in for the lane's drop
   (checks/README.rst).
 
