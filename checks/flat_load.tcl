@@ -72,9 +72,54 @@ if {$alone} {
 
 # The SDC measures the mean clock arrival for its port budgets, so the tree
 # must count as built before it is read.
+#
+# Sign-off times pme_top with each lane as a block, whose registers are not
+# sinks of the top's tree, so its port budgets count from the mean arrival of
+# the top's own registers. Flat, every lane register would join that mean:
+# on the closed top (top-closure-3) the reference moved about 85 ps ahead of
+# the event stage's clock, and every port-fed register read a hold miss of up
+# to 19.7 ps at FF that sign-off on the top does not have. The top's SDC is
+# therefore read with the lanes' registers left out of the mean: after each
+# line that sources sign-off's SDC helpers, a filter on the register list is
+# added to a copy of the SDC in the work folder. The lane alone reads its own
+# SDC unchanged.
+proc top_registers_only {} {
+    catch {rename ::clock_arrival::latencies_all {}}
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+        set found {}
+        dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+            dict for {pin corners} $pins {
+                # A lane's registers sit below its instance: their names hold a '/'
+                if {![string match */* [sta::get_full_name [$pin instance]]]} {
+                    dict set found $clock $pin $corners
+                }
+            }
+        }
+        return $found
+    }
+}
 set ::clock_tree_built 1
 foreach sdc_file [split $::env(FLAT_SDC) ,] {
-    read_sdc $sdc_file
+    if {$alone} {
+        read_sdc $sdc_file
+        continue
+    }
+    set in [open $sdc_file]
+    set text [read $in]
+    close $in
+    set hooked [regsub -all -line {^(\s*source\s+\S*/signoff/sdc\.tcl\s*)$} $text "\\1\ntop_registers_only" text]
+    if {[regexp {at_mean_arrival|mean_clock_arrival} $text] && !$hooked} {
+        stop "$sdc_file measures the mean clock arrival but sources no sign-off SDC helpers to filter"
+    }
+    set copy $::env(FLAT_WORK)/[file tail $sdc_file].flat
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    read_sdc $copy
+}
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    puts "port budgets: [lindex [split $key ,] 0] counts from [sta::get_full_name $pin]"
 }
 set_propagated_clock [all_clocks]
 

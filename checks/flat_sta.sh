@@ -87,7 +87,7 @@ for corner in $corners; do
             export FLAT_TOP_NETLIST="" FLAT_TOP_SPEF=""
         fi
         FLAT_LANE_NETLIST=$lane_netlist FLAT_LANE_SPEF=${lane_spef//CORNER/$process} \
-        FLAT_SDC=$sdc FLAT_MODE=$mode FLAT_CORNER=$corner SKEW_LIMIT=$limit \
+        FLAT_SDC=$sdc FLAT_MODE=$mode FLAT_CORNER=$corner SKEW_LIMIT=$limit FLAT_WORK=$work \
             timeout 3600 sta -no_splash -threads "${FLAT_THREADS:-3}" -exit checks/$script.tcl >"$log" 2>&1 || status=$?
 
         # Physical cells have no Liberty and link as empty boxes; any other

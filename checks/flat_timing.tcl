@@ -29,6 +29,18 @@ foreach side {max min} {
     report_checks -path_delay $side -sort_by_slack -fields {slew capacitance fanout} -digits 1
 }
 
+# Every top-level hold endpoint under FLAT_HOLD_LIST_PS (default 3 ps), one
+# line each, for checks/flat_hold_list.sh; lanes' own endpoints are left out
+set list_margin [expr {[info exists ::env(FLAT_HOLD_LIST_PS)] ? $::env(FLAT_HOLD_LIST_PS) : 3}]
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $list_margin] {
+    set pin [$path pin]
+    if {![string match */* [get_full_name [$pin instance]]]} {
+        puts [format "hold endpoint %s %.2f from %s" [get_full_name $pin] [sta::time_sta_ui [$path slack]] \
+            [get_full_name [get_property $path startpoint]]]
+    }
+}
+
 # Summary in ps
 set failed 0
 foreach {check side} {setup max hold min} {
