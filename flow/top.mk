@@ -164,20 +164,43 @@ TOP_CLOSE_ORFS = taskset -c $(TOP_CLOSE_CPUS) \
 	TOP_CLOSE_DELAY_CELL=BUFx2_ASAP7_75t_L TOP_CLOSE_DELAY_PS=8 \
 	TOP_CLOSE_SHIFT_MISSES=$(abspath $(TOP_CLOSE_RESULTS))/closure_shift_misses.txt
 
-.PHONY: top-closure-signoff top-closure top-closure-resume
+.PHONY: top-closure-signoff top-closure top-closure-resume top-closure-repair
 
 # Sign-off's parasitics of the base, which the closure stage reads
 top-closure-signoff:
 	signoff run signoff/pme_top.toml -D variant=$(TOP_CLOSE_BASE) --only parasitics --out $(TOP_CLOSE_SIGNOFF)
 
-# The stage again from its own database before the detailed route, with the
-# router's passes capped (TOP_CLOSE_DRT_END_ITER)
-TOP_CLOSE_DRT_END_ITER ?= 64
+# The router's passes are capped (TOP_CLOSE_DRT_END_ITER): on the rebuilt
+# top its last passes on stubborn tiles took 17 minutes each (top-closure-3)
+TOP_CLOSE_DRT_END_ITER ?= 28
+
+# Repair round after the closure route (flow/top/closure_repair.tcl): the
+# router's leftover violations routed again with their neighbourhood, and
+# the flat-timing hold endpoints of TOP_REPAIR_HOLD_LIST
+# A halo of 3 um around each violation took 612 nets off, and the router
+# stopped improving at 108 violations in that crowded south-band corner;
+# the violations' own nets alone (halo 0) routed clean (top-repair-1)
+TOP_REPAIR_HOLD_LIST ?= flow/top/closure_flat_hold.txt
+TOP_REPAIR_HALO_UM   ?= 0
+TOP_REPAIR_RUN = $(TOP_CLOSE_ORFS) TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
+	TOP_REPAIR_HOLD_LIST=$(abspath $(TOP_REPAIR_HOLD_LIST)) TOP_REPAIR_HALO_UM=$(TOP_REPAIR_HALO_UM) \
+	RUN_SCRIPT=flow/top/closure_repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+
+# The stage again from its own database before the detailed route
 top-closure-resume:
 	@test -s $(TOP_CLOSE_RESULTS)/6_0_closure_grt.odb || { echo "top-closure-resume: run make top-closure first" >&2; exit 1; }
-	rm -f $(TOP_CLOSE_RESULTS)/6_0_closure.odb $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_final.*
+	rm -f $(TOP_CLOSE_RESULTS)/6_0_closure.odb $(TOP_CLOSE_RESULTS)/6_0_repair.odb $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_final.*
 	$(TOP_CLOSE_ORFS) TOP_CLOSE_RESUME=1 TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
 		RUN_SCRIPT=flow/top/closure.tcl RUN_LOG_NAME_STEM=6_0_closure_resume run
+	$(TOP_REPAIR_RUN)
+	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
+	$(TOP_CLOSE_ORFS) do-6_report do-gds
+
+# The repair round alone, from the closure route's database
+top-closure-repair:
+	@test -s $(TOP_CLOSE_RESULTS)/6_0_closure.odb || { echo "top-closure-repair: run make top-closure first" >&2; exit 1; }
+	rm -f $(TOP_CLOSE_RESULTS)/6_0_repair.odb $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_final.*
+	$(TOP_REPAIR_RUN)
 	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSE_ORFS) do-6_report do-gds
 
@@ -188,6 +211,8 @@ top-closure:
 	rm -f $(TOP_CLOSE_RESULTS)/6_*
 	cp $(dir $(TOP_CLOSE_ODB))6_final.sdc $(TOP_CLOSE_RESULTS)/6_1_fill.sdc
 	$(TOP_CLOSE_ORFS) RUN_SCRIPT=flow/top/closure_shift.tcl RUN_LOG_NAME_STEM=6_0_closure_shift run
-	$(TOP_CLOSE_ORFS) RUN_SCRIPT=flow/top/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
+	$(TOP_CLOSE_ORFS) TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
+		RUN_SCRIPT=flow/top/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
+	$(TOP_REPAIR_RUN)
 	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSE_ORFS) do-6_report do-gds
