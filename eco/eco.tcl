@@ -118,6 +118,9 @@ foreach name $removed_registers {
 set swept [sweep_dead $dead_before]
 puts "eco: [llength $swept] cells swept"
 
+# A buffer on each event output that logic now drives
+lappend new_insts {*}[buffer_output_ports evt_*]
+
 # Placement of the new cells beside what they connect to. Fill goes back
 # in after the route.
 remove_fillers
@@ -212,6 +215,19 @@ foreach name $new_insts {
 }
 set hold_cells [repair_new_hold $new_cells 10 $::env(TOP_ECO_DELAY_CELL)]
 puts "eco: hold: [llength $hold_cells] delay cells"
+# Setup again, with the delay cells in place and held: on the closed top
+# the cells on evt_ready's net came after the setup repair and took its
+# path into the merge root's output stage to -54.5 ps (run top-eco-3)
+foreach name $hold_cells {
+    [$block findInst $name] setDoNotTouch 1
+}
+read_mode [dict get $modes func]
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+    -max_buffer_percent 1
+foreach name $hold_cells {
+    [$block findInst $name] setDoNotTouch 0
+}
+read_mode $repair_mode
 foreach object $held {
     $object setDoNotTouch 0
 }
