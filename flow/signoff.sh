@@ -24,8 +24,13 @@ run() {
 run lane-build    make lane-final
 run lane-signoff  signoff run signoff/pme_lane.toml --out build/lane/signoff
 
-# top: on the lane's final views
-run top-build     make top-final
+# top: placed, its tree built and routed on the lane's clock-tree views (an
+# abstract byte-equal to the routed lane's, timing models of its clock-tree
+# database), as the top of record was (runs/top-route-5.rst); the finish
+# step and everything after it read the lane's final views and GDS
+run lane-views-cts flow/lane/write_views.sh --cts
+run top-build     make top-route TOP_LANE_VIEWS=build/lane/views-cts LANE_VIEWS=build/lane/views-cts
+run top-finish    make top-final
 # closure stage: slew and hold on the routed top, on sign-off's parasitics of it
 run top-base-rc   make top-closure-signoff
 run top-closure   make top-closure

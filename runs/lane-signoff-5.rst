@@ -33,3 +33,12 @@ run's instance table, reads as before::
 
     IR VSS worst drop 3.73 mV, 0.53%
     IR FAIL: worst drop 0.88% over 0.80%
+
+Tried once more (lane-pwr-3): ``signoff run signoff/pme_lane.toml --only
+power,ir -j 2 --out build/lane/signoff-pwr3`` on the same database, signoff
+1.6d, after the command's notes were revised; it stops as before::
+
+    OPEN  power        0 of 1 items passed, 1666 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero [open: tool: ...]
+    OPEN  ir           0 of 1 items passed, 1666 s
+    SIGNOFF PARTIAL pme_lane (not signed off): 0 passed; open: power, ir; ...
