@@ -3,11 +3,13 @@
 #
 # Usage: checks/flat_sta.sh timing|skew [--top-out DIR] [--lane-out DIR]
 #            [--top-netlist FILE] [--lane-netlist FILE] [--top-spef FILE] [--lane-spef FILE]
-#            [--modes "func shift"] [--corners "slow fast"] [--sdc-dir DIR]
-#            [--lane-alone] [--lane-limit PS] [--flat-limit PS]
+#            [--modes "func shift"] [--corners "slow fast"] [--sdc-dir DIR] [--sdc-name NAME]
+#            [--work DIR] [--lane-alone] [--lane-limit PS] [--flat-limit PS]
 # An out folder is a sign-off run's (layout/final.v, parasitics/CORNER.spef);
 # CORNER in a SPEF path stands for each corner's process name there (SS for
-# slow, FF for fast). skew times the func mode,
+# slow, FF for fast). The top's SDC is DIR/NAME.MODE.sdc (flow/top/pme_top by
+# default; eco/pme_top_eco for the change order), with flow/top/pme_top.scan_off.sdc
+# in func mode; logs go to --work (build/checks2/CHECK). skew times the func mode,
 # the lane alone against the lane limit and, unless --lane-alone, the top's own
 # and all registers flat against the flat limit.
 set -euo pipefail
@@ -25,6 +27,8 @@ lane_spef=""
 modes="func shift"
 corners="slow fast"
 sdc_dir=flow/top
+sdc_name=pme_top
+work=build/checks2/$check
 lane_alone=0
 lane_limit=50
 flat_limit=100
@@ -40,6 +44,8 @@ while (( $# )); do
         --modes)        modes=$2 ;;
         --corners)      corners=$2 ;;
         --sdc-dir)      sdc_dir=$2 ;;
+        --sdc-name)     sdc_name=$2 ;;
+        --work)         work=$2 ;;
         --lane-limit)   lane_limit=$2 ;;
         --flat-limit)   flat_limit=$2 ;;
         *)              echo "FLAT FAIL: unknown argument $1"; exit 1 ;;
@@ -59,16 +65,15 @@ sessions=()
 if [[ $check == timing ]]; then
     # Functional mode holds scan_en at 0, as sign-off's func mode does
     for mode in $modes; do
-        sdc=$sdc_dir/pme_top.$mode.sdc
-        [[ $mode == func ]] && sdc=$sdc,$sdc_dir/pme_top.scan_off.sdc
+        sdc=$sdc_dir/$sdc_name.$mode.sdc
+        [[ $mode == func ]] && sdc=$sdc,flow/top/pme_top.scan_off.sdc
         sessions+=("$mode flat_timing $mode $sdc 0 1")
     done
 else
     sessions+=("lane clock_skew func flow/lane/pme_lane.func.sdc,flow/lane/pme_lane.scan_off.sdc $lane_limit 0")
-    (( lane_alone )) || sessions+=("flat clock_skew func $sdc_dir/pme_top.func.sdc,$sdc_dir/pme_top.scan_off.sdc $flat_limit 1")
+    (( lane_alone )) || sessions+=("flat clock_skew func $sdc_dir/$sdc_name.func.sdc,flow/top/pme_top.scan_off.sdc $flat_limit 1")
 fi
 
-work=build/checks2/$check
 mkdir -p "$work"
 failures=0
 for corner in $corners; do

@@ -53,3 +53,22 @@ ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
 eco-frozen:
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_ODB) ECO_EXCEPT=$(ECO_WORK)/frozen_except.txt $(CHECKS_RUN) \
 		openroad -exit -no_splash -threads 1 eco/frozen_except.tcl
+
+# The project's checks on the change order: scan shift through every chain of
+# the ECO's routed netlist, flat timing with the lanes on its sign-off run's
+# layout and parasitics (build/top/signoff-eco), four-state reset of the
+# patched RTL and of the ECO's netlist, and the event pins at the south centre
+ECO_SIGNOFF_OUT ?= build/top/signoff-eco
+.PHONY: eco-checks eco-check-scan eco-check-flat eco-check-xreset
+eco-checks: eco-check-scan eco-check-flat eco-check-xreset eco-pins
+
+eco-check-scan:
+	$(CHECKS_RUN) checks/scan.sh $(ECO_RESULTS)/6_final.v $(SCAN_LANE_NETLIST)
+
+eco-check-flat:
+	$(CHECKS_RUN) checks/flat_sta.sh timing --top-out $(ECO_SIGNOFF_OUT) --lane-out $(FLAT_LANE_OUT) \
+		--sdc-dir eco --sdc-name pme_top_eco --work build/checks2/eco-timing
+
+eco-check-xreset: eco-rtl
+	RTL_DIR=$(ECO_RTL) $(CHECKS_RUN) checks/xreset.sh
+	RTL_DIR=$(ECO_RTL) $(CHECKS_RUN) checks/xreset.sh $(ECO_NETLIST)

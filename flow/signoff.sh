@@ -41,8 +41,9 @@ run eco-synth     make eco-synth
 run eco-build     make top-eco
 run eco-signoff   signoff run signoff/pme_top_eco.toml --out build/top/signoff-eco
 
-# the project's own checks
+# the project's own checks, on the base and on the change order
 run checks        make -k checks
+run eco-checks    make -k eco-checks
 
 if [ -n "$failed" ]; then
     echo "signoff: failed:$failed"
