@@ -50,9 +50,9 @@ foreach inst [$block getInsts] {
         set kind clock_gate
     } elseif {[drives_clock $inst]} {
         set kind clock_tree
-    } elseif {[regexp {^(hold|close_hold_|close_shift_|eco_hold_)} $name]} {
-        # the flow's hold buffers, and the delay cells of the closure and
-        # ECO stages
+    } elseif {[regexp {^(hold|close_hold_|close_shift_|repair_hold_|eco_hold_)} $name]} {
+        # the flow's hold buffers, and the delay cells of the closure stage,
+        # its repair round and the ECO stage
         set kind hold_buffer
     } elseif {[regexp {^(place|rebuffer|wire|split|input|output|max_cap|max_length|fanout|load_slew|repair)} $name]
               && [regexp {^(BUF|INV|HB)} $cell]} {

@@ -55,12 +55,13 @@ Measured, the routed lane has 28,859 cells (run lane-route-3,
 ``checks/cell_kinds.tcl``): 19,085 logic cells, 5,577 scan flops, 96 clock
 gates, 758 clock-tree cells, 1,749 hold buffers, 1,435 repair buffers and 152
 tie cells (the same in the rebuilt lane, run lane-route-4).  The routed
-top, rebuilt on the lane's current views and after its closure stage, has
-20,631 cells (run top-route-5, top-closure-3): 9,637 logic cells, 3,593
-scan and 28 plain flops, 396 clock-tree cells, 3,379 hold buffers and
-delay cells, 3,548 repair buffers, 42 ties and the 8 lanes; the closure
-stage's 2,157 hold delay cells for the extracted clock tilt are most of its
-growth over the 17,616 of run top-route-4.  The block so comes to 8 x 28,859 + 20,631 = 251,503
+top, rebuilt on the lane's current views and after its closure stage and
+its repair round, has 20,646 cells (runs top-route-5 and top-repair-1):
+9,637 logic cells, 3,593 scan and 28 plain flops, 396 clock-tree cells,
+3,394 hold buffers and delay cells, 3,548 repair buffers, 42 ties and the 8
+lanes; the closure stage's 2,157 hold delay cells for the extracted clock
+tilt are most of its growth over the 17,616 of run top-route-4.  The block
+so comes to 8 x 28,859 + 20,646 = 251,518
 placed cells.  The lane is over its plan mainly by the match-flag
 copy, which synthesis put at 5,000 cells, and by its hold buffers.  Eight
 lanes stay, because the rule above compares lanes at synthesis, where the
