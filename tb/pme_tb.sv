@@ -147,6 +147,13 @@ module pme_tb;
     string  test_name  = "";
     string  cases_dir  = "tests/cases";
     logic   judge      = 1'b0;
+    // At power-up the port stages hold whatever state they woke in until the
+    // core first enters reset, on the second clk edge after rst_n falls; a
+    // transfer on an earlier edge is taken by logic that is not yet in reset
+    // (interface description, Resets), so no event is judged before then.
+    // The ECO's synthesised netlist, started from random flop values, offered
+    // a random event on the first edge.
+    logic   core_defined = 1'b0;
     logic   failed     = 1'b0;
     integer seed       = 1;
     integer lanes_seen = 0;
@@ -877,7 +884,7 @@ module pme_tb;
                 endcase
             end
         endcase
-        if (judge && evt_valid === 1'b1 && ready_next)
+        if (judge && core_defined && evt_valid === 1'b1 && ready_next)
             take_event(evt_flow, evt_offset, evt_node);
         evt_ready = ready_next;
     end
@@ -963,10 +970,13 @@ module pme_tb;
         core_edges_since_rise = 0;
     end
 
+    // core_defined: the core has entered reset once since power-up
     always @(posedge clk) begin
         core_edges_since_fall = core_edges_since_fall + 1;
         if (rst_n)
             core_edges_since_rise = core_edges_since_rise + 1;
+        else if (core_edges_since_fall >= 2)
+            core_defined = 1'b1;
     end
 
     always @(negedge presetn) begin
