@@ -167,28 +167,43 @@ Timing models
 The Liberty models describe the functional mode at each corner, written
 from the same parasitics that sign-off reads.  Each corner is written in an
 OpenROAD session of its own, because with several corners loaded the fast
-model got the slow corner's delays.  Some of the base's arcs (run
-handoff-1), at 1.44 fF and the smallest slews, for the worst pin of each
-group:
+model got the slow corner's delays.  Some of the arcs of both revisions
+(run handoff-2, ``flow/top/model_arcs.py``), at the smallest load and slew
+of the tables, for the worst pin of each group:
 
 .. list-table::
    :header-rows: 1
 
    * - arc
-     - SS
-     - FF
-   * - ``clk`` to ``evt_valid``
-     - 837.9 ps
-     - 492.7 ps
+     - base SS
+     - base FF
+     - ECO SS
+     - ECO FF
+   * - ``clk`` to ``evt_valid``, the latest event output
+     - 935.6 ps
+     - 542.5 ps
+     - 1,047.4 ps
+     - 656.0 ps
    * - ``clk`` to ``seg_ready``
-     - 793.2 ps
-     - 458.9 ps
+     - 839.3 ps
+     - 480.6 ps
+     - 839.5 ps
+     - 480.7 ps
    * - ``seg_*`` setup, hold
-     - -383.4, 468.8 ps
-     - -255.3, 302.5 ps
+     - -430.6, 499.7 ps
+     - -283.9, 318.4 ps
+     - -430.6, 499.7 ps
+     - -283.9, 318.4 ps
+   * - ``evt_ready`` setup, hold
+     - -290.4, 505.3 ps
+     - -212.5, 334.2 ps
+     - -256.3, 473.6 ps
+     - -176.2, 300.6 ps
    * - ``pclk`` to ``apb_pready``
-     - 386.4 ps
-     - 207.6 ps
+     - 348.0 ps
+     - 192.4 ps
+     - 348.0 ps
+     - 192.4 ps
 
 Note the following when these models are used:
 
@@ -198,10 +213,11 @@ Note the following when these models are used:
   4.0 ps at FF (clock-to-output and hold values larger, setup values
   smaller).  The SDC was left as it is because the base is frozen for the
   change order.
-* The clock-tree arcs of ``clk`` (431.5 to 515.2 ps at SS) are narrower
-  than the spread of the registers' clock arrival (444.8 to 643.3 ps at SS
-  without derates).  Time the ports by their own arcs, which carry each
-  port register's latency.
+* The clock-tree arcs of ``clk`` (385.0 to 732.4 ps at SS in the base,
+  385.0 to 699.4 ps in the ECO, run handoff-2) span the lanes' clock pins
+  and the top's registers, whose mean arrival sign-off reads at 660.4 ps at
+  SS (run top-signoff-5).  Time the ports by their own arcs, which carry
+  each port register's latency.
 * ``apb_penable`` and ``apb_paddr[1:0]`` have no arc, because the APB block
   ignores them.  ``scan_en`` has none either, since the functional mode
   holds it at 0.  ``rst_n``, ``presetn``, ``scan_mode`` and ``scan_in``
@@ -339,13 +355,14 @@ drops of the two levels add, so the limit is shared as 0.8% in a lane and
    * - lane
      - 0.8%
      - 0.88% on VDD, 0.53% on VSS at 43.6 mW, over its share at one row
-       fragment (``checks/lane_ir.tcl``)
-     - lane-signoff-4
-   * - top
+       fragment (``checks/lane_ir.tcl``; sign-off's own ir check stops on
+       the register files' ``macro_mw`` entries)
+     - lane-signoff-5
+   * - top, base
      - 2.2%
-     - 1.65% (11.6 mV), 9.48 mW of the top's own cells, ``closed``
-       variant
-     - top-signoff-4
+     - 1.41% on VDD (9.88 mV), 1.15% on VSS, 9.48 mW of the top's own
+       cells, repaired ``closed`` variant
+     - top-signoff-5
 
 The top's drop has not been measured on the ECO revision.  A 256x128 SRAM is taken at 4 mW and a register file at about
 5.5 mW from its view, 32.5 mW for a lane's seven SRAMs and 260 mW for the

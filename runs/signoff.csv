@@ -37,18 +37,18 @@ pme_top,bench_scan_end_ns,435673
 pme_top,bench_scan_start_ns,425409
 pme_top,bench_short_dropped_beats,55
 pme_top,bench_worst_bytes_per_cycle,0.511
-pme_top,cell_area_um2,2703.95
+pme_top,cell_area_um2,2879.78
 pme_top,core_area_um2,164228
 pme_top,die_area_um2,166927
 pme_top,excepted_endpoints,380
 pme_top,exceptions,15
-pme_top,hold_slack_ns,0.007747
+pme_top,hold_slack_ns,0.006367
 pme_top,lane_gbps,5.86988
 pme_top,lane_peak_gbps,7.87713
 pme_top,max_delays_ns,1
 pme_top,period_ns,1
-pme_top,power_mw,9.47526
-pme_top,setup_slack_ns,0.024487
+pme_top,power_mw,9.48374
+pme_top,setup_slack_ns,0.022798
 pme_top,synth_cells,14243
 pme_top,timed_endpoints,17380
-pme_top,wire_length_um,431040
+pme_top,wire_length_um,440625

@@ -16,23 +16,22 @@ Every database was built again from committed files in a clean work area.
 The lane came out identical to the lane of record (lane-route-4), and its
 whole run (lane-signoff-5) passes every check that can run, 26 of them; its
 power and ir checks stop on the locked register-file entries, a fault of
-the command, and the project's stand-in reads 0.88% of drop against 0.8%.
-The top was built again from synthesis on the lane's current abstract
-(top-route-5), so sign-off's `macros` check now passes; its tree is
-balanced against the lane's true insertion, but sign-off's extraction shows
-an east-west clock tilt of 30 to 40 ps that the estimates do not, and hold
-misses by up to 43.8 ps before the closure stage. After the closure stage
-(top-closure-3) sign-off's timing, electrical, clocks and macros checks pass
-in both modes at every corner (setup +23.0 ps, hold +6.4 ps), but the
-closure's route left two M2 shorts, which fail routing and lvs, and the
-project's flat timing misses hold at FF by up to 19.7 ps. The top's
-whole sign-off run was not made on this build; the figures of the earlier
-build's whole run (top-signoff-4) are kept below where no newer one exists,
-and say so. The change order's stage now reuses the base's logic found by
-simulation; on the rebuilt closed top it routes with 0 router violations
-inside its limits (1.53% of cells, no lane or clock-tree cell touched) and
-misses setup by 54.5 ps on `evt_ready` and clock slew on its new flops'
-leaves (top-eco-3).
+the command (tried again in lane-pwr-3), and the project's stand-in reads
+0.88% of drop against 0.8%. The top was built again from synthesis on the
+lane's current abstract (top-route-5), closed on sign-off's parasitics
+(top-closure-3) and given a repair round (top-repair-1) that routed the
+closure's two shorts again and put delay cells on the 15 endpoints that
+flat timing read under 4 ps of hold. Its whole sign-off run
+(top-signoff-5) reads SIGNOFF OPEN with 27 checks passing: setup +22.8 ps,
+hold +6.4 ps, IR 1.41%, routing and lvs clean; open are only drc (the
+command reads the lane's SRAM tap landings without the SRAMs' pins, a
+`tool:` row) and levels (the lane has no passing run). The project's flat
+timing across both levels now passes in both modes at SS and FF (hold
++3.9 ps at FF); clock skew still fails (lane 73.9 ps, flat 200.8 ps at SS).
+The change order, routed on that top (top-eco-4), changes 1.75% of the
+top's cells with no lane or clock-tree cell added, moved or resized, and
+its whole sign-off run passes slack, clocks, electrical, frozen, routing,
+power and ir; see the State section for its verdict.
 
 ![routed lane](runs/lane_routed.png)
 
@@ -44,15 +43,16 @@ M4 supply rails every 1.5 um. The channel holds most of the logic.
 
 ![routed top](runs/top_routed.png)
 
-The routed top, closed variant of the rebuilt top, 1,100 x 151.7 um (run
-top-route-5, its closure stage top-closure-3, the final report's picture):
-eight lanes in one row under the 16 um north band (ingress, broadcast bus,
+The routed top, closed variant of the rebuilt top after its repair round,
+1,100 x 151.7 um (runs top-route-5, top-closure-3 and top-repair-1, the
+final report's picture, `make top-routed-image TOP_VARIANT=closed`): eight
+lanes in one row under the 16 um north band (ingress, broadcast bus,
 register crossing) and over the 10 um south band (merge tree, read-back),
 APB at the west end and the event output at the east end. The final
 report's congestion map and worst path are `runs/top_congestion.png` and
 `runs/top_worst_path.png`. The change order's south centre, routed on that
-top, is `runs/top_eco_south.png` (run top-eco-3, new cells outlined in
-red).
+top, is `runs/top_eco_south.png` (run top-eco-4, `make top-eco-image`, new
+cells outlined in red; the 46 event pins along the bottom edge).
 
 ## Targets and measured figures
 
@@ -68,38 +68,40 @@ red).
 | lane clock insertion | as short as the tree allows | 226.4 ps at SS, 135.9 ps at FF at the clock-tree stage (259.2 and 145.4 before) | runs/lane-route-3.rst |
 | lane DRC, LVS, equivalence, RTL match, crossings, clocks | clean | pass | runs/lane-signoff-5.rst |
 | lane die area | at most 14,100 um2 | 13,866 um2 (112.4 x 123.4 um) | runs/lane-route-3.rst |
-| top setup, sign-off | no negative slack | +23.0 ps at SS (closed variant of the rebuilt top; +24.5 ps on the earlier build) | runs/top-route-5.rst (top-closure-3) |
-| top hold, sign-off | no negative slack | +6.4 ps at FF in both modes (-43.8 ps at SS before the closure stage) | runs/top-route-5.rst (top-closure-3) |
-| top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 44.4 ps at TT, port skew 27.5 ps, mean latency 660.4 ps at SS | runs/top-route-5.rst (top-closure-3) |
-| top slew, sign-off | at most 320 ps | no pin over (53 before the closure stage) | runs/top-route-5.rst (top-closure-3) |
-| top power and IR drop | drop at most 2.2% in the top | not run on the rebuilt top; the earlier build read 9.48 mW of the top's own cells (clock 3.02 mW), 1.65% | runs/top-signoff-4.rst |
+| top setup, sign-off | no negative slack | +22.8 ps at SS (repaired closed variant; +24.5 ps on the earlier build) | runs/top-signoff-5.rst |
+| top hold, sign-off | no negative slack | +6.4 ps at FF in both modes (-43.8 ps at SS before the closure stage) | runs/top-signoff-5.rst |
+| top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 44.4 ps at TT, port skew 27.5 ps, mean latency 660.4 ps at SS | runs/top-signoff-5.rst |
+| top slew, sign-off | at most 320 ps | no pin over, worst 273.8 ps at SS (53 over before the closure stage) | runs/top-signoff-5.rst |
+| top power and IR drop | drop at most 2.2% in the top | 9.48 mW of the top's own cells on the workload at TT (clock 3.00 mW); 1.41% on VDD (9.88 mV), 1.15% on VSS | runs/top-signoff-5.rst |
 | top rtl check | every register matched | 3,621 of 3,621 proved on the new synthesis (846 differed before) | runs/top-rtl-1.rst |
-| top DRC, LVS | clean | rebuilt top: lvs and routing fail on 2 M2 shorts that the closure stage's route left, drc not run; the earlier build passed lvs and its drc read 22,309 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault) | runs/top-route-5.rst, runs/top-signoff-4.rst |
+| top DRC, LVS | clean | lvs and routing pass; drc reads 24,497 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault, a `tool:` row) | runs/top-signoff-5.rst |
+| flat timing across both levels | no negative slack | pass in both modes at SS and FF: setup +3.3 ps at SS (inside a lane), hold +3.9 ps at FF and +14.5 ps at SS | checks/flat_sta.sh, runs/top-repair-1.rst |
+| clock skew | lane 50 ps, flat 100 ps | fail: lane 73.9 ps, top's own registers 129.0 ps, flat 200.8 ps at SS | checks/flat_sta.sh skew, runs/top-repair-1.rst |
 | top die area | at most 169,000 um2 | 166,927 um2 (1,100.1 x 151.7 um) | runs/top-route-5.rst |
-| placed cells, 8 lanes and the top | about 208,000 | 251,503: 8 x 28,859 and 20,631, routed (rebuilt closed top) | checks/cell_kinds.tcl, runs/top-route-5.rst |
+| placed cells, 8 lanes and the top | about 208,000 | 251,518: 8 x 28,859 and 20,646, routed (repaired closed top) | checks/cell_kinds.tcl, runs/top-repair-1.rst |
 | lane utilization | 52% at synthesis | 51.9% at synthesis, 61.5% routed (lane-route-4) | checks/utilization.tcl |
-| SLVT share of cells | at most 32% | lane 9.4%, top 6.9%, routed (rebuilt closed top) | checks/vt_mix.tcl |
-| line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/top-signoff-4.rst, runs/mutants-1.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/mutants-1.rst |
-| ECO size | at most 3% of the top's cells added or moved | 315 of 20,623 (1.53%) on the rebuilt closed top, routed with 0 router violations; sign-off: setup -54.5 ps on evt_ready, hold +4.2 ps, clock slew 79.3 ps at TT on 120 pins, south-centre pins pass | runs/top-eco-3.rst |
+| SLVT share of cells | at most 32% | lane 9.4%, top 6.9%, routed (repaired closed top) | checks/vt_mix.tcl |
+| line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/top-signoff-5.rst, runs/lane-signoff-5.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/top-signoff-5.rst, runs/lane-signoff-5.rst |
+| ECO size | at most 3% of the top's cells added or moved | 362 of 20,638 (1.75%) on the repaired closed top, no lane or clock-tree cell added, moved or resized; routed with 0 router violations | runs/top-eco-4.rst |
 
 The lane's figures come from the lane rebuilt in a clean work area at
 commit b1d38b6 (lane-route-4; flow of d71142a, RTL unchanged since
 5d58ae4), identical to the lane of record, and its whole sign-off run at
 that commit (lane-signoff-5); the clock insertion and die area rows come
-from lane-route-3, whose figures lane-route-4 repeats. The mutant figures
-come from runs/mutants-1.rst (commit 487b517), which lane-signoff-5 repeats
-for the lane. The top's rows come from the top rebuilt at commit b1d38b6
-(top-route-5) and its closure stage run with the flow of commit b6da3cb
-(top-closure-3), checked by sign-off's timing, electrical, clocks, macros,
-routing and lvs checks and by the project's checks; where a row names the
-earlier build (top-signoff-4: power, IR, coverage, drc), no run of the
-rebuilt top has measured it. The change order's figures come from the
-stage of commit 4dae153 on the rebuilt closed top, routed (top-eco-3). This README, the run records and `signoff/pending` stand at
-the commit that holds them. A clean clone of b1d38b6 passed CI (10 of 10
-steps) in 36 minutes on three cores; the later commits change the ECO
-stage, the closure stage's route, the cell count's kinds and the
-documents, none of which CI runs.
+from lane-route-3, whose figures lane-route-4 repeats. The top's rows come
+from the top rebuilt at commit b1d38b6 (top-route-5), its closure stage
+(top-closure-3, flow of b6da3cb), its repair round (top-repair-1, commit
+3f68454) and the whole sign-off run on the result (top-signoff-5,
+configuration of 3f68454); the flat timing, skew and cell rows from the
+project's checks on that database (checks of 12ae2b0, cell kinds of ce36ee2). The
+change order's figures come from the stage of commit 260f4d6 on that top
+(top-eco-4) and its whole sign-off run. The bench changed after those runs
+(e09d82d: no event judged before the core first enters reset); bench,
+coverage, mutants and gatesim ran again with it, as the run records say.
+This README, the run records and `signoff/pending` stand at the commit
+that holds them. A clean clone of b1d38b6 passed CI (10 of 10 steps) in 36
+minutes on three cores; see Building and testing for the later run.
 The throughput
 figures rest on the SRAM models in `macros/`, and the timing and power
 figures on the typical-only SRAM views with a 10% derate, so both are
@@ -117,7 +119,7 @@ RTL change needs a reason from a report, a review finding or a failing test.
 Closed:
 
 - Specification, interface and review table (`doc/`), with the reading of
-  the new clock plan (R17 to R19, open below).
+  the new clock plan (R17 closed by the change order's clock check; R18 and R19 open below).
 - Reference model (`model/`) and generated test cases (`tests/cases/`).
 - The whole RTL at full size (`rtl/`): eight lanes, 56 SRAMs, `LANES` = 8.
 - The self-checking testbench (`tb/`), with the open-segment rule and a
@@ -147,9 +149,27 @@ Closed:
   runs/top-signoff-3.rst and runs/top-signoff-4.rst). On the rebuilt top it
   clears setup, hold and slew at every corner in sign-off's checks
   (runs/top-route-5.rst, top-closure-3), with 2,157 hold delay cells.
-- Hand-off views (`make handoff`, runs/handoff-1.rst) for the base top and
-  the lane, and doc/integration.rst for chip integration; written for the
-  earlier build, not yet for the rebuilt top or the ECO.
+- The closure stage's repair round (`make top-closure-repair`, part of
+  `make top-closure`): the router's leftover shorts routed again on their
+  own nets, and delay cells on the top endpoints that flat timing reads
+  under 4 ps of hold (runs/top-repair-1.rst). The rebuilt top's whole
+  sign-off run passes 27 checks, routing and lvs among them
+  (runs/top-signoff-5.rst).
+- Flat timing with the lanes (`make check-flat-timing`): the check now
+  takes the port budgets from the top's own registers, as sign-off does at
+  pme_top; the 18.2 and 19.7 ps hold misses on port-fed registers came
+  from lane registers in the mean. It passes on the repaired top and on the
+  change order, both modes, SS and FF.
+- The change order (runs/top-eco-4.rst): 1.75% of the top's cells, no lane
+  or clock-tree cell added, moved or resized, routed with 0 violations;
+  sign-off's slack, clocks (new flops on leaves filled by their driver's
+  strength, R17), electrical (a buffer on every event output), frozen,
+  equiv, routing, lvs, power and ir pass; the project's scan shift through
+  all 18 chains, flat timing, four-state reset of the patched RTL and
+  netlist, and the south-centre pin check pass (`make eco-checks`).
+- Hand-off views of both revisions and the lane (`make handoff`,
+  runs/handoff-2.rst), and doc/integration.rst for chip integration with
+  this build's model arcs and drop figures.
 - Project checks: cell count by kind, and a stand-in for the lane's drop
   (checks/README.rst).
 
@@ -158,61 +178,37 @@ Open, each with its figure in `signoff/pending`:
 - Lane power and IR: the locked limits add 0.0 mW to the register files,
   and the sign-off command takes only `macro_mw` entries above zero, so its
   power and ir checks stop (a fault of the command, listed with `tool:`;
-  tried again with signoff 1.6d in lane-signoff-5). `checks/lane_ir.tcl`
-  stands in: 0.88% on the routed lane, at rows whose VDD strap at x =
-  71.7 um the SRAMs' halo took away. Third attempt: the core's M5 straps
-  three tracks west keep that strap (0.24% VDD, 0.26% VSS at placement,
-  runs/lane-grid-3.rst), now a flow option (`LANE_M5_OFFSET=0.156`). That
-  lane, routed, missed setup by 33.6 ps on the evt_ready input and had 26
-  slew pins at SS in sign-off's timing checks, where the lane of record
-  meets both, so the lane of record keeps the first grid; its drop and
-  whole run are not done.
-- Clock skew: the lane alone spreads 73.9 ps at SS against 50 ps; flat over
-  both levels the rebuilt closed top spreads 200.6 ps at SS, its own
-  registers 128.9 ps, against 100 ps (154.4 ps flat on the earlier build).
-  On the rebuilt top the trunk is balanced against the lane's true
-  insertion, but sign-off's extraction puts the east half's lane clock pins
-  30 ps early and the south band's east end 40 ps late, which neither the
-  placement nor the global-route estimates show (`make top-clock-groups`,
-  runs/top-route-5.rst); the hold misses of lanes 4 to 7 into the south
-  band's east leaves come from it. Reading the trunk's routed layers and
-  balancing on the extraction is the next step. Flat timing with the lanes
-  (`make check-flat-timing`) misses hold at FF by 18.2 ps in func, on the
-  east event stage where sign-off on the top alone reads +6.1 ps, and by
-  19.7 ps in shift, 18.3 ps of it on a lane's scan input.
-- The closure route's two M2 shorts at x = 689.8 um in the south band
-  (`routing`, `lvs`): its passes on stubborn tiles took up to 17 minutes
-  each without removing them; a repair that frees their four nets and
-  routes them again was not run.
-- The top's drc reads the lane's SRAM tap landings without the SRAMs' pins
-  (M4.W.3, listed with `tool:`).
-- Levels: the top's `levels` check waits for a passing lane run.
-- Review findings R17 to R19 on the clock plan. R17 (the ECO's flops on
-  small leaves): the earlier build's ECO put 24 new flops on one leaf,
-  98.3 ps of clock slew at TT; the stage now keeps every leaf to 20
-  registers (nine leaves took the 45 flops in top-eco-3), which its clock
-  slew on a routed ECO has yet to show. R18 and R19 are open with the clock
-  skew above.
-- The change order: the stage now takes gates that the base already has,
-  found by simulating both netlists on the same biased random patterns,
-  keeps `events_empty`'s AND tree by handing the east stage's valid flag
-  over to the new stage's, spreads the event pins over 34.6 um, puts no
-  more than 20 registers on a clock leaf (R17), and repairs the changed
-  nets (runs/top-eco-3.rst). On the rebuilt closed top it changes 1.53% of
-  cells, touches no lane or clock-tree cell, and routes with 0 router
-  violations. Sign-off's checks on it pass routing, parasitics and
-  corners, hold (+4.2 ps) and the event and segment budgets, and the
-  project's pin check passes; it misses setup by 54.5 ps on `evt_ready`
-  (2 endpoints, behind the five hold cells that the stage puts on that
-  port's net; cells on the failing loads instead took the change over 3%
-  on a trial), has no port buffer on `evt_valid`, and its new flops' leaves
-  read 79.3 ps of clock slew at TT on 120 pins (R17: 20 registers a leaf is
-  not enough where the flops lie far from the leaf). Its [frozen] list is
-  the earlier build's; its other checks and hand-off views are not done.
-  The routed ECO of the earlier build (runs/top-eco-2.rst) missed setup by
-  861 ps.
-- `make signoff` has not been run as one command from a clean checkout, so
-  release 1.0 has not been made.
+  tried again with signoff 1.6d in lane-signoff-5 and lane-pwr-3).
+  `checks/lane_ir.tcl` stands in: 0.88% on the routed lane, at rows whose
+  VDD strap at x = 71.7 um the SRAMs' halo took away. Third attempt: the
+  core's M5 straps three tracks west keep that strap (0.24% VDD, 0.26% VSS
+  at placement, runs/lane-grid-3.rst), now a flow option
+  (`LANE_M5_OFFSET=0.156`). That lane, routed, missed setup by 33.6 ps on
+  the evt_ready input and had 26 slew pins at SS in sign-off's timing
+  checks, where the lane of record meets both, so the lane of record keeps
+  the first grid; its drop and whole run are not done.
+- Levels: both top configurations' `levels` check waits for a passing lane
+  run, which the fault above prevents.
+- The top's drc (both revisions) reads the lane's SRAM tap landings without
+  the SRAMs' pins (M4.W.3, 24,497 markers on the base, listed with
+  `tool:`).
+- Clock skew (`make check-clock-skew`): the lane alone spreads 73.9 ps at
+  SS against 50 ps; flat over both levels the repaired closed top spreads
+  200.8 ps at SS, its own registers 129.0 ps, against 100 ps. The trunk is
+  balanced against the lane's true insertion, but sign-off's extraction
+  puts the east half's lane clock pins 30 ps early and the south band's
+  east end 40 ps late, which neither the placement nor the global-route
+  estimates show (`make top-clock-groups`, runs/top-route-5.rst). Attempts:
+  delay stages by group against the earlier and the current views
+  (top-route-4, top-route-5), and hold delay cells in the closure stage and
+  its repair round, which fix timing but not skew. Balancing the trunk on
+  the routed extraction, and a shorter lane tree, are not built. Review
+  findings R18 and R19 stay open with it.
+- The change order's sign-off verdict is in runs/top-eco-4.rst; see the
+  next paragraph.
+- `make signoff` has not been run as one command from a clean checkout,
+  so release 1.0 has not been made. It now builds the top on the lane's
+  clock-tree views as the top of record was, and runs `make eco-checks`.
 - CI aims at 20 minutes: a clean clone of b1d38b6 passed in 36 minutes on
   three cores beside place-and-route runs; the floor is the bench's compile
   (below).
