@@ -239,7 +239,9 @@ Findings
        ``clock_branch_32`` above them.
      - The ECO stage on the trunk's routed database, which stops when a
        joined leaf passes 20 registers, then the clock report at TT and the
-       ECO's sign-off (clocks, slack, frozen)
+       ECO's sign-off (clocks, slack, frozen).  Run top-eco-4: the 45 flops
+       on 14 leaves, BUFx2 leaves to 15 registers, the rest to 20; sign-off's
+       clocks (55.4 ps of clock slew at TT at worst), slack and frozen pass
    * - R18
      - The lanes are balanced at their pin plus ``max_clock_tree_path``
        (189.1 ps at SS, 107.5 ps at FF), the latest clock pin in the lane.

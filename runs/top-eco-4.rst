@@ -95,3 +95,77 @@ Sign-off
 build/top/signoff-eco``, with the ``[frozen]`` list generated again for
 this base (``make eco-frozen``: 861 cells removed, 45 registers added, one
 pin reordered).  See the verdict below.
+
+The run took 1 h 49 min on five cores beside the base's runs.  Verdict::
+
+    SIGNOFF FAIL pme_top-eco (not signed off): 27 passed; failed: gatesim, drc, levels;
+    not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-eco-3 (sign-off's timing checks only)
+     - this run
+   * - setup at SS
+     - -54.5 ps (``evt_ready``)
+     - +29.2 ps (``evt_ready`` into ``u_merge_root_out.head_valid``)
+   * - event outputs, setup at SS (500 ps budget)
+     - passed
+     - +67.6 ps (``evt_valid``)
+   * - hold at FF
+     - +4.2 ps
+     - +7.9 ps (a scan link inside the new stage)
+   * - clock slew at TT, port skew at SS
+     - 79.3 ps on 120 pins (fail), -
+     - 55.4 ps, no pin over 60; 32.0 ps
+   * - port buffers
+     - ``evt_valid`` without one (fail)
+     - every port buffered
+   * - power, workload at TT; static IR drop
+     - not run
+     - 9.27 mW (clock 2.94 mW); 1.41% on VDD, 1.15% on VSS
+   * - change size (sign-off's ``eco_changed_pct``)
+     - -
+     - 1.78% of 20,135 placed cells (goal at most 3%); 358 added, 4
+       resized, 0 moved, 861 removed; 1,422 nets rerouted
+
+Passed: lock, design, size, structure, frozen (ports, clock tree,
+placement, pins, pin order and outline unchanged but for the listed
+exceptions, and every exception matches a change), lvs, placement,
+crossings, grid, electrical, parasitics, corners, slack (33 of 33), equiv,
+macros, rtl, power, exceptions, clocks, constrained, sdc, bench (16 tests),
+coverage (99.7% of lines and branches of the patched RTL), routing, ir,
+mutants (27 of 30, 18 of 20 in control) and goals (die area, throughput,
+``eco_changed_pct``).
+
+Failed:
+
+- ``gatesim``, 12 of 24: every test on the synthesised ECO netlist failed
+  from the first random start (``seed1``) with an event at 1.000 ns, the
+  first clock edge, before the core had entered reset; the routed netlist
+  passed all twelve.  The interface description (Resets) leaves a transfer
+  on an edge before the logic enters reset to logic that is not yet in
+  reset, so the bench now judges no event before the core first enters
+  reset (commit e09d82d); the base's netlists had passed by the chance of
+  their random starts.  Bench, coverage, mutants and gatesim ran again
+  with that bench; see below.
+- ``drc`` (24,497 M4.W.3 markers, the same lane SRAM tap landings as the
+  base) and ``levels`` (no passing lane run): the pending rows for this
+  configuration were added after the run had started, so they read as
+  failures here; they carry the base's reasons.
+
+Project checks (``make eco-checks``, CPU 7)::
+
+    18 chains, lengths 2789 2788 ... 2788 3467 80, 48163 of 48163 scan flops
+    SCAN PASS
+    func   slow  setup WNS      3.3 ps    hold WNS     15.5 ps
+    func   fast  setup WNS    200.0 ps    hold WNS      4.3 ps
+    shift  fast  hold  across a lane boundary      3.7 ps at g_lane[1].u_lane/u_scheduler.slots[8].flow[4]$_DFFE_PP_/SI
+    FLAT PASS: timing at slow fast
+    XRESET PASS: pme_top (build/eco/rtl)
+    XRESET PASS: pme_top (netlist, lane as RTL)
+    PINS PASS: every pin on its side, every lane R0
+
+The chain of ``scan_in[16]`` holds 3,467 flops: 3,513 less the east stage's
+91, plus the new stage's 45.
