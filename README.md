@@ -30,8 +30,11 @@ timing across both levels now passes in both modes at SS and FF (hold
 +3.9 ps at FF); clock skew still fails (lane 73.9 ps, flat 200.8 ps at SS).
 The change order, routed on that top (top-eco-4), changes 1.75% of the
 top's cells with no lane or clock-tree cell added, moved or resized, and
-its whole sign-off run passes slack, clocks, electrical, frozen, routing,
-power and ir; see the State section for its verdict.
+its whole sign-off run passes 27 checks, slack (+29.2 ps setup), clocks,
+electrical, frozen, equiv, routing, power and ir among them, and fails on
+gatesim (a bench fault at power-up, fixed and run again), drc and levels
+(the base's `tool:` and lane rows). Neither level, and neither revision,
+is signed off.
 
 ![routed lane](runs/lane_routed.png)
 
@@ -204,8 +207,14 @@ Open, each with its figure in `signoff/pending`:
   its repair round, which fix timing but not skew. Balancing the trunk on
   the routed extraction, and a shorter lane tree, are not built. Review
   findings R18 and R19 stay open with it.
-- The change order's sign-off verdict is in runs/top-eco-4.rst; see the
-  next paragraph.
+- The change order's whole sign-off run (runs/top-eco-4.rst) reads SIGNOFF
+  FAIL with 27 checks passing: gatesim failed 12 of 24 runs on the
+  synthesised ECO netlist, where the bench judged a random event on the
+  first clock edge after power-up, before the core enters reset; the bench
+  now judges none before then (e09d82d), and gatesim, bench, coverage and
+  mutants ran again with it (see runs/top-eco-4.rst). Its drc and levels
+  fail for the base's reasons; their pending rows for `pme_top-eco` were
+  added after the run had started.
 - `make signoff` has not been run as one command from a clean checkout,
   so release 1.0 has not been made. It now builds the top on the lane's
   clock-tree views as the top of record was, and runs `make eco-checks`.
@@ -281,9 +290,12 @@ function of about 155,000 lines of C++, whose compile alone takes about 16.5
 CPU minutes, and each of the three builds compiles it again.
 
 Other targets: `make lane-place`, `make lane-final`, `make top-place`,
-`make top-final`, `make top-closure` (the closure stage on the routed top),
-`make top-eco` (the change order), `make handoff` (hand-off views of both
-revisions and the lane), `make checks`, `make cases`, and `make signoff`, which rebuilds every level
+`make top-final`, `make top-closure` (the closure stage on the routed top,
+ending with its repair round; `make top-closure-repair` runs the round
+alone), `make top-eco` (the change order), `make eco-frozen` (its
+`[frozen]` exceptions from both databases), `make handoff` (hand-off views
+of both revisions and the lane), `make checks`, `make eco-checks` (the
+project's checks on the change order), `make cases`, and `make signoff`, which rebuilds every level
 from a clean checkout to GDS and runs the sign-off command and the project's
 own checks (hours; outside CI).
 
