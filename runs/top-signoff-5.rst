@@ -77,3 +77,14 @@ netlist, started from random flop values, offered a random event on the
 first clock edge.  Bench, coverage, mutants and gatesim ran again with that
 bench (out ``build/top/signoff-bench``); their verdicts are in the next
 section.
+
+With the bench of e09d82d (``signoff run signoff/pme_top.toml --only
+bench,coverage,mutants,gatesim -j 7 --out build/top/signoff-bench``, 52
+minutes)::
+
+    PASS  bench        16 of 16 items passed, 952 s
+    PASS  coverage     3 of 3 items passed, 1938 s
+    PASS  gatesim      24 of 24 items passed, 1994 s
+    PASS  mutants      2 of 2 items passed, 3146 s
+
+The same five survivors remain; the throughput figures are unchanged.
