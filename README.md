@@ -103,8 +103,9 @@ change order's figures come from the stage of commit 260f4d6 on that top
 (e09d82d: no event judged before the core first enters reset); bench,
 coverage, mutants and gatesim ran again with it, as the run records say.
 This README, the run records and `signoff/pending` stand at the commit
-that holds them. A clean clone of b1d38b6 passed CI (10 of 10 steps) in 36
-minutes on three cores; see Building and testing for the later run.
+that holds them. A clean clone of 699685e, which holds every script and
+the bench of these runs, passed CI (10 of 10 steps) in 29 minutes on three
+cores.
 The throughput
 figures rest on the SRAM models in `macros/`, and the timing and power
 figures on the typical-only SRAM views with a 10% derate, so both are
@@ -218,8 +219,8 @@ Open, each with its figure in `signoff/pending`:
 - `make signoff` has not been run as one command from a clean checkout,
   so release 1.0 has not been made. It now builds the top on the lane's
   clock-tree views as the top of record was, and runs `make eco-checks`.
-- CI aims at 20 minutes: a clean clone of b1d38b6 passed in 36 minutes on
-  three cores beside place-and-route runs; the floor is the bench's compile
+- CI aims at 20 minutes: a clean clone of 699685e passed in 29 minutes on
+  three cores beside sign-off runs; the floor is the bench's compile
   (below).
 
 ## Layout of the repository
@@ -276,11 +277,15 @@ other sign-off runs shared those cores (load average 9 to 21):
 | ac33873 | side by side, mutants in their own run | 58 |
 | a47ade5 | side by side, bench, coverage and mutants in a run each | 63 |
 | b1d38b6 | as a47ade5; `taskset -c 12-14`, three cores, beside a lane and a top place-and-route run on the other twelve | 36 |
+| 699685e | as a47ade5; `taskset -c 12-14`, empty HOME, beside sign-off runs of the top on the other cores | 29 |
 
-In the last row the steps took: model 3 s, cases 2 s, top synthesis 24 s,
+In the b1d38b6 row the steps took: model 3 s, cases 2 s, top synthesis 24 s,
 its early check 176 s, lane placement 367 s, floorplan check 3 s, the
 lane's early check 175 s, function 1,045 s, coverage 1,163 s and mutants
-2,171 s, the four side by side.
+2,171 s, the four side by side. In the 699685e row (10 of 10 passed, 1,766
+s): model 2 s, cases 0 s, top synthesis 18 s, its early check 92 s, lane
+placement 245 s, floorplan check 3 s, the lane's early check 138 s,
+function 858 s, coverage 948 s and mutants 1,764 s.
 
 The wall time follows the other runs' load more than the layout. The last
 run used 129 CPU minutes, about two of the seven cores on average. Its
