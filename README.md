@@ -29,7 +29,7 @@ command reads the lane's SRAM tap landings without the SRAMs' pins, a
 timing across both levels now passes in both modes at SS and FF (hold
 +3.9 ps at FF); clock skew still fails (lane 73.9 ps, flat 200.8 ps at SS).
 The change order, routed on that top (top-eco-4), changes 1.75% of the
-top's cells with no lane or clock-tree cell added, moved or resized, and
+top's cells (1.78% as sign-off counts them) with no lane or clock-tree cell added, moved or resized, and
 its whole sign-off run passes 27 checks, slack (+29.2 ps setup), clocks,
 electrical, frozen, equiv, routing, power and ir among them, and fails on
 gatesim (a bench fault at power-up, fixed and run again), drc and levels
@@ -86,7 +86,7 @@ cells outlined in red; the 46 event pins along the bottom edge).
 | SLVT share of cells | at most 32% | lane 9.4%, top 6.9%, routed (repaired closed top) | checks/vt_mix.tcl |
 | line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/top-signoff-5.rst, runs/lane-signoff-5.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/top-signoff-5.rst, runs/lane-signoff-5.rst |
-| ECO size | at most 3% of the top's cells added or moved | 362 of 20,638 (1.75%) on the repaired closed top, no lane or clock-tree cell added, moved or resized; routed with 0 router violations | runs/top-eco-4.rst |
+| ECO size | at most 3% of the top's cells added or moved | 362 of 20,638 (1.75%) by the stage's count, 1.78% by sign-off's `eco_changed_pct` goal (passes), on the repaired closed top; no lane or clock-tree cell added, moved or resized; routed with 0 router violations; sign-off setup +29.2 ps, hold +7.9 ps, clock slew 55.4 ps at TT, south-centre pins pass | runs/top-eco-4.rst |
 
 The lane's figures come from the lane rebuilt in a clean work area at
 commit b1d38b6 (lane-route-4; flow of d71142a, RTL unchanged since
@@ -164,7 +164,8 @@ Closed:
   pme_top; the 18.2 and 19.7 ps hold misses on port-fed registers came
   from lane registers in the mean. It passes on the repaired top and on the
   change order, both modes, SS and FF.
-- The change order (runs/top-eco-4.rst): 1.75% of the top's cells, no lane
+- The change order (runs/top-eco-4.rst): 1.75% of the top's cells by the
+  stage's count (1.78% by sign-off's `eco_changed_pct`), no lane
   or clock-tree cell added, moved or resized, routed with 0 violations;
   sign-off's slack, clocks (new flops on leaves filled by their driver's
   strength, R17), electrical (a buffer on every event output), frozen,
