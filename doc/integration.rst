@@ -363,8 +363,13 @@ drops of the two levels add, so the limit is shared as 0.8% in a lane and
      - 1.41% on VDD (9.88 mV), 1.15% on VSS, 9.48 mW of the top's own
        cells, repaired ``closed`` variant
      - top-signoff-5
+   * - top, change order
+     - 2.2%
+     - 1.41% on VDD (9.87 mV), 1.15% on VSS, 9.27 mW of the top's own
+       cells
+     - top-eco-4
 
-The top's drop has not been measured on the ECO revision.  A 256x128 SRAM is taken at 4 mW and a register file at about
+A 256x128 SRAM is taken at 4 mW and a register file at about
 5.5 mW from its view, 32.5 mW for a lane's seven SRAMs and 260 mW for the
 eight lanes.  Logic power is measured on the sustained workload at
 sign-off, and runs/ records it.
