@@ -169,3 +169,22 @@ Project checks (``make eco-checks``, CPU 7)::
 
 The chain of ``scan_in[16]`` holds 3,467 flops: 3,513 less the east stage's
 91, plus the new stage's 45.
+
+Whole run again, with the bench of e09d82d and this configuration's
+pending rows (``signoff run signoff/pme_top_eco.toml --record -j 9 --out
+build/top/signoff-eco``, CPUs 0 to 11, configuration of commit c70c82c,
+1 h 6 min)::
+
+    PASS  gatesim      24 of 24 items passed, 2399 s
+    PASS  mutants      2 of 2 items passed, 3236 s
+    OPEN  drc          3 of 4 items passed, 3455 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN pme_top-eco (not signed off): 28 passed; open: drc, levels;
+    not applicable: antenna, rebuilt, faults, record
+
+Every other check passes as in the first run, with the same figures (setup
++29.2 ps, hold +7.9 ps, clock slew 55.4 ps at TT, port skew 32.0 ps, 9.27
+mW, 1.41% drop, ``eco_changed_pct`` 1.78%, 24,497 drc markers, coverage
+99.7%, mutants 27 of 30 and 18 of 20 with the base's survivors).  The
+change order is not signed off: drc and levels stay open on the base's
+``tool:`` and lane rows.

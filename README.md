@@ -30,11 +30,10 @@ timing across both levels now passes in both modes at SS and FF (hold
 +3.9 ps at FF); clock skew still fails (lane 73.9 ps, flat 200.8 ps at SS).
 The change order, routed on that top (top-eco-4), changes 1.75% of the
 top's cells (1.78% as sign-off counts them) with no lane or clock-tree cell added, moved or resized, and
-its whole sign-off run passes 27 checks, slack (+29.2 ps setup), clocks,
-electrical, frozen, equiv, routing, power and ir among them, and fails on
-gatesim (a bench fault at power-up, fixed and run again), drc and levels
-(the base's `tool:` and lane rows). Neither level, and neither revision,
-is signed off.
+its whole sign-off run reads SIGNOFF OPEN with 28 checks passing, slack
+(+29.2 ps setup), clocks, electrical, frozen, equiv, routing, gatesim,
+power and ir among them; open are drc and levels, on the base's `tool:`
+and lane rows. Neither level, and neither revision, is signed off.
 
 ![routed lane](runs/lane_routed.png)
 
@@ -210,13 +209,11 @@ Open, each with its figure in `signoff/pending`:
   the routed extraction, and a shorter lane tree, are not built. Review
   findings R18 and R19 stay open with it.
 - The change order's whole sign-off run (runs/top-eco-4.rst) reads SIGNOFF
-  FAIL with 27 checks passing: gatesim failed 12 of 24 runs on the
-  synthesised ECO netlist, where the bench judged a random event on the
-  first clock edge after power-up, before the core enters reset; the bench
-  now judges none before then (e09d82d), and gatesim, bench, coverage and
-  mutants ran again with it (see runs/top-eco-4.rst). Its drc and levels
-  fail for the base's reasons; their pending rows for `pme_top-eco` were
-  added after the run had started.
+  OPEN with 28 checks passing; drc and levels are open for the base's
+  reasons above. Its first run failed gatesim on the synthesised ECO
+  netlist, where the bench judged a random event on the first clock edge
+  after power-up, before the core enters reset; the bench now judges none
+  before then (e09d82d), and the second run passes gatesim 24 of 24.
 - `make signoff` has not been run as one command from a clean checkout,
   so release 1.0 has not been made. It now builds the top on the lane's
   clock-tree views as the top of record was, and runs `make eco-checks`.
