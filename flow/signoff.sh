@@ -1,52 +1,119 @@
 #!/usr/bin/env bash
-# Rebuild every level from this checkout to GDS, then run sign-off and the
-# project's own checks. Takes hours; every step runs, and the exit status
-# says whether any failed.
+# Rebuild every level from this checkout to GDS, then run sign-off on
+# pme_lane, pme_top and pme_top_eco, the project's own checks and the
+# hand-off views. Every step runs, and the exit status says whether any
+# failed.
+#
+# Steps run side by side where their inputs allow, each on CPUs and thread
+# counts of its own (pinned, so that a run repeats), on 15 CPUs:
+#
+#   lane to its clock tree, clock-tree views                       CPUs 0-7
+#   lane route, finish, views | top placed, tree, routed on the    0-7 | 8-14
+#     lane's clock-tree views (runs/top-route-5.rst)
+#   lane sign-off | top finish, closure stage, parasitics          0-6 | 7-14
+#   top sign-off  | change order: netlist, stage, sign-off         0-6 | 8-14
+#   project checks on both revisions, then the hand-off views      12-14
+#
+# A full run takes longer than one working session (about 6.5 hours). A step
+# that passes leaves build/signoff-all/NAME.done; run again at the same
+# commit with no local changes, the command keeps those steps and redoes the
+# rest, a step cut off by a stop from its start. At another commit, or with
+# local changes, every step runs. Remove build/signoff-all to start over.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff-all
+state=build/signoff-all
+mkdir -p $state
 
-failed=""
+stamp=$(git rev-parse HEAD 2>/dev/null || true)
+if [ -z "$stamp" ] || [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
+    stamp=""
+fi
+if [ -z "$stamp" ] || [ "$(cat $state/commit 2>/dev/null)" != "$stamp" ]; then
+    rm -f $state/*.done
+fi
+echo "${stamp:-local changes}" > $state/commit
+rm -f $state/*.fail
+echo "signoff: commit ${stamp:-with local changes}, started $(date -u +%FT%TZ)" | tee -a $state/steps.txt
 
+# run NAME COMMAND...: a step, its log in build/signoff-all/NAME.log
 run() {
     local name="$1"
     shift
-    echo "== $name"
-    if ! "$@" >"build/signoff-all/$name.log" 2>&1; then
-        failed="$failed $name"
-        echo "   FAIL, see build/signoff-all/$name.log"
+    if [ -n "$stamp" ] && [ "$(cat $state/$name.done 2>/dev/null)" = "$stamp" ]; then
+        echo "== $name: passed earlier at this commit, kept"
+        return 0
     fi
-    tail -1 "build/signoff-all/$name.log"
+    echo "== $name: $*"
+    local start
+    start=$(date -u +%FT%TZ)
+    if "$@" >"$state/$name.log" 2>&1; then
+        echo "$stamp" > $state/$name.done
+        echo "$name $start $(date -u +%FT%TZ) pass" >> $state/steps.txt
+        echo "   $name passed"
+    else
+        touch $state/$name.fail
+        echo "$name $start $(date -u +%FT%TZ) FAIL" >> $state/steps.txt
+        echo "   $name FAIL, see $state/$name.log"
+    fi
+    tail -1 "$state/$name.log"
 }
 
-# lane: routed database and its views for the top; the lane's ECO stage
-# (make lane-eco) is kept for a build that misses timing
-run lane-build    make lane-final
-run lane-signoff  signoff run signoff/pme_lane.toml --out build/lane/signoff
+# await NAME: until the step has passed or failed in this invocation
+await() {
+    until [ -e $state/$1.fail ] || { [ -n "$stamp" ] && [ "$(cat $state/$1.done 2>/dev/null)" = "$stamp" ]; }; do
+        sleep 30
+    done
+}
 
-# top: placed, its tree built and routed on the lane's clock-tree views (an
-# abstract byte-equal to the routed lane's, timing models of its clock-tree
-# database), as the top of record was (runs/top-route-5.rst); the finish
-# step and everything after it read the lane's final views and GDS
-run lane-views-cts flow/lane/write_views.sh --cts
-run top-build     make top-route TOP_LANE_VIEWS=build/lane/views-cts LANE_VIEWS=build/lane/views-cts
-run top-finish    make top-final
-# closure stage: slew and hold on the routed top, on sign-off's parasitics of it
-run top-base-rc   make top-closure-signoff
-run top-closure   make top-closure
-run top-signoff   signoff run signoff/pme_top.toml --out build/top/signoff
+lane_views_cts="TOP_LANE_VIEWS=build/lane/views-cts LANE_VIEWS=build/lane/views-cts"
 
-# change order: patched RTL and its netlist, the stage on the routed top, sign-off
-run eco-synth     make eco-synth
-run eco-build     make top-eco
-run eco-signoff   signoff run signoff/pme_top_eco.toml --out build/top/signoff-eco
+# lane to its clock tree, and the clock-tree views that the top is built on
+# (their abstract is byte-equal to the routed lane's, runs/lane-route-4.rst)
+run lane-cts       make lane-cts LANE_CPUS=0-7 LANE_THREADS=8
+run lane-views-cts env LANE_VIEW_CPUS=0-7 LANE_VIEW_THREADS=8 flow/lane/write_views.sh --cts
 
-# the project's own checks, on the base and on the change order
-run checks        make -k checks
-run eco-checks    make -k eco-checks
+# lane: routed, finished, its views; then its sign-off run
+(
+    run lane-build   make lane-final LANE_CPUS=0-7 LANE_THREADS=8
+    run lane-signoff taskset -c 0-6 signoff run signoff/pme_lane.toml -j 7 --out build/lane/signoff
+) &
 
+# top: placed and its tree built on four threads, routed on seven, on the
+# lane's clock-tree views, as the top of record was (runs/top-route-5.rst);
+# fill and the final report on the same views, the GDS with the routed lane's
+(
+    run top-cts      make top-cts   TOP_CORES=4 TOP_CPUS=8-11 $lane_views_cts
+    run top-route    make top-route TOP_CORES=7 TOP_CPUS=8-14 $lane_views_cts
+    await lane-build
+    run top-finish   make top-finish TOP_CORES=7 TOP_CPUS=8-14
+    # closure stage: slew and hold on the routed top, on sign-off's parasitics of it
+    run top-base-rc  taskset -c 7-14 make top-closure-signoff
+    run top-closure  make top-closure TOP_CLOSE_CPUS=7-14 TOP_CLOSE_CORES=8
+    run top-closed-rc taskset -c 7-14 signoff run signoff/pme_top.toml -j 8 --only parasitics \
+                     --out build/top/signoff-closed-rc
+    await lane-signoff
+    (
+        run top-signoff  taskset -c 0-6 signoff run signoff/pme_top.toml -j 7 --out build/top/signoff
+    ) &
+    # change order: patched RTL and its netlist, the stage on the closed top
+    # with sign-off's parasitics of it, sign-off
+    run eco-synth    taskset -c 8-12 make eco-synth TOP_CPUS=8-12
+    run eco-build    make top-eco TOP_ECO_CPUS=8-12 TOP_CORES=5 TOP_ECO_SIGNOFF=build/top/signoff-closed-rc
+    run eco-signoff  taskset -c 8-14 signoff run signoff/pme_top_eco.toml -j 7 --out build/top/signoff-eco
+    wait
+) &
+wait
+
+# the project's own checks, on the base and on the change order, then the
+# hand-off views of both revisions and the lane
+run checks      make -k checks CHECKS_CPUS=12-14
+run eco-checks  make -k eco-checks CHECKS_CPUS=12-14
+run handoff     make handoff HANDOFF_CPUS=12-13 HANDOFF_THREADS=2 HANDOFF_ECO_SIGNOFF=build/top/signoff-eco
+
+failed=$(cd $state && ls *.fail 2>/dev/null | sed 's/\.fail$//' | tr '\n' ' ')
+echo "signoff: ended $(date -u +%FT%TZ)" | tee -a $state/steps.txt
 if [ -n "$failed" ]; then
-    echo "signoff: failed:$failed"
+    echo "signoff: failed: $failed"
     exit 1
 fi
 echo "signoff: every step passed"

@@ -18,7 +18,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT)
 TOP_LANE_VIEWS ?= build/lane/views
 
-.PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-cts top-route top-final top-early top-clean \
+.PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-cts top-route top-final top-finish top-early top-clean \
 	top-routed-image top-seed top-clock top-clock-report top-clock-groups
 
 # The netlist alone: without the lane's views the lane stays a black box, and the
@@ -52,6 +52,20 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# Fill and the final report on the lane views that the top was built on
+# (TOP_BUILD_VIEWS), then the GDS with the routed lane's (TOP_LANE_VIEWS), as
+# runs/top-route-5.rst made the top of record. Synthesis, floorplan and
+# placement list the lane's views as inputs, so run after the routed lane's
+# views were written, make finish with those would rebuild the top from
+# synthesis; and the clock-tree views have no lane GDS to merge.
+TOP_BUILD_VIEWS ?= build/lane/views-cts
+top-finish:
+	@test -s $(TOP_RESULTS)/5_route.odb || { echo "top-finish: no routed top in $(TOP_RESULTS); run make top-route" >&2; exit 1; }
+	@test -f $(TOP_LANE_VIEWS)/READY || { echo "top-finish: no finished lane views in $(TOP_LANE_VIEWS)" >&2; exit 1; }
+	$(TOP_ORFS) LANE_VIEWS=$(TOP_BUILD_VIEWS) $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc
+	$(TOP_ORFS) LANE_VIEWS=$(TOP_LANE_VIEWS) do-gds
+	test -s $(TOP_RESULTS)/6_final.gds
 
 # A variant that shares another's placement: copy its placed database, then run
 # the clock tree and global route alone, and read the clock at three corners

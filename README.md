@@ -299,8 +299,12 @@ alone), `make top-eco` (the change order), `make eco-frozen` (its
 `[frozen]` exceptions from both databases), `make handoff` (hand-off views
 of both revisions and the lane), `make checks`, `make eco-checks` (the
 project's checks on the change order), `make cases`, and `make signoff`, which rebuilds every level
-from a clean checkout to GDS and runs the sign-off command and the project's
-own checks (hours; outside CI).
+from a clean checkout to GDS and runs the sign-off command, the project's
+own checks and the hand-off views (about 6.5 hours with its steps side by
+side on 15 CPUs; outside CI). It outlasts one working session, so a step
+that passed is kept when the command is run again at the same commit with
+no local changes (`flow/signoff.sh` says how; `build/signoff-all/steps.txt`
+logs each step's times and result).
 
 `signoff` is the sign-off command installed on this machine; the project
 needs it, and only its SIGNOFF PASS counts as signed off. The project's own
