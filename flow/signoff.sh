@@ -31,6 +31,9 @@ fi
 if [ -z "$stamp" ] || [ "$(cat $state/commit 2>/dev/null)" != "$stamp" ]; then
     rm -f $state/*.done
 fi
+# what a passing step writes: the commit, or with local changes a token of
+# this invocation alone
+token=${stamp:-local-$$-$(date +%s)}
 echo "${stamp:-local changes}" > $state/commit
 rm -f $state/*.fail
 echo "signoff: commit ${stamp:-with local changes}, started $(date -u +%FT%TZ)" | tee -a $state/steps.txt
@@ -47,7 +50,7 @@ run() {
     local start
     start=$(date -u +%FT%TZ)
     if "$@" >"$state/$name.log" 2>&1; then
-        echo "$stamp" > $state/$name.done
+        echo "$token" > $state/$name.done
         echo "$name $start $(date -u +%FT%TZ) pass" >> $state/steps.txt
         echo "   $name passed"
     else
@@ -60,7 +63,7 @@ run() {
 
 # await NAME: until the step has passed or failed in this invocation
 await() {
-    until [ -e $state/$1.fail ] || { [ -n "$stamp" ] && [ "$(cat $state/$1.done 2>/dev/null)" = "$stamp" ]; }; do
+    until [ -e $state/$1.fail ] || [ "$(cat $state/$1.done 2>/dev/null)" = "$token" ]; do
         sleep 30
     done
 }
