@@ -15,35 +15,39 @@
 #   project checks on both revisions, then the hand-off views      12-14
 #
 # A full run takes longer than one working session (about 6.5 hours). A step
-# that passes leaves build/signoff-all/NAME.done; run again at the same
-# commit with no local changes, the command keeps those steps and redoes the
-# rest, a step cut off by a stop from its start. At another commit, or with
-# local changes, every step runs. Remove build/signoff-all to start over.
+# that passes leaves build/signoff-all/NAME.done with a hash of the build's
+# inputs: the committed tree without runs/, doc/ and README.md. Run again on
+# a checkout with the same inputs and no local changes, the command keeps
+# those steps and redoes the rest, a step cut off by a stop from its start,
+# so that records can be committed between the two. Otherwise every step
+# runs. Remove build/signoff-all to start over.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 state=build/signoff-all
 mkdir -p $state
 
-stamp=$(git rev-parse HEAD 2>/dev/null || true)
-if [ -z "$stamp" ] || [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
-    stamp=""
+commit=$(git rev-parse HEAD 2>/dev/null || true)
+stamp=""
+if [ -n "$commit" ] && [ -z "$(git status --porcelain --untracked-files=no -- . ':!runs' ':!doc' ':!README.md' 2>/dev/null)" ]; then
+    stamp=$(git ls-tree HEAD | grep -v -E $'\t(runs|doc|README\\.md)$' | git hash-object --stdin)
 fi
 if [ -z "$stamp" ] || [ "$(cat $state/commit 2>/dev/null)" != "$stamp" ]; then
     rm -f $state/*.done
 fi
-# what a passing step writes: the commit, or with local changes a token of
-# this invocation alone
+# what a passing step writes: the inputs' hash, or with local changes a
+# token of this invocation alone
 token=${stamp:-local-$$-$(date +%s)}
 echo "${stamp:-local changes}" > $state/commit
 rm -f $state/*.fail
-echo "signoff: commit ${stamp:-with local changes}, started $(date -u +%FT%TZ)" | tee -a $state/steps.txt
+echo "signoff: commit ${commit:-none}, inputs ${stamp:-with local changes}, started $(date -u +%FT%TZ)" |
+    tee -a $state/steps.txt
 
 # run NAME COMMAND...: a step, its log in build/signoff-all/NAME.log
 run() {
     local name="$1"
     shift
     if [ -n "$stamp" ] && [ "$(cat $state/$name.done 2>/dev/null)" = "$stamp" ]; then
-        echo "== $name: passed earlier at this commit, kept"
+        echo "== $name: passed earlier with these inputs, kept"
         return 0
     fi
     echo "== $name: $*"
@@ -78,7 +82,7 @@ run lane-views-cts env LANE_VIEW_CPUS=0-7 LANE_VIEW_THREADS=8 flow/lane/write_vi
 # lane: routed, finished, its views; then its sign-off run
 (
     run lane-build   make lane-final LANE_CPUS=0-7 LANE_THREADS=8
-    run lane-signoff taskset -c 0-6 signoff run signoff/pme_lane.toml -j 7 --out build/lane/signoff
+    run lane-signoff taskset -c 0-6 signoff run signoff/pme_lane.toml -j 7 --record --out build/lane/signoff
 ) &
 
 # top: placed and its tree built on four threads, routed on seven, on the
@@ -96,13 +100,13 @@ run lane-views-cts env LANE_VIEW_CPUS=0-7 LANE_VIEW_THREADS=8 flow/lane/write_vi
                      --out build/top/signoff-closed-rc
     await lane-signoff
     (
-        run top-signoff  taskset -c 0-6 signoff run signoff/pme_top.toml -j 7 --out build/top/signoff
+        run top-signoff  taskset -c 0-6 signoff run signoff/pme_top.toml -j 7 --record --out build/top/signoff
     ) &
     # change order: patched RTL and its netlist, the stage on the closed top
     # with sign-off's parasitics of it, sign-off
     run eco-synth    taskset -c 8-12 make eco-synth TOP_CPUS=8-12
     run eco-build    make top-eco TOP_ECO_CPUS=8-12 TOP_CORES=5 TOP_ECO_SIGNOFF=build/top/signoff-closed-rc
-    run eco-signoff  taskset -c 8-14 signoff run signoff/pme_top_eco.toml -j 7 --out build/top/signoff-eco
+    run eco-signoff  taskset -c 8-14 signoff run signoff/pme_top_eco.toml -j 7 --record --out build/top/signoff-eco
     wait
 ) &
 wait

@@ -302,9 +302,11 @@ project's checks on the change order), `make cases`, and `make signoff`, which r
 from a clean checkout to GDS and runs the sign-off command, the project's
 own checks and the hand-off views (about 6.5 hours with its steps side by
 side on 15 CPUs; outside CI). It outlasts one working session, so a step
-that passed is kept when the command is run again at the same commit with
-no local changes (`flow/signoff.sh` says how; `build/signoff-all/steps.txt`
-logs each step's times and result).
+that passed is kept when the command is run again on a checkout whose build
+inputs (all but `runs/`, `doc/` and the README) are the same and unchanged
+(`flow/signoff.sh` says how; `build/signoff-all/steps.txt` logs each step's
+times and result). Its three sign-off runs write their rows to
+`runs/signoff.csv`.
 
 `signoff` is the sign-off command installed on this machine; the project
 needs it, and only its SIGNOFF PASS counts as signed off. The project's own
