@@ -42,3 +42,12 @@ power,ir -j 2 --out build/lane/signoff-pwr3`` on the same database, signoff
             error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero [open: tool: ...]
     OPEN  ir           0 of 1 items passed, 1666 s
     SIGNOFF PARTIAL pme_lane (not signed off): 0 passed; open: power, ir; ...
+
+Tried again (lane-pwr-4) with the same command and ``--out
+build/lane/signoff-pwr4``, signoff 1.6d, after the command's notes on
+closing were revised; no note touches ``macro_mw``, and it stops in the same
+place::
+
+    OPEN  power        0 of 1 items passed, 1304 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero [open: tool: ...]
+    OPEN  ir           0 of 1 items passed, 1304 s

@@ -16,7 +16,7 @@ Every database was built again from committed files in a clean work area.
 The lane came out identical to the lane of record (lane-route-4), and its
 whole run (lane-signoff-5) passes every check that can run, 26 of them; its
 power and ir checks stop on the locked register-file entries, a fault of
-the command (tried again in lane-pwr-3), and the project's stand-in reads
+the command (tried again in lane-pwr-3 and lane-pwr-4), and the project's stand-in reads
 0.88% of drop against 0.8%. The top was built again from synthesis on the
 lane's current abstract (top-route-5), closed on sign-off's parasitics
 (top-closure-3) and given a repair round (top-repair-1) that routed the
@@ -182,7 +182,7 @@ Open, each with its figure in `signoff/pending`:
 - Lane power and IR: the locked limits add 0.0 mW to the register files,
   and the sign-off command takes only `macro_mw` entries above zero, so its
   power and ir checks stop (a fault of the command, listed with `tool:`;
-  tried again with signoff 1.6d in lane-signoff-5 and lane-pwr-3).
+  tried again with signoff 1.6d in lane-signoff-5, lane-pwr-3 and lane-pwr-4).
   `checks/lane_ir.tcl` stands in: 0.88% on the routed lane, at rows whose
   VDD strap at x = 71.7 um the SRAMs' halo took away. Third attempt: the
   core's M5 straps three tracks west keep that strap (0.24% VDD, 0.26% VSS
