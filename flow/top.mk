@@ -19,7 +19,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT)
 TOP_LANE_VIEWS ?= build/lane/views
 
 .PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-cts top-route top-final top-finish top-early top-clean \
-	top-routed-image top-seed top-clock top-clock-report top-clock-groups
+	top-routed-image top-seed top-clock top-clock-report top-clock-groups top-clock-wires
 
 # The netlist alone: without the lane's views the lane stays a black box, and the
 # database that needs its abstract is made by the floorplan.
@@ -97,6 +97,12 @@ top-clock-groups:
 	$(TOP_ORFS) TOP_GROUPS_ODB=$(CURDIR)/$(TOP_RESULTS)/$(TOP_GROUPS_STAGE).odb TOP_GROUPS_SPEF_DIR=$(TOP_GROUPS_SPEF_DIR) \
 		run RUN_SCRIPT=$(CURDIR)/flow/top/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups_$(TOP_GROUPS_STAGE)
 	grep -h "^clock groups" $(TOP_WORK)/logs/asap7/pme_top/$(TOP_VARIANT)/clock_groups_$(TOP_GROUPS_STAGE).log
+
+# Routed length by layer and sign-off's R and C of each trunk net
+# (TOP_WIRES_SPEF: a sign-off run's SPEF of this variant's final database)
+TOP_WIRES_SPEF ?= $(TOP_WORK)/signoff/parasitics/SS.spef
+top-clock-wires:
+	$(PYTHON_EXE) flow/top/clock_wires.py $(TOP_RESULTS)/6_final.def $(TOP_WIRES_SPEF)
 
 # Routed pictures from the final report's own images, scaled to a page's width
 top-routed-image:

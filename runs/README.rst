@@ -514,3 +514,57 @@ cause and the fix.
      - not read
      - 0 router violations; routing passes
      - 311 added, 4 resized, 861 removed (1.53% of 20,623); clock slew 79.3 ps at TT on 120 pins; evt_valid without port buffer
+   * - ``top-repair-1``
+     - top, closed variant of top-closure-3
+     - repair round: the two shorts' nets routed again, 15 flat-timing hold endpoints given a delay cell
+     - +22.8
+     - 0
+     - +6.1 at FF
+     - not run
+     - 0 router violations (21 min, halo 0; a 3 um halo stalled at 108)
+     - flat timing passes (hold +3.9 ps at FF); skew unchanged (lane 73.9, top 129.0, flat 200.8 ps at SS)
+   * - ``top-signoff-5``
+     - top, top-repair-1's database
+     - whole sign-off run, SIGNOFF OPEN
+     - +22.8
+     - 0
+     - +6.4 at FF
+     - -
+     - 24,497 M4.W.3 (tool row)
+     - 27 checks pass; drc and levels open; IR 1.41%, 9.48 mW; 20,638 placed cells
+   * - ``top-eco-4``
+     - change order on top-signoff-5's database
+     - ECO stage, detailed route, whole sign-off run, SIGNOFF OPEN (second run, bench of e09d82d)
+     - +29.2
+     - 0
+     - +7.9 at FF
+     - -
+     - 0 router violations; drc as the base (tool row)
+     - 1.78% of cells changed (goal 3%); 28 checks pass; clock slew 55.4 ps at TT; IR 1.41%, 9.27 mW
+   * - ``handoff-2``
+     - both revisions and the lane
+     - hand-off views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every view written; every segment, event and APB pin has an arc at each corner
+   * - ``lane-pwr-4``
+     - lane, lane-signoff-5's database
+     - sign-off's power and ir checks, tried again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same stop on the register files' ``macro_mw`` of 0.0 (tool row)
+   * - ``top-clock-wires-1``
+     - top, top-signoff-5's database and SPEF
+     - routed layers and extracted RC of the clock trunk
+     - -
+     - -
+     - -
+     - -
+     - -
+     - trunk on M6 as planned, RC as the platform's plus vias; south heads 51 to 160 um, the longest at the east end
