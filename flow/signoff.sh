@@ -14,8 +14,8 @@
 #   top sign-off  | change order: netlist, stage, sign-off         0-6 | 8-14
 #   project checks on both revisions, then the hand-off views      12-14
 #
-# A full run takes longer than one working session (about 6.5 hours). A step
-# that passes leaves build/signoff-all/NAME.done with a hash of the build's
+# A full run takes 4 h 33 min (runs/signoff-all-1.rst). A step that passes
+# leaves build/signoff-all/NAME.done with a hash of the build's
 # inputs: the committed tree without runs/, doc/ and README.md. Run again on
 # a checkout with the same inputs and no local changes, the command keeps
 # those steps and redoes the rest, a step cut off by a stop from its start,

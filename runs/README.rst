@@ -568,3 +568,12 @@ cause and the fix.
      - -
      - -
      - trunk on M6 as planned, RC as the platform's plus vias; south heads 51 to 160 um, the longest at the east end
+   * - ``signoff-all-1``
+     - every level, fresh clone of b6c3a35
+     - ``make signoff``: lane, top, closure, change order to GDS; three whole sign-off runs; project checks; hand-off views
+     - +3.3 lane, +22.8 top, +29.2 change order
+     - 0
+     - +7.9, +6.4, +7.9 at FF
+     - 0 (as the runs of record)
+     - lane pass; top and change order 24,497 M4.W.3 (tool row)
+     - every database byte for byte as the runs of record; SIGNOFF OPEN at each level (25, 26 and 27 checks pass; lock not applicable outside the working tree); checks fail only on clock skew and the lane's drop stand-in

@@ -12,6 +12,13 @@ The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`. It is not signed off, and
 release 1.0 has not been made.
 
+`make signoff` ran once, as one command, in a fresh clone of commit b6c3a35
+(run signoff-all-1, 4 h 33 min on 15 CPUs). It rebuilt the
+lane, the top and the change order to GDS with the same databases, byte for
+byte, as the runs of record below, and the three sign-off runs read the
+same figures and verdicts: SIGNOFF OPEN at every level, on the rows that
+follow. The figures in this README therefore stand for commit b6c3a35.
+
 Every database was built again from committed files in a clean work area.
 The lane came out identical to the lane of record (lane-route-4), and its
 whole run (lane-signoff-5) passes every check that can run, 26 of them; its
@@ -101,6 +108,10 @@ change order's figures come from the stage of commit 260f4d6 on that top
 (top-eco-4) and its whole sign-off run. The bench changed after those runs
 (e09d82d: no event judged before the core first enters reset); bench,
 coverage, mutants and gatesim ran again with it, as the run records say.
+The clean-checkout run signoff-all-1 at b6c3a35 rebuilt these databases
+byte for byte (the change order from a netlist that numbers its nets
+differently, with two logic cells fewer) and repeated every figure of the
+three sign-off runs and of the project's checks.
 This README, the run records and `signoff/pending` stand at the commit
 that holds them. A clean clone of 699685e, which holds every script and
 the bench of these runs, passed CI (10 of 10 steps) in 29 minutes on three
@@ -214,9 +225,16 @@ Open, each with its figure in `signoff/pending`:
   netlist, where the bench judged a random event on the first clock edge
   after power-up, before the core enters reset; the bench now judges none
   before then (e09d82d), and the second run passes gatesim 24 of 24.
-- `make signoff` has not been run as one command from a clean checkout,
-  so release 1.0 has not been made. It now builds the top on the lane's
-  clock-tree views as the top of record was, and runs `make eco-checks`.
+- Release 1.0 is not made. `make signoff` from a clean checkout now runs
+  (signoff-all-1 at b6c3a35, every step done, sign-off OPEN at each level,
+  the project's checks failing only on clock skew and the lane's drop
+  stand-in), but the design is not signed off, and the clock-skew targets
+  have had two attempts of the three that a release from the best
+  database would need. The routed trunk's wires were read for the third
+  (runs/top-clock-wires-1.rst): it lies on M6 as planned and extracts as
+  the platform's layer RC plus vias, while the south band's head nets run
+  51 to 160 um with the longest at the east end, so the next attempt is a
+  balance by region on the routed extraction, with a shorter lane tree.
 - CI aims at 20 minutes: a clean clone of 699685e passed in 29 minutes on
   three cores beside sign-off runs; the floor is the bench's compile
   (below).
@@ -300,8 +318,8 @@ alone), `make top-eco` (the change order), `make eco-frozen` (its
 of both revisions and the lane), `make checks`, `make eco-checks` (the
 project's checks on the change order), `make cases`, and `make signoff`, which rebuilds every level
 from a clean checkout to GDS and runs the sign-off command, the project's
-own checks and the hand-off views (about 6.5 hours with its steps side by
-side on 15 CPUs; outside CI). It outlasts one working session, so a step
+own checks and the hand-off views (4 h 33 min with its steps side by side
+on 15 CPUs in signoff-all-1; outside CI). A stopped run can be resumed: a step
 that passed is kept when the command is run again on a checkout whose build
 inputs (all but `runs/`, `doc/` and the README) are the same and unchanged
 (`flow/signoff.sh` says how; `build/signoff-all/steps.txt` logs each step's
