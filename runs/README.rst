@@ -567,7 +567,7 @@ cause and the fix.
      - -
      - -
      - -
-     - trunk on M6 as planned, RC as the platform's plus vias; south heads 51 to 160 um, the longest at the east end
+     - trunk on M6 as planned, RC as the platform's plus vias; extracted arrivals by region step between the strip's halves (east lanes 20 to 40 ps early, south regions 4 to 6 40 to 60 ps late), estimates flat within 15 ps
    * - ``signoff-all-1``
      - every level, fresh clone of b6c3a35
      - ``make signoff``: lane, top, closure, change order to GDS; three whole sign-off runs; project checks; hand-off views

@@ -1,5 +1,6 @@
 # Mean clock arrival of the groups that the trunk balances (the lanes'
-# registers, the top's north and south bands, each band's halves), on a
+# registers, the top's north and south bands, each band's halves, each
+# head's region), on a
 # stage's database with its own estimates and, when TOP_GROUPS_SPEF_DIR is
 # set, with sign-off's SPEF of that database. Run as: make top-clock-groups
 
@@ -18,6 +19,45 @@ set die [$block getDieArea]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 
+# The trunk head above a register: up the clock drivers to clock_*_head_*
+proc clock_head {inst} {
+    global head_of
+    set path {}
+    while {$inst ne "NULL"} {
+        set name [$inst getName]
+        if {[string match clock_*_head_* $name]} {
+            break
+        }
+        if {[info exists head_of($name)]} {
+            set name $head_of($name)
+            break
+        }
+        lappend path $name
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            set name none
+            break
+        }
+        set driver "NULL"
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set inst $driver
+    }
+    if {$inst eq "NULL"} {
+        set name none
+    }
+    foreach step $path {
+        set head_of($step) $name
+    }
+    return $name
+}
+
 proc group_arrivals {title} {
     global middle_x middle_y
     lassign [::clock_arrival::measure clk] name pins means
@@ -26,9 +66,11 @@ proc group_arrivals {title} {
         lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
         set band [expr {$y > $middle_y ? "north" : "south"}]
         set half [expr {$x > $middle_x ? "east" : "west"}]
+        set head [clock_head [sta::sta_to_db_inst [$pin instance]]]
         dict for {corner seconds} $corners {
             dict lappend sums $band $corner [expr {$seconds * 1e12}]
             dict lappend sums "$band $half" $corner [expr {$seconds * 1e12}]
+            dict lappend sums $head $corner [expr {$seconds * 1e12}]
         }
     }
     set insertion [top_lane_insertion]
@@ -49,7 +91,7 @@ proc group_arrivals {title} {
                     lappend values $value
                 }
             }
-            puts [format "clock groups, %s: %-11s %-5s mean %6.1f ps, %6.1f to %6.1f, %d registers" $title $group $corner \
+            puts [format "clock groups, %s: %-18s %-5s mean %6.1f ps, %6.1f to %6.1f, %d registers" $title $group $corner \
                 [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
                 [tcl::mathfunc::max {*}$values] [llength $values]]
         }

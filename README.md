@@ -232,9 +232,11 @@ Open, each with its figure in `signoff/pending`:
   have had two attempts of the three that a release from the best
   database would need. The routed trunk's wires were read for the third
   (runs/top-clock-wires-1.rst): it lies on M6 as planned and extracts as
-  the platform's layer RC plus vias, while the south band's head nets run
-  51 to 160 um with the longest at the east end, so the next attempt is a
-  balance by region on the routed extraction, with a shorter lane tree.
+  the platform's layer RC plus vias, and by region the extracted arrivals
+  step between the strip's halves (the east lanes and north regions 20 to
+  40 ps early, south regions 4 to 6 40 to 60 ps late) where the estimates
+  are flat, so the next attempt is a balance by region on the routed
+  extraction, with a shorter lane tree.
 - CI aims at 20 minutes: a clean clone of 699685e passed in 29 minutes on
   three cores beside sign-off runs; the floor is the bench's compile
   (below).
