@@ -112,9 +112,10 @@ The longest head net (south region 7, 160 um) is not the latest, so the
 head wires do not explain the step; it sits at the split of each H-tree
 into its west and east halves, whose wires are alike (runs above).  South
 region 6 is late on the estimates too (712.6 ps), which sizing on estimates
-left.  What makes the east halves differ once extracted (the repeaters'
-sizes, which the tree stage picks for each side of the strip on estimates,
-or the routed wires' coupling) was not settled in this run.  The next
+left.  Every buffer and repeater of both H-trees is a BUFx12 on either
+half (the final DEF), so their sizes do not make the step either.  What
+makes the east halves differ once extracted (the routed wires' coupling, or
+the RC of their pin access) was not settled in this run.  The next
 attempt on the skew is a balance by region on the routed extraction: delay
 at the early regions' heads and lane taps, sized from these figures, in
 place of sizing on estimates.  Nothing was changed in this run.
