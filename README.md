@@ -230,7 +230,7 @@ Open, each with its figure in `signoff/pending`:
   the project's checks failing only on clock skew and the lane's drop
   stand-in), but the design is not signed off, and the clock-skew targets
   have had two attempts of the three that a release from the best
-  database would need. The routed trunk's wires were read for the third
+  database would need. The routed trunk's wires were read toward the third
   (runs/top-clock-wires-1.rst): it lies on M6 as planned and extracts as
   the platform's layer RC plus vias, and by region the extracted arrivals
   step between the strip's halves (the east lanes and north regions 20 to
@@ -238,7 +238,8 @@ Open, each with its figure in `signoff/pending`:
   are flat, so the next attempt is a balance by region on the routed
   extraction, with a shorter lane tree.
 - CI aims at 20 minutes: a clean clone of 699685e passed in 29 minutes on
-  three cores beside sign-off runs; the floor is the bench's compile
+  three cores beside sign-off runs, and the CI service's run of 0a4a900
+  took 1,369 s (about 23 minutes); the floor is the bench's compile
   (below).
 
 ## Layout of the repository
