@@ -147,7 +147,15 @@ balanced by their shape, not by tuning.
 
 The clock nets that drive no register are routed on M6 along the bands and
 M7 down the channel, and the tree's estimates use those layers
-(``set_wire_rc -clock``).  The router still moves a stretch of a span to M4
+(``set_wire_rc -clock``).  Every net of the trunk, heads, branches and delay
+stages routes under a spacing rule of twice the layers' spacing on M4 to M7
+(``TOP_CLOCK_NDR_SPACING``), so that the track beside each trunk wire stays
+free of signal wires.  Without it, equal 61 um spans extracted at 6 to 14 fF
+and 125 um spans at 12 to 28 fF, by the signal wires beside them, which the
+estimates do not see, and the arrivals stepped by 20 to 60 ps between the
+strip's halves (runs/top-clock-wires-1.rst); with it, 7 to 12 fF and 13 to
+20 fF (runs/top-route-6.rst).  The layers' width tables allow no double
+width on M6 and M7.  The router still moves a stretch of a span to M4
 or M2 where M6 is busy.  On M6 (11.9 ohm/um, 0.176 fF/um) a 61 um span
 driving a BUFx12 adds about 5 ps of wire delay, and on M2 (46 ohm/um) the
 same span adds about 19 ps, 14 ps more.  A 122 um span loses 53 ps the same way,
@@ -174,13 +182,22 @@ insertion, which the flow reads from the lane's timing view
 (``max_clock_tree_path`` of ``clk``: 189.1 ps at SS and 107.5 ps at FF
 today).  Below the tap the top's registers have only their head, branch and
 leaf, about 118 ps at SS and 67 ps at FF.  The difference goes into BUFx2
-delay stages (about 18 ps at SS and 10 ps at FF each) between every north tap
-and its head, and once ahead of the south trunk, which carries no lane.  The
-flow picks the count that leaves the smaller offset at the worse corner: four
-on the north side and one on the south, where the foot's wire already adds
-delay.  A lane with a shorter tree needs fewer stages, and one whose insertion
-falls below the top's leaf insertion gets its stages in front of its pin
-instead.
+delay stages (about 18 ps at SS and 10 ps at FF each) between every tap and
+its head.  The flow picks the count for each side that leaves the smaller
+offset at the worse corner on placement estimates: six on the north side and
+four on the south.  A lane with a shorter tree needs fewer stages, and one
+whose insertion falls below the top's leaf insertion gets its stages in front
+of its pin instead.
+
+The balance on estimates is then corrected region by region from the routed,
+extracted top (``TOP_CLOCK_POINT_STAGES``): even with the spacing rule the
+east half of the north trunk extracts faster than the west, and the top's
+registers read about 35 ps later against the lanes than the estimates gave.
+``make top-clock-regions`` reads the flat mean arrival of each lane and of
+each head's registers as the skew check does, and each lane or head takes
+the count of stages that brings it nearest the western lanes' mean (640 ps
+at SS): one more at the four eastern lanes' pins, and one to three fewer at
+the heads (runs/top-route-6.rst).
 
 The change order's event stage (45 flops) joins the leaves beside the ECO
 reserve at the south centre and may add no clock cell.  The south leaves

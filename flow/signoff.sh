@@ -9,12 +9,14 @@
 #
 #   lane to its clock tree, clock-tree views                       CPUs 0-7
 #   lane route, finish, views | top placed, tree, routed on the    0-7 | 8-14
-#     lane's clock-tree views (runs/top-route-5.rst)
+#     lane's clock-tree views (runs/top-route-6.rst)
 #   lane sign-off | top finish, closure stage, parasitics          0-6 | 7-14
-#   top sign-off  | change order: netlist, stage, sign-off         0-6 | 8-14
-#   project checks on both revisions, then the hand-off views      12-14
+#   top sign-off, project checks on the base | change order:       0-6 | 8-14
+#     netlist, stage, sign-off, its project checks
+#   hand-off views of both revisions                               12-13
 #
-# A full run takes 4 h 33 min (runs/signoff-all-1.rst). A step that passes
+# A full run took 4 h 33 min with the checks after both sign-off runs
+# (runs/signoff-all-1.rst). A step that passes
 # leaves build/signoff-all/NAME.done with a hash of the build's
 # inputs: the committed tree without runs/, doc/ and README.md. Run again on
 # a checkout with the same inputs and no local changes, the command keeps
@@ -85,11 +87,12 @@ run lane-views-cts env LANE_VIEW_CPUS=0-7 LANE_VIEW_THREADS=8 flow/lane/write_vi
     run lane-signoff taskset -c 0-6 signoff run signoff/pme_lane.toml -j 7 --record --out build/lane/signoff
 ) &
 
-# top: placed and its tree built on four threads, routed on seven, on the
-# lane's clock-tree views, as the top of record was (runs/top-route-5.rst);
+# top: placed on four threads, its tree built and routed on seven, on the
+# lane's clock-tree views, as the top of record was (runs/top-route-6.rst);
 # fill and the final report on the same views, the GDS with the routed lane's
 (
-    run top-cts      make top-cts   TOP_CORES=4 TOP_CPUS=8-11 $lane_views_cts
+    run top-place    make top-place TOP_CORES=4 TOP_CPUS=8-11 $lane_views_cts
+    run top-cts      make top-cts   TOP_CORES=7 TOP_CPUS=8-14 $lane_views_cts
     run top-route    make top-route TOP_CORES=7 TOP_CPUS=8-14 $lane_views_cts
     await lane-build
     run top-finish   make top-finish TOP_CORES=7 TOP_CPUS=8-14
@@ -99,22 +102,24 @@ run lane-views-cts env LANE_VIEW_CPUS=0-7 LANE_VIEW_THREADS=8 flow/lane/write_vi
     run top-closed-rc taskset -c 7-14 signoff run signoff/pme_top.toml -j 8 --only parasitics \
                      --out build/top/signoff-closed-rc
     await lane-signoff
+    # the top's sign-off, then the project's checks on the base on the same
+    # CPUs, while the change order is built and signed off
     (
         run top-signoff  taskset -c 0-6 signoff run signoff/pme_top.toml -j 7 --record --out build/top/signoff
+        run checks       make -k -j 3 checks CHECKS_CPUS=0-6
     ) &
     # change order: patched RTL and its netlist, the stage on the closed top
-    # with sign-off's parasitics of it, sign-off
+    # with sign-off's parasitics of it, sign-off, then its checks
     run eco-synth    taskset -c 8-12 make eco-synth TOP_CPUS=8-12
     run eco-build    make top-eco TOP_ECO_CPUS=8-12 TOP_CORES=5 TOP_ECO_SIGNOFF=build/top/signoff-closed-rc
     run eco-signoff  taskset -c 8-14 signoff run signoff/pme_top_eco.toml -j 7 --record --out build/top/signoff-eco
+    await checks
+    run eco-checks   make -k -j 2 eco-checks CHECKS_CPUS=8-14
     wait
 ) &
 wait
 
-# the project's own checks, on the base and on the change order, then the
-# hand-off views of both revisions and the lane
-run checks      make -k checks CHECKS_CPUS=12-14
-run eco-checks  make -k eco-checks CHECKS_CPUS=12-14
+# the hand-off views of both revisions and the lane
 run handoff     make handoff HANDOFF_CPUS=12-13 HANDOFF_THREADS=2 HANDOFF_ECO_SIGNOFF=build/top/signoff-eco
 
 failed=$(cd $state && ls *.fail 2>/dev/null | sed 's/\.fail$//' | tr '\n' ' ')

@@ -19,7 +19,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/pme_top/$(TOP_VARIANT)
 TOP_LANE_VIEWS ?= build/lane/views
 
 .PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-cts top-route top-final top-finish top-early top-clean \
-	top-routed-image top-seed top-clock top-clock-report top-clock-groups top-clock-wires
+	top-routed-image top-seed top-clock top-clock-report top-clock-groups top-clock-wires top-clock-regions
 
 # The netlist alone: without the lane's views the lane stays a black box, and the
 # database that needs its abstract is made by the floorplan.
@@ -97,6 +97,24 @@ top-clock-groups:
 	$(TOP_ORFS) TOP_GROUPS_ODB=$(CURDIR)/$(TOP_RESULTS)/$(TOP_GROUPS_STAGE).odb TOP_GROUPS_SPEF_DIR=$(TOP_GROUPS_SPEF_DIR) \
 		run RUN_SCRIPT=$(CURDIR)/flow/top/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups_$(TOP_GROUPS_STAGE)
 	grep -h "^clock groups" $(TOP_WORK)/logs/asap7/pme_top/$(TOP_VARIANT)/clock_groups_$(TOP_GROUPS_STAGE).log
+
+# Flat mean clock arrival of each lane and of each head's registers at SS, as
+# the skew check reads them, from sign-off runs of both levels
+# (flow/top/clock_regions.tcl); with REGIONS_TARGET and REGIONS_STAGE (ps),
+# the stage counts for TOP_CLOCK_POINT_STAGES
+TOP_REGIONS_OUT ?= $(TOP_WORK)/signoff
+TOP_REGIONS_LANE_OUT ?= build/lane/signoff
+REGIONS_TARGET ?=
+REGIONS_STAGE ?= 19.5
+top-clock-regions:
+	mkdir -p $(TOP_WORK)/clock-regions
+	FLAT_TOP_NETLIST=$(TOP_REGIONS_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_REGIONS_OUT)/parasitics/SS.spef \
+	FLAT_LANE_NETLIST=$(TOP_REGIONS_LANE_OUT)/layout/final.v FLAT_LANE_SPEF=$(TOP_REGIONS_LANE_OUT)/parasitics/SS.spef \
+	FLAT_SDC=flow/top/pme_top.func.sdc,flow/top/pme_top.scan_off.sdc FLAT_MODE=func FLAT_CORNER=slow \
+	FLAT_WORK=$(TOP_WORK)/clock-regions REGIONS_TARGET=$(REGIONS_TARGET) REGIONS_STAGE=$(REGIONS_STAGE) \
+		taskset -c $(TOP_CPUS) sta -no_splash -threads $(TOP_CORES) -exit flow/top/clock_regions.tcl \
+		> $(TOP_WORK)/clock-regions/regions.log 2>&1 || { tail -5 $(TOP_WORK)/clock-regions/regions.log; exit 1; }
+	grep "^clock regions" $(TOP_WORK)/clock-regions/regions.log
 
 # Routed length by layer and sign-off's R and C of each trunk net
 # (TOP_WIRES_SPEF: a sign-off run's SPEF of this variant's final database)

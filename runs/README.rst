@@ -559,6 +559,15 @@ cause and the fix.
      - -
      - -
      - same stop on the register files' ``macro_mw`` of 0.0 (tool row)
+   * - ``lane-pwr-5``
+     - lane, lane-signoff-5's database
+     - sign-off's power and ir checks, tried again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same stop on the register files' ``macro_mw`` of 0.0 (tool row)
    * - ``top-clock-wires-1``
      - top, top-signoff-5's database and SPEF
      - routed layers and extracted RC of the clock trunk
@@ -568,6 +577,33 @@ cause and the fix.
      - -
      - -
      - trunk on M6 as planned, RC as the platform's plus vias; extracted arrivals by region step between the strip's halves (east lanes 20 to 40 ps early, south regions 4 to 6 40 to 60 ps late), estimates flat within 15 ps
+   * - ``lane-route-5``
+     - lane, placement of record
+     - routed, with the register on a branch net of the tree moved to a leaf
+     - -6.9
+     - -98.1
+     - +7.6 at FF
+     - 0
+     - 0 router violations
+     - lane skew 52.9 ps at SS (73.9 before); setup missed, not the lane of record; the move stays off
+   * - ``top-route-6``, spacing rule
+     - top, placement of record, lane of record
+     - routed with the trunk's spacing rule
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - trunk spans 7 to 12 fF (6 to 14 before); skew at SS top's own 70.6 ps, flat 137.2 ps (123.5 and 195.1 on the base)
+   * - ``top-route-6``, by region
+     - top, placement of record, lane of record
+     - routed with the spacing rule and stages by region
+     - +51.0
+     - -
+     - -9.3 at FF (2 endpoints)
+     - 0
+     - 0 router violations
+     - skew at SS top's own 51.2 ps, flat 98.9 ps (within 100), lane 73.9 ps; 31 slew pins before closure (53 on top-route-5)
    * - ``signoff-all-1``
      - every level, fresh clone of b6c3a35
      - ``make signoff``: lane, top, closure, change order to GDS; three whole sign-off runs; project checks; hand-off views

@@ -51,3 +51,13 @@ place::
     OPEN  power        0 of 1 items passed, 1304 s
             error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero [open: tool: ...]
     OPEN  ir           0 of 1 items passed, 1304 s
+
+Tried again (lane-pwr-5) on 2026-12-22 with the same command, ``-j 2`` on
+two CPUs and ``--out build/lane/signoff-pwr5``, signoff 1.6d, after the
+command's notes on closing were revised once more (per-corner timing views,
+already written one corner a session here); it stops in the same place::
+
+    OPEN  power        0 of 1 items passed, 1351 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero [open: tool: ...]
+    OPEN  ir           0 of 1 items passed, 1351 s
+    SIGNOFF PARTIAL pme_lane (not signed off): 0 passed; open: power, ir; ...

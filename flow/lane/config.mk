@@ -98,6 +98,9 @@ export POST_CTS_TCL = flow/lane/post_cts.tcl
 export LANE_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 # SRAM clock ahead of the register mean at the slow corner, in ps
 export LANE_SRAM_CLOCK_ADVANCE = 60
+# Registers on branch nets of the tree moved to leaf nets (post_cts.tcl): off,
+# see there
+export LANE_CLOCK_BRANCH_MOVES ?= 0
 # Flat timing at the top reads block hold a few ps worse than here.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -48,6 +48,76 @@ while {[llength $pending]} {
     }
 }
 
+# The tree builder can hang a register on a branch net, beside the buffers
+# of the level below: in lane-signoff-5 one register sat on
+# clknet_5_24__leaf_clk_regs and read 179.8 ps at SS, 21 ps ahead of the
+# next, a third of the lane's skew. With LANE_CLOCK_BRANCH_MOVES = 1 such a
+# register moves to the nearest of the leaf nets that the same branch net
+# feeds, one level down like its neighbours. It is off: the lane routed
+# with the move (runs/lane-route-5.rst) missed setup by 6.9 ps on the
+# match-flag lookup, where the lane of record has 3.3 ps to spare.
+proc lane_is_buffer {inst} {
+    return [regexp {^(BUF|CLKBUF|HB|INV)} [[$inst getMaster] getName]]
+}
+set leaf_drivers {}
+set branch_nets {}
+foreach net $tree_nets {
+    set feeds_buffer 0
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[lane_is_buffer [$iterm getInst]]
+                  && ![string match clkload* [[$iterm getInst] getName]]} {
+            set feeds_buffer 1
+        }
+    }
+    if {$feeds_buffer} {
+        lappend branch_nets $net
+    } elseif {$driver ne {}} {
+        lassign [$driver getAvgXY] found x y
+        set source [[[$driver getInst] findITerm A] getNet]
+        lappend leaf_drivers [list $net $x $y $source]
+    }
+}
+set moved 0
+if {!$::env(LANE_CLOCK_BRANCH_MOVES)} {
+    set branch_nets {}
+}
+foreach net $branch_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set best {}
+        foreach leaf $leaf_drivers {
+            lassign $leaf leaf_net leaf_x leaf_y source
+            if {$source ne $net} {
+                continue
+            }
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $leaf_net]
+            }
+        }
+        if {$best eq {}} {
+            utl::warn FLW 965 "clock tree: [$inst getName] stays on [$net getName], which feeds no leaf net"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        utl::info FLW 966 [format "clock tree: %s moved from branch net %s to leaf net %s, %.1f um from its driver" \
+            [$inst getName] [$net getName] [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
+        incr moved
+    }
+}
+if {$moved} {
+    utl::info FLW 967 "clock tree: $moved registers moved from branch nets to leaf nets"
+    estimate_parasitics -placement
+}
+
 set latency [lane_register_latency]
 set slow_corner [lindex [dict keys $latency] 0]
 foreach corner [dict keys $latency] {

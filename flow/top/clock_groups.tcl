@@ -1,6 +1,6 @@
 # Mean clock arrival of the groups that the trunk balances (the lanes'
 # registers, the top's north and south bands, each band's halves, each
-# head's region), on a
+# head's region) and the arrival at each trunk cell, on a
 # stage's database with its own estimates and, when TOP_GROUPS_SPEF_DIR is
 # set, with sign-off's SPEF of that database. Run as: make top-clock-groups
 
@@ -58,6 +58,24 @@ proc clock_head {inst} {
     return $name
 }
 
+# Rising arrival at the input of every trunk cell (root, split, foot, the
+# H-trees' nodes, repeaters and taps, heads and delay stages), with its place
+proc trunk_arrivals {title} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [$block getInsts]] {
+        set name [$inst getName]
+        if {![string match clock_* $name] || [string match clock_leaf_* $name] || [string match clock_branch_* $name]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set times [top_pin_arrival [get_pins $name/A]]
+        puts [format "clock groups, %s: trunk %-34s at %7.1f %6.1f um, %s" $title $name \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [join [lmap {corner time} $times {format "%s %.1f ps" $corner $time}] ", "]]
+    }
+}
+
 proc group_arrivals {title} {
     global middle_x middle_y
     lassign [::clock_arrival::measure clk] name pins means
@@ -103,6 +121,7 @@ set_wire_rc -clock -layers {M6 M7}
 if {[grt::have_routes]} {
     estimate_parasitics -global_routing
     group_arrivals "global-route estimates"
+    trunk_arrivals "global-route estimates"
 } else {
     estimate_parasitics -placement
     group_arrivals "placement estimates"
@@ -115,4 +134,5 @@ if {[info exists ::env(TOP_GROUPS_SPEF_DIR)] && $::env(TOP_GROUPS_SPEF_DIR) ne "
         read_spef -corner $corner $::env(TOP_GROUPS_SPEF_DIR)/$file_name
     }
     group_arrivals "sign-off SPEF"
+    trunk_arrivals "sign-off SPEF"
 }

@@ -114,6 +114,20 @@ export TOP_CLOCK_RESERVE_REACH    = 30
 export TOP_CLOCK_BRANCH_SIZE      = 8
 export TOP_CLOCK_BRANCH_DIAMETER  = 80
 export TOP_CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
+# Trunk, head, branch and delay-stage nets route with this multiple of the
+# layers' spacing on M4 to M7 (flow/top/clock_ndr.tcl), which keeps the track
+# beside each wire free of signal wires
+export TOP_CLOCK_NDR_SPACING      = 2
+# Stages added (or taken away) ahead of each lane's clock pin and each head
+# after the balance on estimates: kind, index west to east, stages. From the
+# flat mean arrival of each region at SS on the routed, extracted top with the
+# spacing rule (make top-clock-regions, runs/top-route-6.rst): the count that
+# brings the region nearest 640 ps, the western lanes' mean, at 19.5 ps a
+# stage.
+export TOP_CLOCK_POINT_STAGES     = lane 4 1 lane 5 1 lane 6 1 lane 7 1 \
+                                    north 0 -1 north 1 -2 north 2 -2 north 3 -2 north 6 -1 \
+                                    south 0 -1 south 1 -2 south 2 -1 south 3 -1 south 4 -2 \
+                                    south 5 -2 south 6 -3 south 7 -2
 # Cells that the balance after placement may give heads, branches and leaves,
 # and the slew it keeps at their loads at SS, about 1.45 times the slew at TT.
 # At 75 ps a BUFx2 was left on 19 registers, which read 55.7 ps at TT at global

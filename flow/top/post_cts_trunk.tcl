@@ -40,15 +40,16 @@ proc top_group_arrivals {} {
     return $arrivals
 }
 
-# Where a group's stages go: ahead of every north register head, once ahead of
-# the south trunk (which has no lanes), or ahead of every lane pin
+# Where a group's stages go: ahead of every register head of its band, or
+# ahead of every lane pin. The south band's stages stand at its heads, not
+# once ahead of its trunk, so that a region's count can differ (below).
 proc top_stage_points {group} {
     set block [ord::get_db_block]
     set points {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {($group eq "north" && [string match clock_north_head_* $name])
-            || ($group eq "south" && $name eq "clock_south")} {
+            || ($group eq "south" && [string match clock_south_head_* $name])} {
             set input [$inst findITerm A]
         } elseif {$group eq "lanes" && [[$inst getMaster] getName] eq "pme_lane"} {
             set input [$inst findITerm clk]
@@ -280,6 +281,57 @@ foreach group $groups {
             top_insert_stages {*}$point [expr {$best - 1}] $delay_master
         }
     }
+}
+top_legalize
+
+# Offsets by region from the routed extraction. The balance above is made on
+# estimates; on the routed, extracted top the lanes' pins and the heads'
+# registers still differ region by region (runs/top-route-6.rst). Each entry
+# of TOP_CLOCK_POINT_STAGES, {lane|north|south} INDEX STAGES, counted west
+# to east, adds stages ahead of that lane's clock pin or that head, or takes
+# them away where negative.
+proc top_point_load {kind index} {
+    set block [ord::get_db_block]
+    if {$kind eq "lane"} {
+        set lanes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "pme_lane"} {
+                lassign [[$inst findITerm clk] getAvgXY] found x y
+                lappend lanes [list $x $inst]
+            }
+        }
+        set lane [lindex [lsort -real -index 0 $lanes] $index 1]
+        if {$lane eq ""} {
+            utl::error FLW 996 "clock trunk: no lane $index"
+        }
+        return [$lane findITerm clk]
+    }
+    set inst [$block findInst "clock_${kind}_head_$index"]
+    if {$inst eq "NULL"} {
+        utl::error FLW 997 "clock trunk: no clock_${kind}_head_$index"
+    }
+    return [$inst findITerm A]
+}
+proc top_stage_ahead {load} {
+    foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [string match clock_delay_* [[$iterm getInst] getName]]
+        }
+    }
+    return 0
+}
+foreach {kind index stages} $::env(TOP_CLOCK_POINT_STAGES) {
+    set load [top_point_load $kind $index]
+    if {$stages > 0} {
+        top_insert_stages [$load getNet] [list $load] $stages $delay_master
+    }
+    for {set stage 0} {$stage < -$stages} {incr stage} {
+        if {![top_stage_ahead $load]} {
+            utl::error FLW 998 "clock trunk: $kind $index has fewer than [expr {-$stages}] stages to take away"
+        }
+        top_remove_stage $load
+    }
+    utl::info FLW 999 [format "clock trunk: %s %d %+d stages" $kind $index $stages]
 }
 top_legalize
 utl::info FLW 985 "clock trunk: mean arrivals (ps) [top_format [top_group_arrivals]]"

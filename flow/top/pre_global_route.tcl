@@ -7,3 +7,6 @@ source flow/top/fastroute.tcl
 # here aims 20% under the limits.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
+
+# The clock trunk's spacing rule, ahead of its first route
+source flow/top/clock_ndr.tcl

@@ -12,6 +12,16 @@ The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`. It is not signed off, and
 release 1.0 has not been made.
 
+**In progress.** The clock trunk has had its third attempt on skew since
+the figures below were made (runs/top-route-6.rst): a spacing rule on the
+trunk's nets and stages by region from the routed extraction, which on the
+routed top before its closure stage read 51.2 ps (own registers) and 98.9 ps
+(flat) at SS against the project's 100 ps, with setup +51.0 ps and two hold
+endpoints left for the closure stage. The lane's own skew stays at 73.9 ps
+(runs/lane-route-5.rst). A `make signoff` from a clean clone of the commit
+that carries these changes is the release run; until its record lands, the
+figures below are those of commit b6c3a35 and its design.
+
 `make signoff` ran once, as one command, in a fresh clone of commit b6c3a35
 (run signoff-all-1, 4 h 33 min on 15 CPUs). It rebuilt the
 lane, the top and the change order to GDS with the same databases, byte for
@@ -23,7 +33,7 @@ Every database was built again from committed files in a clean work area.
 The lane came out identical to the lane of record (lane-route-4), and its
 whole run (lane-signoff-5) passes every check that can run, 26 of them; its
 power and ir checks stop on the locked register-file entries, a fault of
-the command (tried again in lane-pwr-3 and lane-pwr-4), and the project's stand-in reads
+the command (tried again in lane-pwr-3, lane-pwr-4 and lane-pwr-5), and the project's stand-in reads
 0.88% of drop against 0.8%. The top was built again from synthesis on the
 lane's current abstract (top-route-5), closed on sign-off's parasitics
 (top-closure-3) and given a repair round (top-repair-1) that routed the
