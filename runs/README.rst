@@ -613,3 +613,12 @@ cause and the fix.
      - 0 (as the runs of record)
      - lane pass; top and change order 24,497 M4.W.3 (tool row)
      - every database byte for byte as the runs of record; SIGNOFF OPEN at each level (25, 26 and 27 checks pass; lock not applicable outside the working tree); checks fail only on clock skew and the lane's drop stand-in
+   * - ``signoff-all-2``
+     - every level, empty build folder, commit 2d21b5d
+     - ``make signoff``: lane and routed top rebuilt; stopped in the top's repair round
+     - +51.0 top before closure
+     - -
+     - -7.9 at FF before closure
+     - 0
+     - 346 after the closure stage's full reroute; repair round stopped on DRT-1231
+     - lane byte-equal to the lane of record, SIGNOFF OPEN 26 passed; top's route byte-equal to top-route-6; no closed top, no top or change-order sign-off, checks or views

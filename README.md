@@ -12,15 +12,22 @@ The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`. It is not signed off, and
 release 1.0 has not been made.
 
-**In progress.** The clock trunk has had its third attempt on skew since
-the figures below were made (runs/top-route-6.rst): a spacing rule on the
-trunk's nets and stages by region from the routed extraction, which on the
-routed top before its closure stage read 51.2 ps (own registers) and 98.9 ps
-(flat) at SS against the project's 100 ps, with setup +51.0 ps and two hold
-endpoints left for the closure stage. The lane's own skew stays at 73.9 ps
-(runs/lane-route-5.rst). A `make signoff` from a clean clone of the commit
-that carries these changes is the release run; until its record lands, the
-figures below are those of commit b6c3a35 and its design.
+**Not signed off; release 1.0 not made.** The clock trunk has had its third
+attempt on skew since the figures below were made (runs/top-route-6.rst,
+commit 2d21b5d): a spacing rule on the trunk's nets and stages by region
+from the routed extraction, which on the routed top before its closure
+stage reads 51.2 ps (own registers) and 98.9 ps (flat) at SS against the
+project's 100 ps, with setup +51.0 ps and two hold endpoints left for the
+closure stage. The lane's own skew stays at 73.9 ps (runs/lane-route-5.rst).
+The release run, `make signoff` from an empty build folder at 2d21b5d
+(runs/signoff-all-2.rst), rebuilt the lane and the routed top byte for byte
+as those runs, but stopped in the top's repair round on a pin without an
+access point (DRT-1231), after the closure stage's own full reroute had left
+346 router violations; no closed top, top or change-order sign-off, project
+checks or hand-off views came out of it. The repair round now reroutes
+around such a pin (`flow/top/closure_repair.tcl`), and was started again by
+hand on that build; it is not a result. Until a whole run of the current
+commit lands, the figures below are those of commit b6c3a35 and its design.
 
 `make signoff` ran once, as one command, in a fresh clone of commit b6c3a35
 (run signoff-all-1, 4 h 33 min on 15 CPUs). It rebuilt the
