@@ -210,17 +210,10 @@ write_db $results/6_0_closure_grt.odb
 # caps them
 set end_iter [expr {[info exists ::env(TOP_CLOSE_DRT_END_ITER)] ? $::env(TOP_CLOSE_DRT_END_ITER) : 64}]
 set route_start [clock seconds]
-if {[catch {detailed_route -output_drc $reports/6_0_closure_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} {
-    # A pin without access (DRT-1231) on an untouched net: every signal
-    # wire is taken off and the block routed again on its guides
-    puts "closure: the incremental route stopped ($message), routing every net again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route -output_drc $reports/6_0_closure_drc.rpt -droute_end_iter $end_iter -verbose 1
-}
+# A pin without an access point stops the router on an untouched cell:
+# that cell's nets are routed again (flow/top/route_retry.tcl)
+source flow/top/route_retry.tcl
+route_past_access_stops closure $reports/6_0_closure_drc.rpt $end_iter
 puts "closure: detailed route: [expr {[clock seconds] - $route_start}] s"
 check_antennas -report_file $reports/6_0_closure_antennas.log
 

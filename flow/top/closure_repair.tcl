@@ -163,39 +163,11 @@ puts "repair: wires of $removed nets removed"
 
 set end_iter [expr {[info exists ::env(TOP_CLOSE_DRT_END_ITER)] ? $::env(TOP_CLOSE_DRT_END_ITER) : 64}]
 set route_start [clock seconds]
-# A pin without an access point (DRT-1231) stops the router on a net that
-# was not touched (run signoff-all-2: u_bus_centre.bus_out[7]/SI after the
-# closure route's full reroute). The wires of every net on that pin's cell
-# are taken off too and the route runs again, at most five times.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/6_0_repair_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} {
-        break
-    }
-    # The router names the pin in the stage's log only
-    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set found [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $log]]
-    close $log
-    if {$attempt > 5 || ![regexp {DRT-1231} $message] || [llength $found] == 0} {
-        error "repair: detailed route stopped: $message"
-    }
-    lassign [lrange $found end-2 end] -> cell_name pin_name
-    set cell [$block findInst $cell_name]
-    if {$cell eq "NULL"} {
-        set cell [$block findInst [string map {\\ {}} $cell_name]]
-    }
-    if {$cell eq "NULL"} {
-        error "repair: detailed route stopped on $cell_name/$pin_name, a cell not in the block"
-    }
-    set taken 0
-    foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr taken
-        }
-    }
-    puts "repair: detailed route stopped on $cell_name/$pin_name (DRT-1231); wires of its $taken nets removed, route $attempt again"
-}
+# A pin without an access point (DRT-1231) stops the router on a cell that
+# was not touched (run signoff-all-2: u_bus_centre.bus_out[7]/SI): that
+# cell's nets are routed again (flow/top/route_retry.tcl)
+source flow/top/route_retry.tcl
+route_past_access_stops repair $reports/6_0_repair_drc.rpt $end_iter
 puts "repair: detailed route: [expr {[clock seconds] - $route_start}] s"
 check_antennas -report_file $reports/6_0_repair_antennas.log
 
