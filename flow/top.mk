@@ -220,16 +220,33 @@ TOP_CLOSE_DRT_END_ITER ?= 28
 # the violations' own nets alone (halo 0) routed clean (top-repair-1)
 TOP_REPAIR_HOLD_LIST ?= flow/top/closure_flat_hold.txt
 TOP_REPAIR_HALO_UM   ?= 0
-TOP_REPAIR_RUN = $(TOP_CLOSE_ORFS) TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
+# A stop on a pin without an access point (DRT-1231) lists its cell in
+# closure_access_cells.txt or repair_access_cells.txt (flow/top/route_retry.tcl),
+# and the stage runs again from its database before the route with those
+# cells' nets taken off, at most three more times
+TOP_REPAIR_ONCE = $(TOP_CLOSE_ORFS) TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
 	TOP_REPAIR_HOLD_LIST=$(abspath $(TOP_REPAIR_HOLD_LIST)) TOP_REPAIR_HALO_UM=$(TOP_REPAIR_HALO_UM) \
-	RUN_SCRIPT=flow/top/closure_repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	RUN_SCRIPT=flow/top/closure_repair.tcl
+TOP_REPAIR_RUN = rm -f $(TOP_CLOSE_RESULTS)/repair_access_cells.txt; \
+	$(TOP_REPAIR_ONCE) RUN_LOG_NAME_STEM=6_0_repair run || \
+	for again in 1 2 3; do \
+		test -s $(TOP_CLOSE_RESULTS)/repair_access_cells.txt || exit 1; \
+		$(TOP_REPAIR_ONCE) RUN_LOG_NAME_STEM=6_0_repair_again$$again run && break; \
+		test $$again != 3 || exit 1; \
+	done
+TOP_CLOSE_RESUME_RUN = $(TOP_CLOSE_ORFS) TOP_CLOSE_RESUME=1 TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
+	RUN_SCRIPT=flow/top/closure.tcl
+TOP_CLOSE_AGAIN = for again in 1 2 3; do \
+		test -s $(TOP_CLOSE_RESULTS)/closure_access_cells.txt || exit 1; \
+		$(TOP_CLOSE_RESUME_RUN) RUN_LOG_NAME_STEM=6_0_closure_again$$again run && break; \
+		test $$again != 3 || exit 1; \
+	done
 
 # The stage again from its own database before the detailed route
 top-closure-resume:
 	@test -s $(TOP_CLOSE_RESULTS)/6_0_closure_grt.odb || { echo "top-closure-resume: run make top-closure first" >&2; exit 1; }
 	rm -f $(TOP_CLOSE_RESULTS)/6_0_closure.odb $(TOP_CLOSE_RESULTS)/6_0_repair.odb $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_final.*
-	$(TOP_CLOSE_ORFS) TOP_CLOSE_RESUME=1 TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
-		RUN_SCRIPT=flow/top/closure.tcl RUN_LOG_NAME_STEM=6_0_closure_resume run
+	$(TOP_CLOSE_RESUME_RUN) RUN_LOG_NAME_STEM=6_0_closure_resume run || { $(TOP_CLOSE_AGAIN); }
 	$(TOP_REPAIR_RUN)
 	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSE_ORFS) do-6_report do-gds
@@ -246,11 +263,11 @@ top-closure:
 	@test -s $(TOP_CLOSE_ODB) || { echo "top-closure: no routed base at $(TOP_CLOSE_ODB)" >&2; exit 1; }
 	@test -s $(TOP_CLOSE_SIGNOFF)/parasitics/SS.spef || { echo "top-closure: no sign-off parasitics in $(TOP_CLOSE_SIGNOFF); run make top-closure-signoff" >&2; exit 1; }
 	mkdir -p $(TOP_CLOSE_RESULTS)
-	rm -f $(TOP_CLOSE_RESULTS)/6_*
+	rm -f $(TOP_CLOSE_RESULTS)/6_* $(TOP_CLOSE_RESULTS)/closure_access_cells.txt
 	cp $(dir $(TOP_CLOSE_ODB))6_final.sdc $(TOP_CLOSE_RESULTS)/6_1_fill.sdc
 	$(TOP_CLOSE_ORFS) RUN_SCRIPT=flow/top/closure_shift.tcl RUN_LOG_NAME_STEM=6_0_closure_shift run
 	$(TOP_CLOSE_ORFS) TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
-		RUN_SCRIPT=flow/top/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
+		RUN_SCRIPT=flow/top/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run || { $(TOP_CLOSE_AGAIN); }
 	$(TOP_REPAIR_RUN)
 	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSE_ORFS) do-6_report do-gds

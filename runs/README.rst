@@ -622,3 +622,12 @@ cause and the fix.
      - 0
      - 346 after the closure stage's full reroute; repair round stopped on DRT-1231
      - lane byte-equal to the lane of record, SIGNOFF OPEN 26 passed; top's route byte-equal to top-route-6; no closed top, no top or change-order sign-off, checks or views
+   * - ``signoff-all-3``
+     - every level, empty build folder on a new machine, commit c3b366c
+     - ``make signoff``: lane, its sign-off run and routed top rebuilt; stopped by hand in the top's closure stage
+     - +3.3 lane; +59.0 top after the closure route (own extraction)
+     - 0
+     - +7.9 lane, +8.2 top at FF
+     - 0
+     - lane pass; top closure route 865 after four in-session retries on DRT-1231
+     - lane SIGNOFF OPEN 26 passed (power, ir tool rows tried again); top rebuilt as in signoff-all-2; the retry moved out of the session into make (runs/signoff-all-3.rst)

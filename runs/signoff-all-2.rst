@@ -70,10 +70,29 @@ five times.  The repair round alone was then run again by hand on the same
 build folder (``make top-closure-repair TOP_CLOSE_CPUS=7-14
 TOP_CLOSE_CORES=8``, 09:18 UTC): the route stopped once more on the same
 pin, the fallback took its cell's four nets off, and the route went on.
-What that round reached is in the section below, as far as it had run when
-this record was written.  The top's and the change order's sign-off, the
+What that round reached is in the section below.  The top's and the change order's sign-off, the
 project's checks and the hand-off views were not run on this build.
 
 Release 1.0 is therefore not made, and the README's figures still stand for
 commit b6c3a35.  The next run is ``make signoff`` from a clean build folder
 at the commit that holds the fix.
+
+The repair round run by hand
+----------------------------
+
+Read from its log (``6_0_repair.log``) before the machine that held this
+build was replaced; the build folder and the log did not survive, so the
+round's database has no sign-off run.  Starting from the closure's
+full reroute (346 violations), the round's detailed route took 1,321 s and
+ended at 170 violations; on its own written and read extraction it read::
+
+    repair:   func  setup SS 52.4  hold FF 6.7
+
+So the retry on DRT-1231 lets the route go on, but a round started from
+hundreds of violations does not route clean.  The closure stage's own
+fallback was the cause of those 346: it took every signal wire off and let
+the capped passes (28) end with the block unrouted in part.  From commit
+c3b366c the closure stage uses the same retry as the repair round (only the
+named pin's cell's nets taken off, ``flow/top/route_retry.tcl``), so that
+its incremental route ends near the handful of violations of the runs of
+record; runs/signoff-all-3.rst is the next whole run.

@@ -210,10 +210,12 @@ write_db $results/6_0_closure_grt.odb
 # caps them
 set end_iter [expr {[info exists ::env(TOP_CLOSE_DRT_END_ITER)] ? $::env(TOP_CLOSE_DRT_END_ITER) : 64}]
 set route_start [clock seconds]
-# A pin without an access point stops the router on an untouched cell:
-# that cell's nets are routed again (flow/top/route_retry.tcl)
+# A pin without an access point stops the router on an untouched cell: the
+# stage stops, and make runs it again from 6_0_closure_grt.odb with that
+# cell's nets taken off (flow/top/route_retry.tcl)
 source flow/top/route_retry.tcl
-route_past_access_stops closure $reports/6_0_closure_drc.rpt $end_iter
+clear_access_nets closure $results/closure_access_cells.txt
+route_or_list_access closure $reports/6_0_closure_drc.rpt $end_iter $results/closure_access_cells.txt
 puts "closure: detailed route: [expr {[clock seconds] - $route_start}] s"
 check_antennas -report_file $reports/6_0_closure_antennas.log
 

@@ -164,10 +164,12 @@ puts "repair: wires of $removed nets removed"
 set end_iter [expr {[info exists ::env(TOP_CLOSE_DRT_END_ITER)] ? $::env(TOP_CLOSE_DRT_END_ITER) : 64}]
 set route_start [clock seconds]
 # A pin without an access point (DRT-1231) stops the router on a cell that
-# was not touched (run signoff-all-2: u_bus_centre.bus_out[7]/SI): that
-# cell's nets are routed again (flow/top/route_retry.tcl)
+# was not touched (run signoff-all-2: u_bus_centre.bus_out[7]/SI): the
+# round stops, and make runs it again with that cell's nets taken off
+# (flow/top/route_retry.tcl)
 source flow/top/route_retry.tcl
-route_past_access_stops repair $reports/6_0_repair_drc.rpt $end_iter
+clear_access_nets repair $results/repair_access_cells.txt
+route_or_list_access repair $reports/6_0_repair_drc.rpt $end_iter $results/repair_access_cells.txt
 puts "repair: detailed route: [expr {[clock seconds] - $route_start}] s"
 check_antennas -report_file $reports/6_0_repair_antennas.log
 

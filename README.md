@@ -19,15 +19,24 @@ from the routed extraction, which on the routed top before its closure
 stage reads 51.2 ps (own registers) and 98.9 ps (flat) at SS against the
 project's 100 ps, with setup +51.0 ps and two hold endpoints left for the
 closure stage. The lane's own skew stays at 73.9 ps (runs/lane-route-5.rst).
-The release run, `make signoff` from an empty build folder at 2d21b5d
-(runs/signoff-all-2.rst), rebuilt the lane and the routed top byte for byte
-as those runs, but stopped in the top's repair round on a pin without an
-access point (DRT-1231), after the closure stage's own full reroute had left
-346 router violations; no closed top, top or change-order sign-off, project
-checks or hand-off views came out of it. The repair round now reroutes
-around such a pin (`flow/top/closure_repair.tcl`), and was started again by
-hand on that build; it is not a result. Until a whole run of the current
-commit lands, the figures below are those of commit b6c3a35 and its design.
+Two release runs, `make signoff` from an empty build folder, have not
+completed. The first, at 2d21b5d (runs/signoff-all-2.rst), rebuilt the lane
+and the routed top byte for byte as those runs, but the top's closure
+stage stopped on a pin without an access point (DRT-1231), its full
+reroute left 346 router violations and the repair round stopped on the
+same error. The second, at c3b366c on a newly provisioned, slower machine
+(runs/signoff-all-3.rst), rebuilt the lane (its whole sign-off run again
+SIGNOFF OPEN with 26 checks passing, power and ir on the `tool:` rows) and
+the routed top; the closure stage met timing on its own extraction (setup
++59.0 ps, hold +8.2 ps at FF, no slew item) but its route, retried in the
+same session after each DRT-1231 stop, stayed at 865 violations, and the
+run was stopped. The retry now happens outside the session: the stage
+lists the cells whose pins lost access and make runs it again from its
+database before the route with those cells' nets taken off
+(`flow/top/route_retry.tcl`). No closed top, top or change-order sign-off,
+project checks or hand-off views came out of either run. Until a whole
+run of the current commit lands, the figures below are those of commit
+b6c3a35 and its design.
 
 `make signoff` ran once, as one command, in a fresh clone of commit b6c3a35
 (run signoff-all-1, 4 h 33 min on 15 CPUs). It rebuilt the
@@ -339,7 +348,8 @@ of both revisions and the lane), `make checks`, `make eco-checks` (the
 project's checks on the change order), `make cases`, and `make signoff`, which rebuilds every level
 from a clean checkout to GDS and runs the sign-off command, the project's
 own checks and the hand-off views (4 h 33 min with its steps side by side
-on 15 CPUs in signoff-all-1; outside CI). A stopped run can be resumed: a step
+on 15 CPUs in signoff-all-1; its first steps took about twice as long on
+the slower machine of signoff-all-3; outside CI). A stopped run can be resumed: a step
 that passed is kept when the command is run again on a checkout whose build
 inputs (all but `runs/`, `doc/` and the README) are the same and unchanged
 (`flow/signoff.sh` says how; `build/signoff-all/steps.txt` logs each step's
