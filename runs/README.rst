@@ -629,5 +629,5 @@ cause and the fix.
      - 0
      - +7.9 lane, +8.2 top at FF
      - 0
-     - lane pass; top closure route 865 after four in-session retries on DRT-1231
+     - lane pass; top closure route 865 after four in-session retries on DRT-1231, 0 when run again from the stage's database with the listed cells' nets off
      - lane SIGNOFF OPEN 26 passed (power, ir tool rows tried again); top rebuilt as in signoff-all-2; the retry moved out of the session into make (runs/signoff-all-3.rst)

@@ -114,7 +114,30 @@ for the error (destroy those nets' wires too and run it again).
 
     closure: wires of 15 nets on 3 cells of .../closure_access_cells.txt removed (pins without access before)
 
-What it reached by the time this record was written is in the next
-section.  The top's and the change order's sign-off, the project's checks
+What it reached is in the next section.  The top's and the change order's sign-off, the project's checks
 and the hand-off views were not run on this build, and release 1.0 is not
 made.
+
+The closure route again, from the stage's database
+--------------------------------------------------
+
+From ``6_0_closure_resume.log`` (started 16:35 UTC)::
+
+    closure: wires of 15 nets on 3 cells of .../closure_access_cells.txt removed (pins without access before)
+    [INFO DRT-0199]   Number of violations = 14998.
+    [INFO DRT-0199]   Number of violations = 373.
+    [INFO DRT-0199]   Number of violations = 185.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    closure: detailed route: 1783 s
+    closure:   func  setup SS     59.0  hold SS     23.9  hold FF      8.2
+
+With the three cells' nets taken off before the route, no pin lacked an
+access point and the closure route ended clean after six passes in 30
+minutes, timing as before the stops (setup +59.0 ps at SS, hold +8.2 ps
+at FF on the stage's own extraction).  The repair round and the final
+report followed in the same make command; they, the closed top's sign-off
+run and the steps after it had not ended when this record was committed,
+so this build has no closed top of record.  The next whole run is
+``make signoff`` at the commit that holds this record.

@@ -33,7 +33,9 @@ same session after each DRT-1231 stop, stayed at 865 violations, and the
 run was stopped. The retry now happens outside the session: the stage
 lists the cells whose pins lost access and make runs it again from its
 database before the route with those cells' nets taken off
-(`flow/top/route_retry.tcl`). No closed top, top or change-order sign-off,
+(`flow/top/route_retry.tcl`); run again that way on the same build, the
+closure route ended with 0 violations in 30 minutes, setup +59.0 ps and
+hold +8.2 ps at FF unchanged (runs/signoff-all-3.rst). No closed top, top or change-order sign-off,
 project checks or hand-off views came out of either run. Until a whole
 run of the current commit lands, the figures below are those of commit
 b6c3a35 and its design.
