@@ -631,3 +631,12 @@ cause and the fix.
      - 0
      - lane pass; top closure route 865 after four in-session retries on DRT-1231, 0 when run again from the stage's database with the listed cells' nets off
      - lane SIGNOFF OPEN 26 passed (power, ir tool rows tried again); top rebuilt as in signoff-all-2; the retry moved out of the session into make (runs/signoff-all-3.rst)
+   * - ``signoff-all-4``
+     - every level, empty build folder on a new machine, commit c59caa6
+     - ``make signoff``: every step ran (3 h 51 min); three whole sign-off runs; project checks; hand-off views
+     - +3.3 lane, +59.4 top, -6.6 change order
+     - 0 lane and top
+     - +7.9, +7.2, +3.3 at FF
+     - 0
+     - lane pass; top and change order 22,899 M4.W.3 (tool row); closure route 0 after two DRT-1231 reruns from the stage's database
+     - lane SIGNOFF OPEN 26 passed, top SIGNOFF OPEN 27 passed (drc tool row, levels); change order SIGNOFF FAIL on slack and frozen (exceptions of the earlier base); checks fail only on the lane's skew (73.9 ps) and drop stand-in; top skew passes (52.0 own, 97.5 flat at SS)

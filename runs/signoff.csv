@@ -37,21 +37,21 @@ pme_top,bench_scan_end_ns,435673
 pme_top,bench_scan_start_ns,425409
 pme_top,bench_short_dropped_beats,55
 pme_top,bench_worst_bytes_per_cycle,0.511
-pme_top,cell_area_um2,2879.78
+pme_top,cell_area_um2,2730.73
 pme_top,core_area_um2,164228
 pme_top,die_area_um2,166927
 pme_top,excepted_endpoints,380
 pme_top,exceptions,15
-pme_top,hold_slack_ns,0.006367
+pme_top,hold_slack_ns,0.007187
 pme_top,lane_gbps,5.86988
 pme_top,lane_peak_gbps,7.87713
 pme_top,max_delays_ns,1
 pme_top,period_ns,1
-pme_top,power_mw,9.48374
-pme_top,setup_slack_ns,0.022798
+pme_top,power_mw,9.37584
+pme_top,setup_slack_ns,0.059417
 pme_top,synth_cells,14243
 pme_top,timed_endpoints,17380
-pme_top,wire_length_um,440625
+pme_top,wire_length_um,438389
 pme_top-eco,bench_alphabet_events,7743
 pme_top-eco,bench_apb_reset_events,536
 pme_top-eco,bench_backpressure_stall_turns,206786
@@ -66,20 +66,20 @@ pme_top-eco,bench_scan_end_ns,435673
 pme_top-eco,bench_scan_start_ns,425409
 pme_top-eco,bench_short_dropped_beats,55
 pme_top-eco,bench_worst_bytes_per_cycle,0.511
-pme_top-eco,cell_area_um2,2819.35
+pme_top-eco,cell_area_um2,2673.36
 pme_top-eco,core_area_um2,164228
 pme_top-eco,die_area_um2,166927
-pme_top-eco,eco_changed_pct,1.778
-pme_top-eco,eco_removed_cells,861
+pme_top-eco,eco_changed_pct,2.19958
+pme_top-eco,eco_removed_cells,841
 pme_top-eco,excepted_endpoints,374
 pme_top-eco,exceptions,15
-pme_top-eco,hold_slack_ns,0.007943
+pme_top-eco,hold_slack_ns,0.003334
 pme_top-eco,lane_gbps,5.86988
 pme_top-eco,lane_peak_gbps,7.87713
 pme_top-eco,max_delays_ns,1
 pme_top-eco,period_ns,1
-pme_top-eco,power_mw,9.26809
-pme_top-eco,setup_slack_ns,0.029243
+pme_top-eco,power_mw,9.17982
+pme_top-eco,setup_slack_ns,-0.006599
 pme_top-eco,synth_cells,14054
 pme_top-eco,timed_endpoints,17187
-pme_top-eco,wire_length_um,415196
+pme_top-eco,wire_length_um,412871
