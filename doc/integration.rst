@@ -168,8 +168,9 @@ The Liberty models describe the functional mode at each corner, written
 from the same parasitics that sign-off reads.  Each corner is written in an
 OpenROAD session of its own, because with several corners loaded the fast
 model got the slow corner's delays.  Some of the arcs of both revisions
-(run handoff-2, ``flow/top/model_arcs.py``), at the smallest load and slew
-of the tables, for the worst pin of each group:
+(base: the hand-off step of run signoff-all-4; change order: its views
+written again after top-eco-5; ``flow/top/model_arcs.py``), at the smallest
+load and slew of the tables, for the worst pin of each group:
 
 .. list-table::
    :header-rows: 1
@@ -180,43 +181,43 @@ of the tables, for the worst pin of each group:
      - ECO SS
      - ECO FF
    * - ``clk`` to ``evt_valid``, the latest event output
-     - 935.6 ps
-     - 542.5 ps
-     - 1,047.4 ps
-     - 656.0 ps
+     - 848.3 ps
+     - 492.8 ps
+     - 926.8 ps
+     - 566.2 ps
    * - ``clk`` to ``seg_ready``
-     - 839.3 ps
-     - 480.6 ps
-     - 839.5 ps
-     - 480.7 ps
+     - 796.1 ps
+     - 458.1 ps
+     - 796.3 ps
+     - 458.2 ps
    * - ``seg_*`` setup, hold
-     - -430.6, 499.7 ps
-     - -283.9, 318.4 ps
-     - -430.6, 499.7 ps
-     - -283.9, 318.4 ps
+     - -409.5, 459.9 ps
+     - -267.0, 299.1 ps
+     - -409.5, 459.9 ps
+     - -267.0, 299.1 ps
    * - ``evt_ready`` setup, hold
-     - -290.4, 505.3 ps
-     - -212.5, 334.2 ps
-     - -256.3, 473.6 ps
-     - -176.2, 300.6 ps
+     - -245.4, 462.7 ps
+     - -187.7, 303.4 ps
+     - -176.8, 389.0 ps
+     - -130.8, 257.0 ps
    * - ``pclk`` to ``apb_pready``
-     - 348.0 ps
-     - 192.4 ps
-     - 348.0 ps
-     - 192.4 ps
+     - 347.6 ps
+     - 192.3 ps
+     - 347.6 ps
+     - 192.3 ps
 
 Note the following when these models are used:
 
 * The project's SDC drives ``clk`` and ``pclk`` with the same
   ``BUFx4_ASAP7_75t_R`` as every input, and the models count that driver
-  into every clock arc.  It moves the arcs by at most 9.1 ps at SS and
+  into every clock arc.  In run handoff-2 it moved the arcs by at most 9.1 ps at SS and
   4.0 ps at FF (clock-to-output and hold values larger, setup values
   smaller).  The SDC was left as it is because the base is frozen for the
   change order.
-* The clock-tree arcs of ``clk`` (385.0 to 732.4 ps at SS in the base,
-  385.0 to 699.4 ps in the ECO, run handoff-2) span the lanes' clock pins
-  and the top's registers, whose mean arrival sign-off reads at 660.4 ps at
-  SS (run top-signoff-5).  Time the ports by their own arcs, which carry
+* The clock-tree arcs of ``clk`` (410.4 to 435.5 ps at SS in both
+  revisions, runs signoff-all-4 and top-eco-5) span the lanes' clock pins
+  and the top's registers, whose mean arrival sign-off reads at 600.3 ps at
+  SS (run signoff-all-4).  Time the ports by their own arcs, which carry
   each port register's latency.
 * ``apb_penable`` and ``apb_paddr[1:0]`` have no arc, because the APB block
   ignores them.  ``scan_en`` has none either, since the functional mode
@@ -357,17 +358,17 @@ drops of the two levels add, so the limit is shared as 0.8% in a lane and
      - 0.88% on VDD, 0.53% on VSS at 43.6 mW, over its share at one row
        fragment (``checks/lane_ir.tcl``; sign-off's own ir check stops on
        the register files' ``macro_mw`` entries)
-     - lane-signoff-5
+     - lane-signoff-5, signoff-all-4
    * - top, base
      - 2.2%
-     - 1.41% on VDD (9.88 mV), 1.15% on VSS, 9.48 mW of the top's own
-       cells, repaired ``closed`` variant
-     - top-signoff-5
+     - 1.14% on VDD (7.98 mV), 1.18% on VSS (8.25 mV), 9.38 mW of the
+       top's own cells, ``closed`` variant after its repair round
+     - signoff-all-4
    * - top, change order
      - 2.2%
-     - 1.41% on VDD (9.87 mV), 1.15% on VSS, 9.27 mW of the top's own
-       cells
-     - top-eco-4
+     - 1.14% on VDD (7.98 mV), 1.18% on VSS (8.25 mV), 9.18 mW of the
+       top's own cells
+     - top-eco-5
 
 A 256x128 SRAM is taken at 4 mW and a register file at about
 5.5 mW from its view, 32.5 mW for a lane's seven SRAMs and 260 mW for the

@@ -156,7 +156,9 @@ TOP_ECO_ORFS = taskset -c $(TOP_ECO_CPUS) \
 .PHONY: top-eco top-eco-route top-eco-image top-eco-placed-image
 
 # The edits, repair and global route write 6_0_eco_grt.odb; the detailed
-# route, which takes over an hour, starts from it and can be run alone
+# route, which takes over an hour, starts from it and can be run alone. The
+# post-route setup repair (eco/route_fix.tcl) follows it on the routed
+# extraction.
 top-eco:
 	@test -s $(TOP_ECO_NETLIST) || { echo "top-eco: no ECO netlist at $(TOP_ECO_NETLIST)" >&2; exit 1; }
 	@test -s $(TOP_ECO_ODB) || { echo "top-eco: no routed top at $(TOP_ECO_ODB)" >&2; exit 1; }
@@ -169,6 +171,7 @@ top-eco:
 top-eco-route:
 	@test -s $(TOP_ECO_RESULTS)/6_0_eco_grt.odb || { echo "top-eco-route: run make top-eco first" >&2; exit 1; }
 	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
+	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/route_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds
 

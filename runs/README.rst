@@ -640,3 +640,21 @@ cause and the fix.
      - 0
      - lane pass; top and change order 22,899 M4.W.3 (tool row); closure route 0 after two DRT-1231 reruns from the stage's database
      - lane SIGNOFF OPEN 26 passed, top SIGNOFF OPEN 27 passed (drc tool row, levels); change order SIGNOFF FAIL on slack and frozen (exceptions of the earlier base); checks fail only on the lane's skew (73.9 ps) and drop stand-in; top skew passes (52.0 own, 97.5 flat at SS)
+   * - ``top-eco-5``
+     - change order on signoff-all-4's closed top
+     - post-route setup repair (``eco/route_fix.tcl``) on the routed ECO database; exceptions generated again; whole sign-off run
+     - +10.8 (-6.6 before)
+     - 0
+     - +3.3 at FF
+     - 0
+     - 23,862 M4.W.3 (tool row); 0 router violations
+     - SIGNOFF OPEN 27 passed (drc, levels open; lock not applicable outside the main checkout); 2.19% of the top's cells; scan, flat timing, pins pass
+   * - ``lane-clock-gates-1``
+     - lane, clock-tree stage only
+     - clock gates moved to earlier tree nets (``LANE_CLOCK_GATE_BALANCE``), with the branch-net move
+     - -
+     - -
+     - -
+     - -
+     - not routed
+     - registers 227.1 to 336.5 ps at SS on placement estimates against 208.6 to 290.7 ps without the step: worse, the step is off; on sign-off's extraction the gated groups are the lane's late registers (225.5 to 253.7 against 200.9 to 223.7 ps)

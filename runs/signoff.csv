@@ -66,20 +66,20 @@ pme_top-eco,bench_scan_end_ns,435673
 pme_top-eco,bench_scan_start_ns,425409
 pme_top-eco,bench_short_dropped_beats,55
 pme_top-eco,bench_worst_bytes_per_cycle,0.511
-pme_top-eco,cell_area_um2,2673.36
+pme_top-eco,cell_area_um2,2673.29
 pme_top-eco,core_area_um2,164228
 pme_top-eco,die_area_um2,166927
-pme_top-eco,eco_changed_pct,2.19958
+pme_top-eco,eco_changed_pct,2.19413
 pme_top-eco,eco_removed_cells,841
 pme_top-eco,excepted_endpoints,374
 pme_top-eco,exceptions,15
-pme_top-eco,hold_slack_ns,0.003334
+pme_top-eco,hold_slack_ns,0.003313
 pme_top-eco,lane_gbps,5.86988
 pme_top-eco,lane_peak_gbps,7.87713
 pme_top-eco,max_delays_ns,1
 pme_top-eco,period_ns,1
-pme_top-eco,power_mw,9.17982
-pme_top-eco,setup_slack_ns,-0.006599
+pme_top-eco,power_mw,9.17978
+pme_top-eco,setup_slack_ns,0.010834
 pme_top-eco,synth_cells,14054
 pme_top-eco,timed_endpoints,17187
 pme_top-eco,wire_length_um,412871

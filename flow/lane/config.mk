@@ -101,6 +101,8 @@ export LANE_SRAM_CLOCK_ADVANCE = 60
 # Registers on branch nets of the tree moved to leaf nets (post_cts.tcl): off,
 # see there
 export LANE_CLOCK_BRANCH_MOVES ?= 0
+# Clock gates moved to earlier tree nets (post_cts.tcl): off, see there
+export LANE_CLOCK_GATE_BALANCE ?= 0
 # Flat timing at the top reads block hold a few ps worse than here.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -118,6 +118,169 @@ if {$moved} {
     estimate_parasitics -placement
 }
 
+# Tree net for an SRAM or a clock gate: arrival plus the buffer (or gate) and its wire nearest the
+# target, with a small penalty for distance from the SRAM's clock pin
+proc lane_pick_net {candidates pin_x pin_y target extra} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate net arrival x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set score [expr {abs($arrival + $extra - $target) + 0.2 * $distance}]
+        if {$best eq {} || $score < [lindex $best 0]} {
+            set best [list $score $net $arrival]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+# Clock gates fed from earlier tree nets (LANE_CLOCK_GATE_BALANCE = 1). In
+# the lane of record each gate hangs on a leaf net like a register, so the
+# registers behind it arrive after the gate and its own sub-tree: at SS on
+# sign-off's extraction the 3,017 free registers read 200.9 to 223.7 ps and
+# the 64 class-table groups (2,560 registers) 225.9 to 251.9 ps on average,
+# which is all of the lane's skew above 50 ps. Each gate's clock pin moves to
+# the tree net whose arrival, plus the delay from the gate's present net to
+# its registers, lands nearest the free registers' mean, with a small
+# penalty for distance (as the SRAM clocks below). Measured on placement
+# estimates, then once more after the move, as for the SRAMs. It is off: each
+# gate picks its net alone, so dozens of gates went to the same few nets,
+# whose load then made them and every register below them later than
+# measured; at the clock-tree stage the registers spread 109.5 ps on
+# placement estimates against 82.1 ps without the step
+# (runs/lane-clock-gates-1.rst). A working version has to count the load
+# that each move adds.
+proc lane_gate_registers {gate} {
+    set registers {}
+    set pending {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CLKBUF|HB)} $master]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+                lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $registers
+}
+proc lane_mean_arrival {pins corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [lane_arrival $pin $corner]
+        if {$arrival ne {}} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : {}}]
+}
+if {[info exists ::env(LANE_CLOCK_GATE_BALANCE)] && $::env(LANE_CLOCK_GATE_BALANCE)} {
+    set gate_corners [dict keys [lane_register_latency]]
+    set gate_corner [lindex $gate_corners 0]
+    foreach corner $gate_corners {
+        if {[string match *slow* $corner]} {
+            set gate_corner $corner
+        }
+    }
+    set free {}
+    set gates {}
+    foreach net $tree_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+                lappend free "[$inst getName]/[[$iterm getMTerm] getName]"
+            } elseif {[string match ICG* $master]} {
+                lappend gates [list $inst $iterm $net]
+            }
+        }
+    }
+    set gate_target [lane_mean_arrival $free $gate_corner]
+    set gate_candidates {}
+    foreach net $tree_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found driver_x driver_y
+                set arrival [lane_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $gate_corner]
+                if {$arrival ne {}} {
+                    lappend gate_candidates [list $net $arrival $driver_x $driver_y]
+                }
+            }
+        }
+    }
+    utl::info FLW 968 [format "clock tree: %d free registers at %.1f ps on average (%s), %d clock gates" \
+        [llength $free] $gate_target $gate_corner [llength $gates]]
+    foreach pass {1 2} {
+        set changes {}
+        foreach gate $gates {
+            lassign $gate inst iterm
+            set registers [lane_gate_registers $inst]
+            if {[llength $registers] == 0} {
+                continue
+            }
+            set net [$iterm getNet]
+            set mean [lane_mean_arrival $registers $gate_corner]
+            set net_arrival {}
+            foreach candidate $gate_candidates {
+                if {[lindex $candidate 0] eq $net} {
+                    set net_arrival [lindex $candidate 1]
+                }
+            }
+            if {$mean eq {} || $net_arrival eq {}} {
+                continue
+            }
+            set extra [expr {$mean - $net_arrival}]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            lassign [lane_pick_net $gate_candidates $pin_x $pin_y $gate_target $extra] best best_arrival
+            if {$best ne $net} {
+                lappend changes [list $inst $iterm $best $mean [expr {$best_arrival + $extra}]]
+            }
+        }
+        foreach change $changes {
+            lassign $change inst iterm best mean expected
+            $iterm disconnect
+            $iterm connect $best
+            utl::info FLW 969 [format "clock tree: pass %d, %s from %s, its %d registers %.1f ps, expected %.1f" \
+                $pass [$inst getName] [$best getName] [llength [lane_gate_registers $inst]] $mean $expected]
+        }
+        estimate_parasitics -placement
+        if {[llength $changes] == 0} {
+            break
+        }
+    }
+    set late 0.0
+    set early 1e9
+    foreach gate $gates {
+        set registers [lane_gate_registers [lindex $gate 0]]
+        if {[llength $registers]} {
+            set mean [lane_mean_arrival $registers $gate_corner]
+            set late [expr {max($late, $mean)}]
+            set early [expr {min($early, $mean)}]
+        }
+    }
+    utl::info FLW 970 [format "clock tree: gated groups now %.1f to %.1f ps on average against %.1f" $early $late $gate_target]
+}
+
 set latency [lane_register_latency]
 set slow_corner [lindex [dict keys $latency] 0]
 foreach corner [dict keys $latency] {
@@ -156,22 +319,6 @@ foreach net $tree_nets {
     if {$arrival ne {}} {
         lappend candidates [list $net $arrival $driver_x $driver_y]
     }
-}
-
-# Tree net for one SRAM: arrival plus the buffer and its wire nearest the
-# target, with a small penalty for distance from the SRAM's clock pin
-proc lane_pick_net {candidates pin_x pin_y target extra} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set best {}
-    foreach candidate $candidates {
-        lassign $candidate net arrival x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set score [expr {abs($arrival + $extra - $target) + 0.2 * $distance}]
-        if {$best eq {} || $score < [lindex $best 0]} {
-            set best [list $score $net $arrival]
-        }
-    }
-    return [lrange $best 1 2]
 }
 
 set target [expr {$register_slow - $advance}]
