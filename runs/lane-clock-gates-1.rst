@@ -3,8 +3,10 @@ Lane skew: clock gates fed from earlier tree nets, judged at the clock-tree stag
 
 The lane's skew at SS is 73.9 ps against the project's 50 ps (release run
 signoff-all-4, as lane-signoff-5).  This record reads where it comes from
-and tries one remedy at the clock-tree stage.  The remedy made the spread
-worse and is off; no lane was routed with it.
+and tries one remedy, in two forms, at the clock-tree stage.  Neither
+helped, and no lane was routed with them; the reading shows that the
+clock-tree stage's estimates do not see the lateness that the remedy was
+to fix.
 
 Where the skew lies
 -------------------
@@ -89,15 +91,63 @@ second pass found the gates 16 ps later than it expected and moved them
 higher up, which loaded the upper nets in turn.  The greedy step does not
 converge.
 
+Second trial, and what the estimates miss
+-----------------------------------------
+
+A second form of the step (not kept in the script) moved one gate at a
+time, latest group first, and kept a move only if the spread of every
+register's arrival shrank, measured again after each move.  Its first
+line shows why neither form can work as the hook measures::
+
+    [INFO FLW-0971] clock tree: registers 205.6 to 226.0 ps, free ones up to 224.8 ps
+    [INFO FLW-0972] clock tree: u_fetch.u_class_table.groups\[31\].u_gate.u_icg from clknet_leaf_16_clk: group 225.1 ps, registers now 205.6 to 225.6 ps
+    [INFO FLW-0970] clock tree: gated groups now 210.3 to 225.1 ps on average against 215.2
+
+In the clock-tree hook, whose estimates take every clock wire as M5
+(``set_wire_rc -clock -layer M5`` in ``flow/lane/pre_cts.tcl``), the
+registers spread only 20.4 ps and the gated groups sit among the free
+registers, so one gate moved.  Sign-off's extraction of the routed lane
+reads 73.9 ps (52.9 ps with the branch-net register moved), the gated
+groups 25 to 30 ps later than the free registers.  The lane's routed
+clock nets (``6_final.def`` of signoff-all-4, wire length by layer) lie
+mostly below M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock nets
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+   * - tree nets (to the gates and the free registers)
+     - 1,292 um
+     - 1,656 um
+     - 1,158 um
+     - 1,056 um
+     - 139 um
+   * - the gates' own nets
+     - 1,057 um
+     - 1,409 um
+     - 932 um
+     - 232 um
+     - 66 um
+
+Only 8% of the gated nets' wire is on M5 or M6, against 22% of the tree's,
+so the estimate takes the most off the gated sub-trees, which the tree
+builder then balances as if they were on time.
+
 What follows
 ------------
 
-The step stays in the script, off (``LANE_CLOCK_GATE_BALANCE = 0`` in
+The first form of the step stays in the script, off (``LANE_CLOCK_GATE_BALANCE = 0`` in
 ``flow/lane/config.mk``): run again from the same placement with the
 variable unset, which takes the same path as 0, the clock-tree database
 came out byte for byte that of the lane of record (MD5
-c6967c2b9e957b5c6b633cb6e11d1360).  A next attempt has to account for the load it adds: move one
-gate at a time and measure again after each, or give each cluster of
-gates one clock buffer of its own fed from the net that meets the target
-(as the SRAM clocks are), so that an upper net takes one new pin per
-cluster.
+c6967c2b9e957b5c6b633cb6e11d1360).  The well-founded next attempt is on the estimate, not on the gates:
+give the tree builder and the hook a clock wire RC that matches the
+layers the lane's clock is routed on (or route the clock nets on M4 and
+above, as the estimate assumes), so that the gated sub-trees' delay is
+seen when the tree is balanced; any move of gates then has to count the
+load that it adds.

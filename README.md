@@ -228,8 +228,11 @@ Open, each with its figure in `signoff/pending`:
   register behind the class table's clock gates arrives later than every
   free register (225.5 to 253.7 against 200.9 to 223.7 ps at SS); feeding
   the gates from earlier tree nets, tried at the clock-tree stage, made
-  the spread worse, since the gates' own load moved the nets they chose
-  (runs/lane-clock-gates-1.rst), and is off. The lane's miss stays open
+  the spread worse, and is off (runs/lane-clock-gates-1.rst). The tree is
+  balanced on estimates that take every clock wire as M5, where they read
+  20.4 ps of spread, but only 8% of the gated nets' routed wire lies on M5
+  or above, so the next attempt sets the clock wire RC (or the clock's
+  routing layers) to match. The lane's miss stays open
   with its best figure; review findings R18 and R19 stay open with it.
 - The change order in the release run signoff-all-4 failed sign-off on
   slack (-6.6 ps from `evt_ready`) and frozen (exceptions of the earlier
