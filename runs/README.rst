@@ -658,3 +658,12 @@ cause and the fix.
      - -
      - not routed
      - registers 227.1 to 336.5 ps at SS on placement estimates against 208.6 to 290.7 ps without the step: worse, the step is off; on sign-off's extraction the gated groups are the lane's late registers (225.5 to 253.7 against 200.9 to 223.7 ps); the hook's estimate, every clock wire as M5, reads only 20.4 ps of spread, while 8% of the gated nets' routed wire is on M5 or M6
+   * - ``lane-clock-wires-1``
+     - lane, tree built on an M3 clock-wire estimate, routed
+     - clock tree, route, finish; sign-off's timing checks; skew on its extraction
+     - -24.2
+     - -
+     - +6.6 at FF
+     - 0
+     - 0 router violations
+     - skew 55.6 ps at SS (201.8 to 257.4 ps), 29.3 ps at FF; setup misses on the match-flag lookup (83 endpoints): not used

@@ -40,8 +40,8 @@ Both faults are fixed since: a post-route setup repair stage
 Run on signoff-all-4's own databases (runs/top-eco-5.rst), the change order
 reads SIGNOFF OPEN with 27 checks passing (setup +10.8 ps, hold +3.3 ps;
 only drc, a `tool:` row, and levels open). No whole run of the fixed commit exists yet. The
-release run of 1.0 is the next whole `make signoff` once the lane's skew
-has had its three attempts (State, below).
+release run of 1.0 is the next whole `make signoff`, at the commit that
+holds this README (State, below).
 
 The figures below are those of signoff-all-4 (commit c59caa6) for the lane
 and the top, and of top-eco-5 for the change order, unless a row names
@@ -231,8 +231,9 @@ Open, each with its figure in `signoff/pending`:
   the spread worse, and is off (runs/lane-clock-gates-1.rst). The tree is
   balanced on estimates that take every clock wire as M5, where they read
   20.4 ps of spread, but only 8% of the gated nets' routed wire lies on M5
-  or above, so the next attempt sets the clock wire RC (or the clock's
-  routing layers) to match. The lane's miss stays open
+  or above. The tree built on an M3 estimate and routed reads 55.6 ps,
+  from the early side only, and misses setup by 24.2 ps, so it is not used
+  (runs/lane-clock-wires-1.rst). The lane's miss stays open
   with its best figure; review findings R18 and R19 stay open with it.
 - The change order in the release run signoff-all-4 failed sign-off on
   slack (-6.6 ps from `evt_ready`) and frozen (exceptions of the earlier
@@ -244,11 +245,12 @@ Open, each with its figure in `signoff/pending`:
   from an empty build folder in one `make signoff` (signoff-all-4). Open
   are the `tool:` rows, the levels that wait on them, the lane's drop
   (three attempts, best figure in `signoff/pending`), the lane's skew, and
-  the change order's two fixed faults. The lane's skew has had one attempt
-  of its own that was routed (lane-route-5) and one judged at the clock-tree
-  stage (lane-clock-gates-1), where a release from the best database needs
-  three. The next whole run, at the commit that holds this README, can be
-  the release run only once that row has had them.
+  the change order's two fixed faults. The lane's skew has now had three
+  attempts (lane-route-5, lane-clock-gates-1, lane-clock-wires-1), so it
+  stays open with its best figure, as the drop does. The next whole
+  `make signoff`, at the commit that holds this README, is the release run
+  from the best databases; it will say plainly that the design is not
+  signed off.
 - CI aims at 20 minutes: a clean clone of 699685e passed in 29 minutes on
   three cores beside sign-off runs, and the CI service's run of 0a4a900
   took 1,369 s (about 23 minutes); the floor is the bench's compile
