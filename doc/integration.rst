@@ -169,7 +169,8 @@ from the same parasitics that sign-off reads.  Each corner is written in an
 OpenROAD session of its own, because with several corners loaded the fast
 model got the slow corner's delays.  Some of the arcs of both revisions
 (base: the hand-off step of run signoff-all-4; change order: its views
-written again after top-eco-5; ``flow/top/model_arcs.py``), at the smallest
+written again after top-eco-5; the release run signoff-all-5 wrote both
+revisions' models byte for byte the same; ``flow/top/model_arcs.py``), at the smallest
 load and slew of the tables, for the worst pin of each group:
 
 .. list-table::
@@ -358,17 +359,17 @@ drops of the two levels add, so the limit is shared as 0.8% in a lane and
      - 0.88% on VDD, 0.53% on VSS at 43.6 mW, over its share at one row
        fragment (``checks/lane_ir.tcl``; sign-off's own ir check stops on
        the register files' ``macro_mw`` entries)
-     - lane-signoff-5, signoff-all-4
+     - lane-signoff-5, signoff-all-4, signoff-all-5
    * - top, base
      - 2.2%
      - 1.14% on VDD (7.98 mV), 1.18% on VSS (8.25 mV), 9.38 mW of the
        top's own cells, ``closed`` variant after its repair round
-     - signoff-all-4
+     - signoff-all-4, signoff-all-5
    * - top, change order
      - 2.2%
      - 1.14% on VDD (7.98 mV), 1.18% on VSS (8.25 mV), 9.18 mW of the
        top's own cells
-     - top-eco-5
+     - top-eco-5, signoff-all-5
 
 A 256x128 SRAM is taken at 4 mW and a register file at about
 5.5 mW from its view, 32.5 mW for a lane's seven SRAMs and 260 mW for the

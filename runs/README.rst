@@ -667,3 +667,21 @@ cause and the fix.
      - 0
      - 0 router violations
      - skew 55.6 ps at SS (201.8 to 257.4 ps), 29.3 ps at FF; setup misses on the match-flag lookup (83 endpoints): not used
+   * - ``lane-pwr-6``
+     - lane, signoff-all-4's database (the lane of record)
+     - sign-off's power and ir checks, tried again (signoff 1.6d)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same stop on the register files' ``macro_mw`` of 0.0 after 1,334 s (tool row)
+   * - ``signoff-all-5``, release 1.0
+     - every level, empty build folder, commit b876208
+     - ``make signoff``: every step ran (3 h 46 min); three whole sign-off runs; project checks; hand-off views
+     - +3.3 lane, +59.4 top, +10.8 change order
+     - 0
+     - +7.9, +7.2, +3.3 at FF
+     - 0
+     - lane pass; top 22,899 and change order 23,862 M4.W.3 (tool row); closure route 0 after two DRT-1231 reruns
+     - SIGNOFF OPEN at every level: lane 26 passed (power, ir tool rows), top 27 and change order 28 passed (drc tool row, levels); checks fail only on the lane's skew (73.9 ps) and drop stand-in (0.88%), both pending; every database as signoff-all-4 and top-eco-5 (the lane's DEF and netlist byte-equal, its odb file not); not signed off, no ``--release`` run
