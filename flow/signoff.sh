@@ -12,7 +12,7 @@
 #     lane's clock-tree views (runs/top-route-6.rst)
 #   lane sign-off | top finish, closure stage, parasitics          0-6 | 7-14
 #   top sign-off, project checks on the base | change order:       0-6 | 8-14
-#     netlist, stage, sign-off, its project checks
+#     netlist, stage, [frozen] exceptions, sign-off, its project checks
 #   hand-off views of both revisions                               12-13
 #
 # A full run took 4 h 33 min with the checks after both sign-off runs
@@ -112,6 +112,10 @@ run lane-views-cts env LANE_VIEW_CPUS=0-7 LANE_VIEW_THREADS=8 flow/lane/write_vi
     # with sign-off's parasitics of it, sign-off, then its checks
     run eco-synth    taskset -c 8-12 make eco-synth TOP_CPUS=8-12
     run eco-build    make top-eco TOP_ECO_CPUS=8-12 TOP_CORES=5 TOP_ECO_SIGNOFF=build/top/signoff-closed-rc
+    # the [frozen] exceptions from this base and this ECO, written into the
+    # change order's configuration (a changed list is then committed)
+    run eco-frozen   bash -c 'taskset -c 8 make eco-frozen &&
+                     python3 eco/frozen_splice.py build/eco/frozen_except.txt signoff/pme_top_eco.toml'
     run eco-signoff  taskset -c 8-14 signoff run signoff/pme_top_eco.toml -j 7 --record --out build/top/signoff-eco
     await checks
     run eco-checks   make -k -j 2 eco-checks CHECKS_CPUS=8-14

@@ -1,10 +1,14 @@
 // Segment buffer read port: context loads and beat refills
 //
-// A staged segment goes to the lowest idle context. Its first beat is read
-// into the context's current beat, its second into the next beat, and the
-// context starts fetching once the first has landed. Refills take the cycles
-// that loads leave free, lowest context first. The read of a segment's last
-// beat frees its slot.
+// A staged segment goes to the context that ends its segment in this cycle,
+// which is in F3, or else to the lowest idle context. Its first beat is read
+// into the context's current beat, its second into the next beat. An idle
+// context starts fetching once the first beat has landed. A context that
+// takes the segment as it ends stays active and fetches it in its next F0,
+// one cycle later, with the first byte taken from the read data as it lands
+// (pme_lane_fetch), so no turn is lost between two segments. Refills take the
+// cycles that loads leave free, lowest context first. The read of a
+// segment's last beat frees its slot.
 module pme_lane_beat_reader (
     input  wire        clk,
     input  wire        reset,
@@ -15,6 +19,8 @@ module pme_lane_beat_reader (
     output wire        stage_take,
 
     input  wire [3:0]  context_busy,
+    input  wire [3:0]  context_step,
+    input  wire        step_end,
     output wire [3:0]  load,
     output wire [3:0]  activate,
 
@@ -46,6 +52,8 @@ module pme_lane_beat_reader (
     wire [3:0]   idle_contexts;
     wire [3:0]   first_idle;
     wire [3:0]   first_request;
+    wire [3:0]   ending;
+    wire [3:0]   target;
     wire         second_read;
     wire         port_free;
     wire         refill_read;
@@ -58,9 +66,12 @@ module pme_lane_beat_reader (
     assign first_idle[2] = idle_contexts[2] & ~(|idle_contexts[1:0]);
     assign first_idle[3] = idle_contexts[3] & ~(|idle_contexts[2:0]);
 
-    // Load: first beat now, second beat next cycle
-    assign stage_take = stage_full & ~loading & (|idle_contexts);
-    assign load = stage_take ? first_idle : 4'd0;
+    // Load: first beat now, second beat next cycle. Only the context in F3
+    // can end, so ending has at most one bit set.
+    assign ending = context_step & {4{step_end}};
+    assign target = (|ending) ? ending : first_idle;
+    assign stage_take = stage_full & ~loading & ((|idle_contexts) | (|ending));
+    assign load = stage_take ? target : 4'd0;
     assign activate = loading ? load_context : 4'd0;
     assign second_read = loading & load_second;
 
@@ -73,7 +84,7 @@ module pme_lane_beat_reader (
 
     always @(posedge clk) begin
         if (stage_take) begin
-            load_context <= first_idle;
+            load_context <= target;
             load_slot <= stage_slot;
             load_second <= stage_last_beat != 2'd0;
             second_last <= stage_last_beat == 2'd1;
@@ -116,7 +127,7 @@ module pme_lane_beat_reader (
 
     always @(posedge clk) begin
         if (read_enable) begin
-            tag_context <= stage_take ? first_idle : (second_read ? load_context : first_request);
+            tag_context <= stage_take ? target : (second_read ? load_context : first_request);
             tag_current <= stage_take;
         end
     end

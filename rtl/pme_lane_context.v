@@ -1,7 +1,8 @@
 // Scan context: the segment, node and beats of one context
 //
 // A context holds the beat that its byte position points into and the beat
-// after it. Consuming the last byte of a beat moves the next beat down and
+// after it. A load comes either while the context is idle or in the F3 step
+// that ends its segment, and then takes the place of that step's update. Consuming the last byte of a beat moves the next beat down and
 // asks the beat reader for the one after, which has at least 16 turns to come
 // back before it is needed.
 module pme_lane_context (
@@ -79,15 +80,16 @@ module pme_lane_context (
             else if (step & step_end)
                 busy <= 1'b0;
 
+            // a segment loaded as the last one ends keeps the context active
             if (activate)
                 active <= 1'b1;
-            else if (step & step_end)
+            else if (step & step_end & ~load)
                 active <= 1'b0;
 
-            if (step)
-                final_fetch <= step_final;
-            else if (load)
+            if (load)
                 final_fetch <= 1'b0;
+            else if (step)
+                final_fetch <= step_final;
 
             if (beat_done)
                 refill_request <= refill_needed;
@@ -98,14 +100,14 @@ module pme_lane_context (
 
     // Node, position and segment
     always @(posedge clk) begin
-        if (step) begin
-            node <= step_node;
-            transition <= step_hit;
-            position <= position + {6'd0, step_consumed};
-        end else if (load) begin
+        if (load) begin
             node <= load_pointer[9:0];
             transition <= load_pointer[10];
             position <= 7'd0;
+        end else if (step) begin
+            node <= step_node;
+            transition <= step_hit;
+            position <= position + {6'd0, step_consumed};
         end
 
         if (load) begin

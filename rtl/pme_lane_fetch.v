@@ -1,7 +1,9 @@
 // Node fetch pipeline: four contexts in strict rotation, one fetch a cycle
 //
 // The context in F0 drives its node address to the banks and its byte into
-// the byte register. F1 loads the node word through the bank mux and looks up
+// the byte register. A context that took a new segment in its last F3 has
+// its first beat landing in this cycle, so its first byte comes from the
+// read data (load_write, load_byte). F1 loads the node word through the bank mux and looks up
 // the byte class, F2 tests the bitmap bit and counts the set bits below it,
 // and F3 forms the next node, decides the event and writes the context, which
 // is back in F0 on the next cycle. The loop is therefore exactly four cycles,
@@ -23,6 +25,8 @@ module pme_lane_fetch (
     input  wire [35:0]  context_flow,
     input  wire [63:0]  context_segment,
     input  wire [27:0]  context_position,
+    input  wire [3:0]   load_write,
+    input  wire [7:0]   load_byte,
 
     input  wire         node_write,
     input  wire [9:0]   node_index,
@@ -125,7 +129,7 @@ module pme_lane_fetch (
 
     always @(posedge clk) begin
         f1_bank <= f0_node[9:8];
-        f1_byte <= context_byte[8 * turn +: 8];
+        f1_byte <= load_write[turn] ? load_byte : context_byte[8 * turn +: 8];
         f1_transition <= context_transition[turn];
         f1_final <= context_final[turn];
         f1_last <= context_at_last[turn];

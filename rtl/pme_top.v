@@ -51,6 +51,11 @@ module pme_top #(
     localparam STATUS_WIDTH = (LANES == 8) ? 3 : 4;
 
     // resets
+    //
+    // Every copy lasts at least ten cycles of its clock (pme_reset_sync). The
+    // lanes see the core reset three cycles after the top does, and the top's
+    // logic that takes lane outputs must stay in reset until every lane has
+    // entered it.
     wire core_reset_n;
     wire apb_reset_n;
     wire core_reset_pclk_n;

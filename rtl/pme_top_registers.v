@@ -154,12 +154,12 @@ module pme_top_registers #(
         end
     end
 
-    // response
+    // response: loaded before the acknowledge rises and held until the next
+    // transfer's execute step. A core reset leaves it as it is, because the
+    // APB side, which sees that reset only through its own synchroniser, may
+    // still take it on an acknowledge already on its way.
     always @(posedge clk) begin
-        if (!reset_n) begin
-            response_rdata <= 32'd0;
-            response_error <= 1'b0;
-        end else if (state == STATE_EXECUTE) begin
+        if (state == STATE_EXECUTE) begin
             response_error <= write & ((is_commit & ~commit_ready) | (is_class & ~idle));
             if (write)
                 response_rdata <= 32'd0;

@@ -170,12 +170,17 @@ module pme_top_steer #(
             reg        available;
             wire       take;
             wire       give;
+            wire [4:0] count_sum;
             wire [4:0] count_next;
 
             assign head_match[lane] = head_lane == INDEX;
             assign take = start_take & head_match[lane];
             assign give = lane_credit[lane] & settled;
-            assign count_next = count + {4'd0, give} - {4'd0, take};
+            assign count_sum = count + {4'd0, give} - {4'd0, take};
+            // A lane has 16 slots, so a credit that would take the count past
+            // 16 is an extra one, returned for a segment that broke in
+            // without taking a credit, and is dropped.
+            assign count_next = (count_sum == 5'd17) ? 5'd16 : count_sum;
 
             always @(posedge clk) begin
                 if (!reset_n) begin

@@ -21,13 +21,12 @@ top_supply_layer = "M6"
 
 [power]
 # The specification assumes 4 mW for each 256x128 SRAM and 1.5 mW for each
-# other SRAM. These figures are added to each instance's Liberty power. The
-# kit's views give about 2.8 mW for a 256x128 SRAM clocked every cycle, so
-# 1.2 mW brings it to 4 mW. A register file's views already give about
-# 5.5 mW for its two clocks, more than assumed, so nothing is added there.
+# other SRAM. A macro_mw entry is added to each instance's Liberty power and
+# must be above zero. The kit's views give about 2.8 mW for a 256x128 SRAM
+# clocked every cycle, so 1.2 mW brings it to 4 mW. A register file's views
+# already give about 5.5 mW for its two clocks, more than assumed, so the
+# register files have no entry and keep their Liberty power alone.
 macro_mw.fakeram_256x128 = 1.2
-macro_mw.fakeregfile_64x64 = 0.0
-macro_mw.fakeregfile_128x64 = 0.0
 
 [[timing.clock]]
 name = "clk"

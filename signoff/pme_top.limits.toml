@@ -78,3 +78,10 @@ min = 4.0
 figure = "lane_peak_gbps"
 value = "bench_peak_gbps / bench_lanes"
 min = 7.5
+
+# worst case per lane: one failure hop for every byte consumed, still at
+# least one byte per two cycles averaged over a flow
+[[goal]]
+figure = "lane_worst_bytes_per_cycle"
+value = "bench_worst_bytes_per_cycle"
+min = 0.5
