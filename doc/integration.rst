@@ -256,12 +256,23 @@ Clocks and resets
      - west edge
 
 The clock trees are inside the block, and the Liberty's port arcs include
-the insertion delay of each port register.  Either reset may be asserted at any time without a clock and must be
-free of glitches.  Each is released through a synchroniser inside the block,
-and each may be used alone, with the effects given in the interface
-document, Resets.  After ``rst_n`` is released ``seg_ready`` stays low for
-about 130 cycles while the lanes sweep their flow memories.  Tie
-``scan_en`` and ``scan_mode`` to 0 in functional use.
+the insertion delay of each port register.
+
+Each reset pin (``rst_n``, ``presetn``) goes through a synchroniser in each
+clock domain that uses it.  Each internal reset asserts on the second edge of
+its clock after the pin falls, releases on the 12th edge after the pin rises,
+and lasts at least 10 cycles of its clock, however short the pulse.  The
+first two flops of each synchroniser are cleared asynchronously, so the block
+takes a clean (glitch-free) pulse of any width on either pin, and the clock
+need not run while the pin is low.  If the clock is stopped, the internal
+reset takes effect on the second edge of the clock after it restarts.
+
+Each reset may be used alone, with the effects given in the interface
+document, Resets.  After ``rst_n`` rises ``seg_ready`` stays low for about
+150 cycles: 12 until the internal reset releases, 3 more until the lanes
+leave reset, their 128-cycle sweep of the flow memories, and a few cycles for
+their ``ready`` to reach the port.  It stays low longer if CTRL.enable is set
+during the sweep.  Tie ``scan_en`` and ``scan_mode`` to 0 in functional use.
 
 The node banks and the class table are not cleared by any reset.  After
 power-up the host must load the automaton before it sets CTRL.enable, which
@@ -276,11 +287,11 @@ offsets, 64 bytes long except the flow's last, and the beats of a segment
 follow one another with no other beat between them.
 
 The source must interleave flows segment by segment, so that each lane has
-segments of at least four flows waiting.  The block then scans 32 to
-64 Gb/s.  A source that sends each packet whole fills a lane with one flow,
-stalls the stream behind it, and runs the block near the single-flow rate of
-one byte every four cycles.  The interface document, Throughput and the
-interleaving rule, gives the rates for each kind of traffic.
+segments of several flows waiting.  The block then scans 32 to 64 Gb/s.  A
+source that sends each packet whole fills a lane with one flow, stalls the
+stream behind it, and runs the block near the single-flow rate of one byte
+every four cycles.  The interface document, Throughput and the interleaving
+rule, gives the rates for each kind of traffic.
 
 A segment cut by a core reset is dropped, so the source can simply go on
 with its next segment after the reset.
@@ -316,12 +327,14 @@ as follows:
 5. Write 1 to CTRL.  Each lane sweeps its flow memory for 128 cycles before
    it takes up scanning.
 
-A NODE_COMMIT or CLASS write that ends with ``apb_pslverr`` wrote nothing.
-A failed commit has cleared the staged words, so all four are written again
-before the next commit.  Every child index must stay below 1,024.  Segments
-that arrive during a reload are buffered until each lane's 16 slots are
-full, and matches that span a reload are lost.  Core-register transfers take
-about 4 to 8 ``pclk`` cycles of wait states.
+A NODE_COMMIT or CLASS write refused with ``apb_pslverr`` wrote nothing.  One
+that ends with ``apb_pslverr`` because of a core reset may have been written,
+and is written again after the reset.  A failed commit has cleared the staged
+words, so all four are written again before the next commit.  Every child
+index must stay below 1,024.  Segments that arrive during a reload are
+buffered until each lane's 16 slots are full, and matches that span a reload
+are lost.  The wait states of core-register transfers are bounded in the
+interface document, Registers.
 
 Scan
 ----

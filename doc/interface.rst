@@ -169,20 +169,25 @@ the open segment's flow ID and the offsets of its own beats, and nothing is
 counted in DROPPED_BEATS.  For example, if flow 16 sends a beat at offset 0
 without ``seg_last`` and the next beat names flow 5 at offset 40, flow 16
 gets a 16-byte segment at offset 0 and another segment at offset 40.  If the
-open segment's flow is unsupported, the new segment is dropped with it.
+open segment's flow is unsupported, the new segment is dropped with it and is
+not counted again in DROPPED_SEGMENTS.
 
 The top takes no credit for such a segment, although it fills a slot in the
 lane, so each one leaves the top counting one free slot too many for that
 lane.  While an extra credit stands, a segment sent to that lane when all 16
 of its slots are in use is taken and lost whole, with no events and no count,
-and the loss uses the extra credit up.  A core reset clears every extra
-credit.  If the lane has no free slot when the start beat arrives, the new
-segment is lost in the same way at once and leaves no extra credit.
+and the loss uses the extra credit up.  The top counts at most 16 free slots
+for a lane and drops a credit that would take the count past 16, since only
+an extra credit can.  An extra credit is therefore also lost once all of the
+lane's slots are free again, and a core reset clears every extra credit.  If
+the lane has no free slot when the start beat arrives, the new segment is
+lost in the same way at once and leaves no extra credit.
 
 ``seg_ready`` comes straight from a register.  It is low while the input
 buffer is full, which happens when the head beat starts a segment for a lane
-that has no free segment slot (each lane holds 16), and for one cycle for
-each automaton write or counter read that the top sends to the lanes.
+that has no free segment slot (each lane holds 16), and, while beats are
+arriving, for one cycle for each automaton write or counter read that the top
+sends to the lanes.
 
 Throughput and the interleaving rule
 ------------------------------------
@@ -199,8 +204,9 @@ interleaving flows segment by segment:
      - rate per lane at 1.0 GHz
    * - at least four flows waiting in every lane, no failure hops
      - close to one byte a cycle (8 Gb/s)
-   * - at least four flows waiting in every lane, worst case
-     - at least one byte in two cycles (4 Gb/s)
+   * - eight flows waiting in every lane, sent segment by segment, worst
+       case
+     - one byte in two cycles (4 Gb/s)
    * - a single flow
      - at most one byte in four cycles (2 Gb/s)
    * - packets sent whole, one flow after another
@@ -209,7 +215,10 @@ interleaving flows segment by segment:
 
 A failure hop costs a fetch without consuming a byte, and there is at most
 one for each consumed byte.  The last segment of a flow costs one more fetch
-when its last byte entered a node by a transition.
+when its last byte entered a node by a transition.  A context that ends a
+segment fetches the next one in its next turn only if a segment of another
+flow is already staged, and otherwise loses at least one turn.  The worst
+case therefore needs more flows waiting than there are contexts.
 
 Events
 ------
@@ -282,7 +291,8 @@ Registers
 Addresses are byte addresses on ``apb_paddr``.  ID is held in the ``pclk``
 domain and answers at once.  Every other register is held in the core domain
 and is reached by a request across the crossing, so its transfers have wait
-states (about 4 to 8 ``pclk`` cycles).
+states, at most 8 with the clocks above.  The first transfer after an APB
+reset also waits for the core's acknowledge to fall.
 
 .. list-table::
    :header-rows: 1
@@ -364,22 +374,33 @@ while enable is 0 are buffered until the lanes' 16 slots are full, and then
 Resets
 ------
 
+Each reset pin (``rst_n``, ``presetn``) goes through a synchroniser in each
+clock domain that uses it.  Each internal reset asserts on the second edge of
+its clock after the pin falls, releases on the 12th edge after the pin rises,
+and lasts at least 10 cycles of its clock, however short the pulse.  The
+first two flops of each synchroniser are cleared asynchronously, so the block
+takes a clean (glitch-free) pulse of any width on either pin, and the clock
+need not run while the pin is low.  If the clock is stopped, the internal
+reset takes effect on the second edge of the clock after it restarts.
+
 A core reset alone (``rst_n``) clears the lanes and the top's core logic,
 CTRL included.  CTRL.enable is held in the core domain, is cleared by
 ``rst_n`` only and reads 0 after a core reset, and the host must set it again
 before the lanes dispatch.  The node banks and the class table keep their
-contents.  ``clk`` must run while ``rst_n`` is low, since the internal reset
-asserts on the second ``clk`` edge after ``rst_n`` falls and releases on the
-fourth after it rises.  ``seg_ready`` and ``evt_valid`` fall on the edge at
-which the logic behind them enters reset, and stay low until every lane has
-swept its flow memory (128 cycles after release).  A transfer taken on an
-earlier edge is taken by logic that is not yet in reset.  After release the steering stage drops beats until
-one starts a segment.  A core-register transfer that is in flight, or starts,
-while the core is in reset ends with ``apb_pslverr``; it may or may not have
-been applied.  The APB side's copy of the core reset is cleared by ``rst_n``
-itself, so even a core reset shorter than a ``pclk`` period holds it for at
-least two ``pclk`` edges, and an access in flight then ends.  After release
-the core side takes no request until it has seen the request low.
+contents.  ``seg_ready`` and ``evt_valid`` fall on the edge at which the
+logic behind them enters reset, and stay low until every lane has swept its
+flow memory (128 cycles after release).  If CTRL.enable is set during that
+sweep, the lanes start it again, and ``seg_ready`` stays low until it ends.
+A transfer taken on an earlier edge is taken by logic that is not yet in
+reset.  After release the steering stage drops beats until one starts a
+segment.  A core-register transfer that is in flight, or starts, while the
+core is in reset ends with ``apb_pslverr``, and it may or may not have been
+applied.  A transfer that the core finished before its reset may still end
+OKAY, with its own response, up to the second ``pclk`` edge after ``rst_n``
+falls.  The APB side's copy of the core reset follows the rule above in
+``pclk``, so it lasts at least 10 ``pclk`` cycles, and an access in flight
+then ends.  After release the core side takes no request until it has seen
+the request low.
 
 An APB reset alone (``presetn``) clears the APB side of the crossing and the
 NODE_WORD valid bits.  ``apb_pready`` falls on the second ``pclk`` edge
@@ -423,7 +444,8 @@ Where requests meet
    * - segment write against a context's read of the same slot
      - cannot meet: a slot is read only once its segment is complete
    * - a transfer against a core reset
-     - ends with ``apb_pslverr``, applied or not
+     - ends with ``apb_pslverr``, applied or not, or with OKAY and its own
+       response if the core finished it before its reset (Resets)
    * - a transfer against an APB reset
      - applied whole or not at all; no response is seen
    * - NODE_WORD writes against a reset of either domain

@@ -73,20 +73,29 @@ Throughput
 Each lane runs four contexts through one node fetch pipeline, which takes one
 fetch a cycle in strict rotation.  A context therefore gets one fetch every
 four cycles, which we call its turn.  Without failure hops a context consumes
-one byte a turn.  A full segment then takes 64 turns, or up to 66 when the
-next segment's restore does not overlap the last turns of the current one.  Per
-lane that gives 4 x 64 bytes in 4 x (64 to 66) cycles, 0.97 to 1.0 byte a
-cycle, or 7.8 to 8.0 Gb/s.  The block peaks at 8 lanes x 8 Gb/s = 64 Gb/s.
+one byte a turn.  A context that ends a segment fetches the next one in its
+next turn when that segment is staged in time (Flow memory and scheduler), so
+a full segment without hops takes 64 turns.  Per lane that gives one byte a
+cycle, or 8 Gb/s.  The block peaks at 8 lanes x 8 Gb/s = 64 Gb/s.
 
 A failure hop costs a fetch and consumes no byte.  The depth of the current
 node rises by one with each transition, falls by at least one with each hop,
 and never goes below zero, so a flow makes no more hops than transitions
 counted from its start at the root.  Fetches at most double, and the worst
 case is one byte in two cycles averaged over a flow, 4 Gb/s a lane and
-32 Gb/s a block.  The block thus gives 32 to 64 Gb/s.
+32 Gb/s a block.  The block thus gives 32 to 64 Gb/s.  With one failure hop
+for each byte a segment takes 128 turns for 64 bytes, which is exactly one
+byte in two cycles, so the worst case holds only when the next segment is
+staged at every segment end.
 
-These rates need at least four flows waiting in every lane, because the
-segments of one flow are scanned in order by one context at a time.  A
+These rates need several flows waiting in every lane, because the segments
+of one flow are scanned in order by one context at a time.  Four flows keep
+the contexts busy, which gives close to one byte a cycle without hops.  The
+segment staged as a context ends is always of another flow, however, so the
+worst case needs more flows waiting than there are contexts.  The
+testbench's worst-case run (test=worst) uses eight flows in every lane, sent
+segment by segment, with the rule ``aab`` and every payload byte ``a``, so
+that every byte after a flow's first two costs one hop and one transition.  A
 single flow runs at one byte every four cycles at best, and a source that
 sends packets whole runs the block near that rate.  The interface document
 states this as a rule on the source, and the testbench measures both cases
@@ -245,18 +254,30 @@ adds 1.1 mW (``report_power`` at TT, default activity).
 Resets
 ------
 
-Each domain has an active-low reset, ``rst_n`` for ``clk`` and
-``presetn`` for ``pclk``.  Each clears a two-flop synchroniser
-(``pme_reset_sync``) in that domain asynchronously and is released through
-it.  Two plain flops follow the synchroniser, and only their output reaches
-the logic and the port gates, so the internal reset asserts on the second
-clock edge after the pin and releases on the fourth.  The logic behind it
+Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``presetn``
+for ``pclk``.  Each reset pin goes through a synchroniser
+(``pme_reset_sync``) in each clock domain that uses it.  The pin clears the
+synchroniser's first two flops asynchronously.  Two plain flops follow them,
+and only the last one's output reaches the logic and the port gates.  A 4-bit
+count between the two plain flops, loaded while the first of them is low,
+holds the release for eight more cycles.  Each internal reset therefore
+asserts on the second edge of its clock after the pin falls, releases on the
+12th edge after the pin rises, and lasts at least 10 cycles of its clock,
+however short the pulse.  Any clean pulse is taken, and the clock need not
+run while the pin is low.  If the clock is stopped, the internal reset takes
+effect on the clock's second edge after it restarts.  The logic behind it
 resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
-An asynchronously asserted reset would reach the D inputs of running flops
-at any point in the cycle, so that some flops of a node write or a port
-handshake took the reset and others did not.  The clocks must run while a
-reset is asserted.  The synchronisers and the two flops after them are not
-scanned, and ``scan_mode`` holds the internal resets inactive.
+An asynchronously asserted reset would reach the D inputs of running flops at
+any point in the cycle, so that some flops of a node write or a port
+handshake took the reset and others did not.  The synchronisers, the two
+flops and the count after them are not scanned, and ``scan_mode`` holds the
+internal resets inactive.
+
+The core reset's 10-cycle minimum covers the delay with which the lanes see
+it.  They get it through the bus stage, the outer repeater and their own
+input register, three cycles later than the top.  No top register that takes
+a lane output (events, read-back, credit, ready, idle) therefore leaves reset
+while a lane can still offer a value from before the reset.
 
 The core reset has one synchroniser at the north centre, beside the
 ``rst_n`` pin, which resets the top's core logic and drives the lanes'
@@ -308,8 +329,10 @@ What each reset does alone:
        stage drops beats until one starts a segment
        (``seg_offset[1:0]`` = 0) and counts them in DROPPED_BEATS.  An APB
        transfer that needs the core ends with ``apb_pslverr`` while the core
-       is in reset, and after release the core side takes no request until it
-       has seen the request low.  The NODE_WORD valid bits are cleared.
+       is in reset, unless its acknowledge was already on its way
+       (Clock-domain crossings), and after release the core side takes no
+       request until it has seen the request low.  The NODE_WORD valid bits
+       are cleared.
    * - ``presetn``
      - Clears the APB registers and the APB side of the crossing, and
        ``apb_pready`` is low during the reset.  Matching goes on and CTRL
@@ -328,11 +351,17 @@ request.  The core side sees the request through two flops, takes the data,
 does the work and raises the acknowledge with its response held (32 bits of
 read data and the error flag, 33 bits).  The APB side sees the acknowledge
 through two flops, ends the transfer and drops the request, and the core
-side then drops the acknowledge.  A transfer takes about 4 to 8 ``pclk``
-cycles of wait states.
+side then drops the acknowledge.  The interface document, Registers, bounds
+the wait states that this gives.
 
 The held request data has no reset.  A request that the core side still sees
-after an APB reset therefore still has its data and is applied whole.
+after an APB reset therefore still has its data and is applied whole.  The
+response registers have no reset either.  They are loaded before the
+acknowledge rises and stay held until the request falls, even across a core
+reset.  The APB side learns of a core reset only through its own
+synchroniser, from the second ``pclk`` edge after ``rst_n`` falls, so a
+transfer whose acknowledge was already on its way still ends OKAY with its
+own response up to that edge.
 
 .. list-table::
    :header-rows: 1
@@ -465,15 +494,24 @@ restore of another flow in that row waits one cycle.
 The scheduler dispatches the oldest complete segment whose flow is neither in
 a context nor waiting for its save.  Because the segments of one flow arrive
 in order and only one of them runs at a time, they are scanned in order and
-their events leave in order.  The scheduler picks a context's next segment
-and restores its entry during the last turns of the current one, and the
-context normally goes straight on to it.  Dispatch runs only while
-enable is 1 and no sweep runs.
+their events leave in order.  The picked segment waits in a stage with its
+flow's entry, and the stage takes three cycles to refill after a take (pick,
+flow-memory read, stage).  A context that ends a segment in its F3 step
+takes the segment that is staged at that moment, if there is one, and
+fetches it in its next turn, with the first byte taken from the segment
+buffer's read data as it lands.  No turn is then lost between two segments.
+The staged segment is always of another flow, because the scheduler never
+stages a flow that is in a context or whose save is pending.  When nothing
+is staged at that moment, the context goes idle and takes a later staged
+segment, which costs it at least one turn.  In a cycle in which no context
+ends a segment, the staged segment goes to the lowest idle context.
+Dispatch runs only while enable is 1 and no sweep runs.
 
 The sweep writes the root into all entries, one row a cycle, for 128 cycles.
 It runs after a core reset is released and whenever enable goes from 0 to 1.
 The lane's ``ready`` output is low from reset until the sweep after it ends,
-and STATUS.sweep is 1 while any lane sweeps.
+and STATUS.sweep is 1 until every lane has ended the sweep that follows a
+core reset.
 
 Event FIFO and counters
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,22 +589,26 @@ Ingress and steering
 ~~~~~~~~~~~~~~~~~~~~
 
 The segment stream is registered at the pins at the north centre and held in
-a two-entry input buffer, which takes the beat that may arrive in the cycle
-``seg_ready`` falls.  The steering stage sends each beat to lane
-``seg_flow % LANES``, slot ``seg_flow / LANES``.  It keeps 16 credits for
-each lane, takes one at each segment start and gets it back on the lane's
-``credit`` pin.  When the head beat starts a segment for a lane without
-credit, the buffer fills and ``seg_ready``, which comes straight from a
-register, falls.  Beats outside a segment that do not start one, and whole
-segments of unsupported flows, are taken and dropped and counted in
-DROPPED_BEATS and DROPPED_SEGMENTS.  With eight lanes every flow ID is
-supported, so the segment drop is not built (no supported bit in the buffer,
-no drop flag, no counter) and DROPPED_SEGMENTS reads 0.  The stage sends
-every beat to the open segment's lane and slot until a beat ends the segment,
-so a start beat that breaks into an open segment goes there too, and takes no
-credit.  The lane's scheduler then closes the open segment at its last beat
-and gives the new one a slot of its own, so the stage's count for that lane
-runs one credit high (interface document, Segment stream).
+a four-entry input buffer, so up to three beats are taken behind a segment
+start that waits for a credit.  ``seg_ready`` comes from a register and is
+decided a cycle ahead, so it leaves room for the beat in the pin register and
+for the beat that the current ``seg_ready`` can still admit.  The steering
+stage sends each beat to lane ``seg_flow % LANES``, slot
+``seg_flow / LANES``.  It keeps 16 credits for each lane, takes one at each
+segment start and gets it back on the lane's ``credit`` pin.  When the head
+beat starts a segment for a lane without credit, the buffer fills and
+``seg_ready`` falls.  Beats outside a
+segment that do not start one, and whole segments of unsupported flows, are
+taken and dropped and counted in DROPPED_BEATS and DROPPED_SEGMENTS.  With
+eight lanes every flow ID is supported, so the segment drop is not built (no
+supported bit in the buffer, no drop flag, no counter) and DROPPED_SEGMENTS
+reads 0.  The stage sends every beat to the open segment's lane and slot
+until a beat ends the segment, so a start beat that breaks into an open
+segment goes there too, and takes no credit.  The lane's scheduler then
+closes the open segment at its last beat and gives the new one a slot of its
+own, so the stage's count for that lane runs one credit high.  The count
+never exceeds 16, and a credit that would take it past 16 is dropped
+(interface document, Segment stream).
 
 Sixteen slots suit the lane.  Four are held by the running contexts, and the
 other twelve give the scheduler a choice of waiting flows.  The credit loop
