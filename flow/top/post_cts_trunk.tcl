@@ -306,9 +306,10 @@ proc top_point_load {kind index} {
         }
         return [$lane findITerm clk]
     }
+    # A region that placement left without registers has no head
     set inst [$block findInst "clock_${kind}_head_$index"]
     if {$inst eq "NULL"} {
-        utl::error FLW 997 "clock trunk: no clock_${kind}_head_$index"
+        return ""
     }
     return [$inst findITerm A]
 }
@@ -322,6 +323,10 @@ proc top_stage_ahead {load} {
 }
 foreach {kind index stages} $::env(TOP_CLOCK_POINT_STAGES) {
     set load [top_point_load $kind $index]
+    if {$load eq ""} {
+        utl::warn FLW 997 "clock trunk: $kind $index has no registers and no head, so its $stages stages are not applied"
+        continue
+    }
     if {$stages > 0} {
         top_insert_stages [$load getNet] [list $load] $stages $delay_master
     }
