@@ -117,13 +117,21 @@ module pme_tb;
     );
 
     // core clock from +period_ns, APB clock at 10 ns
-    real clk_half_ns = 0.5;
+    //
+    // clk_stopped holds clk low from its next falling edge, keeping the
+    // phase of the edges that follow.
+    real  clk_half_ns = 0.5;
+    logic clk_stopped = 1'b0;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 1.0;
         clk_half_ns = period_ns / 2.0;
-        forever #(clk_half_ns) clk = ~clk;
+        forever begin
+            #(clk_half_ns);
+            if (clk || !clk_stopped)
+                clk = ~clk;
+        end
     end
 
     // The odd start keeps pclk edges off the clk edges. APB outputs are
@@ -956,14 +964,16 @@ module pme_tb;
     // ------------------------------------------------------------------
 
     // A reset reaches the logic and the port gates on the second rising
-    // edge of its clock after the pin falls, and leaves on the fourth after
+    // edge of its clock after the pin falls, and leaves on the 12th after
     // it rises. In between, the port stays low, so no handshake completes.
     // The counts run from the fall because a pulse shorter than two edges
     // still asserts the internal reset.
+    localparam integer RELEASE_EDGES = 12;
+
     integer core_edges_since_fall = 0;
-    integer core_edges_since_rise = 4;
+    integer core_edges_since_rise = RELEASE_EDGES;
     integer apb_edges_since_fall  = 0;
-    integer apb_edges_since_rise  = 4;
+    integer apb_edges_since_rise  = RELEASE_EDGES;
 
     always @(negedge rst_n) begin
         core_edges_since_fall = 0;
@@ -991,7 +1001,7 @@ module pme_tb;
     end
 
     always @(negedge clk)
-        if (judge && core_edges_since_fall >= 2 && core_edges_since_rise < 4) begin
+        if (judge && core_edges_since_fall >= 2 && core_edges_since_rise < RELEASE_EDGES) begin
             if (seg_ready !== 1'b0)
                 fail("seg_ready is not low from the second clk edge of a core reset to its release");
             if (evt_valid !== 1'b0)
@@ -999,7 +1009,7 @@ module pme_tb;
         end
 
     always @(pclk_sample)
-        if (judge && apb_edges_since_fall >= 2 && apb_edges_since_rise < 4 && apb_pready !== 1'b0)
+        if (judge && apb_edges_since_fall >= 2 && apb_edges_since_rise < RELEASE_EDGES && apb_pready !== 1'b0)
             fail("apb_pready is not low from the second pclk edge of an APB reset to its release");
 
     // Ports move only on a rising edge of their own clock. Each move is
@@ -1410,10 +1420,9 @@ module pme_tb;
     // Runs
     // ------------------------------------------------------------------
 
-    // Sustained and peak rates, the worst case and packet order. The workload
-    // and peak figures are taken over the steady window, the worst case and
-    // packet order over the whole pass, since neither keeps four flows
-    // waiting in every lane.
+    // Sustained and peak rates and packet order. The workload and peak
+    // figures are taken over the steady window, packet order over the whole
+    // pass, since it does not keep four flows waiting in every lane.
     task automatic run_rate(input string name);
         real window_ns;
         real steady_gbps;
@@ -1444,14 +1453,161 @@ module pme_tb;
         end else if (name == "peak") begin
             // over the steady window, in which every lane holds segments of four flows
             $display("FIGURE peak_gbps %0.3f", steady_gbps);
-        end else if (name == "packet") begin
-            $display("FIGURE packet_gbps %0.3f", rate);
         end else begin
-            rate = set_bytes[0] / (window_ns / period_ns) / LANES;
-            $display("FIGURE worst_bytes_per_cycle %0.3f", rate);
-            if (rate < 0.45)
-                fail($sformatf("worst case scans %0.3f bytes a cycle per lane, below 0.45", rate));
+            $display("FIGURE packet_gbps %0.3f", rate);
         end
+    endtask
+
+    // Worst case
+    //
+    // One rule, "aab". Node "aa" has only the b transition and fails to "a",
+    // so once a flow has taken its first two bytes every a costs a failure
+    // hop and a transition, from the first byte of each segment on. Eight
+    // flows in each lane send 64-byte segments of a in turn, never with
+    // seg_eof, so a context that ends a segment always finds another flow's
+    // segment waiting. A segment then takes 128 turns, and each lost turn
+    // shows in the rate.
+    localparam integer WORST_FLOWS    = 8;
+    localparam integer WORST_SEGMENTS = 64;
+
+    // The window is a multiple of the 10 ns pclk period, so each lane's two
+    // counter reads start at the same phase of both clocks and sample the
+    // counter exactly WORST_WINDOW cycles apart. It is also a multiple of
+    // the 8-cycle pattern in which the four contexts consume four bytes, so
+    // a lane that loses no turn counts exactly half a byte a cycle. The end
+    // of the window leaves the stream about 10,000 cycles to run.
+    localparam integer WORST_WINDOW = 48000;
+
+    task automatic build_worst_automaton();
+        integer n;
+        for (n = 0; n < 1024; n = n + 1)
+            node_word[n] = 128'd0;
+        for (n = 0; n < 256; n = n + 1)
+            byte_class[n] = 6'd0;
+        byte_class["a"] = 6'd1;
+        byte_class["b"] = 6'd2;
+        node_word[0] = node_entry(64'd1 << 1, 10'd1, 10'd0, 1'b0);
+        node_word[1] = node_entry(64'd1 << 1, 10'd2, 10'd0, 1'b0);
+        node_word[2] = node_entry(64'd1 << 2, 10'd3, 10'd1, 1'b0);
+        node_word[3] = node_entry(64'd0, 10'd0, 10'd0, 1'b1);
+        check_automaton();
+    endtask
+
+    // Flows lane + 8 * k for k below WORST_FLOWS, segment by segment in
+    // turn. Beat i is beat i % 4 of flow i / 4 % 64 in segment i / 256. One
+    // flat loop, because Verilator unrolls short nested loops in full.
+    task automatic put_worst_stream();
+        logic [167:0] beat;
+        integer i;
+        integer lane;
+        set_beats[0] = 0;
+        for (i = 0; i < 4 * LANES * WORST_FLOWS * WORST_SEGMENTS; i = i + 1) begin
+            beat = 168'd0;
+            beat[167:156] = i / 4 % (LANES * WORST_FLOWS);
+            beat[153:136] = 4 * (i / (4 * LANES * WORST_FLOWS)) + i % 4;
+            beat[133] = (i % 4 == 3);
+            beat[131:128] = 4'hF;
+            beat[127:0] = {16{8'h61}};
+            add_beat(0, beat);
+        end
+        set_events[0] = 0;
+        tally_stream(0);
+
+        // two transitions for each flow's first two bytes, then a hop and a
+        // transition for every byte
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            counter_mem[5 * lane + BYTES] = lane_bytes[lane];
+            counter_mem[5 * lane + SEGMENTS] = lane_segments[lane];
+            counter_mem[5 * lane + 2] = 32'd0;
+            counter_mem[5 * lane + 3] = lane_bytes[lane] - 2 * WORST_FLOWS;
+        end
+        has_counters = 1'b1;
+    endtask
+
+    task automatic run_worst();
+        logic [31:0] value;
+        logic [31:0] first_bytes [0:LANES-1];
+        real start_ns;
+        real rate;
+        real lowest;
+        real end_ns;
+        integer lane;
+        integer sent;
+        integer finished;
+        integer polls;
+        integer counted;
+        build_worst_automaton();
+        put_worst_stream();
+        mark_reached(0);
+        bring_up();
+        program_automaton();
+        set_enable(1'b1);
+        drv_valid_pct = 100;
+        evt_mode = READY_HIGH;
+        clear_counter_base();
+        expect_events(0);
+        start_stream(0);
+
+        // The four contexts start within a few cycles of each other, and a
+        // context that ends a segment while the stage is still refilling
+        // after another's take loses turns, until the ends have spread out.
+        // That settles within the first 16 segment ends of a lane, so the
+        // window opens once every lane has finished four segments of each flow.
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            polls = 0;
+            read_counter(lane, SEGMENTS, value);
+            while (value < 4 * WORST_FLOWS) begin
+                polls = polls + 1;
+                if (polls > 400)
+                    fail($sformatf("worst case: lane %0d finished only %0d segments", lane, value));
+                read_counter(lane, SEGMENTS, value);
+            end
+        end
+
+        // The reads start 200 ns apart, on the same pclk phase, because a read
+        // that starts as soon as the one before has ended samples the counter
+        // two pclk cycles later than one that waits.
+        start_ns = $realtime + 200.0;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            #(start_ns + 200.0 * lane - $realtime);
+            read_counter(lane, BYTES, first_bytes[lane]);
+        end
+
+        // window end, each lane WORST_WINDOW cycles after its start
+        lowest = 1.0;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            #(start_ns + 200.0 * lane + WORST_WINDOW * period_ns - $realtime);
+            read_counter(lane, BYTES, value);
+            counted = value - first_bytes[lane];
+            rate = 1.0 * counted / WORST_WINDOW;
+            $display("worst: lane %0d consumed %0d bytes in %0d cycles, %0.4f a cycle", lane, counted,
+                     WORST_WINDOW, rate);
+            if (rate < lowest)
+                lowest = rate;
+        end
+
+        // every lane still had segments waiting
+        if (!drv_busy)
+            fail("worst case: the stream ended before the window closed");
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            sent = drv_lane_segments[lane];
+            read_counter(lane, SEGMENTS, value);
+            finished = value;
+            if (sent - finished < WORST_FLOWS)
+                fail($sformatf("worst case: lane %0d held %0d unfinished segments at the window end, fewer than %0d",
+                               lane, sent - finished, WORST_FLOWS));
+        end
+
+        $display("FIGURE worst_bytes_per_cycle %0.4f", lowest);
+        if (lowest < 0.5)
+            fail($sformatf("worst case scans %0.4f bytes a cycle in its slowest lane, %0.1f turns for each 64-byte segment, below 0.5",
+                           lowest, 64.0 / lowest));
+
+        wait_stream_done();
+        poll_counters(SEGMENTS, 0, end_ns);
+        wait_events("worst case");
+        compare_counters();
+        check_dropped(0);
     endtask
 
     // A core reset cut at one of three places, then the fresh stream of
@@ -1536,9 +1692,9 @@ module pme_tb;
             fail("first access after a core reset did not end");
         $display("%s: first access after release ended %s", what, status_name(first_status));
 
-        // The APB side's copy of the core reset releases on the fourth pclk
+        // The APB side's copy of the core reset releases on the 12th pclk
         // edge after rst_n rises, and core registers refuse until then.
-        while ($realtime < released_ns + 40.0)
+        while ($realtime < released_ns + 130.0)
             @(posedge pclk);
         #1.0;
 
@@ -1952,8 +2108,9 @@ module pme_tb;
 
     // ------------------------------------------------------------------
     // Directed runs: last-byte events, starts inside an open segment, idle,
-    // short and unaligned resets, the reset domain of CTRL.enable, and the
-    // gated tables
+    // short and unaligned resets, the reset domain of CTRL.enable, the gated
+    // tables, the credit count after many break-ins, and core resets against
+    // waiting events and a transfer's response
     // ------------------------------------------------------------------
 
     // A lane scans a lone flow at one byte a turn of four cycles, so a
@@ -2636,9 +2793,14 @@ module pme_tb;
     // segment and begins another of the open segment's flow, which goes on
     // from the state that the cut segment left. The top takes no credit for
     // the new segments, so it then counts three slots too many for lane 0.
-    // With enable at 0, three of twenty one-beat segments are lost, and the
-    // seventeen after them show that the count is right again.
-    localparam integer OPEN_CUTS = 3;
+    // While the cut segments still hold their slots, three one-beat segments
+    // sent after them to the full lane are lost, and the rest wait. Cut
+    // segments that are scanned to the end leave no extra credit, because
+    // the count stops at 16, so none of the segments sent next is lost.
+    // Eight segments are sent past those that the lane takes or loses, more
+    // than the input buffer holds, so seg_ready stays low until enable is set.
+    localparam integer OPEN_CUTS    = 3;
+    localparam integer OPEN_WAITING = 8;
 
     function automatic [167:0] text_beat(input [11:0] flow, input [17:0] offset, input logic last,
                                          input logic eof, input [3:0] bytes, input string text);
@@ -2664,13 +2826,15 @@ module pme_tb;
     // The rule's first two bytes end each cut segment, and its last byte
     // opens the segment that the start beat begins. The second cut's new
     // segment has seg_eof, so the flow's next segment starts at the root.
+    // Every flow moves up by shift slots of its lane.
     localparam integer OPEN_BEATS = 15;
 
-    task automatic put_open_stream();
+    task automatic put_open_stream(input integer shift);
         string        text   [0:OPEN_BEATS-1];
         logic [11:0]  flow   [0:OPEN_BEATS-1];
         logic [17:0]  offset [0:OPEN_BEATS-1];
         logic [1:0]   ends   [0:OPEN_BEATS-1];
+        logic [167:0] beat;
         integer       i;
         text = '{"xxxxxxxxxxxxxxab", "cxxxxabcxxxxxxxx", "xxxxxxxxxxxxxxxx", "xxxabcxxxxxxxxxx",
                  "xxxxxxxxxxxxxxxx", "xxxxxxxxabcxxxxa", "bcxxab", "cxxxxxxxxxxxxxxx",
@@ -2683,10 +2847,12 @@ module pme_tb;
         // {seg_last, seg_eof}
         ends = '{2'b00, 2'b00, 2'b00, 2'b10, 2'b00, 2'b00, 2'b11, 2'b10,
                  2'b00, 2'b00, 2'b00, 2'b00, 2'b00, 2'b00, 2'b00};
-        set_beats[0] = 0;
-        for (i = 0; i < OPEN_BEATS; i = i + 1)
-            add_beat(0, text_beat(flow[i], offset[i], ends[i][1], ends[i][0],
-                                  ends[i][0] ? 4'(text[i].len() - 1) : 4'hF, text[i]));
+        for (i = 0; i < OPEN_BEATS; i = i + 1) begin
+            beat = text_beat(flow[i] + LANES * shift, offset[i], ends[i][1], ends[i][0],
+                             ends[i][0] ? 4'(text[i].len() - 1) : 4'hF, text[i]);
+            add_beat(0, beat);
+            add_beat(1, beat);
+        end
     endtask
 
     // Lane's segment and byte counters against their expected values, once
@@ -2708,68 +2874,389 @@ module pme_tb;
             fail($sformatf("%s: lane %0d consumed %0d bytes, expected %0d", what, lane, value, bytes));
     endtask
 
-    // One-beat segments on lane 0, each with one event. Slot 0 is sent, and
-    // slot 1 holds those that the lane keeps.
-    task automatic put_held_segments(input integer first, input integer count, input integer lost);
+    // One-beat segments on lane 0, each with one event, added to slot 0.
+    // Slot 1 gets the first kept of them and those after the lost ones.
+    task automatic put_held_segments(input integer first, input integer count, input integer kept,
+                                     input integer lost);
         logic [167:0] beat;
         integer k;
-        set_beats[0] = 0;
-        set_beats[1] = 0;
         for (k = 0; k < count; k = k + 1) begin
             beat = text_beat(LANES * (first + k), 18'd0, 1'b1, 1'b0, 4'hF, "xxxxxabcxxxxxxxx");
             add_beat(0, beat);
-            if (k < 16 || k >= 16 + lost)
+            if (k < kept || k >= kept + lost)
                 add_beat(1, beat);
         end
     endtask
 
     // Each phase is sent with enable at 0 and scanned once enable is set:
-    // the cut segments, then twenty segments past the three extra credits,
-    // then seventeen after them. Every call has one place, because Verilator
-    // copies a task's body into each.
+    // the cut segments with one-beat segments behind them, the cut segments
+    // of other flows alone, then one-beat segments into the empty lane. Slot
+    // 0 holds what is sent and slot 1 what lane 0 keeps. Every call has one
+    // place, because Verilator copies a task's body into each.
     task automatic run_open_start();
         string       what [0:2];
         logic [31:0] segments;
         logic [31:0] bytes;
         integer      phase;
-        integer      slot;
-        what = '{"segments cut by a start beat", "segments past the extra credits",
-                 "segments after the lost ones"};
+        integer      kept;
+        integer      lost;
+        what = '{"segments cut by a start beat and segments past the extra credits",
+                 "segments cut by a start beat and scanned to the end", "segments after every slot was free"};
         build_rule_automaton();
-        put_open_stream();
-        mark_reached(0);
-        bring_up();
-        program_automaton();
-        evt_mode = READY_HIGH;
         segments = 32'd0;
         bytes = 32'd0;
         for (phase = 0; phase < 3; phase = phase + 1) begin
+            set_beats[0] = 0;
+            set_beats[1] = 0;
+            kept = 16;
+            if (phase < 2) begin
+                put_open_stream(64 * phase);
+                tally_stream(1);
+                kept = 16 - lane_segments[LANES];
+            end
+            lost = (phase == 0) ? OPEN_CUTS : 0;
+            if (phase != 1)
+                put_held_segments((phase == 0) ? 10 : 40, kept + lost + OPEN_WAITING, kept, lost);
+            if (phase == 0) begin
+                mark_reached(0);
+                bring_up();
+                program_automaton();
+                evt_mode = READY_HIGH;
+            end
+
             set_enable(1'b0);
             wait_idle({"before the ", what[phase]});
-            if (phase > 0)
-                put_held_segments((phase == 1) ? 10 : 30, (phase == 1) ? 16 + OPEN_CUTS + 1 : 17,
-                                  (phase == 1) ? OPEN_CUTS : 0);
-            slot = (phase == 0) ? 0 : 1;
-            tally_stream(slot);
-            walk_events(slot);
-            expect_events(slot);
+            tally_stream(1);
+            walk_events(1);
+            expect_events(1);
             start_stream(0);
-            wait_stream_done();
-            repeat (50) @(negedge clk);
+
+            // full lane holds the stream
+            repeat (200) @(negedge clk);
+            if (phase != 1 && !drv_busy)
+                fail($sformatf("%s: all %0d beats were taken with enable at 0 and lane 0 full", what[phase],
+                               set_beats[0]));
             set_enable(1'b1);
-            wait_events(what[phase]);
-            segments = segments + lane_segments[slot * LANES];
-            bytes = bytes + lane_bytes[slot * LANES];
+            wait_stream_done();
+
+            segments = segments + lane_segments[LANES];
+            bytes = bytes + lane_bytes[LANES];
             check_lane_counts(0, segments, bytes, what[phase]);
+            wait_events(what[phase]);
             $display("open start: %s, %0d segments and %0d events in lane 0", what[phase],
-                     lane_segments[slot * LANES], set_events[slot]);
+                     lane_segments[LANES], set_events[1]);
         end
         check_dropped(0);
     endtask
 
+    // Credit count past 16 break-ins
+    //
+    // Each round cuts a segment of a fresh lane 3 flow after one to three
+    // beats with the start of a 64-byte segment, which the top takes without
+    // a credit (interface, Segment stream), and then leaves the lane idle
+    // while it scans both and frees their slots. So each round returns one
+    // credit more than it took. After 16 rounds a plain segment must still be
+    // taken, and after 20 rounds a run of segments longer than the lane's 16
+    // slots must flow with enable at 1. Odd rounds name a flow of lane 4 in
+    // the start beat. The rule "abc" spans each cut, so the events show that
+    // the new segment goes on from the state of the cut one.
+    localparam integer WRAP_LANE     = 3;
+    localparam integer WRAP_ROUNDS   = 20;
+    localparam integer WRAP_PLAIN    = 16;
+    localparam integer WRAP_TAIL     = 24;
+    localparam integer WRAP_IDLE     = 1500;
+    localparam integer WRAP_PATIENCE = 3000;
+
+    integer wrap_first [0:WRAP_ROUNDS+1];
+
+    // Slot 1 holds every beat in send order, and wrap_first[k] is where
+    // chunk k starts: the rounds, with the plain segment after round 16 as a
+    // chunk of its own, then the tail.
+    task automatic put_wrap_stream();
+        integer round;
+        integer chunk;
+        integer beats;
+        integer k;
+        logic [11:0] flow;
+        logic [11:0] start_flow;
+        set_beats[1] = 0;
+        chunk = 0;
+        /* verilator unroll_disable */
+        for (round = 0; round < WRAP_ROUNDS; round = round + 1) begin
+            if (round == WRAP_PLAIN) begin
+                wrap_first[chunk] = set_beats[1];
+                chunk = chunk + 1;
+                flow = LANES * 100 + WRAP_LANE;
+                for (k = 0; k < 4; k = k + 1)
+                    add_beat(1, text_beat(flow, k, k == 3, 1'b0, 4'hF, (k == 2) ? "xxxxabcxxxxxxxxx" : "x"));
+            end
+            wrap_first[chunk] = set_beats[1];
+            chunk = chunk + 1;
+            flow = LANES * (round + 1) + WRAP_LANE;
+            start_flow = (round % 2 == 0) ? flow : LANES * (round + 1) + WRAP_LANE + 1;
+            beats = 1 + round % 3;
+            for (k = 0; k < beats; k = k + 1)
+                add_beat(1, text_beat(flow, k, 1'b0, 1'b0, 4'hF, (k == beats - 1) ? "xxxxxxxxxxxxxxab" : "x"));
+            for (k = 0; k < 4; k = k + 1)
+                add_beat(1, text_beat((k == 0) ? start_flow : flow, 4 + k, k == 3, 1'b0, 4'hF,
+                                      (k == 0) ? "cxxxxxxxxxxabcxx" : "x"));
+        end
+        wrap_first[chunk] = set_beats[1];
+        /* verilator unroll_disable */
+        for (k = 0; k < WRAP_TAIL; k = k + 1) begin
+            flow = LANES * (200 + k) + WRAP_LANE;
+            add_beat(1, text_beat(flow, 0, 1'b0, 1'b0, 4'hF, "x"));
+            add_beat(1, text_beat(flow, 1, 1'b0, 1'b0, 4'hF, "xxxxxxxxabcxxxxx"));
+            add_beat(1, text_beat(flow, 2, 1'b0, 1'b0, 4'hF, "x"));
+            add_beat(1, text_beat(flow, 3, 1'b1, 1'b0, 4'hF, "x"));
+        end
+    endtask
+
+    task automatic run_credit_wrap();
+        integer chunk;
+        integer breaks;
+        integer i;
+        integer n;
+        build_rule_automaton();
+        put_wrap_stream();
+        tally_stream(1);
+        walk_events(1);
+        mark_reached(1);
+        bring_up();
+        program_automaton();
+        set_enable(1'b1);
+        evt_mode = READY_HIGH;
+        expect_events(1);
+
+        // one chunk at a time from slot 0, the lane left idle after each round
+        breaks = 0;
+        for (chunk = 0; chunk <= WRAP_ROUNDS + 1; chunk = chunk + 1) begin
+            set_beats[0] = 0;
+            for (i = wrap_first[chunk]; i < ((chunk <= WRAP_ROUNDS) ? wrap_first[chunk + 1] : set_beats[1]); i = i + 1)
+                add_beat(0, beat_mem[SLOT_BEATS + i]);
+            start_stream(0);
+            n = 0;
+            while (drv_busy) begin
+                @(negedge clk);
+                n = n + 1;
+                if (n > WRAP_PATIENCE)
+                    fail($sformatf("lane %0d took no beat for %0d cycles after %0d segment starts inside an open segment (beat %0d of %0d offered)",
+                                   WRAP_LANE, WRAP_PATIENCE, breaks, drv_accepted + 1, set_beats[0]));
+            end
+            if (chunk != WRAP_PLAIN && chunk <= WRAP_ROUNDS) begin
+                breaks = breaks + 1;
+                repeat (WRAP_IDLE) @(negedge clk);
+            end
+        end
+        $display("credit wrap: %0d segment starts inside an open segment, then %0d segments in a row, all taken",
+                 breaks, WRAP_TAIL);
+
+        wait_events("segments after the break-ins");
+        check_lane_counts(WRAP_LANE, lane_segments[LANES + WRAP_LANE], lane_bytes[LANES + WRAP_LANE],
+                          "segments after the break-ins");
+        check_lane_counts(WRAP_LANE + 1, 32'd0, 32'd0, "lane named by odd start beats");
+        check_dropped(0);
+    endtask
+
+    // Core reset pulses between two clk edges
+    //
+    // Events wait in every lane's FIFO and in the merge tree, with evt_ready
+    // low or slow, when rst_n falls 0.2 to 0.95 ns after a clk edge and rises
+    // before the next rising edge. The last pulse comes while clk is stopped.
+    // No event raised before a reset may leave after it (interface, Resets),
+    // so evt_valid must stay low from the second clk edge after the fall
+    // until the block is enabled and sent segments again. Each round then
+    // sends the same stream, whose flows start again at the root.
+    localparam integer PULSES = 7;
+
+    logic pulse_watch = 1'b0;
+
+    always @(negedge clk)
+        if (judge && pulse_watch && core_edges_since_fall >= 2 && evt_valid === 1'b1)
+            fail($sformatf("event from before a core reset left after it: flow %0d offset %0d node %0d, %0d clk edges after rst_n fell",
+                           evt_flow, evt_offset, evt_node, core_edges_since_fall));
+
+    // Two flows in each lane, two segments each, with a match every four
+    // bytes. Beat i is beat i % 4 of flow 80 + i / 4 % 16 in segment i / 64.
+    task automatic put_pulse_stream();
+        integer i;
+        set_beats[0] = 0;
+        for (i = 0; i < 2 * 2 * LANES * 4; i = i + 1)
+            add_beat(0, text_beat(LANES * 10 + i / 4 % (2 * LANES), 4 * (i / (8 * LANES)) + i % 4, i % 4 == 3,
+                                  1'b0, 4'hF, "abcxabcxabcxabcx"));
+        tally_stream(0);
+        walk_events(0);
+    endtask
+
+    task automatic run_reset_pulse();
+        real fall_ns [0:PULSES-2];
+        real rise_ns [0:PULSES-2];
+        real released_ns;
+        integer pulse;
+        integer n;
+        integer events_before;
+        fall_ns = '{0.2, 0.35, 0.5, 0.65, 0.8, 0.95};
+        rise_ns = '{0.9, 0.6, 0.98, 0.7, 0.99, 0.98};
+        build_rule_automaton();
+        put_pulse_stream();
+        mark_reached(0);
+        bring_up();
+        program_automaton();
+
+        for (pulse = 0; pulse <= PULSES; pulse = pulse + 1) begin
+            set_enable(1'b1);
+            pulse_watch = 1'b0;
+            evt_mode = (pulse == PULSES) ? READY_RANDOM : (pulse % 2 == 0) ? READY_LOW : READY_RANDOM;
+            evt_pct = (pulse == PULSES) ? 90 : 5;
+            expect_events(0);
+            start_stream(0);
+            wait_stream_done();
+            if (pulse == PULSES)
+                break;
+
+            // events waiting in the lanes and the tree
+            repeat (400) @(negedge clk);
+            n = 0;
+            while (evt_valid !== 1'b1) begin
+                @(negedge clk);
+                n = n + 1;
+                if (n > 2000)
+                    fail("no event waited at the port before a core reset pulse");
+            end
+            events_before = ev_got;
+
+            if (pulse < PULSES - 1) begin
+                @(posedge clk);
+                #(fall_ns[pulse] * period_ns);
+                rst_n = 1'b0;
+                pulse_watch = 1'b1;
+                #((rise_ns[pulse] - fall_ns[pulse]) * period_ns);
+                rst_n = 1'b1;
+            end else begin
+                @(negedge clk);
+                clk_stopped = 1'b1;
+                #(3.0 * period_ns);
+                rst_n = 1'b0;
+                pulse_watch = 1'b1;
+                #(2.0 * period_ns);
+                rst_n = 1'b1;
+                #(3.0 * period_ns);
+                clk_stopped = 1'b0;
+            end
+            released_ns = $realtime;
+            evt_mode = READY_HIGH;
+
+            // the sweep, then enable again
+            while ($realtime < released_ns + 400.0)
+                @(negedge clk);
+            wait_idle("after a core reset pulse");
+            apb_expect(CTRL_ADDR, 32'd0, "CTRL after a core reset pulse");
+            $display("reset pulse %0d: %0d of %0d events out before it, none after", pulse + 1, events_before, ev_target);
+        end
+
+        // every event of the last round
+        clear_counter_base();
+        poll_counters(SEGMENTS, 0, released_ns);
+        wait_events("stream after the core reset pulses");
+        check_dropped(0);
+    endtask
+
+    // Core reset against a core-register transfer
+    //
+    // rst_n falls 30 to 45 ns after the setup phase of a NODE_COMMIT that
+    // enable at 1 refuses, and of a read of DROPPED_BEATS after two stray
+    // beats, in steps of 0.5 ns, and stays low 1 to 20 ns. The window spans
+    // the core raising its acknowledge and the APB side taking it. The
+    // transfer must end with apb_pslverr or with its own response: an error
+    // for the commit and 2 for the read (interface, Resets). The refused
+    // commits carry a spoiled root, and the last segment shows that none
+    // was written.
+    localparam integer RESPONSE_STEPS = 31;
+
+    task automatic run_reset_response();
+        logic [31:0] data;
+        logic [11:0] address;
+        real fall_ns;
+        real low_ns;
+        real rise_ns;
+        integer status;
+        integer kind;
+        integer step;
+        integer k;
+        integer own;
+        logic access_done;
+        build_rule_automaton();
+        put_rule_segment(0, 12'd7, 18'd0, 1'b1);
+        mark_reached(0);
+        set_beats[1] = 0;
+        add_beat(1, text_beat(12'd9, 18'd1, 1'b0, 1'b0, 4'hF, "x"));
+        add_beat(1, text_beat(12'd9, 18'd2, 1'b1, 1'b0, 4'hF, "x"));
+        bring_up();
+        program_automaton();
+        evt_mode = READY_HIGH;
+
+        own = 0;
+        for (kind = 0; kind < 2; kind = kind + 1)
+            for (step = 0; step < RESPONSE_STEPS; step = step + 1) begin
+                fall_ns = 30.0 + 0.5 * step;
+                low_ns = 1.0 + (7 * step + 3 * kind) % 20;
+                if (kind == 0) begin
+                    set_enable(1'b1);
+                    for (k = 0; k < 4; k = k + 1)
+                        apb_write(NODE_WORD_ADDR + 4 * k, ~node_word[0][32 * k +: 32], OKAY);
+                    address = NODE_COMMIT_ADDR;
+                end else begin
+                    start_stream(1);
+                    wait_stream_done();
+                    repeat (20) @(negedge clk);
+                    address = DROPPED_BEATS_ADDR;
+                end
+
+                @(posedge pclk);
+                #1.0;
+                access_done = 1'b0;
+                fork
+                    begin
+                        apb_access(kind == 0, address, 32'd0, data, status);
+                        access_done = 1'b1;
+                    end
+                join_none
+                #(fall_ns);
+                rst_n = 1'b0;
+                #(low_ns);
+                rst_n = 1'b1;
+                rise_ns = $realtime;
+                while (!access_done)
+                    @(negedge clk);
+
+                if (status == ABORTED)
+                    fail("a transfer cut by a core reset ended without a response");
+                if (kind == 0 && status == OKAY)
+                    fail($sformatf("NODE_COMMIT refused under enable ended OKAY across a core reset %0.1f ns after its setup phase (%0.0f ns low), expected apb_pslverr",
+                                   fall_ns, low_ns));
+                if (kind == 1 && status == OKAY && data !== 32'd2)
+                    fail($sformatf("DROPPED_BEATS read ended OKAY with %0d across a core reset %0.1f ns after its setup phase (%0.0f ns low), expected 2 or apb_pslverr",
+                                   data, fall_ns, low_ns));
+                if (status == OKAY)
+                    own = own + 1;
+
+                while ($realtime < rise_ns + 300.0)
+                    @(negedge clk);
+                wait_idle("after a core reset in a transfer");
+            end
+        $display("reset response: %0d transfers cut by a core reset, %0d ended OKAY with their own response, the rest with apb_pslverr",
+                 2 * RESPONSE_STEPS, own);
+
+        set_enable(1'b1);
+        run_pass(0, "segment after the cut transfers");
+        check_dropped(0);
+    endtask
+
     task automatic run_named(input string name);
-        if (name == "workload" || name == "peak" || name == "worst" || name == "packet")
+        if (name == "workload" || name == "peak" || name == "packet")
             run_rate(name);
+        else if (name == "worst")
+            run_worst();
         else if (name == "core_reset")
             run_core_reset();
         else if (name == "apb_reset")
@@ -2798,6 +3285,12 @@ module pme_tb;
             run_enable_domain();
         else if (name == "tables")
             run_tables();
+        else if (name == "credit_wrap")
+            run_credit_wrap();
+        else if (name == "reset_pulse")
+            run_reset_pulse();
+        else if (name == "reset_response")
+            run_reset_response();
         else
             fail({"unknown test ", name});
     endtask
@@ -2807,11 +3300,12 @@ module pme_tb;
     // settings that a run takes as given are put back before the next. Its
     // resets then start 2.3 ns after a pclk edge, clear of every clk and
     // pclk edge.
-    localparam integer REVIEW_PARTS = 7;
+    localparam integer REVIEW_PARTS = 10;
 
     task automatic start_review_part(input integer part, output string name);
         string parts [0:REVIEW_PARTS-1];
-        parts = '{"last_byte", "open_start", "idle_events", "short_reset", "reset_edge", "enable_domain", "tables"};
+        parts = '{"last_byte", "open_start", "idle_events", "short_reset", "reset_edge", "enable_domain", "tables",
+                  "credit_wrap", "reset_pulse", "reset_response"};
         if (part > 0) begin
             evt_mode = READY_HIGH;
             evt_pct = 95;
@@ -2819,6 +3313,7 @@ module pme_tb;
             drv_valid_pct = 100;
             apb_timeout = 100;
             events_barred = 1'b0;
+            pulse_watch = 1'b0;
             @(posedge pclk);
             #2.0;
         end
