@@ -155,7 +155,8 @@ TOP_ECO_ORFS = taskset -c $(TOP_ECO_CPUS) \
 
 .PHONY: top-eco top-eco-route top-eco-image top-eco-placed-image
 
-# The edits, repair and global route write 6_0_eco_grt.odb; the detailed
+# The edits (eco/eco.tcl) write 6_0_eco_edits.odb, and the repair and global
+# route (eco/eco_repair.tcl, a session of its own) write 6_0_eco_grt.odb; the detailed
 # route, which takes over an hour, starts from it and can be run alone. The
 # post-route setup repair (eco/route_fix.tcl) follows it on the routed
 # extraction.
@@ -166,6 +167,7 @@ top-eco:
 	rm -f $(TOP_ECO_RESULTS)/6_*
 	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/netlist.tcl RUN_LOG_NAME_STEM=6_0_eco_netlist run
 	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_ECO_ORFS) RUN_SCRIPT=eco/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
 	$(MAKE) --no-print-directory top-eco-route
 
 top-eco-route:
