@@ -19,15 +19,13 @@ FLAT_TOP_OUT        ?= build/top/signoff
 UTIL_LANE_INPUT     ?= $(CHECKS_LANE_FINAL)/6_final.odb
 UTIL_TOP_INPUT      ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 PINS_TOP_INPUT      ?= $(CHECKS_TOP_RESULTS)/6_final.odb
-IR_LANE_INPUT       ?= $(CHECKS_LANE_FINAL)/6_final.odb
-IR_LANE_POWER       ?= $(FLAT_LANE_OUT)/power/instances.tsv
 
 CHECKS_RUN = taskset -c $(CHECKS_CPUS)
 
 .PHONY: checks check-xreset check-xreset-rtl check-scan check-vt check-flat-timing check-clock-skew \
-	check-utilization check-top-pins check-lane-ir check-cells
+	check-utilization check-top-pins check-cells
 
-checks: check-xreset check-scan check-vt check-flat-timing check-clock-skew check-utilization check-top-pins check-lane-ir check-cells
+checks: check-xreset check-scan check-vt check-flat-timing check-clock-skew check-utilization check-top-pins check-cells
 
 check-xreset-rtl:
 	$(CHECKS_RUN) checks/xreset.sh --lane
@@ -63,13 +61,6 @@ check-utilization:
 
 check-top-pins:
 	PINS_ODB=$(PINS_TOP_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/top_pins.tcl
-
-# Sign-off's ir step stops on the lane's macro_mw entries of 0.0, so the lane's
-# drop is solved here from its power step's instance table
-check-lane-ir:
-	mkdir -p build/checks/ir
-	IR_ODB=$(IR_LANE_INPUT) IR_POWER=$(IR_LANE_POWER) IR_OUT=build/checks/ir \
-		$(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/lane_ir.tcl
 
 check-cells:
 	CELLS_ODB=$(UTIL_LANE_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/cell_kinds.tcl

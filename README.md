@@ -12,6 +12,17 @@ The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`, with the top's change order
 `pme_top_eco` as its second revision.
 
+**Current state (interim, commit of this README).** The RTL was repaired at
+commit 59ed471 (four faults at the ports, with tests from 4acf162), and the
+levels were built again for it in run signoff-all-6 (runs/signoff-all-6.rst,
+still running when this was written). Its lane reads SIGNOFF FAIL, 26 checks
+passed, with two misses of the design now listed in `signoff/pending`: the
+static drop (0.975% on VDD, 0.805% on VSS against 0.8%) and signal slew at
+TT and FF (14 pins over 320 ps at TT, worst 322.7 ps; 38 at FF). Sign-off's
+power step now runs on the lane (43.6 mW), setup is +7.8 ps and hold +6.7 ps,
+and the worst-case testbench run reads 0.5000 byte a cycle. Every other
+figure below is still that of release 1.0 on the RTL before the repair.
+
 **Release 1.0 is commit b876208. It is not signed off.** The release run
 signoff-all-5, `make signoff` as one command at b876208 in a clean working
 tree with an empty build folder (3 h 46 min on 15 CPUs,
@@ -154,8 +165,12 @@ RTL freeze was declared at commit a5d1c6e. The RTL changed after it for the
 review findings R12 to R16 (commit 5d58ae4), for one timing report (the
 core-side register decode), and for the top's rtl check: synthesis no longer
 recodes state machines, and with eight lanes the RTL builds no register that
-the lane count makes constant (commits 683072f, 63c6c3e, 49d4fbd). A later
-RTL change needs a reason from a report, a review finding or a failing test.
+the lane count makes constant (commits 683072f, 63c6c3e, 49d4fbd), and for
+four faults at the ports that tests showed (commit 59ed471): the credit
+count's wrap after 16 break-ins, a core reset too short for the lanes, the
+empty fetch turn at every segment end, and the response cleared by a core
+reset. A later RTL change needs a reason from a report, a review finding or
+a failing test.
 
 Closed:
 
