@@ -167,7 +167,9 @@ Timing models
 The Liberty models describe the functional mode at each corner, written
 from the same parasitics that sign-off reads.  Each corner is written in an
 OpenROAD session of its own, because with several corners loaded the fast
-model got the slow corner's delays.  Some of the arcs of both revisions
+model got the slow corner's delays.  The arcs below are those of release
+1.0 (commit b876208), on the RTL before its repair at the ports; the
+repaired RTL's models have not been read for this table yet.  Some of the arcs of both revisions
 (base: the hand-off step of run signoff-all-4; change order: its views
 written again after top-eco-5; the release run signoff-all-5 wrote both
 revisions' models byte for byte the same; ``flow/top/model_arcs.py``), at the smallest
@@ -369,19 +371,18 @@ drops of the two levels add, so the limit is shared as 0.8% in a lane and
      - run
    * - lane
      - 0.8%
-     - 0.88% on VDD, 0.53% on VSS at 43.6 mW, over its share at one row
-       fragment (``checks/lane_ir.tcl``; sign-off's own ir check stops on
-       the register files' ``macro_mw`` entries)
-     - lane-signoff-5, signoff-all-4, signoff-all-5
+     - 0.975% on VDD (6.83 mV), 0.805% on VSS (5.64 mV) at 43.6 mW, over
+       its share at one row fragment beside the segment buffer's upper SRAM
+     - signoff-all-6
    * - top, base
      - 2.2%
-     - 1.14% on VDD (7.98 mV), 1.18% on VSS (8.25 mV), 9.38 mW of the
+     - 1.32% on VDD (9.26 mV), 1.19% on VSS (8.35 mV), 9.46 mW of the
        top's own cells, ``closed`` variant after its repair round
-     - signoff-all-4, signoff-all-5
+     - signoff-all-6
    * - top, change order
      - 2.2%
      - 1.14% on VDD (7.98 mV), 1.18% on VSS (8.25 mV), 9.18 mW of the
-       top's own cells
+       top's own cells, on release 1.0's base
      - top-eco-5, signoff-all-5
 
 A 256x128 SRAM is taken at 4 mW and a register file at about

@@ -685,3 +685,12 @@ cause and the fix.
      - 0
      - lane pass; top 22,899 and change order 23,862 M4.W.3 (tool row); closure route 0 after two DRT-1231 reruns
      - SIGNOFF OPEN at every level: lane 26 passed (power, ir tool rows), top 27 and change order 28 passed (drc tool row, levels); checks fail only on the lane's skew (73.9 ps) and drop stand-in (0.88%), both pending; every database as signoff-all-4 and top-eco-5 (the lane's DEF and netlist byte-equal, its odb file not); not signed off, no ``--release`` run
+   * - ``signoff-all-6``, the repaired RTL, every level again, finished by hand
+     - lane, top, change order
+     - sign-off at every level
+     - +7.8 lane, +33.6 top
+     - 0
+     - +6.7, +5.8 at FF
+     - 0
+     - lane pass; top 24,087 M4.W.3 (tool row)
+     - lane SIGNOFF FAIL, 26 passed (ir 0.975%, slew at TT and FF, both now pending); top SIGNOFF OPEN, 27 passed (drc tool row, levels); change order fails equiv (2 registers) and port_buffers; checks fail on lane skew (51.1 ps), flat hold in shift at FF (-5.0 ps) and the drop stand-in; four stops mended on the way (runs/signoff-all-6.rst)

@@ -12,86 +12,74 @@ The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`, with the top's change order
 `pme_top_eco` as its second revision.
 
-**Current state (interim, commit of this README).** The RTL was repaired at
-commit 59ed471 (four faults at the ports, with tests from 4acf162), and the
-levels were built again for it in run signoff-all-6 (runs/signoff-all-6.rst,
-still running when this was written). Its lane reads SIGNOFF FAIL, 26 checks
-passed, with two misses of the design now listed in `signoff/pending`: the
-static drop (0.975% on VDD, 0.805% on VSS against 0.8%) and signal slew at
-TT and FF (14 pins over 320 ps at TT, worst 322.7 ps; 38 at FF). Sign-off's
-power step now runs on the lane (43.6 mW), setup is +7.8 ps and hold +6.7 ps,
-and the worst-case testbench run reads 0.5000 byte a cycle. Every other
-figure below is still that of release 1.0 on the RTL before the repair.
+**The design is not signed off.** The RTL was repaired at commit 59ed471
+for four faults at the ports, each with a test in the testbench of commit
+4acf162, and every level was built again for it in run signoff-all-6
+(runs/signoff-all-6.rst): the lane, the top and the change order from an
+empty build folder, then a whole sign-off run of each and the project's
+checks (the hand-off views were not yet written when this README was). `make
+signoff` did not run through in one command on this RTL. Two stops were
+mended in commits (the top's clock trunk, 83e4d6e; the change order's
+OpenSTA crash, a7461f3), and the others by running steps again: the lane's
+route after the machine ran out of memory, the lane's ECO stage for slew,
+and the top's GDS merged again with that lane. The remaining steps were run
+by hand with the commands of `flow/signoff.sh`, so the databases come from
+commits 36131c9, 83e4d6e and a7461f3, which differ only in flow scripts.
 
-**Release 1.0 is commit b876208. It is not signed off.** The release run
-signoff-all-5, `make signoff` as one command at b876208 in a clean working
-tree with an empty build folder (3 h 46 min on 15 CPUs,
-runs/signoff-all-5.rst), ran every step to its end: both levels and the
-change order to GDS, the three whole sign-off runs, the project's checks
-and the hand-off views. No level reads SIGNOFF PASS, so no `--release` run
-was made. Every level reads SIGNOFF OPEN, which means that all that failed
-is on the pending list (`signoff/pending`):
+- `pme_lane`: SIGNOFF FAIL, 26 checks passed, failed ir and electrical.
+  Both are misses of the design and now stand in `signoff/pending`: the
+  static drop, 0.975% on VDD and 0.805% on VSS against 0.8%, at the row
+  fragment whose M5 strap the SRAMs' halo takes away (three attempts,
+  runs/lane-grid-3.rst), and signal slew at TT and FF, 14 pins over 320 ps
+  at TT (worst 322.7 ps) and 38 at FF (343.9 ps), after one attempt. The
+  lane's power now runs in sign-off (43.6 mW), since the locked limits give
+  the register files no `macro_mw` entry.
+- `pme_top`: SIGNOFF OPEN, 27 checks passed. Setup is +33.6 ps at SS,
+  hold +5.8 ps at FF, IR 1.32% on VDD and 1.19% on VSS, 9.46 mW. Open:
+  drc (24,087 M4.W.3 markers at the lane's SRAM tap landings, read without
+  the SRAMs' pins, a `tool:` row) and levels, which waits on a passing lane
+  run. The locked goal on the worst case (`lane_worst_bytes_per_cycle`, at
+  least 0.5) passes at 0.5000.
+- `pme_top_eco`: not passing. The change order was built again on the
+  repaired base (375 of 18,273 cells added or moved, 2.05%, by the stage's
+  count) and its sign-off run passes lock, frozen, slack, clocks, lvs,
+  routing and bench among others, but fails two checks, both new pending
+  rows: equiv, where 2 of 3,591 registers (`u_merge_root_out.head[9]` and
+  `spare[9]`) differ from the synthesised netlist, and electrical, where
+  `evt_ready` meets logic with no port buffer. Its sign-off run was still going (power, ir, drc, mutants) when this README was written; runs/signoff-all-6.rst has what it had read.
+- The project's checks on the base: scan shift through every chain,
+  four-state reset of both levels' RTL and netlists, Vt mix,
+  utilization, pin sides and cell counts pass. The lane's clock skew fails
+  at 51.1 ps against 50 ps at SS (73.9 ps before), a pending row with three
+  attempts; the top's passes (66.3 ps on its own registers, 96.3 ps flat).
+  Flat timing misses hold by 5.0 ps in shift mode at FF at a lane's scan
+  input, a new pending row: the closure stage's list of flat hold endpoints
+  (`flow/top/closure_flat_hold.txt`) was generated on the layout of release
+  1.0 and has not been generated again for this one.
 
-- `pme_lane`: SIGNOFF OPEN, 26 checks passed. Open: power and ir. The
-  command stops on the locked register-file entries of `macro_mw` (0.0);
-  this is a `tool:` row, tried again in this run and in lane-pwr-6.
-- `pme_top`: SIGNOFF OPEN, 27 checks passed. Setup is +59.4 ps, hold
-  +7.2 ps and IR 1.18%. Open:
-  - drc: 22,899 M4.W.3 markers at the lane's SRAM tap landings, read
-    without the SRAMs' pins (a `tool:` row);
-  - levels: there is no passing lane run.
-- `pme_top_eco`: SIGNOFF OPEN, 28 checks passed, with lock, frozen and
-  slack among them. Setup is +10.8 ps, hold +3.3 ps, and the change order
-  touches 2.19% of the top's cells. Open: drc (23,862 markers, the same
-  `tool:` row) and levels.
-- The project's checks all pass on the change order. On the base all pass
-  but two, both pending rows with three attempts each:
-  - the lane's clock skew: 73.9 ps at SS against 50 ps;
-  - the lane's drop stand-in: 0.88% against 0.8%.
-
-  The top's skew passes: 52.0 ps on its own registers and 97.5 ps flat at
-  SS, against 100 ps.
-
-So the design is not signed off, for two kinds of reason:
-
-- **Faults of the sign-off command**, listed with `tool:`. These are the
-  lane's power and ir, and the drc of both top revisions. The `levels` rows
-  wait on the lane's power and ir.
-- **Misses of the design** that have each had three different attempts.
-  These are the lane's clock skew and its static drop. Each stays open with
-  its best figure and cause, and the release is made from the best routed
-  databases.
-
-Every database of signoff-all-5 is that of the runs before it:
-
-- the top up to the closed top: byte for byte the same as signoff-all-4;
-- the change order: the same DEF as top-eco-5;
-- the lane: its DEF and netlist are the same, though the `.odb` file is
-  not.
-
-The figures below are those of the release run signoff-all-5 (commit
-b876208) unless a row names another run.
+The figures below are those of signoff-all-6 unless a row names another
+run. Release 1.0 (commit b876208, run signoff-all-5) was made on the RTL
+before the repair; runs/signoff-all-5.rst keeps its figures.
 
 ![routed lane](runs/lane_routed.png)
 
-The routed lane, 112.4 x 123.4 um (run lane-route-3, the same layout as
-the lane of signoff-all-5): the four node banks
-along the south edge with the fetch pipeline's channel between B1 and B2,
-the segment buffer halves over B1 and B2 and the flow memory at the
-north-west corner. Every SRAM carries its own M5 straps (red), which tap its
-M4 supply rails every 1.5 um. The channel holds most of the logic.
+The routed lane, 112.4 x 123.4 um, after its ECO stage (run signoff-all-6,
+`make lane-routed-image`): the four node banks along the south edge with the
+fetch pipeline's channel between B1 and B2, the segment buffer halves over
+B1 and B2 and the flow memory at the north-west corner. Every SRAM carries
+its own M5 straps, which tap its M4 supply rails every 1.5 um. The channel
+holds most of the logic.
 
 ![routed top](runs/top_routed.png)
 
 The routed top, closed variant after its repair round, 1,100 x 151.7 um
-(run signoff-all-4, whose closed top signoff-all-5 rebuilt byte for byte;
-the final report's picture, `make top-routed-image
+(run signoff-all-6, the final report's picture, `make top-routed-image
 TOP_VARIANT=closed`): eight lanes in one row under the 16 um north band
 (ingress, broadcast bus, register crossing) and over the 10 um south band
 (merge tree, read-back), APB at the west end and the event output at the
 east end. The final report's congestion map and worst path are
 `runs/top_congestion.png` and `runs/top_worst_path.png`. The change order's
-south centre, routed on that top and repaired after the route, is
+south centre, routed on the top of release 1.0, is
 `runs/top_eco_south.png` (run top-eco-5, the same DEF as signoff-all-5's
 change order; `make top-eco-image`, new cells
 outlined in red; the 46 event pins along the bottom edge).
@@ -102,35 +90,38 @@ Base revision (`pme_lane`, `pme_top`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput per lane (`lane_gbps`) | at least 4.0 Gb/s | 5.87 Gb/s (46.96 Gb/s over 8 lanes) | signoff-all-5, testbench test=workload |
-| peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 7.88 Gb/s (63.02 Gb/s over 8 lanes) | signoff-all-5, testbench test=peak |
-| worst case, one failure hop per byte | one byte in two cycles | 0.511 bytes a cycle per lane | signoff-all-5, testbench test=worst |
-| packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | signoff-all-5, testbench test=packet |
-| lane setup and hold, sign-off | no negative slack | setup +3.3 ps at SS, hold +7.9 ps at FF, no ECO stage | runs/signoff-all-5.rst |
-| lane slew, capacitance, fanout | at most 320 ps | no pin over at any corner, worst 265 ps at SS (51 pins over, 392 ps, before the slew margin) | runs/signoff-all-5.rst, runs/lane-signoff-4.rst |
-| lane IR drop, static | at most 0.8% | open: 0.88% on VDD, 0.53% on VSS at 43.6 mW by `checks/lane_ir.tcl`, over the limit at one row fragment whose VDD strap the SRAMs' halo cut (1.12% on the earlier grid); sign-off's power step stops on the locked `macro_mw` of 0.0 (`tool:` row, again in signoff-all-5 and lane-pwr-6). The grid with that strap restored reads 0.24% at placement; its routed lane missed setup | runs/signoff-all-5.rst, runs/lane-grid-3.rst |
-| lane clock insertion | as short as the tree allows | 226.4 ps at SS, 135.9 ps at FF at the clock-tree stage (259.2 and 145.4 before); 224.0 ps mean at SS routed | runs/lane-route-3.rst, runs/signoff-all-5.rst |
-| lane DRC, LVS, equivalence, RTL match, crossings, clocks | clean | pass | runs/signoff-all-5.rst |
-| lane die area | at most 14,100 um2 | 13,866 um2 (112.4 x 123.4 um) | runs/signoff-all-5.rst |
-| top setup, sign-off | no negative slack | +59.4 ps at SS (closed variant after its repair round; +22.8 ps on the top of b6c3a35) | runs/signoff-all-5.rst |
-| top hold, sign-off | no negative slack | +7.2 ps at FF in both modes (-7.9 ps at FF before the closure stage) | runs/signoff-all-5.rst |
-| top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 44.3 ps at TT, port skew 21.2 ps, mean latency 600.3 ps at SS, skew 48.2 ps as sign-off counts it | runs/signoff-all-5.rst |
-| top slew, sign-off | at most 320 ps | no pin over, worst 283.1 ps at SS (29 slew and capacitance items before the closure stage) | runs/signoff-all-5.rst |
-| top power and IR drop | drop at most 2.2% in the top | 9.38 mW of the top's own cells on the workload at TT (clock 2.93 mW); 1.14% on VDD (7.98 mV), 1.18% on VSS (8.25 mV) | runs/signoff-all-5.rst |
-| top rtl check | every register matched | 3,621 of 3,621 proved on the new synthesis (846 differed before) | runs/signoff-all-5.rst, runs/top-rtl-1.rst |
-| top DRC, LVS | clean | lvs and routing pass; drc open: 22,899 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault, a `tool:` row) | runs/signoff-all-5.rst |
-| flat timing across both levels | no negative slack | pass in both modes at SS and FF: setup +3.3 ps at SS (inside a lane), hold +6.8 ps at FF in func and +5.1 ps in shift, +21.0 ps at SS | checks/flat_sta.sh, runs/signoff-all-5.rst |
-| clock skew | lane 50 ps, flat 100 ps | open on the lane: 73.9 ps at SS (41.3 ps at FF); the top passes: own registers 52.0 ps, flat 97.5 ps at SS (33.6 and 54.7 ps at FF) | checks/flat_sta.sh skew, runs/signoff-all-5.rst |
-| top die area | at most 169,000 um2 | 166,927 um2 (1,100.1 x 151.7 um) | runs/signoff-all-5.rst |
-| placed cells, 8 lanes and the top | about 208,000 | 249,284: 8 x 28,859 and 18,412, routed (closed top after its repair round) | checks/cell_kinds.tcl, runs/signoff-all-5.rst |
-| lane utilization | 52% at synthesis | 51.9% at synthesis, 61.5% routed | checks/utilization.tcl, runs/signoff-all-5.rst |
-| SLVT share of cells | at most 32% | lane 9.4%, top 7.7%, routed (closed top) | checks/vt_mix.tcl, runs/signoff-all-5.rst |
-| scan shift, four-state reset | every chain, every level | pass: 2 chains in the lane (5,577 flops), 18 in the top (48,209); reset of both levels' RTL and netlists | checks/scan.sh, checks/xreset.sh, runs/signoff-all-5.rst |
-| line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/signoff-all-5.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/signoff-all-5.rst |
+| sustained throughput per lane (`lane_gbps`) | at least 4.0 Gb/s | 5.94 Gb/s (47.49 Gb/s over 8 lanes) | signoff-all-6, testbench test=workload |
+| peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 8.00 Gb/s (64.00 Gb/s over 8 lanes) | signoff-all-6, testbench test=peak |
+| worst case, one failure hop per byte (`lane_worst_bytes_per_cycle`) | at least 0.5 byte a cycle | 0.5000 byte a cycle in the slowest lane (rule `aab`, every byte `a`, eight flows a lane; 0.4961 on the RTL before the mend) | signoff-all-6, testbench test=worst |
+| packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | signoff-all-6, testbench test=packet |
+| lane setup and hold, sign-off | no negative slack | setup +7.8 ps at SS, hold +6.7 ps at FF, after the lane's ECO stage | runs/signoff-all-6.rst |
+| lane slew, capacitance, fanout | at most 320 ps | open: 14 pins over at TT (worst 322.7 ps) and 38 at FF (343.9 ps) in both modes, none at SS; 60 and 90 before the lane's ECO stage | runs/signoff-all-6.rst |
+| lane IR drop, static | at most 0.8% | open: 0.975% on VDD (6.83 mV), 0.805% on VSS at 43.6 mW, at the row fragment whose VDD strap the SRAMs' halo takes away; the grid that keeps the strap reads 0.24% at placement, but its routed lane missed setup | runs/signoff-all-6.rst, runs/lane-grid-3.rst |
+| lane clock insertion | as short as the tree allows | 240.2 ps mean at SS (211.5 to 262.5 ps), 145.9 ps at FF, routed | checks/flat_sta.sh skew, runs/signoff-all-6.rst |
+| lane DRC, LVS, equivalence, RTL match, crossings, clocks, power | clean; power stated | pass; 43.63 mW on the workload at TT | runs/signoff-all-6.rst |
+| lane die area | at most 14,100 um2 | 13,846 um2 | runs/signoff-all-6.rst |
+| top setup, sign-off | no negative slack | +33.6 ps at SS (closed variant after its repair round) | runs/signoff-all-6.rst |
+| top hold, sign-off | no negative slack | +5.8 ps at FF | runs/signoff-all-6.rst |
+| top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 46.2 ps at TT, port skew 12.1 ps at SS, mean port-register latency 613.1 ps at SS | runs/signoff-all-6.rst |
+| top slew, sign-off | at most 320 ps | no pin over, worst 268.7 ps at SS | runs/signoff-all-6.rst |
+| top power and IR drop | drop at most 2.2% in the top | 9.46 mW of the top's own cells on the workload at TT; 1.32% on VDD (9.26 mV), 1.19% on VSS (8.35 mV) | runs/signoff-all-6.rst |
+| top rtl check | every register matched | pass | runs/signoff-all-6.rst, runs/top-rtl-1.rst |
+| top DRC, LVS | clean | lvs and routing pass; drc open: 24,087 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault, a `tool:` row) | runs/signoff-all-6.rst |
+| flat timing across both levels | no negative slack | open: shift mode at FF misses hold by 5.0 ps (TNS -15.3 ps) at the scan input of a lane (`g_lane[6]`, `contexts[3].u_context.flow[3]` SI); the other three sessions pass, setup +7.8 ps at SS inside a lane, hold +22.9 ps at SS and +6.4 ps at FF in func | checks/flat_sta.sh, runs/signoff-all-6.rst |
+| clock skew | lane 50 ps, flat 100 ps | open on the lane: 51.1 ps at SS (39.6 ps at FF); the top passes: own registers 66.3 ps, flat 96.3 ps at SS (36.9 and 63.1 ps at FF) | checks/flat_sta.sh skew, runs/signoff-all-6.rst |
+| top die area | at most 169,000 um2 | 166,930 um2 | runs/signoff-all-6.rst |
+| placed cells, 8 lanes and the top | about 208,000 | 251,113: 8 x 29,104 and 18,281, routed (lane after its ECO stage, closed top) | checks/cell_kinds.tcl, runs/signoff-all-6.rst |
+| lane utilization | 52% at synthesis | 62.2% routed (after the lane's ECO stage); the top 5.1% | checks/utilization.tcl, runs/signoff-all-6.rst |
+| SLVT share of cells | at most 32% | lane 8.3%, top 14.9%, routed | checks/vt_mix.tcl, runs/signoff-all-6.rst |
+| scan shift, four-state reset | every chain, every level | pass: 2 chains in the lane (5,577 flops), the top's chains; reset of both levels' RTL and netlists | checks/scan.sh, checks/xreset.sh, runs/signoff-all-6.rst |
+| line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/signoff-all-6.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/signoff-all-6.rst |
 
 Change-order revision (`pme_top_eco`: event pins at the south centre, one
-register stage there, 500 ps port budgets):
+register stage there, 500 ps port budgets). This table is still that of
+release 1.0's change order (run signoff-all-5, on the RTL before the
+repair); the change order on the repaired RTL fails equiv and port_buffers
+(above) and has no figures of record yet:
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -145,15 +136,12 @@ register stage there, 500 ps port budgets):
 | south-centre pins | event interface at the centre of the south edge | pass: sign-off's goal and `checks/top_pins.tcl` | runs/signoff-all-5.rst |
 | flat timing, scan, reset | as the base | pass: flat timing in both modes at SS and FF (hold +3.3 ps at FF), 18 chains (48,163 flops), four-state reset of the patched RTL and netlist | runs/signoff-all-5.rst |
 
-Every figure in both tables comes from the release run signoff-all-5
-(`make signoff` at b876208 from an empty build folder) unless its row
-names another run. Its databases are those of the earlier runs of record:
-the lane of lane-route-3 and lane-route-4, the top of signoff-all-4, and
-the change order of top-eco-5. The clock-tree-stage insertion comes from
-lane-route-3. The earlier figures, of commit b6c3a35 and its clock tree,
-are in runs/signoff-all-1.rst. This README, the run records and
-`signoff/pending` stand at the commit that holds them. The CI service's
-run of b876208 passed in 1,440 s (24 minutes).
+The base table's figures come from run signoff-all-6 on the repaired RTL
+(databases of commits 36131c9, 83e4d6e and a7461f3, the lane after its ECO
+stage, testbench of 4acf162) unless a row names another run; the change
+order's table from release 1.0's run signoff-all-5 (commit b876208). This
+README, the run records and `signoff/pending` stand at the commit that holds
+them. The CI service's run of b876208 passed in 1,440 s (24 minutes).
 The throughput
 figures rest on the SRAM models in `macros/`, and the timing and power
 figures on the typical-only SRAM views with a 10% derate, so both are
@@ -173,6 +161,25 @@ reset. A later RTL change needs a reason from a report, a review finding or
 a failing test.
 
 Closed:
+
+- The four faults at the ports (commit 59ed471), each with a test that
+  fails on the RTL before the mend and passes after it (testbench of
+  4acf162): the steering stage bounds each lane's credit count at 16
+  (review part credit_wrap), every internal reset lasts at least 10 cycles
+  of its clock and releases on the 12th edge after its pin rises
+  (reset_pulse), the crossing's response registers take no reset
+  (reset_response), and a context that ends its segment in F3 takes the
+  staged segment at once, so no fetch turn is lost between segments
+  (test=worst, now at the stated bound of 0.5 byte a cycle). The documents
+  state each rule, with the shortest reset pulse, wait states and the other
+  points a reader had to guess.
+- The lane's power by sign-off (43.6 mW, signoff-all-6), with the locked
+  limits copied unchanged.
+- The change order's `[frozen]` exceptions are written from the run's own
+  base and ECO by `make signoff` (`make eco-frozen`, `eco/frozen_splice.py`).
+
+The items below name the runs that closed them; the current figures are
+those of the tables above.
 
 - Specification, interface and review table (`doc/`), with the reading of
   the new clock plan (R17 closed by the change order's clock check; R18 and R19 open below).
@@ -237,59 +244,54 @@ Closed:
   signoff-all-5, each corner's model in a session of its own), and
   doc/integration.rst for chip integration with the model arcs and drop
   figures of signoff-all-4 and top-eco-5, which signoff-all-5 repeats.
-- Project checks: cell count by kind, and a stand-in for the lane's drop
+- Project checks: cell count by kind
   (checks/README.rst).
 
 Open, each with its figure in `signoff/pending`:
 
-- Lane power and IR: the locked limits add 0.0 mW to the register files,
-  and the sign-off command takes only `macro_mw` entries above zero, so its
-  power and ir checks stop (a fault of the command, listed with `tool:`;
-  tried again with signoff 1.6d in lane-signoff-5, lane-pwr-3 to lane-pwr-6
-  and the release runs signoff-all-4 and signoff-all-5).
-  `checks/lane_ir.tcl` stands in: 0.88% on the routed lane, at rows whose
-  VDD strap at x = 71.7 um the SRAMs' halo took away. Third attempt: the
-  core's M5 straps three tracks west keep that strap (0.24% VDD, 0.26% VSS
-  at placement, runs/lane-grid-3.rst), now a flow option
-  (`LANE_M5_OFFSET=0.156`). That lane, routed, missed setup by 33.6 ps on
-  the evt_ready input and had 26 slew pins at SS in sign-off's timing
-  checks, where the lane of record meets both, so the lane of record keeps
-  the first grid; its drop and whole run are not done.
+- The lane's static drop: 0.975% on VDD and 0.805% on VSS against 0.8%, by
+  sign-off's ir check (signoff-all-6). The locked limits give the register
+  files no `macro_mw` entry, so sign-off's power and ir steps now run on the
+  lane, and the project's stand-in for them is gone. The drop sits at the
+  rows whose VDD strap at x = 71.7 um the SRAMs' halo takes away. Three
+  attempts are in runs/lane-grid-3.rst; the one that keeps the strap
+  (`LANE_M5_OFFSET=0.156`, 0.24% at placement) missed setup once routed, so
+  the lane keeps the first grid.
+- The lane's signal slew at TT and FF (14 and 38 pins over 320 ps; SS
+  passes). The lane's ECO stage took the 60 and 90 pins of one placement
+  buffer's net down to these with one buffer; its repair sees the slow and
+  fast corners with a 10% margin only. One attempt so far.
 - Levels: both top configurations' `levels` check waits for a passing lane
-  run, which the fault above prevents.
+  run, which the two misses above prevent.
 - The top's drc (both revisions) reads the lane's SRAM tap landings without
-  the SRAMs' pins (M4.W.3, 22,899 markers on the base and 23,862 on the
-  change order in signoff-all-5, listed with `tool:`).
-- Clock skew (`make check-clock-skew`): the lane alone spreads 73.9 ps at
-  SS against 50 ps (lane-route-5 moved its earliest register to a leaf,
-  52.9 ps, but that lane missed setup, so the move is off). The top
-  passes in the release runs signoff-all-4 and signoff-all-5: 52.0 ps on its own registers and
-  97.5 ps flat at SS against 100 ps (200.8 and 129.0 ps on the top of
-  b6c3a35). Three attempts were made at the top: delay stages by group
-  against the earlier and the current views (top-route-4, top-route-5), and a
-  spacing rule on the trunk with stages by region from the routed
-  extraction (top-route-6), which is the one that holds. In the lane every
-  register behind the class table's clock gates arrives later than every
-  free register (225.5 to 253.7 against 200.9 to 223.7 ps at SS); feeding
-  the gates from earlier tree nets, tried at the clock-tree stage, made
-  the spread worse, and is off (runs/lane-clock-gates-1.rst). The tree is
-  balanced on estimates that take every clock wire as M5, where they read
-  20.4 ps of spread, but only 8% of the gated nets' routed wire lies on M5
-  or above. The tree built on an M3 estimate and routed reads 55.6 ps,
-  from the early side only, and misses setup by 24.2 ps, so it is not used
-  (runs/lane-clock-wires-1.rst). The lane's miss stays open
-  with its best figure; review findings R18 and R19 stay open with it.
-- Release 1.0 (commit b876208, run signoff-all-5) is not signed off. Every
-  level and both revisions were rebuilt from an empty build folder in one
-  `make signoff`, and every level reads SIGNOFF OPEN. Open are the `tool:`
-  rows, the levels that wait on them, and two misses of the design that
-  have each had three attempts: the lane's drop (attempts listed in its
-  pending row, the last in lane-grid-3) and the lane's skew (lane-route-5,
-  lane-clock-gates-1, lane-clock-wires-1). No `--release` run was made,
-  because the command's release bars allow nothing open.
+  the SRAMs' pins (M4.W.3, 24,087 markers on the base in signoff-all-6,
+  listed with `tool:`).
+- Clock skew (`make check-clock-skew`): the lane spreads 51.1 ps at SS
+  against 50 ps (73.9 ps on the lane of release 1.0). The top passes with
+  66.3 ps on its own registers and 96.3 ps flat. The three attempts in the
+  lane (lane-route-5, lane-clock-gates-1, lane-clock-wires-1) are in the
+  pending row; review findings R18 and R19 stay open with it.
+- Flat timing (`make check-flat-timing`): hold -5.0 ps in shift mode at FF
+  at the scan input of `g_lane[6]`. The closure stage puts delay cells on
+  the flat hold endpoints of `flow/top/closure_flat_hold.txt`, which was
+  written (`checks/flat_hold_list.sh`) from release 1.0's layout; it has to
+  be written again from this layout's flat timing and the repair round run
+  again.
+- The change order on the repaired RTL (signoff-all-6). The ECO stage keeps
+  every register input whose cone differs from the new netlist without a
+  new or removed register in it (36 on this base) and leaves those to the
+  equivalence check; two are not equal. The stage must rebuild those cones,
+  and the port buffer on `evt_ready` must come back; then the change order
+  is built and signed off again. The stage crashed in OpenSTA on this base
+  before the repair was split into a session of its own (`eco/eco_repair.tcl`).
 - CI aims at 20 minutes: the CI service's run of b876208 took 1,440 s (24
   minutes), and a clean clone of 699685e passed in 29 minutes on three
-  cores beside sign-off runs; the floor is the bench's compile (below).
+  cores beside sign-off runs; the floor is the bench's compile (below). The
+  testbench of 4acf162 compiles to about 15% more C++ than before.
+- `make signoff` did not run through in one command on the repaired RTL
+  (runs/signoff-all-6.rst). Each of its four stops has a mend in the tree,
+  and the steps after them were run by hand, so no one-command run of the
+  current tree exists yet.
 
 ## Layout of the repository
 
