@@ -219,42 +219,8 @@ except = [
   "u_event_east.*", "u_evt_port_reset/*",
   # new registers on the clock tree: 45
   "u_event_south.*",
-  # other cells removed: 730
-  "_12945_",
-  "_13119_",
-  "_13120_",
-  "_13121_",
-  "_13122_",
-  "_13123_",
-  "_13124_",
-  "_13125_",
-  "_13126_",
-  "_13127_",
-  "_13128_",
-  "_13129_",
-  "_13130_",
-  "_13131_",
-  "_13132_",
-  "_13133_",
-  "_13134_",
-  "_13135_",
-  "_13136_",
-  "_13137_",
-  "_13138_",
-  "_13139_",
-  "_13140_",
-  "_13141_",
-  "_13142_",
-  "_13143_",
-  "_13144_",
-  "_13145_",
-  "_13146_",
-  "_13147_",
-  "_13148_",
-  "_13149_",
-  "_13150_",
-  "_13151_",
-  "_13152_",
+  # other cells removed: 720
+  "_12979_",
   "_13153_",
   "_13154_",
   "_13155_",
@@ -264,345 +230,130 @@ except = [
   "_13159_",
   "_13160_",
   "_13161_",
-  "_18721_",
-  "_18725_",
-  "_18729_",
-  "_18730_",
-  "_18732_",
-  "_18733_",
-  "_18735_",
-  "_18736_",
-  "_18738_",
-  "_18739_",
-  "_18741_",
-  "_18742_",
-  "_18745_",
-  "_18746_",
-  "_18748_",
-  "_18749_",
-  "_18751_",
-  "_18752_",
-  "_18755_",
-  "_18756_",
-  "_18759_",
-  "_18760_",
-  "_18763_",
-  "_18764_",
-  "_18766_",
-  "_18767_",
-  "_18769_",
-  "_18770_",
-  "_18772_",
-  "_18773_",
-  "_18775_",
-  "_18776_",
-  "_18779_",
-  "_18780_",
-  "_18782_",
-  "_18783_",
-  "_18785_",
-  "_18786_",
-  "_18789_",
-  "_18790_",
-  "_18793_",
-  "_18794_",
-  "_18797_",
-  "_18798_",
-  "_18800_",
-  "_18801_",
-  "_18803_",
-  "_18804_",
-  "_18806_",
-  "_18807_",
-  "_18809_",
-  "_18810_",
-  "_18813_",
-  "_18814_",
-  "_18816_",
-  "_18817_",
-  "_18819_",
-  "_18820_",
-  "_18823_",
-  "_18824_",
-  "_18827_",
-  "_18828_",
-  "_18831_",
-  "_18832_",
-  "_18834_",
-  "_18835_",
-  "_18837_",
-  "_18838_",
-  "_18840_",
-  "_18841_",
-  "_18843_",
-  "_18844_",
-  "_18847_",
-  "_18848_",
-  "_18850_",
-  "_18851_",
-  "_18853_",
-  "_18854_",
-  "_18856_",
-  "_18857_",
-  "_18859_",
-  "_18860_",
-  "_18862_",
-  "_18863_",
-  "_18865_",
-  "_18866_",
-  "_18868_",
-  "_18869_",
-  "_19055_",
-  "_19056_",
-  "_19059_",
-  "_19060_",
-  "_19061_",
-  "_19062_",
-  "_19063_",
-  "_19064_",
-  "_19065_",
-  "_19066_",
-  "_19067_",
-  "_19068_",
-  "_19069_",
-  "_19070_",
-  "_19071_",
-  "_19072_",
-  "_19073_",
-  "_19075_",
-  "_19076_",
-  "_19077_",
-  "_19078_",
-  "_19079_",
-  "_19080_",
-  "_19081_",
-  "_19082_",
-  "_19083_",
-  "_19084_",
-  "_19085_",
-  "_19086_",
-  "_19087_",
-  "_19088_",
-  "_19089_",
-  "_19091_",
-  "_19092_",
-  "_19093_",
-  "_19094_",
-  "_19095_",
-  "_19096_",
-  "_19097_",
-  "_19098_",
-  "_19099_",
-  "_19100_",
-  "_19101_",
-  "_19102_",
-  "_19103_",
-  "_19104_",
-  "_19105_",
-  "_19107_",
-  "_19108_",
-  "_19109_",
-  "_19110_",
-  "_19111_",
-  "_19112_",
-  "_19113_",
-  "_19114_",
-  "_19115_",
-  "_19116_",
-  "_19117_",
-  "_19118_",
-  "_19119_",
-  "_19120_",
-  "_19121_",
-  "_19123_",
-  "_19124_",
-  "_19125_",
-  "_19126_",
-  "_19127_",
-  "_19128_",
-  "_19129_",
-  "_19130_",
-  "_19131_",
-  "_19132_",
-  "_19133_",
-  "_19134_",
-  "_19135_",
-  "_19136_",
-  "_19137_",
-  "_19139_",
-  "_19140_",
-  "_19141_",
-  "_19142_",
-  "_19143_",
-  "_19144_",
-  "_19145_",
-  "_19146_",
-  "_19147_",
-  "_19148_",
-  "_19149_",
-  "_19150_",
-  "_19151_",
-  "_19152_",
-  "_19153_",
-  "_19155_",
-  "_19156_",
-  "_19157_",
-  "_19158_",
-  "_19159_",
-  "_19160_",
-  "_19161_",
-  "_19162_",
-  "_19163_",
-  "_19164_",
-  "_19165_",
-  "_19166_",
-  "_19167_",
-  "_19168_",
-  "_19169_",
-  "_19171_",
-  "_19172_",
-  "_19173_",
-  "_19174_",
-  "_19175_",
-  "_19176_",
-  "_19177_",
-  "_19178_",
-  "_19179_",
+  "_13162_",
+  "_13163_",
+  "_13164_",
+  "_13165_",
+  "_13166_",
+  "_13167_",
+  "_13168_",
+  "_13169_",
+  "_13170_",
+  "_13171_",
+  "_13172_",
+  "_13173_",
+  "_13174_",
+  "_13175_",
+  "_13176_",
+  "_13177_",
+  "_13178_",
+  "_13179_",
+  "_13180_",
+  "_13181_",
+  "_13182_",
+  "_13183_",
+  "_13184_",
+  "_13185_",
+  "_13186_",
+  "_13187_",
+  "_13188_",
+  "_13189_",
+  "_13190_",
+  "_13191_",
+  "_13192_",
+  "_13193_",
+  "_13194_",
+  "_13195_",
   "_19180_",
-  "_19181_",
-  "_19182_",
-  "_19183_",
   "_19184_",
-  "_19185_",
-  "_19186_",
-  "_19187_",
   "_19188_",
   "_19189_",
-  "_19190_",
   "_19191_",
   "_19192_",
-  "_19193_",
   "_19194_",
+  "_19195_",
+  "_19197_",
   "_19198_",
+  "_19200_",
   "_19201_",
-  "_19202_",
-  "_19203_",
   "_19204_",
   "_19205_",
-  "_19206_",
   "_19207_",
   "_19208_",
-  "_19209_",
   "_19210_",
   "_19211_",
-  "_19212_",
   "_19214_",
   "_19215_",
-  "_19216_",
-  "_19217_",
   "_19218_",
   "_19219_",
-  "_19220_",
-  "_19221_",
   "_19222_",
-  "_19224_",
+  "_19223_",
   "_19225_",
   "_19226_",
-  "_19227_",
   "_19228_",
   "_19229_",
-  "_19230_",
   "_19231_",
   "_19232_",
+  "_19234_",
   "_19235_",
-  "_19236_",
-  "_19237_",
   "_19238_",
   "_19239_",
-  "_19240_",
   "_19241_",
   "_19242_",
-  "_19243_",
   "_19244_",
   "_19245_",
-  "_19246_",
   "_19248_",
   "_19249_",
-  "_19250_",
-  "_19251_",
   "_19252_",
   "_19253_",
-  "_19254_",
-  "_19255_",
   "_19256_",
-  "_19258_",
+  "_19257_",
   "_19259_",
   "_19260_",
-  "_19261_",
   "_19262_",
   "_19263_",
-  "_19264_",
   "_19265_",
   "_19266_",
+  "_19268_",
   "_19269_",
-  "_19270_",
-  "_19271_",
   "_19272_",
   "_19273_",
-  "_19274_",
   "_19275_",
   "_19276_",
-  "_19277_",
   "_19278_",
   "_19279_",
-  "_19280_",
   "_19282_",
   "_19283_",
-  "_19284_",
-  "_19285_",
   "_19286_",
   "_19287_",
-  "_19288_",
-  "_19289_",
   "_19290_",
-  "_19292_",
+  "_19291_",
   "_19293_",
   "_19294_",
-  "_19295_",
   "_19296_",
   "_19297_",
-  "_19298_",
   "_19299_",
   "_19300_",
+  "_19302_",
   "_19303_",
-  "_19304_",
-  "_19305_",
   "_19306_",
   "_19307_",
-  "_19308_",
   "_19309_",
   "_19310_",
-  "_19311_",
   "_19312_",
   "_19313_",
-  "_19314_",
+  "_19315_",
   "_19316_",
-  "_19317_",
   "_19318_",
   "_19319_",
-  "_19320_",
   "_19321_",
   "_19322_",
-  "_19323_",
   "_19324_",
   "_19325_",
-  "_19326_",
   "_19327_",
   "_19328_",
   "_19329_",
   "_19330_",
-  "_19331_",
-  "_19332_",
   "_19333_",
   "_19334_",
   "_19335_",
@@ -613,60 +364,304 @@ except = [
   "_19340_",
   "_19341_",
   "_19342_",
-  "_22882_",
-  "_22883_",
-  "_22884_",
-  "_22885_",
-  "_22886_",
-  "_22892_",
-  "_22893_",
-  "_22897_",
-  "_22898_",
-  "_22899_",
-  "_22900_",
-  "_22901_",
-  "_22902_",
-  "_22903_",
-  "_22904_",
-  "_22905_",
-  "_22906_",
-  "_22907_",
-  "_22908_",
-  "_22909_",
-  "_22910_",
-  "_23098_",
+  "_19343_",
+  "_19344_",
+  "_19345_",
+  "_19346_",
+  "_19347_",
+  "_19349_",
+  "_19350_",
+  "_19351_",
+  "_19352_",
+  "_19353_",
+  "_19354_",
+  "_19355_",
+  "_19356_",
+  "_19357_",
+  "_19358_",
+  "_19359_",
+  "_19360_",
+  "_19361_",
+  "_19362_",
+  "_19363_",
+  "_19365_",
+  "_19366_",
+  "_19367_",
+  "_19368_",
+  "_19369_",
+  "_19370_",
+  "_19371_",
+  "_19372_",
+  "_19373_",
+  "_19374_",
+  "_19375_",
+  "_19376_",
+  "_19377_",
+  "_19378_",
+  "_19379_",
+  "_19381_",
+  "_19382_",
+  "_19383_",
+  "_19384_",
+  "_19385_",
+  "_19386_",
+  "_19387_",
+  "_19388_",
+  "_19389_",
+  "_19390_",
+  "_19391_",
+  "_19392_",
+  "_19393_",
+  "_19394_",
+  "_19395_",
+  "_19397_",
+  "_19398_",
+  "_19399_",
+  "_19400_",
+  "_19401_",
+  "_19402_",
+  "_19403_",
+  "_19404_",
+  "_19405_",
+  "_19406_",
+  "_19407_",
+  "_19408_",
+  "_19409_",
+  "_19410_",
+  "_19411_",
+  "_19413_",
+  "_19414_",
+  "_19415_",
+  "_19416_",
+  "_19417_",
+  "_19418_",
+  "_19419_",
+  "_19420_",
+  "_19421_",
+  "_19422_",
+  "_19423_",
+  "_19424_",
+  "_19425_",
+  "_19426_",
+  "_19427_",
+  "_19429_",
+  "_19430_",
+  "_19431_",
+  "_19432_",
+  "_19433_",
+  "_19434_",
+  "_19435_",
+  "_19436_",
+  "_19437_",
+  "_19438_",
+  "_19439_",
+  "_19440_",
+  "_19441_",
+  "_19442_",
+  "_19443_",
+  "_19445_",
+  "_19446_",
+  "_19447_",
+  "_19448_",
+  "_19449_",
+  "_19450_",
+  "_19451_",
+  "_19452_",
+  "_19453_",
+  "_19454_",
+  "_19455_",
+  "_19456_",
+  "_19457_",
+  "_19458_",
+  "_19459_",
+  "_19460_",
+  "_19461_",
+  "_19462_",
+  "_19463_",
+  "_19464_",
+  "_19465_",
+  "_19466_",
+  "_19467_",
+  "_19468_",
+  "_19472_",
+  "_19475_",
+  "_19476_",
+  "_19477_",
+  "_19478_",
+  "_19479_",
+  "_19480_",
+  "_19481_",
+  "_19482_",
+  "_19483_",
+  "_19484_",
+  "_19485_",
+  "_19486_",
+  "_19488_",
+  "_19489_",
+  "_19490_",
+  "_19491_",
+  "_19492_",
+  "_19493_",
+  "_19494_",
+  "_19495_",
+  "_19496_",
+  "_19498_",
+  "_19499_",
+  "_19500_",
+  "_19501_",
+  "_19502_",
+  "_19503_",
+  "_19504_",
+  "_19505_",
+  "_19506_",
+  "_19509_",
+  "_19510_",
+  "_19511_",
+  "_19512_",
+  "_19513_",
+  "_19514_",
+  "_19515_",
+  "_19516_",
+  "_19517_",
+  "_19518_",
+  "_19519_",
+  "_19520_",
+  "_19522_",
+  "_19523_",
+  "_19524_",
+  "_19525_",
+  "_19526_",
+  "_19527_",
+  "_19528_",
+  "_19529_",
+  "_19530_",
+  "_19532_",
+  "_19533_",
+  "_19534_",
+  "_19535_",
+  "_19536_",
+  "_19537_",
+  "_19538_",
+  "_19539_",
+  "_19540_",
+  "_19543_",
+  "_19544_",
+  "_19545_",
+  "_19546_",
+  "_19547_",
+  "_19548_",
+  "_19549_",
+  "_19550_",
+  "_19551_",
+  "_19552_",
+  "_19553_",
+  "_19554_",
+  "_19556_",
+  "_19557_",
+  "_19558_",
+  "_19559_",
+  "_19560_",
+  "_19561_",
+  "_19562_",
+  "_19563_",
+  "_19564_",
+  "_19566_",
+  "_19567_",
+  "_19568_",
+  "_19569_",
+  "_19570_",
+  "_19571_",
+  "_19572_",
+  "_19573_",
+  "_19574_",
+  "_19577_",
+  "_19578_",
+  "_19579_",
+  "_19580_",
+  "_19581_",
+  "_19582_",
+  "_19583_",
+  "_19584_",
+  "_19585_",
+  "_19586_",
+  "_19587_",
+  "_19588_",
+  "_19590_",
+  "_19591_",
+  "_19592_",
+  "_19593_",
+  "_19594_",
+  "_19595_",
+  "_19596_",
+  "_19597_",
+  "_19598_",
+  "_19599_",
+  "_19600_",
+  "_19601_",
+  "_19602_",
+  "_19603_",
+  "_19604_",
+  "_19605_",
+  "_19606_",
+  "_19607_",
+  "_19608_",
+  "_19609_",
+  "_19610_",
+  "_19611_",
+  "_19612_",
+  "_19613_",
+  "_19614_",
+  "_19615_",
+  "_19616_",
+  "_22942_",
+  "_22943_",
+  "_22944_",
+  "_22945_",
+  "_22946_",
+  "_22952_",
+  "_22953_",
+  "_22954_",
+  "_22955_",
+  "_22956_",
+  "_22957_",
+  "_22958_",
+  "_22959_",
+  "_22960_",
+  "_22961_",
+  "_22962_",
+  "_22963_",
+  "_22964_",
+  "_22965_",
+  "_22966_",
+  "_22967_",
+  "_23149_",
+  "clock_branch_30",
   "clock_branch_31",
-  "clock_branch_32",
-  "clock_leaf_180",
-  "clock_leaf_181",
-  "clock_leaf_182",
-  "clock_leaf_183",
-  "clock_leaf_184",
-  "clock_leaf_185",
-  "clock_leaf_186",
-  "clock_leaf_187",
-  "hold10356",
-  "hold9390",
-  "hold9391",
-  "hold9478",
-  "hold9497",
-  "hold9502",
-  "hold9519",
-  "hold9528",
-  "hold9531",
-  "hold9536",
-  "hold9543",
-  "hold9547",
-  "hold9578",
-  "hold9580",
-  "hold9595",
+  "clock_leaf_167",
+  "clock_leaf_168",
+  "clock_leaf_169",
+  "clock_leaf_170",
+  "clock_leaf_171",
+  "clock_leaf_172",
+  "hold10159",
+  "hold9266",
+  "hold9267",
+  "hold9385",
+  "hold9396",
+  "hold9406",
+  "hold9411",
+  "hold9418",
+  "hold9428",
+  "hold9457",
   "input89",
-  "load_slew10379",
-  "load_slew10380",
-  "load_slew10645",
-  "load_slew10770",
-  "load_slew10791",
-  "load_slew8999",
+  "load_slew10125",
+  "load_slew10369",
+  "load_slew10370",
+  "load_slew10505",
+  "load_slew10506",
+  "load_slew10522",
+  "load_slew9902",
+  "load_slew9903",
   "output309",
   "output310",
   "output311",
@@ -712,18 +707,111 @@ except = [
   "output351",
   "output352",
   "output353",
-  "place7034",
-  "place7035",
-  "place7038",
-  "place7039",
-  "place7259",
-  "place7260",
-  "place7261",
-  "place7262",
-  "place7263",
+  "place6973",
+  "place6974",
+  "place6975",
+  "place6976",
+  "place7187",
+  "place7188",
+  "place7189",
+  "place7190",
+  "place7191",
+  "place8128",
+  "place8129",
+  "place8132",
+  "place8133",
+  "place8134",
+  "place8135",
+  "place8136",
+  "place8137",
+  "place8138",
+  "place8139",
+  "place8140",
+  "place8141",
+  "place8142",
+  "place8143",
+  "place8144",
+  "place8145",
+  "place8146",
+  "place8147",
+  "place8148",
+  "place8149",
+  "place8150",
+  "place8151",
+  "place8152",
+  "place8153",
+  "place8154",
+  "place8155",
+  "place8156",
+  "place8157",
+  "place8158",
+  "place8159",
+  "place8160",
+  "place8161",
+  "place8162",
+  "place8163",
+  "place8164",
+  "place8165",
+  "place8166",
+  "place8167",
+  "place8168",
+  "place8169",
+  "place8170",
+  "place8171",
+  "place8172",
+  "place8173",
+  "place8174",
+  "place8175",
+  "place8176",
+  "place8177",
+  "place8178",
+  "place8179",
+  "place8180",
+  "place8181",
+  "place8182",
+  "place8183",
+  "place8184",
+  "place8185",
+  "place8186",
+  "place8187",
+  "place8188",
+  "place8189",
+  "place8190",
+  "place8191",
+  "place8192",
+  "place8193",
+  "place8194",
+  "place8195",
+  "place8196",
+  "place8197",
+  "place8198",
+  "place8199",
+  "place8200",
+  "place8201",
+  "place8202",
+  "place8203",
+  "place8204",
+  "place8205",
+  "place8206",
+  "place8207",
+  "place8208",
+  "place8209",
+  "place8210",
+  "place8211",
+  "place8212",
+  "place8213",
+  "place8214",
+  "place8215",
+  "place8216",
+  "place8217",
+  "place8218",
+  "place8219",
+  "place8220",
   "place8221",
   "place8222",
   "place8223",
+  "place8224",
+  "place8225",
   "place8226",
   "place8227",
   "place8228",
@@ -806,14 +894,6 @@ except = [
   "place8305",
   "place8306",
   "place8307",
-  "place8308",
-  "place8309",
-  "place8310",
-  "place8311",
-  "place8312",
-  "place8313",
-  "place8314",
-  "place8315",
   "place8316",
   "place8317",
   "place8318",
@@ -822,134 +902,44 @@ except = [
   "place8321",
   "place8322",
   "place8323",
-  "place8324",
-  "place8325",
-  "place8326",
-  "place8327",
-  "place8328",
   "place8329",
-  "place8330",
-  "place8331",
-  "place8332",
-  "place8333",
-  "place8334",
-  "place8335",
-  "place8336",
-  "place8337",
-  "place8338",
-  "place8339",
-  "place8340",
-  "place8341",
-  "place8342",
-  "place8343",
-  "place8344",
-  "place8345",
-  "place8346",
-  "place8347",
-  "place8348",
-  "place8349",
-  "place8350",
-  "place8351",
-  "place8352",
-  "place8353",
-  "place8354",
-  "place8355",
-  "place8356",
-  "place8357",
-  "place8358",
-  "place8359",
-  "place8360",
-  "place8361",
-  "place8362",
-  "place8363",
-  "place8364",
-  "place8365",
-  "place8366",
-  "place8367",
-  "place8368",
-  "place8369",
-  "place8370",
-  "place8371",
-  "place8372",
-  "place8373",
-  "place8374",
-  "place8375",
-  "place8376",
-  "place8377",
-  "place8378",
-  "place8379",
-  "place8380",
-  "place8381",
-  "place8382",
-  "place8383",
-  "place8384",
-  "place8385",
-  "place8386",
-  "place8387",
-  "place8388",
-  "place8389",
-  "place8390",
-  "place8391",
-  "place8392",
-  "place8393",
-  "place8394",
-  "place8395",
-  "place8396",
-  "place8397",
-  "place8398",
-  "place8399",
-  "place8400",
-  "place8401",
-  "place8413",
-  "place8414",
-  "place8415",
-  "place8416",
-  "place8417",
-  "place8418",
-  "place8419",
-  "place8420",
-  "place8421",
-  "place8425",
-  "place8905",
-  "place8906",
-  "wire10053",
-  "wire10176",
-  "wire10177",
-  "wire10178",
-  "wire10179",
-  "wire10180",
-  "wire10288",
-  "wire10289",
-  "wire10301",
-  "wire10302",
-  "wire10411",
-  "wire10561",
-  "wire10562",
-  "wire10563",
-  "wire10644",
-  "wire10681",
-  "wire10682",
-  "wire10683",
-  "wire10684",
-  "wire10685",
-  "wire10686",
-  "wire10687",
-  "wire10688",
-  "wire10755",
-  "wire10756",
-  "wire10759",
-  "wire10760",
-  "wire10761",
-  "wire10762",
-  "wire10763",
-  "wire10764",
-  "wire10765",
-  "wire10767",
-  "wire10768",
-  "wire10769",
-  "wire8913",
-  "wire9033",
-  "wire9034",
+  "place8798",
+  "place8799",
+  "wire10045",
+  "wire10046",
+  "wire10047",
+  "wire10048",
+  "wire10070",
+  "wire10126",
+  "wire10192",
+  "wire10309",
+  "wire10310",
+  "wire10311",
+  "wire10312",
+  "wire10313",
+  "wire10314",
+  "wire10315",
+  "wire10316",
+  "wire10317",
+  "wire10318",
+  "wire10319",
+  "wire10320",
+  "wire10401",
+  "wire10402",
+  "wire10403",
+  "wire10404",
+  "wire10405",
+  "wire10507",
+  "wire10508",
+  "wire10516",
+  "wire10517",
+  "wire10518",
+  "wire10519",
+  "wire10520",
+  "wire10521",
+  "wire8824",
+  "wire8901",
+  "wire8902",
 ]
 
 # At most 3% of the top's cells added or moved
