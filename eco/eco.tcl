@@ -122,8 +122,10 @@ foreach name $removed_registers {
 set swept [sweep_dead $dead_before]
 puts "eco: [llength $swept] cells swept"
 
-# A buffer on each event output that logic now drives
+# A buffer on each event output that logic now drives, and on each event
+# input that feeds logic without one
 lappend new_insts {*}[buffer_output_ports evt_*]
+lappend new_insts {*}[buffer_input_ports evt_* $::env(TOP_ECO_INPUT_BUFFER)]
 
 # Placement of the new cells beside what they connect to. Fill goes back
 # in after the route.
@@ -138,6 +140,12 @@ join_scan_chain $new_registers
 global_connect
 global_route -end_incremental
 write_db $results/6_0_eco_edits.odb
+
+# The edits against the netlist, by simulation; sign-off's equivalence
+# check judges the routed result
+if {[llength [netlist_mismatches $netlist]] > 0} {
+    error "eco: the edited database differs from the ECO netlist"
+}
 
 # What the repair session needs of this one
 set state [open $results/6_0_eco_edits_state.tcl w]
