@@ -4,8 +4,8 @@
 CHECKS_LANE_RESULTS ?= build/lane/results/asap7/pme_lane/base
 CHECKS_LANE_REPORTS ?= build/lane/reports/asap7/pme_lane/base
 CHECKS_TOP_RESULTS  ?= build/top/results/asap7/pme_top/closed
-# The lane's final database is its base flow's, which meets timing
-CHECKS_LANE_FINAL   ?= build/lane/results/asap7/pme_lane/base
+# The lane's final database is its ECO stage's (make lane-eco)
+CHECKS_LANE_FINAL   ?= build/lane/results/asap7/pme_lane/eco
 CHECKS_CPUS         ?= 12-14
 
 XRESET_LANE_NETLIST ?= $(CHECKS_LANE_RESULTS)/1_2_yosys.v

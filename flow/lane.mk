@@ -15,7 +15,7 @@ LANE_ORFS = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 	DONT_USE_CELLS='$(LANE_DONT_USE)' $(LANE_ORFS_ARGS)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-early \
-	lane-eco lane-image lane-routed-image lane-clean-floorplan lane-clean-place lane-clean-cts
+	lane-pre-rc lane-eco lane-image lane-routed-image lane-clean-floorplan lane-clean-place lane-clean-cts
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -55,7 +55,8 @@ lane-views:
 LANE_ECO_VARIANT ?= eco
 LANE_ECO = $(LANE_WORK)/results/asap7/pme_lane/$(LANE_ECO_VARIANT)
 LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT)
-LANE_ECO_SIGNOFF ?= $(LANE_WORK)/signoff
+# sign-off's parasitics of the routed lane (make lane-pre-rc)
+LANE_ECO_SIGNOFF ?= $(LANE_WORK)/signoff-pre
 
 $(LANE_RESULTS)/6_final.odb:
 	$(MAKE) lane-final
@@ -72,6 +73,10 @@ lane-eco: $(LANE_RESULTS)/6_final.odb
 	$(LANE_ECO_ORFS) do-6_report do-gds
 	flow/lane/write_views.sh $(LANE_ECO)
 
+# Sign-off's extraction of the routed lane, for its ECO stage
+lane-pre-rc:
+	signoff run signoff/pme_lane.toml -D stage=base -j 4 --only parasitics --out $(LANE_ECO_SIGNOFF)
+
 lane-early: lane-place
 	signoff run signoff/pme_lane.toml --early $(LANE_WORK)/pme_lane_placed.odb --out $(LANE_WORK)/signoff-early
 
@@ -79,7 +84,7 @@ lane-image: lane-place
 	$(PYTHON_EXE) flow/lane/save_image.py $(LANE_RESULTS)/pme_lane_placed.def runs/lane_placed.png
 
 lane-routed-image:
-	$(PYTHON_EXE) flow/lane/save_image.py $(LANE_RESULTS)/6_final.def runs/lane_routed.png routed
+	$(PYTHON_EXE) flow/lane/save_image.py $(LANE_ECO)/6_final.def runs/lane_routed.png routed
 
 lane-clean-floorplan:
 	$(LANE_ORFS) clean_floorplan clean_place

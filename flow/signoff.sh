@@ -8,8 +8,8 @@
 # counts of its own (pinned, so that a run repeats), on 15 CPUs:
 #
 #   lane to its clock tree, clock-tree views                       CPUs 0-7
-#   lane route, finish, views | top placed, tree, routed on the    0-7 | 8-14
-#     lane's clock-tree views (runs/top-route-6.rst)
+#   lane route, finish, views, its ECO stage | top placed, tree,   0-7 | 8-14
+#     routed on the lane's clock-tree views (runs/top-route-6.rst)
 #   lane sign-off | top finish, closure stage, parasitics          0-6 | 7-14
 #   top sign-off, project checks on the base | change order:       0-6 | 8-14
 #     netlist, stage, [frozen] exceptions, sign-off, its project checks
@@ -81,9 +81,13 @@ lane_views_cts="TOP_LANE_VIEWS=build/lane/views-cts LANE_VIEWS=build/lane/views-
 run lane-cts       make lane-cts LANE_CPUS=0-7 LANE_THREADS=8
 run lane-views-cts env LANE_VIEW_CPUS=0-7 LANE_VIEW_THREADS=8 flow/lane/write_views.sh --cts
 
-# lane: routed, finished, its views; then its sign-off run
+# lane: routed, finished, its views; sign-off's extraction of it, the ECO
+# stage on that (slew, last setup and hold), the views again; then its
+# sign-off run
 (
     run lane-build   make lane-final LANE_CPUS=0-7 LANE_THREADS=8
+    run lane-pre-rc  taskset -c 0-6 make lane-pre-rc
+    run lane-eco     make lane-eco LANE_CPUS=0-7 LANE_THREADS=8
     run lane-signoff taskset -c 0-6 signoff run signoff/pme_lane.toml -j 7 --record --out build/lane/signoff
 ) &
 
@@ -94,7 +98,7 @@ run lane-views-cts env LANE_VIEW_CPUS=0-7 LANE_VIEW_THREADS=8 flow/lane/write_vi
     run top-place    make top-place TOP_CORES=4 TOP_CPUS=8-11 $lane_views_cts
     run top-cts      make top-cts   TOP_CORES=7 TOP_CPUS=8-14 $lane_views_cts
     run top-route    make top-route TOP_CORES=7 TOP_CPUS=8-14 $lane_views_cts
-    await lane-build
+    await lane-eco
     run top-finish   make top-finish TOP_CORES=7 TOP_CPUS=8-14
     # closure stage: slew and hold on the routed top, on sign-off's parasitics of it
     run top-base-rc  taskset -c 7-14 make top-closure-signoff

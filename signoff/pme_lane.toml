@@ -1,13 +1,14 @@
 include = "signoff/pme_lane.limits.toml"
 design = "designs/pme_lane.json"
 
-# -D stage=eco reads the ECO stage's database (make lane-eco)
+# The lane of record is its ECO stage's database (make lane-eco), which
+# repairs slew on sign-off's extraction of the routed lane; -D stage=base
+# reads the routed lane before it
 [vars]
-stage = "base"
+stage = "eco"
 
 [files]
 synth = "build/lane/results/asap7/pme_lane/base/1_2_yosys.v"
-# The routed lane (make lane-final), which meets timing without its ECO stage
 odb = "build/lane/results/asap7/pme_lane/$stage/6_final.odb"
 gds = "build/lane/results/asap7/pme_lane/$stage/6_final.gds"
 

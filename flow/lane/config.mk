@@ -73,8 +73,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = flow/lane/post_global_place.tcl
-# Repair aims under the limits: the match-flag lookup's select nets (up to 117
-# loads) read 22% more slew at sign-off than at global route.
+# Repair aims under the limits: the match-flag lookup's and the class
+# table's select nets (up to 116 loads) read 22% more slew at sign-off than
+# at global route, and at FF 10% more than at SS. A margin of 35 that would
+# cover both put 65 buffers on 36 nets at global route, chained on the
+# broadcast bus's valid, and hold repair then took setup to -90 ps there, so
+# the margin stays at 25 and the lane's ECO stage repairs slew on sign-off's
+# extraction (LANE_ECO_SLEW_MARGIN).
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 15
 export POST_DETAIL_PLACE_TCL = flow/lane/post_detail_place.tcl
@@ -84,6 +89,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = flow/lane/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/lane/post_global_route.tcl
 
 # Clock tree
 # Timing repair after the tree runs in the hook, once the SDC has been read
@@ -109,10 +115,13 @@ export SETUP_SLACK_MARGIN = 0
 
 # ECO on the routed database. The session reads sign-off's own SPEF, and its
 # slack has matched sign-off's to 0.01 ps, so the hold margin is 0. Setup is
-# mended by threshold-voltage swaps, which need no new wires; repair_design
-# estimates wires (EST-0027) and its buffers cost a new route, so it is off.
+# mended by threshold-voltage swaps, which need no new wires. Slew is
+# repaired on sign-off's extraction: repair_design judges the slow corner
+# and estimates the wires of the nets that it buffers (EST-0027), which read
+# 22% more at sign-off, and FF reads 10% over SS, so its margin is 30. At 10
+# the lane of run signoff-all-6 kept 14 pins over at TT and 38 at FF.
 export LANE_ECO_HOLD_MARGIN = 0
 export LANE_ECO_SETUP_MARGIN = 5
-export LANE_ECO_REPAIR_DESIGN ?= 0
-export LANE_ECO_SLEW_MARGIN = 10
+export LANE_ECO_REPAIR_DESIGN ?= 1
+export LANE_ECO_SLEW_MARGIN = 30
 export LANE_ECO_DELAY_CELL = BUFx2_ASAP7_75t_L

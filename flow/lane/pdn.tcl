@@ -12,19 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 pairs start LANE_M5_OFFSET um in: 0.300 by default (the lane of
-# record). At 0.300 the VDD strap at x = 71.7 um ends 14 nm inside the halo
-# of the SRAMs west of x = 73.8 um and the macro grid takes it away, so the
-# rows from 66.4 to 71.8 um are fed from one side along M2 and the lane's
-# worst drop (0.88% by checks/lane_ir.tcl) is at their far end. At 0.156,
-# three M5 tracks (144 nm) west, the strap stays (0.24% at placement), but
-# that lane, routed, missed setup (runs/lane-grid-3.rst), so it is kept as
-# an option: make lane-final LANE_ORFS_ARGS=LANE_M5_OFFSET=0.156. One track
-# west was not enough, since pdngen keeps the strap's spacing (72 nm) clear
-# of the halo as well. Making the macro grid's halo 1.9 um kept that strap
-# but lost the channel strap that pdngen adds on M6 between bank B1 and the
-# lower segment-buffer half (VSS 0.66% at placement there, against 0.22%).
-set m5_offset 0.300
+# The M5 pairs start LANE_M5_OFFSET um in, 0.156 by default. At 0.300 the
+# VDD strap at x = 71.7 um ended 14 nm inside the halo of the SRAMs west of
+# x = 73.8 um and the macro grid took it away, so the rows from 66.4 to
+# 71.8 um were fed from one side along M2 and the lane's worst drop was at
+# their far end (0.975% of VDD at sign-off). At 0.156, three M5 tracks
+# (144 nm) west, the strap stays (runs/lane-grid-3.rst). One track west was
+# not enough, since pdngen keeps the strap's spacing (72 nm) clear of the
+# halo as well. Making the macro grid's halo 1.9 um kept that strap but lost
+# the channel strap that pdngen adds on M6 between bank B1 and the lower
+# segment-buffer half (VSS 0.66% at placement there, against 0.22%).
+set m5_offset 0.156
 if {[info exists ::env(LANE_M5_OFFSET)]} {
     set m5_offset $::env(LANE_M5_OFFSET)
 }
