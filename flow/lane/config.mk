@@ -121,6 +121,8 @@ export SETUP_SLACK_MARGIN = 0
 # 22% more at sign-off, and FF reads 10% over SS, so its margin is 30. At 10
 # the lane of run signoff-all-6 kept 14 pins over at TT and 38 at FF.
 export LANE_ECO_HOLD_MARGIN = 0
+# Paths from the scan inputs, which flat timing reads up to 5 ps worse (eco.tcl)
+export LANE_ECO_SCAN_HOLD_MARGIN = 8
 export LANE_ECO_SETUP_MARGIN = 5
 export LANE_ECO_REPAIR_DESIGN ?= 1
 export LANE_ECO_SLEW_MARGIN = 30

@@ -69,14 +69,19 @@ proc read_mode {files} {
     set_propagated_clock [all_clocks]
 }
 
-# Endpoints under the margin in every mode and corner, with their worst slack
-proc misses {side margin} {
+# Endpoints under the margin in every mode and corner, with their worst
+# slack; with a pattern of ports, only paths from those ports
+proc misses {side margin {from ""}} {
     set found {}
     foreach {mode files} $::modes {
         read_mode $files
+        set start {}
+        if {$from ne ""} {
+            set start [list -from [get_ports $from]]
+        }
         foreach corner {slow fast} {
             set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
-                -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin {*}$start]
             foreach path $paths {
                 set pin [get_full_name [get_property $path endpoint]]
                 set slack [get_property $path slack]
@@ -245,9 +250,21 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Hold: delay cells, one a round on each load below the margin. The cell
 # goes on the failing pin alone, so the driver's other loads keep their
-# timing.
+# timing. Paths from the scan inputs keep LANE_ECO_SCAN_HOLD_MARGIN: flat
+# timing across the lane boundary read their hold 5.0 ps worse than the
+# lane alone (run signoff-all-6, a lane's first scan flop in shift mode at
+# FF), and the shift mode's setup there has hundreds of picoseconds.
+proc hold_misses_all {} {
+    set found [misses min $::hold_margin]
+    dict for {pin miss} [misses min $::env(LANE_ECO_SCAN_HOLD_MARGIN) {scan_in[*]}] {
+        if {![dict exists $found $pin] || [lindex $miss 0] < [lindex [dict get $found $pin] 0]} {
+            dict set found $pin $miss
+        }
+    }
+    return $found
+}
 for {set round 1} {$round <= 3} {incr round} {
-    set hold_misses [misses min $hold_margin]
+    set hold_misses [hold_misses_all]
     if {[dict size $hold_misses] == 0} {
         break
     }
@@ -266,7 +283,7 @@ for {set round 1} {$round <= 3} {incr round} {
             $round [$buffer getName] $pin $slack $mode $corner $start $net_name [$new_net getName]]
     }
 }
-set hold_misses [misses min $hold_margin]
+set hold_misses [hold_misses_all]
 if {[dict size $hold_misses] > 0} {
     error "eco: [dict size $hold_misses] hold misses left after three rounds"
 }
