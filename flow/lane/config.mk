@@ -115,7 +115,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # ECO on the routed database. The session reads sign-off's own SPEF, and its
 # slack has matched sign-off's to 0.01 ps, so the hold margin is 0. Setup is
-# mended by threshold-voltage swaps, which need no new wires. Slew is
+# mended by sizing and buffers, then by threshold-voltage swaps. Slew is
 # repaired on sign-off's extraction: repair_design judges the slow corner
 # and estimates the wires of the nets that it buffers (EST-0027), which read
 # 22% more at sign-off, and FF reads 10% over SS, so its margin is 30. At 10
@@ -126,4 +126,6 @@ export LANE_ECO_SCAN_HOLD_MARGIN = 8
 export LANE_ECO_SETUP_MARGIN = 5
 export LANE_ECO_REPAIR_DESIGN ?= 1
 export LANE_ECO_SLEW_MARGIN = 30
+# Setup repair by sizing and buffers ahead of the threshold-voltage swaps
+export LANE_ECO_REPAIR_TIMING ?= 1
 export LANE_ECO_DELAY_CELL = BUFx2_ASAP7_75t_L

@@ -153,6 +153,24 @@ if {$::env(LANE_ECO_REPAIR_DESIGN)} {
     repair_design -slew_margin $::env(LANE_ECO_SLEW_MARGIN) -cap_margin 0
 }
 
+# Setup by sizing and buffers, where asked for, before the swaps below: the
+# routed lane on the M5 offset of 0.156 um read -45.8 ps on the flow's own
+# extraction (the match-flag lookup's select nets, 73 and 76 loads, longer
+# once routed than at global route), which threshold voltages alone may not
+# take. Buffers are kept, and the new cells are legalised and routed below
+# with the rest.
+if {$::env(LANE_ECO_REPAIR_TIMING)} {
+    foreach {mode files} $::modes {
+        if {$mode eq "func"} {
+            read_mode $files
+        }
+    }
+    make_room
+    repair_timing -setup -setup_margin $::env(LANE_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap \
+        -skip_gate_cloning -repair_tns 100 -verbose
+    report_slack "slack after setup repair by sizing and buffers"
+}
+
 # Setup: faster threshold voltages only, by odb's swapMaster outside the
 # resizer. The cells keep their footprint and pins, and the swap leaves the
 # nets' wires and the parasitics as they are, so nothing is routed again.
