@@ -125,13 +125,22 @@ puts "eco: [llength $swept] cells swept"
 # A buffer on each event output that logic now drives, and on each event
 # input that feeds logic without one
 lappend new_insts {*}[buffer_output_ports evt_*]
-lappend new_insts {*}[buffer_input_ports evt_* $::env(TOP_ECO_INPUT_BUFFER)]
+set input_buffers [buffer_input_ports evt_* $::env(TOP_ECO_INPUT_BUFFER)]
 
 # Placement of the new cells beside what they connect to. Fill goes back
 # in after the route.
 remove_fillers
 place_new $new_insts
 pick_buffered_copies $new_insts
+# An input port's buffer stands beside its loads, so that the port's own
+# driver takes the wire from the pin, as before the change: at the pin it
+# drove that wire itself, and evt_ready's setup into the merge root's output
+# stage read 43.5 ps worse on a trial (-18.3 ps after the post-route repair).
+# The repair session legalises it with the other new cells.
+foreach name $input_buffers {
+    place_beside_loads [$block findInst $name]
+}
+lappend new_insts {*}$input_buffers
 
 # Clock leaves and scan chains for the new registers
 join_clock_leaves $new_registers

@@ -99,8 +99,112 @@ foreach bterm [$block getBTerms] {
     puts "eco: post-route: [$bterm getName] has [llength $chain] delay cells"
     relieve_port_setup [$bterm getName] $chain $setup_margin $hold_margin
 }
+# Cells on paths from an event input that still miss setup go to their
+# SLVT twin (same footprint and pins), one at a time, and back again when
+# that takes hold through the cell under the margin at SS or FF. A swapped
+# cell's nets are routed again with the moved pins' nets. On a trial the
+# moves left evt_ready's setup into the merge root's output stage at
+# -18.3 ps. Lanes and clock cells are left alone.
+proc faster_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster ${stem}SL]
+}
+proc hold_through {pin} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -path_delay min -scenes $corner -through $pin \
+            -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path ne ""} {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+set swapped_cells {}
+for {set round 1} {$round <= 6} {incr round} {
+    # The paths' cells first: a swap updates the timer, and a path found
+    # before it must not be read after it (OpenSTA crashed so on a trial)
+    set candidates {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![string match evt_* [$bterm getName]]} {
+            continue
+        }
+        foreach path [find_timing_paths -path_delay max -scenes slow -from [get_ports [$bterm getName]] \
+                -sort_by_slack -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $swapped_cells [$inst getName]]
+                    || [dict exists $candidates [$inst getName]]} {
+                    continue
+                }
+                dict set candidates [$inst getName] [list $inst $pin]
+            }
+        }
+    }
+    set round_swaps 0
+    dict for {name entry} $candidates {
+        lassign $entry inst pin
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        set faster [faster_master $inst]
+        if {$clock_cell || $faster eq "NULL"} {
+            dict set swapped_cells $name 0
+            continue
+        }
+        set slower [$inst getMaster]
+        $inst swapMaster $faster
+        if {[hold_through $pin] < $hold_margin} {
+            $inst swapMaster $slower
+            dict set swapped_cells $name 0
+            continue
+        }
+        dict set swapped_cells $name 1
+        incr round_swaps
+    }
+    if {$round_swaps == 0} {
+        break
+    }
+}
+set kept_swaps 0
+dict for {name kept} $swapped_cells {
+    if {$kept} {
+        incr kept_swaps
+        puts "eco: post-route: $name to [[[$block findInst $name] getMaster] getName]"
+    }
+}
+puts "eco: post-route: $kept_swaps cells on event-input paths swapped to SLVT"
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [string match evt_* [$bterm getName]]} {
+        set path [lindex [find_timing_paths -path_delay max -scenes slow -from [get_ports [$bterm getName]] \
+            -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path ne ""} {
+            puts [format "eco: post-route: setup from %s %.1f ps on the routed parasitics" [$bterm getName] [get_property $path slack]]
+        }
+    }
+}
+
 set after [pin_nets]
 set changed {}
+dict for {name kept} $swapped_cells {
+    if {$kept} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set changed [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
 dict for {pin name} $after {
     if {[dict get $before $pin] ne $name} {
         puts "eco: post-route: $pin moved from [dict get $before $pin] to $name"

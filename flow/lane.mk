@@ -49,9 +49,12 @@ lane-final: lane-route
 lane-views:
 	flow/lane/write_views.sh
 
-# ECO stage on the routed database, as the ORFS variant eco: delay cells,
-# a new detailed route from the old guides and fill in eco.tcl, then the
-# final report and the GDS
+# ECO stage on the routed database, as the ORFS variant eco: slew and setup
+# repair, delay cells, a new detailed route from the old guides and fill in
+# eco.tcl, then the final report and the GDS. When the routed result still
+# misses timing, a second pass on it swaps threshold voltages only: the
+# first pass's buffers for setup left evt_ready's paths into the match FIFO
+# 5.7 ps short once routed, on the new grid.
 LANE_ECO_VARIANT ?= eco
 LANE_ECO = $(LANE_WORK)/results/asap7/pme_lane/$(LANE_ECO_VARIANT)
 LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT)
@@ -68,7 +71,11 @@ lane-eco: $(LANE_RESULTS)/6_final.odb
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO)/6_final.sdc
 	cp $(LANE_RESULTS)/pme_lane.pins $(LANE_ECO)/pme_lane.pins
 	$(LANE_ECO_ORFS) LANE_ECO_ODB=$(LANE_RESULTS)/6_final.odb LANE_ECO_SIGNOFF=$(LANE_ECO_SIGNOFF) \
-		RUN_SCRIPT=flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+		RUN_SCRIPT=flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run || \
+	{ test -s $(LANE_ECO)/6_0_eco.odb && mv $(LANE_ECO)/6_0_eco.odb $(LANE_ECO)/6_0_eco_pass1.odb && \
+	  $(LANE_ECO_ORFS) LANE_ECO_ODB=$(LANE_ECO)/6_0_eco_pass1.odb LANE_ECO_SIGNOFF=$(LANE_ECO_SIGNOFF) \
+		LANE_ECO_REPAIR_DESIGN=0 LANE_ECO_REPAIR_TIMING=0 \
+		RUN_SCRIPT=flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_pass2 run; }
 	test -s $(LANE_ECO)/6_1_fill.odb
 	$(LANE_ECO_ORFS) do-6_report do-gds
 	flow/lane/write_views.sh $(LANE_ECO)

@@ -145,7 +145,7 @@ TOP_ECO_NETLIST ?= build/eco/pme_top_eco.synth.v
 TOP_ECO_CPUS    ?= 8-14
 TOP_ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_L
 # Buffer at an event input that the change leaves feeding logic
-TOP_ECO_INPUT_BUFFER ?= BUFx4f_ASAP7_75t_L
+TOP_ECO_INPUT_BUFFER ?= BUFx4f_ASAP7_75t_SL
 TOP_ECO_RESULTS  = $(TOP_WORK)/results/asap7/pme_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = taskset -c $(TOP_ECO_CPUS) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
