@@ -54,7 +54,8 @@ lane-views:
 # eco.tcl, then the final report and the GDS. When the routed result still
 # misses timing, a second pass on it swaps threshold voltages only: the
 # first pass's buffers for setup left evt_ready's paths into the match FIFO
-# 5.7 ps short once routed, on the new grid.
+# 5.7 ps short once routed, on the new grid. Last, nets whose ECO route
+# ended in a degenerate stub are routed again (eco_stubs.tcl).
 LANE_ECO_VARIANT ?= eco
 LANE_ECO = $(LANE_WORK)/results/asap7/pme_lane/$(LANE_ECO_VARIANT)
 LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT)
@@ -77,6 +78,7 @@ lane-eco: $(LANE_RESULTS)/6_final.odb
 		LANE_ECO_REPAIR_DESIGN=0 LANE_ECO_REPAIR_TIMING=0 \
 		RUN_SCRIPT=flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_pass2 run; }
 	test -s $(LANE_ECO)/6_1_fill.odb
+	$(LANE_ECO_ORFS) RUN_SCRIPT=flow/lane/eco_stubs.tcl RUN_LOG_NAME_STEM=6_0_eco_stubs run
 	$(LANE_ECO_ORFS) do-6_report do-gds
 	flow/lane/write_views.sh $(LANE_ECO)
 
