@@ -55,7 +55,7 @@ lane-views:
 # misses timing, a second pass on it swaps threshold voltages only: the
 # first pass's buffers for setup left evt_ready's paths into the match FIFO
 # 5.7 ps short once routed, on the new grid. Last, nets whose ECO route
-# ended in a degenerate stub are routed again (eco_stubs.tcl).
+# ended in a degenerate stub lose that stub (eco_stubs.tcl).
 LANE_ECO_VARIANT ?= eco
 LANE_ECO = $(LANE_WORK)/results/asap7/pme_lane/$(LANE_ECO_VARIANT)
 LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT)
