@@ -219,7 +219,7 @@ except = [
   "u_event_east.*", "u_evt_port_reset/*",
   # new registers on the clock tree: 45
   "u_event_south.*",
-  # other cells removed: 720
+  # other cells removed: 725
   "_12979_",
   "_13153_",
   "_13154_",
@@ -635,33 +635,37 @@ except = [
   "_22966_",
   "_22967_",
   "_23149_",
-  "clock_branch_30",
-  "clock_branch_31",
-  "clock_leaf_167",
-  "clock_leaf_168",
+  "clock_branch_27",
+  "clock_branch_28",
+  "clock_leaf_155",
   "clock_leaf_169",
   "clock_leaf_170",
   "clock_leaf_171",
   "clock_leaf_172",
-  "hold10159",
-  "hold9266",
-  "hold9267",
-  "hold9385",
-  "hold9396",
-  "hold9406",
-  "hold9411",
-  "hold9418",
-  "hold9428",
-  "hold9457",
+  "clock_leaf_173",
+  "clock_leaf_174",
+  "clock_leaf_175",
+  "hold10466",
+  "hold9378",
+  "hold9379",
+  "hold9478",
+  "hold9482",
+  "hold9503",
+  "hold9526",
+  "hold9534",
+  "hold9541",
+  "hold9542",
+  "hold9545",
+  "hold9569",
+  "hold9578",
   "input89",
-  "load_slew10125",
-  "load_slew10369",
-  "load_slew10370",
-  "load_slew10505",
-  "load_slew10506",
-  "load_slew10522",
-  "load_slew9902",
-  "load_slew9903",
+  "load_slew10474",
+  "load_slew10475",
+  "load_slew10732",
+  "load_slew10733",
+  "load_slew10744",
+  "load_slew10765",
+  "load_slew10766",
   "output309",
   "output310",
   "output311",
@@ -707,117 +711,20 @@ except = [
   "output351",
   "output352",
   "output353",
-  "place6973",
-  "place6974",
-  "place6975",
-  "place6976",
-  "place7187",
-  "place7188",
-  "place7189",
-  "place7190",
-  "place7191",
-  "place8128",
-  "place8129",
-  "place8132",
-  "place8133",
-  "place8134",
-  "place8135",
-  "place8136",
-  "place8137",
-  "place8138",
-  "place8139",
-  "place8140",
-  "place8141",
-  "place8142",
-  "place8143",
-  "place8144",
-  "place8145",
-  "place8146",
-  "place8147",
-  "place8148",
-  "place8149",
-  "place8150",
-  "place8151",
-  "place8152",
-  "place8153",
-  "place8154",
-  "place8155",
-  "place8156",
-  "place8157",
-  "place8158",
-  "place8159",
-  "place8160",
-  "place8161",
-  "place8162",
-  "place8163",
-  "place8164",
-  "place8165",
-  "place8166",
-  "place8167",
-  "place8168",
-  "place8169",
-  "place8170",
-  "place8171",
-  "place8172",
-  "place8173",
-  "place8174",
-  "place8175",
-  "place8176",
-  "place8177",
-  "place8178",
-  "place8179",
-  "place8180",
-  "place8181",
-  "place8182",
-  "place8183",
-  "place8184",
-  "place8185",
-  "place8186",
-  "place8187",
-  "place8188",
-  "place8189",
-  "place8190",
-  "place8191",
-  "place8192",
-  "place8193",
-  "place8194",
-  "place8195",
-  "place8196",
-  "place8197",
-  "place8198",
-  "place8199",
-  "place8200",
-  "place8201",
-  "place8202",
-  "place8203",
-  "place8204",
-  "place8205",
-  "place8206",
-  "place8207",
-  "place8208",
-  "place8209",
-  "place8210",
-  "place8211",
-  "place8212",
-  "place8213",
-  "place8214",
-  "place8215",
-  "place8216",
-  "place8217",
-  "place8218",
-  "place8219",
-  "place8220",
-  "place8221",
-  "place8222",
-  "place8223",
-  "place8224",
-  "place8225",
-  "place8226",
-  "place8227",
+  "place7038",
+  "place7039",
+  "place7040",
+  "place7041",
+  "place7281",
+  "place7282",
+  "place7283",
+  "place7284",
+  "place7285",
+  "place7286",
+  "place7287",
+  "place7974",
   "place8228",
   "place8229",
-  "place8230",
-  "place8231",
   "place8232",
   "place8233",
   "place8234",
@@ -894,6 +801,14 @@ except = [
   "place8305",
   "place8306",
   "place8307",
+  "place8308",
+  "place8309",
+  "place8310",
+  "place8311",
+  "place8312",
+  "place8313",
+  "place8314",
+  "place8315",
   "place8316",
   "place8317",
   "place8318",
@@ -902,44 +817,134 @@ except = [
   "place8321",
   "place8322",
   "place8323",
+  "place8324",
+  "place8325",
+  "place8326",
+  "place8327",
+  "place8328",
   "place8329",
-  "place8798",
-  "place8799",
-  "wire10045",
-  "wire10046",
-  "wire10047",
-  "wire10048",
-  "wire10070",
-  "wire10126",
-  "wire10192",
-  "wire10309",
-  "wire10310",
-  "wire10311",
-  "wire10312",
-  "wire10313",
-  "wire10314",
-  "wire10315",
-  "wire10316",
-  "wire10317",
-  "wire10318",
-  "wire10319",
-  "wire10320",
-  "wire10401",
-  "wire10402",
-  "wire10403",
-  "wire10404",
-  "wire10405",
-  "wire10507",
-  "wire10508",
-  "wire10516",
-  "wire10517",
-  "wire10518",
-  "wire10519",
-  "wire10520",
-  "wire10521",
-  "wire8824",
-  "wire8901",
-  "wire8902",
+  "place8330",
+  "place8331",
+  "place8332",
+  "place8333",
+  "place8334",
+  "place8335",
+  "place8336",
+  "place8337",
+  "place8338",
+  "place8339",
+  "place8340",
+  "place8341",
+  "place8342",
+  "place8343",
+  "place8344",
+  "place8345",
+  "place8346",
+  "place8347",
+  "place8348",
+  "place8349",
+  "place8350",
+  "place8351",
+  "place8352",
+  "place8353",
+  "place8354",
+  "place8355",
+  "place8356",
+  "place8357",
+  "place8358",
+  "place8359",
+  "place8360",
+  "place8361",
+  "place8362",
+  "place8363",
+  "place8364",
+  "place8365",
+  "place8366",
+  "place8367",
+  "place8368",
+  "place8369",
+  "place8370",
+  "place8371",
+  "place8372",
+  "place8373",
+  "place8374",
+  "place8375",
+  "place8376",
+  "place8377",
+  "place8378",
+  "place8379",
+  "place8380",
+  "place8381",
+  "place8382",
+  "place8383",
+  "place8384",
+  "place8385",
+  "place8386",
+  "place8387",
+  "place8388",
+  "place8389",
+  "place8390",
+  "place8391",
+  "place8392",
+  "place8393",
+  "place8394",
+  "place8395",
+  "place8396",
+  "place8397",
+  "place8398",
+  "place8399",
+  "place8400",
+  "place8401",
+  "place8402",
+  "place8403",
+  "place8404",
+  "place8405",
+  "place8406",
+  "place8407",
+  "place8417",
+  "place8418",
+  "place8419",
+  "place8420",
+  "place8421",
+  "place8422",
+  "place8423",
+  "place8424",
+  "place8434",
+  "place8907",
+  "place8908",
+  "place8909",
+  "place8910",
+  "wire10050",
+  "wire10224",
+  "wire10225",
+  "wire10226",
+  "wire10227",
+  "wire10228",
+  "wire10597",
+  "wire10598",
+  "wire10599",
+  "wire10600",
+  "wire10601",
+  "wire10602",
+  "wire10603",
+  "wire10604",
+  "wire10605",
+  "wire10606",
+  "wire10607",
+  "wire10608",
+  "wire10609",
+  "wire10610",
+  "wire10676",
+  "wire10741",
+  "wire10742",
+  "wire10743",
+  "wire10745",
+  "wire10746",
+  "wire10747",
+  "wire10748",
+  "wire8937",
+  "wire9013",
+  "wire9014",
 ]
 
 # At most 3% of the top's cells added or moved
