@@ -49,8 +49,15 @@ if {[file exists $slow_spef] && [file exists $fast_spef]
     read_spef -corner slow $slow_spef
     read_spef -corner fast $fast_spef
 } else {
+    # In a session of its own (flow/lane/extract.tcl): this session writes
+    # the database later, and an extracted database's wires read 10,704
+    # violations in sign-off's routing check (run signoff-all-7)
     puts "eco: no sign-off parasitics of this database, extracting"
-    extract $results/6_0_eco_before.spef
+    set ::env(EXTRACT_ODB) $::env(LANE_ECO_ODB)
+    set ::env(EXTRACT_SPEF) $results/6_0_eco_before.spef
+    exec openroad -exit -no_splash -threads 8 flow/lane/extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner slow $results/6_0_eco_before.spef
+    read_spef -corner fast $results/6_0_eco_before.spef
 }
 
 # Modes are read one after the other into this session, each over the last.
