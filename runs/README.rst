@@ -694,3 +694,12 @@ cause and the fix.
      - 0
      - lane pass; top 24,087 M4.W.3 (tool row)
      - lane SIGNOFF FAIL, 26 passed (ir 0.975%, slew at TT and FF, both now pending); top SIGNOFF OPEN, 27 passed (drc tool row, levels); change order fails equiv (2 registers) and port_buffers; checks fail on lane skew (51.1 ps), flat hold in shift at FF (-5.0 ps) and the drop stand-in; four stops mended on the way (runs/signoff-all-6.rst)
+   * - ``signoff-all-7``, every level again for the lane's drop and slew and the change order, by hand
+     - lane, top, change order
+     - sign-off at every level; project checks
+     - +6.0 lane
+     - 0
+     - +6.9 lane at FF
+     - 0
+     - lane pass
+     - lane SIGNOFF FAIL, 27 passed (ir: drop 0.898% on VDD; slew, lvs, routing pass); change order passes equiv, frozen and port_buffers, fails slew at SS (16 scan-enable pins, 323.5 ps); checks pass but flat hold in shift at FF (-4.5 ps), the lane's skew now 43.5 ps; the top's run is in runs/signoff-all-7.rst

@@ -12,18 +12,18 @@ pme_lane,bench_scan_end_ns,435560
 pme_lane,bench_scan_start_ns,425419
 pme_lane,bench_short_dropped_beats,55
 pme_lane,bench_worst_bytes_per_cycle,0.5
-pme_lane,cell_area_um2,4337.67
+pme_lane,cell_area_um2,4349.04
 pme_lane,core_area_um2,13341.6
 pme_lane,die_area_um2,13845.8
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,2
-pme_lane,hold_slack_ns,0.006732
+pme_lane,hold_slack_ns,0.006859
 pme_lane,period_ns,1
-pme_lane,power_mw,43.6328
-pme_lane,setup_slack_ns,0.007826
+pme_lane,power_mw,43.6748
+pme_lane,setup_slack_ns,0.006015
 pme_lane,synth_cells,26508
 pme_lane,timed_endpoints,24316
-pme_lane,wire_length_um,175655
+pme_lane,wire_length_um,177451
 pme_top,bench_alphabet_events,7743
 pme_top,bench_apb_reset_events,536
 pme_top,bench_backpressure_stall_turns,188658

@@ -12,58 +12,45 @@ The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`, with the top's change order
 `pme_top_eco` as its second revision.
 
-**The design is not signed off.** The RTL was repaired at commit 59ed471
-for four faults at the ports, each with a test in the testbench of commit
-4acf162, and every level was built again for it in run signoff-all-6
-(runs/signoff-all-6.rst): the lane, the top and the change order from an
-empty build folder, then a whole sign-off run of each and the project's
-checks (the hand-off views were not yet written when this README was). `make
-signoff` did not run through in one command on this RTL. Two stops were
-mended in commits (the top's clock trunk, 83e4d6e; the change order's
-OpenSTA crash, a7461f3), and the others by running steps again: the lane's
-route after the machine ran out of memory, the lane's ECO stage for slew,
-and the top's GDS merged again with that lane. The remaining steps were run
-by hand with the commands of `flow/signoff.sh`, so the databases come from
-commits 36131c9, 83e4d6e and a7461f3, which differ only in flow scripts.
+**The design is not signed off.** Every level was built again in run
+signoff-all-7 (runs/signoff-all-7.rst) for the lane's drop and slew and the
+change order's two faults of signoff-all-6, then signed off at each level;
+the project's checks followed. The steps were run by hand with the commands
+of `flow/signoff.sh` while the flow was mended, so the databases come from
+commits 934a645 (lane to its route, the top to its closure stage),
+5de2b5d and c84a682 (the lane's ECO stage, the change order) and 91947bc
+(the lane ECO's second pass again); `make signoff` has not run through in
+one command on the current tree.
 
-- `pme_lane`: SIGNOFF FAIL, 26 checks passed, failed ir and electrical.
-  Both are misses of the design and now stand in `signoff/pending`: the
-  static drop, 0.975% on VDD and 0.805% on VSS against 0.8%, at the row
-  fragment whose M5 strap the SRAMs' halo takes away (three attempts,
-  runs/lane-grid-3.rst), and signal slew at TT and FF, 14 pins over 320 ps
-  at TT (worst 322.7 ps) and 38 at FF (343.9 ps), after one attempt. The
-  lane's power now runs in sign-off (43.6 mW), since the locked limits give
-  the register files no `macro_mw` entry.
-- `pme_top`: SIGNOFF OPEN, 27 checks passed. Setup is +33.6 ps at SS,
-  hold +5.8 ps at FF, IR 1.32% on VDD and 1.19% on VSS, 9.46 mW. Open:
-  drc (24,087 M4.W.3 markers at the lane's SRAM tap landings, read without
-  the SRAMs' pins, a `tool:` row) and levels, which waits on a passing lane
-  run. The locked goal on the worst case (`lane_worst_bytes_per_cycle`, at
-  least 0.5) passes at 0.5000.
-- `pme_top_eco`: not passing. The change order was built again on the
-  repaired base (375 of 18,273 cells added or moved, 2.05%, by the stage's
-  count) and its sign-off run passes lock, frozen, slack, clocks, lvs,
-  routing and bench among others, but fails two checks, both new pending
-  rows: equiv, where 2 of 3,591 registers (`u_merge_root_out.head[9]` and
-  `spare[9]`) differ from the synthesised netlist, and electrical, where
-  `evt_ready` meets logic with no port buffer. Its sign-off run was still going (power, ir, drc, mutants) when this README was written; runs/signoff-all-6.rst has what it had read.
-- The project's checks on the base: scan shift through every chain,
-  four-state reset of both levels' RTL and netlists, Vt mix,
-  utilization, pin sides and cell counts pass. The lane's clock skew fails
-  at 51.1 ps against 50 ps at SS (73.9 ps before), a pending row with three
-  attempts; the top's passes (66.3 ps on its own registers, 96.3 ps flat).
-  Flat timing misses hold by 5.0 ps in shift mode at FF at a lane's scan
-  input, a new pending row: the closure stage's list of flat hold endpoints
-  (`flow/top/closure_flat_hold.txt`) was generated on the layout of release
-  1.0 and has not been generated again for this one.
+- `pme_lane`: SIGNOFF FAIL, 27 checks passed, failed ir: the static drop is
+  0.898% on VDD against 0.8% (6.28 mV at the buffer that drives an SRAM's
+  clock pin, in the row fragment west of the segment buffer's upper SRAM),
+  now a pending row of the design. VSS, slew at every corner, setup
+  (+6.0 ps at SS) and hold (+6.9 ps at FF) pass; 43.67 mW.
+- `pme_top`: its sign-off run was still going when this README was
+  written (drc, power, ir, mutants); lock, design, lvs, equiv, crossings,
+  placement, electrical, parasitics, slack, corners, clocks, sdc, macros
+  and bench had passed. Its levels check cannot pass while the lane fails.
+- `pme_top_eco`: the change order on the repaired RTL now passes equiv,
+  frozen, lvs and port_buffers, the two checks that failed in
+  signoff-all-6, and slack (the stage's count: 422 of 18,369 cells added
+  or resized, 2.30%). It fails electrical on signal slew at SS, 16 scan
+  enable pins of the new event stage's flops at up to 323.5 ps against
+  320 ps, a new pending row; its run was still going (drc, ir, mutants)
+  when this README was written.
+- The project's checks on the base pass but flat timing: scan shift, the
+  four-state reset, clock skew (the lane now 43.5 ps at SS), utilization,
+  Vt mix, pin sides and cell counts. Flat timing misses hold by 4.5 ps in
+  shift mode at FF at a lane's first scan flop, a pending row with its
+  cause: the lane's views carry the clock port's driving cell.
 
-The figures below are those of signoff-all-6 unless a row names another
+The figures below are those of signoff-all-7 unless a row names another
 run. Release 1.0 (commit b876208, run signoff-all-5) was made on the RTL
 before the repair; runs/signoff-all-5.rst keeps its figures.
 
 ![routed lane](runs/lane_routed.png)
 
-The routed lane, 112.4 x 123.4 um, after its ECO stage (run signoff-all-6,
+The routed lane, 112.4 x 123.4 um, after its ECO stage (run signoff-all-7,
 `make lane-routed-image`): the four node banks along the south edge with the
 fetch pipeline's channel between B1 and B2, the segment buffer halves over
 B1 and B2 and the flow memory at the north-west corner. Every SRAM carries
@@ -73,16 +60,15 @@ holds most of the logic.
 ![routed top](runs/top_routed.png)
 
 The routed top, closed variant after its repair round, 1,100 x 151.7 um
-(run signoff-all-6, the final report's picture, `make top-routed-image
+(run signoff-all-7, the final report's picture, `make top-routed-image
 TOP_VARIANT=closed`): eight lanes in one row under the 16 um north band
 (ingress, broadcast bus, register crossing) and over the 10 um south band
 (merge tree, read-back), APB at the west end and the event output at the
 east end. The final report's congestion map and worst path are
 `runs/top_congestion.png` and `runs/top_worst_path.png`. The change order's
-south centre, routed on the top of release 1.0, is
-`runs/top_eco_south.png` (run top-eco-5, the same DEF as signoff-all-5's
-change order; `make top-eco-image`, new cells
-outlined in red; the 46 event pins along the bottom edge).
+south centre is `runs/top_eco_south.png` (run signoff-all-7, `make
+top-eco-image`, new cells outlined in red; the 46 event pins along the
+bottom edge).
 
 ## Targets and measured figures
 
@@ -90,16 +76,16 @@ Base revision (`pme_lane`, `pme_top`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput per lane (`lane_gbps`) | at least 4.0 Gb/s | 5.94 Gb/s (47.49 Gb/s over 8 lanes) | signoff-all-6, testbench test=workload |
-| peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 8.00 Gb/s (64.00 Gb/s over 8 lanes) | signoff-all-6, testbench test=peak |
-| worst case, one failure hop per byte (`lane_worst_bytes_per_cycle`) | at least 0.5 byte a cycle | 0.5000 byte a cycle in the slowest lane (rule `aab`, every byte `a`, eight flows a lane; 0.4961 on the RTL before the mend) | signoff-all-6, testbench test=worst |
-| packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | signoff-all-6, testbench test=packet |
-| lane setup and hold, sign-off | no negative slack | setup +7.8 ps at SS, hold +6.7 ps at FF, after the lane's ECO stage | runs/signoff-all-6.rst |
-| lane slew, capacitance, fanout | at most 320 ps | open: 14 pins over at TT (worst 322.7 ps) and 38 at FF (343.9 ps) in both modes, none at SS; 60 and 90 before the lane's ECO stage | runs/signoff-all-6.rst |
-| lane IR drop, static | at most 0.8% | open: 0.975% on VDD (6.83 mV), 0.805% on VSS at 43.6 mW, at the row fragment whose VDD strap the SRAMs' halo takes away; the grid that keeps the strap reads 0.24% at placement, but its routed lane missed setup | runs/signoff-all-6.rst, runs/lane-grid-3.rst |
-| lane clock insertion | as short as the tree allows | 240.2 ps mean at SS (211.5 to 262.5 ps), 145.9 ps at FF, routed | checks/flat_sta.sh skew, runs/signoff-all-6.rst |
-| lane DRC, LVS, equivalence, RTL match, crossings, clocks, power | clean; power stated | pass; 43.63 mW on the workload at TT | runs/signoff-all-6.rst |
-| lane die area | at most 14,100 um2 | 13,846 um2 | runs/signoff-all-6.rst |
+| sustained throughput per lane (`lane_gbps`) | at least 4.0 Gb/s | 5.94 Gb/s (47.49 Gb/s over 8 lanes) | signoff-all-7, testbench test=workload |
+| peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 8.00 Gb/s (64.00 Gb/s over 8 lanes) | signoff-all-7, testbench test=peak |
+| worst case, one failure hop per byte (`lane_worst_bytes_per_cycle`) | at least 0.5 byte a cycle | 0.5000 byte a cycle in the slowest lane (rule `aab`, every byte `a`, eight flows a lane; 0.4961 on the RTL before the mend) | signoff-all-7, testbench test=worst |
+| packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | signoff-all-7, testbench test=packet |
+| lane setup and hold, sign-off | no negative slack | setup +6.0 ps at SS, hold +6.9 ps at FF, after the lane's ECO stage | runs/signoff-all-7.rst |
+| lane slew, capacitance, fanout | at most 320 ps | pass at SS, TT and FF in both modes; worst 271.1 ps at SS (257.1 ps at FF) | runs/signoff-all-7.rst |
+| lane IR drop, static | at most 0.8% | open: 0.898% on VDD (6.28 mV at the buffer of an SRAM's clock pin), VSS passes, at 43.67 mW | runs/signoff-all-7.rst |
+| lane clock insertion | as short as the tree allows | 242.8 ps mean at SS (220.6 to 264.1 ps), 148.8 ps at FF, routed | checks/flat_sta.sh skew, runs/signoff-all-7.rst |
+| lane DRC, LVS, equivalence, RTL match, crossings, clocks, power | clean; power stated | pass; 43.67 mW on the workload at TT | runs/signoff-all-7.rst |
+| lane die area | at most 14,100 um2 | 13,846 um2 | runs/signoff-all-7.rst |
 | top setup, sign-off | no negative slack | +33.6 ps at SS (closed variant after its repair round) | runs/signoff-all-6.rst |
 | top hold, sign-off | no negative slack | +5.8 ps at FF | runs/signoff-all-6.rst |
 | top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 46.2 ps at TT, port skew 12.1 ps at SS, mean port-register latency 613.1 ps at SS | runs/signoff-all-6.rst |
@@ -107,13 +93,13 @@ Base revision (`pme_lane`, `pme_top`):
 | top power and IR drop | drop at most 2.2% in the top | 9.46 mW of the top's own cells on the workload at TT; 1.32% on VDD (9.26 mV), 1.19% on VSS (8.35 mV) | runs/signoff-all-6.rst |
 | top rtl check | every register matched | pass | runs/signoff-all-6.rst, runs/top-rtl-1.rst |
 | top DRC, LVS | clean | lvs and routing pass; drc open: 24,087 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault, a `tool:` row) | runs/signoff-all-6.rst |
-| flat timing across both levels | no negative slack | open: shift mode at FF misses hold by 5.0 ps (TNS -15.3 ps) at the scan input of a lane (`g_lane[6]`, `contexts[3].u_context.flow[3]` SI); the other three sessions pass, setup +7.8 ps at SS inside a lane, hold +22.9 ps at SS and +6.4 ps at FF in func | checks/flat_sta.sh, runs/signoff-all-6.rst |
-| clock skew | lane 50 ps, flat 100 ps | open on the lane: 51.1 ps at SS (39.6 ps at FF); the top passes: own registers 66.3 ps, flat 96.3 ps at SS (36.9 and 63.1 ps at FF) | checks/flat_sta.sh skew, runs/signoff-all-6.rst |
+| flat timing across both levels | no negative slack | open: shift mode at FF misses hold by 4.5 ps (TNS -10.0 ps) at a lane's first scan flop (`g_lane[6]`, `u_fetch.save_pointer[6]` SI); func at SS (setup +6.0 ps) and FF (hold +7.1 ps) and shift at SS pass | checks/flat_sta.sh, runs/signoff-all-7.rst |
+| clock skew | lane 50 ps, flat 100 ps | pass: lane 43.5 ps at SS (27.9 ps at FF); top's own registers 68.8 ps, flat 97.3 ps at SS | checks/flat_sta.sh skew, runs/signoff-all-7.rst |
 | top die area | at most 169,000 um2 | 166,930 um2 | runs/signoff-all-6.rst |
-| placed cells, 8 lanes and the top | about 208,000 | 251,113: 8 x 29,104 and 18,281, routed (lane after its ECO stage, closed top) | checks/cell_kinds.tcl, runs/signoff-all-6.rst |
-| lane utilization | 52% at synthesis | 62.2% routed (after the lane's ECO stage); the top 5.1% | checks/utilization.tcl, runs/signoff-all-6.rst |
-| SLVT share of cells | at most 32% | lane 8.3%, top 14.9%, routed | checks/vt_mix.tcl, runs/signoff-all-6.rst |
-| scan shift, four-state reset | every chain, every level | pass: 2 chains in the lane (5,577 flops), the top's chains; reset of both levels' RTL and netlists | checks/scan.sh, checks/xreset.sh, runs/signoff-all-6.rst |
+| placed cells, 8 lanes and the top | about 208,000 | 252,513: 8 x 29,267 and 18,377, routed (lane after its ECO stage, closed top) | checks/cell_kinds.tcl, runs/signoff-all-7.rst |
+| lane utilization | 52% at synthesis | 62.4% routed (after the lane's ECO stage); the top 5.1% | checks/utilization.tcl, runs/signoff-all-7.rst |
+| SLVT share of cells | at most 32% | lane 8.4%, top 14.9%, routed | checks/vt_mix.tcl, runs/signoff-all-7.rst |
+| scan shift, four-state reset | every chain, every level | pass: 2 chains in the lane (2,789 and 2,788 flops), the top's chains; reset of both levels' RTL and netlists | checks/scan.sh, checks/xreset.sh, runs/signoff-all-7.rst |
 | line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/signoff-all-6.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/signoff-all-6.rst |
 
@@ -136,13 +122,15 @@ repair); the change order on the repaired RTL fails equiv and port_buffers
 | south-centre pins | event interface at the centre of the south edge | pass: sign-off's goal and `checks/top_pins.tcl` | runs/signoff-all-5.rst |
 | flat timing, scan, reset | as the base | pass: flat timing in both modes at SS and FF (hold +3.3 ps at FF), 18 chains (48,163 flops), four-state reset of the patched RTL and netlist | runs/signoff-all-5.rst |
 
-The base table's figures come from run signoff-all-6 on the repaired RTL
-(databases of commits 36131c9, 83e4d6e and a7461f3, the lane after its ECO
-stage, testbench of 4acf162) unless a row names another run; the change
-order's table from release 1.0's run signoff-all-5 (commit b876208). This
-README, the run records and `signoff/pending` stand at the commit that holds
-them. The CI service's run of b876208 passed in 1,440 s (24 minutes).
-The throughput
+The base table's lane and check figures come from run signoff-all-7 on the
+repaired RTL (databases of commits 934a645, 5de2b5d, c84a682 and 91947bc,
+the lane after its ECO stage, testbench of 4acf162); its top rows still
+give signoff-all-6's closed top until this run's top sign-off ends (runs/
+signoff-all-7.rst says which). The change order's table is release 1.0's
+run signoff-all-5 (commit b876208); this run's change order is described
+above. This README, the run records and `signoff/pending` stand at the
+commit that holds them. The CI service's run of 68b56cd passed in 1,878 s
+(31 minutes). The throughput
 figures rest on the SRAM models in `macros/`, and the timing and power
 figures on the typical-only SRAM views with a 10% derate, so both are
 estimates.
@@ -173,7 +161,18 @@ Closed:
   (test=worst, now at the stated bound of 0.5 byte a cycle). The documents
   state each rule, with the shortest reset pulse, wait states and the other
   points a reader had to guess.
-- The lane's power by sign-off (43.6 mW, signoff-all-6), with the locked
+- The lane's signal slew at TT and FF: the lane's ECO stage repairs slew on
+  sign-off's extraction of the routed lane at a 30% margin, then setup by
+  sizing and buffers, then by threshold-voltage swaps, with a second pass
+  of swaps when its routed result misses, and it is a step of `make
+  signoff` (934a645, 5de2b5d, c84a682). Setup after the stock hold repair
+  at global route is repaired again (`flow/lane/post_global_route.tcl`).
+- The change order on the repaired RTL: a scan link through a repair buffer
+  that also fed logic no longer moves that buffer (equiv), each event input
+  that feeds logic gets a port buffer beside its loads (port_buffers), and
+  the stage compares its edits with the netlist by simulation before it
+  writes them (17052f4, c84a682; runs/signoff-all-7.rst).
+- The lane's power by sign-off (43.6 mW in signoff-all-6), with the locked
   limits copied unchanged.
 - The change order's `[frozen]` exceptions are written from the run's own
   base and ECO by `make signoff` (`make eco-frozen`, `eco/frozen_splice.py`).
@@ -249,49 +248,40 @@ those of the tables above.
 
 Open, each with its figure in `signoff/pending`:
 
-- The lane's static drop: 0.975% on VDD and 0.805% on VSS against 0.8%, by
-  sign-off's ir check (signoff-all-6). The locked limits give the register
-  files no `macro_mw` entry, so sign-off's power and ir steps now run on the
-  lane, and the project's stand-in for them is gone. The drop sits at the
-  rows whose VDD strap at x = 71.7 um the SRAMs' halo takes away. Three
-  attempts are in runs/lane-grid-3.rst; the one that keeps the strap
-  (`LANE_M5_OFFSET=0.156`, 0.24% at placement) missed setup once routed, so
-  the lane keeps the first grid.
-- The lane's signal slew at TT and FF (14 and 38 pins over 320 ps; SS
-  passes). The lane's ECO stage took the 60 and 90 pins of one placement
-  buffer's net down to these with one buffer; its repair sees the slow and
-  fast corners with a 10% margin only. One attempt so far.
+- The lane's static drop on VDD: 0.898% against 0.8% in signoff-all-7
+  (0.975% in signoff-all-6; VSS now passes). The grid now keeps the strap
+  that the SRAMs' halo took away (M5 pairs 0.156 um in, 934a645), but the
+  worst node is still in the row fragment west of the segment buffer's
+  upper SRAM, at the buffer that drives that SRAM's clock pin. Four
+  attempts (runs/lane-grid-3.rst, runs/signoff-all-7.rst); that buffer
+  under a strap, or a strap of its own in the fragment, is not yet tried.
 - Levels: both top configurations' `levels` check waits for a passing lane
-  run, which the two misses above prevent.
+  run, which the drop prevents.
 - The top's drc (both revisions) reads the lane's SRAM tap landings without
-  the SRAMs' pins (M4.W.3, 24,087 markers on the base in signoff-all-6,
-  listed with `tool:`).
-- Clock skew (`make check-clock-skew`): the lane spreads 51.1 ps at SS
-  against 50 ps (73.9 ps on the lane of release 1.0). The top passes with
-  66.3 ps on its own registers and 96.3 ps flat. The three attempts in the
-  lane (lane-route-5, lane-clock-gates-1, lane-clock-wires-1) are in the
-  pending row; review findings R18 and R19 stay open with it.
-- Flat timing (`make check-flat-timing`): hold -5.0 ps in shift mode at FF
-  at the scan input of `g_lane[6]`. The closure stage puts delay cells on
-  the flat hold endpoints of `flow/top/closure_flat_hold.txt`, which was
-  written (`checks/flat_hold_list.sh`) from release 1.0's layout; it has to
-  be written again from this layout's flat timing and the repair round run
-  again.
-- The change order on the repaired RTL (signoff-all-6). The ECO stage keeps
-  every register input whose cone differs from the new netlist without a
-  new or removed register in it (36 on this base) and leaves those to the
-  equivalence check; two are not equal. The stage must rebuild those cones,
-  and the port buffer on `evt_ready` must come back; then the change order
-  is built and signed off again. The stage crashed in OpenSTA on this base
-  before the repair was split into a session of its own (`eco/eco_repair.tcl`).
-- CI aims at 20 minutes: the CI service's run of b876208 took 1,440 s (24
-  minutes), and a clean clone of 699685e passed in 29 minutes on three
-  cores beside sign-off runs; the floor is the bench's compile (below). The
-  testbench of 4acf162 compiles to about 15% more C++ than before.
-- `make signoff` did not run through in one command on the repaired RTL
-  (runs/signoff-all-6.rst). Each of its four stops has a mend in the tree,
-  and the steps after them were run by hand, so no one-command run of the
-  current tree exists yet.
+  the SRAMs' pins (M4.W.3, listed with `tool:`; 24,087 markers on the base in signoff-all-6).
+- Flat timing (`make check-flat-timing`): hold -4.5 ps in shift mode at FF
+  at `g_lane[6]`'s first scan flop behind `scan_in`. The lane's ECO stage
+  keeps 8 ps of hold on every path from its scan inputs and found none
+  under it, so the lane's timing views read that path at least 12.5 ps
+  better than flat timing: they are written from the lane's SDC, which sets
+  a driving cell on `clk`, and `write_timing_model` counts it into every
+  arc. Views from an SDC without it, and the closure stage on them, are
+  not yet done.
+- The change order's signal slew at SS: 16 scan enable pins of the new
+  event stage's flops at up to 323.5 ps. The stage joins each new flop's SE
+  to the top's `scan_en` net, and its repair judges slew on placement
+  estimates; not yet mended.
+- Review findings R18 and R19 (the lanes' clock span and OCV on the port
+  budgets) stay open: their check runs were not read again for this
+  layout.
+- Hand-off views (`make handoff`) were not written from signoff-all-7's
+  databases, and the integration notes' model arcs are still release 1.0's.
+- CI aims at 20 minutes: the CI service's run of 68b56cd took 1,878 s (31
+  minutes), that of b876208 1,440 s; the floor is the bench's compile
+  (below), and the testbench of 4acf162 compiles to about 15% more C++.
+- `make signoff` has not run through in one command on the current tree:
+  signoff-all-7's steps were run by hand while the flow was mended
+  (runs/signoff-all-7.rst), and its databases come from four commits.
 
 ## Layout of the repository
 
@@ -380,6 +370,17 @@ inputs (all but `runs/`, `doc/` and the README) are the same and unchanged
 (`flow/signoff.sh` says how; `build/signoff-all/steps.txt` logs each step's
 times and result). Its three sign-off runs write their rows to
 `runs/signoff.csv`.
+
+ECO and repair stages. Every script of an ECO or a metal change in the
+tree runs in `make signoff` at this commit, and none is kept for an earlier
+layout only: the lane's ECO stage (`flow/lane/eco.tcl`, its second pass and
+`flow/lane/eco_stubs.tcl`, `make lane-eco`, a step of `make signoff` since
+commit 934a645; before that it was run by hand, last in signoff-all-6 at
+commit a7461f3), the top's closure stage and repair round
+(`flow/top/closure.tcl`, `closure_shift.tcl`, `closure_repair.tcl`,
+`route_retry.tcl`, `make top-closure`), and the change order (`eco/`,
+`make top-eco`, `make eco-frozen`). `eco/sim_check.tcl` runs the change
+order's simulation comparison alone on a database; it is outside the build.
 
 `signoff` is the sign-off command installed on this machine; the project
 needs it, and only its SIGNOFF PASS counts as signed off. The project's own
