@@ -51,7 +51,8 @@ Times are UTC on 2026-12-24::
     checks                05:18  05:29  all pass but flat timing (shift, FF, -4.5 ps)
     top-signoff           04:04  running when this record was written
     eco-signoff           04:04  running when this record was written
-    eco-checks            05:33  running when this record was written
+    eco-checks            05:29  05:39  scan, reset, pins pass; flat timing the base's miss
+    handoff               05:43  05:46  make handoff, both revisions and the lane, its checks pass
 
 The lane's drop
 ---------------
@@ -223,5 +224,10 @@ which sets a driving cell on ``clk``, and ``write_timing_model`` counts that
 cell into every arc; views from an SDC without it, and the closure stage
 run again on them, are not yet done.
 
-Not done in this run: the hand-off views (``make handoff``), and a
-one-command ``make signoff``.
+``make -k -j 2 eco-checks`` on the change order: scan shift, the
+four-state reset of the patched RTL and netlist and the south-centre pin
+check pass; flat timing fails on the same lane path in shift mode at FF
+(-4.5 ps), and passes func at SS and FF (hold +5.8 ps) and shift at SS.
+
+Not done in this run: a one-command ``make signoff``, and the integration
+notes' figures from this run's hand-off views.

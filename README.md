@@ -274,8 +274,9 @@ Open, each with its figure in `signoff/pending`:
 - Review findings R18 and R19 (the lanes' clock span and OCV on the port
   budgets) stay open: their check runs were not read again for this
   layout.
-- Hand-off views (`make handoff`) were not written from signoff-all-7's
-  databases, and the integration notes' model arcs are still release 1.0's.
+- The integration notes' model arcs and drop figures are still release
+  1.0's; the hand-off views of signoff-all-7 (`make handoff`, which passed
+  its own checks) were not read into them.
 - CI aims at 20 minutes: the CI service's run of 68b56cd took 1,878 s (31
   minutes), that of b876208 1,440 s; the floor is the bench's compile
   (below), and the testbench of 4acf162 compiles to about 15% more C++.
