@@ -184,7 +184,14 @@ buffer's upper SRAM's clock pin, in the row fragment west of that SRAM,
 which the kept strap does not reach.  It is a pending row of the design,
 and the levels rows of both top configurations name it.
 
-*pme_top* (``build/top/signoff``): running when this record was written: lock, design, size, structure, lvs, equiv, crossings, placement, electrical, parasitics, corners, slack, grid, clocks, constrained, exceptions, sdc, macros and bench had passed.
+The pending rows of the lane's drop, the levels of both tops and the change
+order's slew were written while the three runs were going (the rows of the
+lane's drop and slew, the levels and the change order's equiv and
+port_buffers had been taken off before they began, 91947bc), so the top's
+and the change order's verdicts, when they end, may read FAIL where those
+rows would read OPEN.
+
+*pme_top* (``build/top/signoff``): running when this record was written (six hours into the session): lock, design, size, structure, lvs, equiv, crossings, placement, electrical, parasitics, corners, slack, grid, clocks, constrained, exceptions, sdc, macros and bench had passed.
 
 *pme_top_eco* (``build/top/signoff-eco``): running when this record was written.  Passed so far: lock, design,
 size, structure, crossings, placement, frozen, lvs, equiv, rtl, grid, power,
