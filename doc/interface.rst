@@ -396,7 +396,7 @@ reset.  After release the steering stage drops beats until one starts a
 segment.  A core-register transfer that is in flight, or starts, while the
 core is in reset ends with ``apb_pslverr``, and it may or may not have been
 applied.  A transfer that the core finished before its reset may still end
-OKAY, with its own response, up to the second ``pclk`` edge after ``rst_n``
+OKAY, with its own response, up to the third ``pclk`` edge after ``rst_n``
 falls.  The APB side's copy of the core reset follows the rule above in
 ``pclk``, so it lasts at least 10 ``pclk`` cycles, and an access in flight
 then ends.  After release the core side takes no request until it has seen

@@ -359,9 +359,14 @@ after an APB reset therefore still has its data and is applied whole.  The
 response registers have no reset either.  They are loaded before the
 acknowledge rises and stay held until the request falls, even across a core
 reset.  The APB side learns of a core reset only through its own
-synchroniser, from the second ``pclk`` edge after ``rst_n`` falls, so a
-transfer whose acknowledge was already on its way still ends OKAY with its
-own response up to that edge.
+synchroniser, whose copy of the reset asserts on the second ``pclk`` edge
+after ``rst_n`` falls.  On that edge the APB side still sees the
+synchronised acknowledge without the reset and loads ``apb_pready`` and
+``apb_pslverr`` from it, and the master samples them on the third edge.  A
+transfer whose acknowledge was already on its way therefore still ends OKAY
+with its own response up to the third ``pclk`` edge after ``rst_n`` falls;
+one still waiting after the second edge ends with ``apb_pslverr`` on the
+fourth edge or later.
 
 .. list-table::
    :header-rows: 1
