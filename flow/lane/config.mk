@@ -121,8 +121,17 @@ export SETUP_SLACK_MARGIN = 0
 # 22% more at sign-off, and FF reads 10% over SS, so its margin is 30. At 10
 # the lane of run signoff-all-6 kept 14 pins over at TT and 38 at FF.
 export LANE_ECO_HOLD_MARGIN = 0
-# Paths from the scan inputs, which flat timing reads up to 5 ps worse (eco.tcl)
-export LANE_ECO_SCAN_HOLD_MARGIN = 8
+# Paths from the scan inputs: flat timing read the lanes' first scan flops
+# 12.5 ps worse than the lane alone at 8 ps (run signoff-all-7, -4.5 ps in
+# shift mode at FF), since the top drives scan_in straight from its port
+# through one buffer, earlier than the lane's input budget (eco.tcl)
+export LANE_ECO_SCAN_HOLD_MARGIN = 20
+# Cells moved under a VDD strap of the core grid, if further than the
+# distance (um) from one: the SRAM clock buffers of the upper segment-buffer
+# SRAMs, at the lane's worst static drop (eco.tcl)
+export LANE_ECO_STRAP_CELLS = sram_clock_buffer_5 sram_clock_buffer_6
+export LANE_ECO_STRAP_WIDTH = 0.12
+export LANE_ECO_STRAP_DISTANCE = 1.5
 export LANE_ECO_SETUP_MARGIN = 5
 export LANE_ECO_REPAIR_DESIGN ?= 1
 export LANE_ECO_SLEW_MARGIN = 30

@@ -150,6 +150,92 @@ proc make_room {} {
         set ::fillers_removed 1
     }
 }
+
+# Cells that draw much current, moved under the nearest VDD strap of the
+# core grid (M5, LANE_ECO_STRAP_WIDTH wide) on their own row, where they lie
+# further than LANE_ECO_STRAP_DISTANCE um from one. The buffers of the SRAM
+# clock pins draw about 27 uW each, several times any other cell in their
+# row; where the SRAMs' halo leaves the row fragment beside an SRAM fed from
+# one side, such a buffer at the fragment's far end set the lane's worst
+# static drop (run signoff-all-7: 6.28 mV, 0.898% of VDD, at
+# sram_clock_buffer_5, 4.6 um from the nearest VDD strap; 5.44 mV at
+# sram_clock_buffer_6, 3.0 um from one). A moved cell is legalised and its
+# nets routed again with the other changed cells below; within the distance
+# it stays, so a second pass moves nothing.
+set relocated {}
+if {[info exists ::env(LANE_ECO_STRAP_CELLS)] && [string trim $::env(LANE_ECO_STRAP_CELLS)] ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set strap_width [expr {round($::env(LANE_ECO_STRAP_WIDTH) * $dbu)}]
+    set straps {}
+    foreach wire [[$block findNet VDD] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box xMax] - [$box xMin] == $strap_width} {
+                lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    if {[llength $straps] == 0} {
+        error "eco: no VDD strap on M5 of width $::env(LANE_ECO_STRAP_WIDTH) um"
+    }
+    foreach pattern $::env(LANE_ECO_STRAP_CELLS) {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} {
+                continue
+            }
+            incr found
+            set box [$inst getBBox]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set best ""
+            foreach strap $straps {
+                lassign $strap x0 x1 y0 y1
+                if {$centre_y < $y0 || $centre_y > $y1} {
+                    continue
+                }
+                set distance [expr {abs(($x0 + $x1) / 2 - $centre_x)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance [expr {($x0 + $x1) / 2}]]
+                }
+            }
+            if {$best eq ""} {
+                error "eco: no VDD strap on M5 over [$inst getName]"
+            }
+            lassign $best distance strap_x
+            if {$distance <= $::env(LANE_ECO_STRAP_DISTANCE) * $dbu} {
+                puts [format "eco: %s stays, %.3f um from the VDD strap at x = %.3f um" [$inst getName] \
+                    [expr {$distance / double($dbu)}] [expr {$strap_x / double($dbu)}]]
+                continue
+            }
+            set row ""
+            foreach candidate [$block getRows] {
+                set row_box [$candidate getBBox]
+                if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= $strap_x && [$row_box xMax] >= $strap_x} {
+                    set row $candidate
+                    break
+                }
+            }
+            if {$row eq ""} {
+                error "eco: no row under the VDD strap at x = [expr {$strap_x / double($dbu)}] um for [$inst getName]"
+            }
+            set site [[$row getSite] getWidth]
+            set origin [lindex [$row getOrigin] 0]
+            set x [expr {$origin + round(($strap_x - $width / 2 - $origin) / double($site)) * $site}]
+            make_room
+            $inst setLocation $x [$box yMin]
+            $inst setPlacementStatus PLACED
+            lappend relocated [$inst getName]
+            puts [format "eco: %s moved from x = %.3f to %.3f um, under the VDD strap at x = %.3f um (it was %.3f um away)" \
+                [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {$x / double($dbu)}] \
+                [expr {$strap_x / double($dbu)}] [expr {$distance / double($dbu)}]]
+        }
+        if {$found == 0} {
+            error "eco: no cell matches $pattern in LANE_ECO_STRAP_CELLS"
+        }
+    }
+}
+
 if {$::env(LANE_ECO_REPAIR_DESIGN)} {
     foreach {mode files} $::modes {
         if {$mode eq "func"} {
@@ -276,8 +362,8 @@ report_check_types -max_slew -max_capacitance -violators
 # Hold: delay cells, one a round on each load below the margin. The cell
 # goes on the failing pin alone, so the driver's other loads keep their
 # timing. Paths from the scan inputs keep LANE_ECO_SCAN_HOLD_MARGIN: flat
-# timing across the lane boundary read their hold 5.0 ps worse than the
-# lane alone (run signoff-all-6, a lane's first scan flop in shift mode at
+# timing across the lane boundary read their hold 12.5 ps worse than the
+# lane alone (run signoff-all-7, a lane's first scan flop in shift mode at
 # FF), and the shift mode's setup there has hundreds of picoseconds.
 proc hold_misses_all {} {
     set found [misses min $::hold_margin]
@@ -333,11 +419,11 @@ foreach inst [$block getInsts] {
         puts "eco: $name $before -> $master"
     }
 }
-puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $swapped] swapped to another threshold voltage"
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $swapped] swapped to another threshold voltage, [llength $relocated] moved under a VDD strap"
 
-set moved [concat $added $resized]
+set moved [concat $added $resized $relocated]
 if {[llength $moved] > 0} {
-    # Legalise the new and resized cells alone
+    # Legalise the new, resized and moved cells alone
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getName] ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
