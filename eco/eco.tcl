@@ -132,6 +132,7 @@ set input_buffers [buffer_input_ports evt_* $::env(TOP_ECO_INPUT_BUFFER)]
 remove_fillers
 place_new $new_insts
 pick_buffered_copies $new_insts
+lappend new_insts {*}[buffer_scan_enables $new_registers 16 $::env(TOP_ECO_SCAN_EN_BUFFER)]
 # An input port's buffer stands beside its loads, so that the port's own
 # driver takes the wire from the pin, as before the change: at the pin it
 # drove that wire itself, and evt_ready's setup into the merge root's output
