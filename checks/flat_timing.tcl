@@ -30,16 +30,44 @@ foreach side {max min} {
 }
 
 # Every top-level hold endpoint under FLAT_HOLD_LIST_PS (default 3 ps), one
-# line each, for checks/flat_hold_list.sh; lanes' own endpoints are left out
+# line each, for checks/flat_hold_list.sh. An endpoint inside a lane is
+# listed by the lane's input pin that its path enters by, where that pin's
+# net inside the lane is the first net of the path in the lane, as on a
+# path from scan_in straight to a scan flop; a delay on the top's net there
+# delays that path alone. Other lane endpoints are left out and counted.
 set list_margin [expr {[info exists ::env(FLAT_HOLD_LIST_PS)] ? $::env(FLAT_HOLD_LIST_PS) : 3}]
+set boundary_names {}
+foreach pin $boundary {
+    dict set boundary_names [get_full_name $pin] 1
+}
+set unlisted 0
 foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $list_margin] {
     set pin [$path pin]
+    set slack [sta::time_sta_ui [$path slack]]
+    set start [get_full_name [get_property $path startpoint]]
     if {![string match */* [get_full_name [$pin instance]]]} {
-        puts [format "hold endpoint %s %.2f from %s" [get_full_name $pin] [sta::time_sta_ui [$path slack]] \
-            [get_full_name [get_property $path startpoint]]]
+        puts [format "hold endpoint %s %.2f from %s" [get_full_name $pin] $slack $start]
+        continue
+    }
+    set entry ""
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[string match */* [get_full_name [$point_pin instance]]]} {
+            set net [get_nets -quiet -of_objects $point_pin]
+            if {$net ne "" && [dict exists $boundary_names [get_full_name $net]]} {
+                set entry [get_full_name $net]
+            }
+            break
+        }
+    }
+    if {$entry ne ""} {
+        puts [format "hold endpoint %s %.2f from %s" $entry $slack $start]
+    } else {
+        incr unlisted
     }
 }
+puts "hold endpoints inside a lane under $list_margin ps and not listed: $unlisted"
 
 # Summary in ps
 set failed 0

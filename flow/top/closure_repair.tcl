@@ -14,8 +14,10 @@
 #
 # Flat timing reads hold inside the lanes' netlists with their own
 # parasitics, and across the lane boundary it is a few picoseconds worse
-# than sign-off on the top, which reads each lane through its timing model.
-# TOP_REPAIR_HOLD_LIST names such endpoints, one line each: the pin, the
+# than sign-off on the top, which reads each lane through its timing model
+# (up to 17.8 ps on the paths from scan_in to a lane's first scan flop, run
+# signoff-all-7). TOP_REPAIR_HOLD_LIST names such endpoints, one line each:
+# a top-level pin, or a lane's input pin by which the path enters; the
 # flat slack in ps at FF, and the number of delay cells (each
 # TOP_CLOSE_DELAY_CELL, about TOP_CLOSE_DELAY_PS at FF) put on that load
 # alone. The list is written by checks/flat_hold_list.sh from a flat-timing
@@ -91,8 +93,16 @@ if {[info exists ::env(TOP_REPAIR_HOLD_LIST)] && $::env(TOP_REPAIR_HOLD_LIST) ne
         if {$pin eq ""} {
             error "repair: no pin $name in the closed top"
         }
+        # A lane's input pin takes its cells at the pin, on the top's net;
+        # other loads at their cell
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$db_inst getMaster] isBlock]} {
+            set pin_box [[$db_inst findITerm [get_property $pin lib_pin_name]] getBBox]
+            set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        } else {
+            set location [$db_inst getLocation]
+        }
         for {set index 0} {$index < $count} {incr index} {
-            set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
             insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
                 -buffer_name repair_hold_ -net_name repair_hold_net_ -location [lmap value $location {microns $value}]
             incr hold_cells
