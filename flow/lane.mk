@@ -54,8 +54,15 @@ lane-views:
 # eco.tcl, then the final report and the GDS. When the routed result still
 # misses timing, a second pass on it swaps threshold voltages only: the
 # first pass's buffers for setup left evt_ready's paths into the match FIFO
-# 5.7 ps short once routed, on the new grid. Last, nets whose ECO route
-# ended in a degenerate stub lose that stub (eco_stubs.tcl).
+# 5.7 ps short once routed, on the new grid. A third pass, if that misses
+# too, puts delay cells on hold endpoints under LANE_ECO_PASS3_HOLD_MARGIN:
+# a pass reads its input's parasitics from an extraction in a session of
+# its own and judges its routed result by one in its own session, and in
+# run signoff-all-8 the two read the write-data hold of the segment
+# buffer's lower SRAM at FF +3.60 and -1.21 ps, so that the second pass saw
+# nothing to mend. Last, nets whose ECO route ended in a degenerate stub
+# lose that stub (eco_stubs.tcl).
+LANE_ECO_PASS3_HOLD_MARGIN ?= 5
 LANE_ECO_VARIANT ?= eco
 LANE_ECO = $(LANE_WORK)/results/asap7/pme_lane/$(LANE_ECO_VARIANT)
 LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT)
@@ -76,7 +83,11 @@ lane-eco: $(LANE_RESULTS)/6_final.odb
 	{ test -s $(LANE_ECO)/6_0_eco.odb && mv $(LANE_ECO)/6_0_eco.odb $(LANE_ECO)/6_0_eco_pass1.odb && \
 	  $(LANE_ECO_ORFS) LANE_ECO_ODB=$(LANE_ECO)/6_0_eco_pass1.odb LANE_ECO_SIGNOFF=$(LANE_ECO_SIGNOFF) \
 		LANE_ECO_REPAIR_DESIGN=0 LANE_ECO_REPAIR_TIMING=0 \
-		RUN_SCRIPT=flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_pass2 run; }
+		RUN_SCRIPT=flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_pass2 run || \
+	{ test -s $(LANE_ECO)/6_0_eco.odb && mv $(LANE_ECO)/6_0_eco.odb $(LANE_ECO)/6_0_eco_pass2.odb && \
+	  $(LANE_ECO_ORFS) LANE_ECO_ODB=$(LANE_ECO)/6_0_eco_pass2.odb LANE_ECO_SIGNOFF=$(LANE_ECO_SIGNOFF) \
+		LANE_ECO_REPAIR_DESIGN=0 LANE_ECO_REPAIR_TIMING=0 LANE_ECO_HOLD_MARGIN=$(LANE_ECO_PASS3_HOLD_MARGIN) \
+		RUN_SCRIPT=flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_pass3 run; }; }
 	test -s $(LANE_ECO)/6_1_fill.odb
 	$(LANE_ECO_ORFS) RUN_SCRIPT=flow/lane/eco_stubs.tcl RUN_LOG_NAME_STEM=6_0_eco_stubs run
 	$(LANE_ECO_ORFS) do-6_report do-gds

@@ -163,6 +163,7 @@ proc make_room {} {
 # nets routed again with the other changed cells below; within the distance
 # it stays, so a second pass moves nothing.
 set relocated {}
+set strap_held {}
 if {[info exists ::env(LANE_ECO_STRAP_CELLS)] && [string trim $::env(LANE_ECO_STRAP_CELLS)] ne ""} {
     set dbu [$block getDbUnitsPerMicron]
     set strap_width [expr {round($::env(LANE_ECO_STRAP_WIDTH) * $dbu)}]
@@ -221,13 +222,61 @@ if {[info exists ::env(LANE_ECO_STRAP_CELLS)] && [string trim $::env(LANE_ECO_ST
             }
             set site [[$row getSite] getWidth]
             set origin [lindex [$row getOrigin] 0]
-            set x [expr {$origin + round(($strap_x - $width / 2 - $origin) / double($site)) * $site}]
+            set old_x [$box xMin]
+            # The rows under the straps are full (one or two free sites in
+            # a few microns), so the legaliser put a moved cell back where
+            # it came from. The cell takes a window under the strap in its
+            # own row, within three sites of centred and clear of fixed
+            # cells, and the cells that stand there take its old place and
+            # are legalised there; of the windows, the one whose cells
+            # cover the least width.
             make_room
+            set ideal [expr {$origin + round(($strap_x - $width / 2 - $origin) / double($site)) * $site}]
+            set best_window ""
+            for {set shift -3} {$shift <= 3} {incr shift} {
+                set x [expr {$ideal + $shift * $site}]
+                set cover 0
+                set blocked 0
+                set others {}
+                foreach other [$block getInsts] {
+                    if {$other eq $inst} {
+                        continue
+                    }
+                    set other_box [$other getBBox]
+                    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]
+                        || [$other_box xMin] >= $x + $width || [$other_box xMax] <= $x} {
+                        continue
+                    }
+                    if {[$other getPlacementStatus] ni {PLACED} || [[$other getMaster] isBlock]
+                        || [$other_box yMin] != [$box yMin] || [$other_box yMax] != [$box yMax]} {
+                        set blocked 1
+                        break
+                    }
+                    incr cover [expr {[$other_box xMax] - [$other_box xMin]}]
+                    lappend others $other
+                }
+                if {!$blocked && ($best_window eq "" || $cover < [lindex $best_window 1])} {
+                    set best_window [list $x $cover $others]
+                }
+            }
+            if {$best_window eq ""} {
+                error "eco: no window clear of fixed cells under the VDD strap at x = [expr {$strap_x / double($dbu)}] um for [$inst getName]"
+            }
+            lassign $best_window x cover others
+            foreach other $others {
+                puts [format "eco: %s (%s) leaves x = %.3f um for the place of %s" [$other getName] \
+                    [[$other getMaster] getName] [expr {[[$other getBBox] xMin] / double($dbu)}] [$inst getName]]
+                $other setLocation $old_x [$box yMin]
+                $other setPlacementStatus PLACED
+                lappend relocated [$other getName]
+            }
             $inst setLocation $x [$box yMin]
-            $inst setPlacementStatus PLACED
+            # held where it is while the cells around it are legalised
+            $inst setPlacementStatus FIRM
+            lappend strap_held $inst
             lappend relocated [$inst getName]
             puts [format "eco: %s moved from x = %.3f to %.3f um, under the VDD strap at x = %.3f um (it was %.3f um away)" \
-                [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {$x / double($dbu)}] \
+                [$inst getName] [expr {$old_x / double($dbu)}] [expr {$x / double($dbu)}] \
                 [expr {$strap_x / double($dbu)}] [expr {$distance / double($dbu)}]]
         }
         if {$found == 0} {
@@ -419,7 +468,7 @@ foreach inst [$block getInsts] {
         puts "eco: $name $before -> $master"
     }
 }
-puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $swapped] swapped to another threshold voltage, [llength $relocated] moved under a VDD strap"
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $swapped] swapped to another threshold voltage, [llength $relocated] moved for LANE_ECO_STRAP_CELLS"
 
 set moved [concat $added $resized $relocated]
 if {[llength $moved] > 0} {
@@ -432,8 +481,13 @@ if {[llength $moved] > 0} {
         }
     }
     detailed_placement
-    foreach inst $held {
+    foreach inst [concat $held $strap_held] {
         $inst setPlacementStatus PLACED
+    }
+    foreach name [lsort -unique $relocated] {
+        set inst [$block findInst $name]
+        puts [format "eco: %s legalised at x = %.3f, y = %.3f um" $name \
+            {*}[lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]]
     }
 }
 
@@ -500,10 +554,15 @@ write_db $results/6_0_eco.odb
 # Slack on the routed result, by a fresh extraction
 extract $results/6_0_eco.spef
 report_slack "slack after"
-set setup_misses [misses max 0]
-set hold_misses [misses min 0]
-dict for {pin miss} [dict merge $setup_misses $hold_misses] {
-    puts "eco: miss after the ECO $pin [lindex $miss 0] ps ([lrange $miss 1 end])"
+# find_timing_paths -slack_max 0 also returns slack a hair over 0 (pass 3
+# of run signoff-all-8 stopped on +0.000153 ps): only negative slack misses
+proc negative {found} {
+    return [dict filter $found script {pin miss} {expr {[lindex $miss 0] < 0}}]
+}
+set setup_misses [negative [misses max 0]]
+set hold_misses [negative [misses min 0]]
+dict for {pin miss} [dict merge [misses max 0] [misses min 0]] {
+    puts "eco: at or under 0 after the ECO $pin [lindex $miss 0] ps ([lrange $miss 1 end])"
 }
 if {[dict size $setup_misses] + [dict size $hold_misses] > 0} {
     error "eco: the routed ECO still misses timing"
