@@ -702,4 +702,4 @@ cause and the fix.
      - +6.9 lane at FF
      - 0
      - lane pass
-     - lane SIGNOFF FAIL, 27 passed (ir: drop 0.898% on VDD; slew, lvs, routing pass); change order passes equiv, frozen and port_buffers, fails slew at SS (16 scan-enable pins, 323.5 ps); checks pass but flat hold in shift at FF (-4.5 ps), the lane's skew now 43.5 ps; the top's run is in runs/signoff-all-7.rst
+     - lane SIGNOFF FAIL, 27 passed (ir: drop 0.898% on VDD; slew, lvs, routing pass); change order passes equiv, frozen and port_buffers, fails slew at SS (16 scan-enable pins, 323.5 ps); checks pass but flat hold in shift at FF (-4.5 ps), the lane's skew now 43.5 ps; the top's and the change order's runs were cut off by the end of the session with no verdict (runs/signoff-all-7.rst)

@@ -49,8 +49,8 @@ Times are UTC on 2026-12-24::
     top-gds, eco-gds      04:04  04:04  both with the final lane GDS
     lane-signoff          04:04  05:18  SIGNOFF FAIL, 27 passed: ir (drop/VDD 0.898%)
     checks                05:18  05:29  all pass but flat timing (shift, FF, -4.5 ps)
-    top-signoff           04:04  running when this record was written
-    eco-signoff           04:04  running when this record was written
+    top-signoff           04:04  cut off by the end of the session after bench, no verdict
+    eco-signoff           04:04  cut off by the end of the session after routing, no verdict
     eco-checks            05:29  05:39  scan, reset, pins pass; flat timing the base's miss
     handoff               05:43  05:46  make handoff, both revisions and the lane, its checks pass
 
@@ -191,13 +191,21 @@ port_buffers had been taken off before they began, 91947bc), so the top's
 and the change order's verdicts, when they end, may read FAIL where those
 rows would read OPEN.
 
-*pme_top* (``build/top/signoff``): running when this record was written (six hours into the session): lock, design, size, structure, lvs, equiv, crossings, placement, electrical, parasitics, corners, slack, grid, clocks, constrained, exceptions, sdc, macros and bench had passed.
+*pme_top* (``build/top/signoff``): cut off by the end of the session, with
+no verdict.  Its log ends after bench (6,500 s): lock, design, size,
+structure, lvs, equiv, crossings, placement, electrical, parasitics,
+corners, slack (33 of 33), grid, clocks, constrained, exceptions, sdc,
+macros and bench passed.  Its drc, power, ir, gatesim, coverage, mutants,
+routing and levels have no result.
 
-*pme_top_eco* (``build/top/signoff-eco``): running when this record was written.  Passed so far: lock, design,
-size, structure, crossings, placement, frozen, lvs, equiv, rtl, grid, power,
-parasitics, corners, slack, macros and bench; equiv and port_buffers, the
-two failures of signoff-all-6, pass.  Failed: electrical, on signal slew at
-SS in both modes::
+*pme_top_eco* (``build/top/signoff-eco``): cut off by the end of the
+session, with no verdict.  Its log ends after routing (6,709 s): lock,
+design, size, structure, crossings, placement, frozen, lvs, equiv, rtl,
+grid, power, parasitics, corners, slack, macros, bench, clocks,
+constrained, exceptions, sdc, ir and routing passed; equiv and
+port_buffers, the two failures of signoff-all-6, pass.  Its drc, gatesim,
+coverage, mutants and levels have no result.  Failed: electrical, on signal
+slew at SS in both modes::
 
     fail slew/func/SS: 16 pins over; worst u_event_south.data[32]$_DFFE_PP_/SE 0.3235 ns (at most 0.32)
 
@@ -226,10 +234,12 @@ The lane's skew, a pending row since release 1.0, passes on this lane.  The
 flat hold miss is at the lane's first scan flop behind ``scan_in``; the
 lane's ECO stage found no path from a scan input under its 8 ps margin, so
 flat timing reads that path at least 12.5 ps worse than the lane alone.
-The lane's timing views are written from ``flow/lane/pme_lane.func.sdc``,
-which sets a driving cell on ``clk``, and ``write_timing_model`` counts that
-cell into every arc; views from an SDC without it, and the closure stage
-run again on them, are not yet done.
+The cause first named here, a driving cell on ``clk`` in the SDC that the
+views are written from, is not it: ``flow/lane/write_views.sh`` reads that
+SDC with ``LANE_TIMING_VIEW`` set, which leaves the driving cell out, and
+writes each corner in a session of its own.  The top's sign-off, through
+the lane's model, reads the same paths at +13.3 ps at FF, 17.8 ps over flat
+timing (runs/signoff-all-8.rst).
 
 ``make -k -j 2 eco-checks`` on the change order: scan shift, the
 four-state reset of the patched RTL and netlist and the south-centre pin
