@@ -703,3 +703,12 @@ cause and the fix.
      - 0
      - lane pass
      - lane SIGNOFF FAIL, 27 passed (ir: drop 0.898% on VDD; slew, lvs, routing pass); change order passes equiv, frozen and port_buffers, fails slew at SS (16 scan-enable pins, 323.5 ps); checks pass but flat hold in shift at FF (-4.5 ps), the lane's skew now 43.5 ps; the top's and the change order's runs were cut off by the end of the session with no verdict (runs/signoff-all-7.rst)
+   * - ``signoff-all-8``, the lane's drop, the change order's slew and flat hold at the lanes' scan inputs, by hand
+     - lane, top, change order
+     - sign-off at every level; flat timing
+     - +6.6 lane, +41.9 top
+     - 0
+     - +4.9 lane, +8.1 top at FF
+     - 0
+     - lane pass; top 24,185 M4.W.3 (tool row)
+     - lane SIGNOFF PASS (drop 0.595%); top and change order SIGNOFF FAIL on levels alone (the lane's report not named; named, --only levels passes), drc open (tool row); flat timing passes (+5.2 ps at FF) (runs/signoff-all-8.rst)

@@ -26,6 +26,8 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "pme_lane"
 lef = "$lane_views/pme_lane.lef"
 gds = "$lane_views/pme_lane.gds"
+# the lane's own sign-off run, which levels reads
+report = "build/lane/signoff/report.json"
 lib = { slow = "$lane_views/pme_lane_slow.lib", typical = "$lane_views/pme_lane_typ.lib", fast = "$lane_views/pme_lane_fast.lib" }
 
 # the workload run loads the automaton first; power is taken over its scanning window

@@ -12,40 +12,35 @@ The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`, with the top's change order
 `pme_top_eco` as its second revision.
 
-**The design is not signed off.** Every level was built again in run
-signoff-all-7 (runs/signoff-all-7.rst) for the lane's drop and slew and the
-change order's two faults of signoff-all-6, then signed off at each level;
-the project's checks followed. The steps were run by hand with the commands
-of `flow/signoff.sh` while the flow was mended, so the databases come from
-commits 934a645 (lane to its route, the top to its closure stage),
-5de2b5d and c84a682 (the lane's ECO stage, the change order) and 91947bc
-(the lane ECO's second pass again); `make signoff` has not run through in
-one command on the current tree.
+**The design is not signed off.** Run signoff-all-8 (runs/signoff-all-8.rst)
+mended the three misses of signoff-all-7 on its databases: the lane from its
+routed database through its ECO stage, the top from its routed trunk through
+its closure stage, the change order from the new closed top. The steps were
+run by hand with the commands of `flow/signoff.sh`: the lane's ECO stage on
+the flow of 17f4c42 (its third pass's database taken as that commit's
+stage takes it), the top's closure and the change order on 1f6229a;
+`make signoff` has not run through in one command on the current tree.
 
-- `pme_lane`: SIGNOFF FAIL, 27 checks passed, failed ir: the static drop is
-  0.898% on VDD against 0.8% (6.28 mV at the buffer that drives an SRAM's
-  clock pin, in the row fragment west of the segment buffer's upper SRAM),
-  now a pending row of the design. VSS, slew at every corner, setup
-  (+6.0 ps at SS) and hold (+6.9 ps at FF) pass; 43.67 mW.
-- `pme_top`: its sign-off run was still going when this README was
-  written (drc, power, ir, mutants); lock, design, lvs, equiv, crossings,
-  placement, electrical, parasitics, slack, corners, clocks, sdc, macros
-  and bench had passed. Its levels check cannot pass while the lane fails.
-- `pme_top_eco`: the change order on the repaired RTL now passes equiv,
-  frozen, lvs and port_buffers, the two checks that failed in
-  signoff-all-6, and slack (the stage's count: 422 of 18,369 cells added
-  or resized, 2.30%). It fails electrical on signal slew at SS, 16 scan
-  enable pins of the new event stage's flops at up to 323.5 ps against
-  320 ps, a new pending row; its run was still going (drc, ir, mutants)
-  when this README was written.
-- The project's checks on the base pass but flat timing: scan shift, the
-  four-state reset, clock skew (the lane now 43.5 ps at SS), utilization,
-  Vt mix, pin sides and cell counts. Flat timing misses hold by 4.5 ps in
-  shift mode at FF at a lane's first scan flop, a pending row with its
-  cause: the lane's views carry the clock port's driving cell.
+- `pme_lane`: **SIGNOFF PASS**, 28 checks passed. The static drop is 0.595%
+  on VDD (4.16 mV; 0.898% before) now that the SRAM clock buffers at the
+  worst node stand under a VDD strap; setup +6.6 ps at SS, hold +4.9 ps at
+  FF; 43.68 mW.
+- `pme_top`: SIGNOFF FAIL, 27 checks passed; drc open on its `tool:` row;
+  levels failed because the top's configuration did not name the lane's
+  report (`build/lane/signoff`), which the levels pending row had hidden.
+  With the report named, `signoff run --only levels` passes; the whole run
+  was not repeated. Setup +41.9 ps at SS, hold +8.1 ps at FF, drop 1.51%.
+- `pme_top_eco`: SIGNOFF FAIL, 28 checks passed, with the same levels
+  failure and drc row; equiv, frozen, port_buffers and electrical (the new
+  flops' scan enables now behind a buffer of their own) pass;
+  `eco_changed_pct` 2.33; setup +35.7 ps at SS, hold +7.4 ps at FF.
+- Project checks: flat timing passes on both revisions (hold +5.2 ps at
+  FF, -4.5 ps in signoff-all-7); the other project checks and the hand-off
+  views were not run on this layout (those of signoff-all-7 pass but flat
+  timing).
 
 The figures below are those of signoff-all-7 unless a row names another
-run. Release 1.0 (commit b876208, run signoff-all-5) was made on the RTL
+run; the lane and top rows of sign-off are signoff-all-8's. Release 1.0 (commit b876208, run signoff-all-5) was made on the RTL
 before the repair; runs/signoff-all-5.rst keeps its figures.
 
 ![routed lane](runs/lane_routed.png)
@@ -80,20 +75,20 @@ Base revision (`pme_lane`, `pme_top`):
 | peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 8.00 Gb/s (64.00 Gb/s over 8 lanes) | signoff-all-7, testbench test=peak |
 | worst case, one failure hop per byte (`lane_worst_bytes_per_cycle`) | at least 0.5 byte a cycle | 0.5000 byte a cycle in the slowest lane (rule `aab`, every byte `a`, eight flows a lane; 0.4961 on the RTL before the mend) | signoff-all-7, testbench test=worst |
 | packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | signoff-all-7, testbench test=packet |
-| lane setup and hold, sign-off | no negative slack | setup +6.0 ps at SS, hold +6.9 ps at FF, after the lane's ECO stage | runs/signoff-all-7.rst |
+| lane setup and hold, sign-off | no negative slack | setup +6.6 ps at SS, hold +4.9 ps at FF, after the lane's ECO stage | runs/signoff-all-8.rst |
 | lane slew, capacitance, fanout | at most 320 ps | pass at SS, TT and FF in both modes; worst 271.1 ps at SS (257.1 ps at FF) | runs/signoff-all-7.rst |
-| lane IR drop, static | at most 0.8% | open: 0.898% on VDD (6.28 mV at the buffer of an SRAM's clock pin), VSS passes, at 43.67 mW | runs/signoff-all-7.rst |
+| lane IR drop, static | at most 0.8% | 0.595% on VDD (4.16 mV), VSS passes, at 43.68 mW | runs/signoff-all-8.rst |
 | lane clock insertion | as short as the tree allows | 242.8 ps mean at SS (220.6 to 264.1 ps), 148.8 ps at FF, routed | checks/flat_sta.sh skew, runs/signoff-all-7.rst |
 | lane DRC, LVS, equivalence, RTL match, crossings, clocks, power | clean; power stated | pass; 43.67 mW on the workload at TT | runs/signoff-all-7.rst |
 | lane die area | at most 14,100 um2 | 13,846 um2 | runs/signoff-all-7.rst |
-| top setup, sign-off | no negative slack | +33.6 ps at SS (closed variant after its repair round) | runs/signoff-all-6.rst |
-| top hold, sign-off | no negative slack | +5.8 ps at FF | runs/signoff-all-6.rst |
+| top setup, sign-off | no negative slack | +41.9 ps at SS (closed variant after its repair round) | runs/signoff-all-8.rst |
+| top hold, sign-off | no negative slack | +8.1 ps at FF | runs/signoff-all-8.rst |
 | top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 46.2 ps at TT, port skew 12.1 ps at SS, mean port-register latency 613.1 ps at SS | runs/signoff-all-6.rst |
 | top slew, sign-off | at most 320 ps | no pin over, worst 268.7 ps at SS | runs/signoff-all-6.rst |
 | top power and IR drop | drop at most 2.2% in the top | 9.46 mW of the top's own cells on the workload at TT; 1.32% on VDD (9.26 mV), 1.19% on VSS (8.35 mV) | runs/signoff-all-6.rst |
 | top rtl check | every register matched | pass | runs/signoff-all-6.rst, runs/top-rtl-1.rst |
 | top DRC, LVS | clean | lvs and routing pass; drc open: 24,087 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault, a `tool:` row) | runs/signoff-all-6.rst |
-| flat timing across both levels | no negative slack | open: shift mode at FF misses hold by 4.5 ps (TNS -10.0 ps) at a lane's first scan flop (`g_lane[6]`, `u_fetch.save_pointer[6]` SI); func at SS (setup +6.0 ps) and FF (hold +7.1 ps) and shift at SS pass | checks/flat_sta.sh, runs/signoff-all-7.rst |
+| flat timing across both levels | no negative slack | pass in both modes: hold +5.2 ps at FF, +16.0 ps at SS, both revisions | checks/flat_sta.sh, runs/signoff-all-8.rst |
 | clock skew | lane 50 ps, flat 100 ps | pass: lane 43.5 ps at SS (27.9 ps at FF); top's own registers 68.8 ps, flat 97.3 ps at SS | checks/flat_sta.sh skew, runs/signoff-all-7.rst |
 | top die area | at most 169,000 um2 | 166,930 um2 | runs/signoff-all-6.rst |
 | placed cells, 8 lanes and the top | about 208,000 | 252,513: 8 x 29,267 and 18,377, routed (lane after its ECO stage, closed top) | checks/cell_kinds.tcl, runs/signoff-all-7.rst |
@@ -149,6 +144,16 @@ reset. A later RTL change needs a reason from a report, a review finding or
 a failing test.
 
 Closed:
+
+- The lane's static drop: the lane's ECO stage moves the segment-buffer
+  SRAMs' clock buffers under a VDD strap (17f4c42); sign-off reads 0.595%
+  on VDD, and the lane is signed off (signoff-all-8).
+- The change order's scan-enable slew: new scan enables that crowd one copy
+  of `scan_en` move behind a buffer of their own (3c6c77e); electrical
+  passes (signoff-all-8).
+- The documents: a transfer met by a core reset may end OKAY up to
+  the third `pclk` edge after `rst_n` falls (interface, Resets;
+  specification, Clock-domain crossings).
 
 - The four faults at the ports (commit 59ed471), each with a test that
   fails on the RTL before the mend and passes after it (testbench of
@@ -248,29 +253,17 @@ those of the tables above.
 
 Open, each with its figure in `signoff/pending`:
 
-- The lane's static drop on VDD: 0.898% against 0.8% in signoff-all-7
-  (0.975% in signoff-all-6; VSS now passes). The grid now keeps the strap
-  that the SRAMs' halo took away (M5 pairs 0.156 um in, 934a645), but the
-  worst node is still in the row fragment west of the segment buffer's
-  upper SRAM, at the buffer that drives that SRAM's clock pin. Four
-  attempts (runs/lane-grid-3.rst, runs/signoff-all-7.rst); that buffer
-  under a strap, or a strap of its own in the fragment, is not yet tried.
-- Levels: both top configurations' `levels` check waits for a passing lane
-  run, which the drop prevents.
+- Levels: both tops' whole runs of signoff-all-8 failed `levels` for want
+  of the lane's report in their configuration; named now, the check passes
+  alone. A whole run of each top on the current configuration is not done.
 - The top's drc (both revisions) reads the lane's SRAM tap landings without
   the SRAMs' pins (M4.W.3, listed with `tool:`; 24,087 markers on the base in signoff-all-6).
-- Flat timing (`make check-flat-timing`): hold -4.5 ps in shift mode at FF
-  at `g_lane[6]`'s first scan flop behind `scan_in`. The lane's ECO stage
-  keeps 8 ps of hold on every path from its scan inputs and found none
-  under it, so the lane's timing views read that path at least 12.5 ps
-  better than flat timing: they are written from the lane's SDC, which sets
-  a driving cell on `clk`, and `write_timing_model` counts it into every
-  arc. Views from an SDC without it, and the closure stage on them, are
-  not yet done.
-- The change order's signal slew at SS: 16 scan enable pins of the new
-  event stage's flops at up to 323.5 ps. The stage joins each new flop's SE
-  to the top's `scan_en` net, and its repair judges slew on placement
-  estimates; not yet mended.
+- Flat timing (`make check-flat-timing`): the closure repair now puts
+  delay cells at the lanes' `scan_in[0]` pins, where flat timing read hold
+  17.8 ps worse than the top's sign-off through the lane's model, and flat
+  timing passes (+5.2 ps at FF, signoff-all-8); why the model reads those
+  paths so much better is not known, so the top's sign-off alone does not
+  bound them.
 - Review findings R18 and R19 (the lanes' clock span and OCV on the port
   budgets) stay open: their check runs were not read again for this
   layout.
