@@ -268,14 +268,17 @@ Open, each with its figure in `signoff/pending`:
   budgets) stay open: their check runs were not read again for this
   layout.
 - The integration notes' model arcs and drop figures are still release
-  1.0's; the hand-off views of signoff-all-7 (`make handoff`, which passed
-  its own checks) were not read into them.
-- CI aims at 20 minutes: the CI service's run of 68b56cd took 1,878 s (31
-  minutes), that of b876208 1,440 s; the floor is the bench's compile
+  1.0's; the hand-off views of signoff-all-8's layout were not written
+  (those of signoff-all-7 passed their own checks).
+- The project checks other than flat timing were not run on signoff-all-8's
+  layout.
+- CI aims at 20 minutes: the CI service's run of 58d598f took 2,041 s, that
+  of 68b56cd 1,878 s, that of b876208 1,440 s; the floor is the bench's compile
   (below), and the testbench of 4acf162 compiles to about 15% more C++.
 - `make signoff` has not run through in one command on the current tree:
-  signoff-all-7's steps were run by hand while the flow was mended
-  (runs/signoff-all-7.rst), and its databases come from four commits.
+  signoff-all-8's steps were run by hand on signoff-all-7's databases
+  (runs/signoff-all-8.rst), whose lane route and top route come from
+  earlier commits.
 
 ## Layout of the repository
 
