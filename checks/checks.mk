@@ -19,13 +19,15 @@ FLAT_TOP_OUT        ?= build/top/signoff
 UTIL_LANE_INPUT     ?= $(CHECKS_LANE_FINAL)/6_final.odb
 UTIL_TOP_INPUT      ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 PINS_TOP_INPUT      ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+LANE_VIEW_LEF       ?= build/lane/views/pme_lane.lef
 
 CHECKS_RUN = taskset -c $(CHECKS_CPUS)
 
 .PHONY: checks check-xreset check-xreset-rtl check-scan check-vt check-flat-timing check-clock-skew \
-	check-utilization check-top-pins check-cells
+	check-utilization check-top-pins check-cells check-port-paths
 
-checks: check-xreset check-scan check-vt check-flat-timing check-clock-skew check-utilization check-top-pins check-cells
+checks: check-xreset check-scan check-vt check-flat-timing check-clock-skew check-utilization check-top-pins check-cells \
+	check-port-paths
 
 check-xreset-rtl:
 	$(CHECKS_RUN) checks/xreset.sh --lane
@@ -52,8 +54,14 @@ check-vt:
 check-flat-timing:
 	$(CHECKS_RUN) checks/flat_sta.sh timing --top-out $(FLAT_TOP_OUT) --lane-out $(FLAT_LANE_OUT)
 
+# SS, TT and FF: the lanes' earliest and latest clock pins in the top (R18)
 check-clock-skew:
-	$(CHECKS_RUN) checks/flat_sta.sh skew --top-out $(FLAT_TOP_OUT) --lane-out $(FLAT_LANE_OUT)
+	$(CHECKS_RUN) checks/flat_sta.sh skew --top-out $(FLAT_TOP_OUT) --lane-out $(FLAT_LANE_OUT) \
+		--corners "slow typical fast"
+
+# Sign-off's own func slack on the lane ports, the top's ports and between the bands (R18, R19)
+check-port-paths:
+	checks/port_paths.py --out $(FLAT_TOP_OUT) --lef $(LANE_VIEW_LEF)
 
 check-utilization:
 	UTIL_ODB=$(UTIL_LANE_INPUT) $(CHECKS_RUN) openroad -exit -no_splash -threads 1 checks/utilization.tcl

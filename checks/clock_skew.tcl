@@ -31,7 +31,8 @@ proc judge {group clock pins} {
     }
 }
 
-# The lane alone, or the top's own registers and all of them flat
+# The lane alone, or the top's own registers, the lanes' registers in the top
+# and all of them flat
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set pins [clock_pins $clock]
@@ -40,6 +41,7 @@ foreach clock [all_clocks] {
         continue
     }
     set own {}
+    set inlanes {}
     foreach pin $pins {
         set path [get_full_name $pin]
         set inside 0
@@ -49,11 +51,16 @@ foreach clock [all_clocks] {
                 break
             }
         }
-        if {!$inside} {
+        if {$inside} {
+            lappend inlanes $pin
+        } else {
             lappend own $pin
         }
     }
     judge top_own $name $own
+    if {[llength $inlanes] > 0} {
+        judge lanes $name $inlanes
+    }
     judge flat $name $pins
 }
 

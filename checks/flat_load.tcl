@@ -31,8 +31,8 @@ foreach sdc_file [split $::env(FLAT_SDC) ,] {
 set corner $::env(FLAT_CORNER)
 set label "$::env(FLAT_MODE) $corner"
 
-# Libraries: SS or FF cells in three flavours; the SRAMs have a typical view only
-set process [dict get {slow SS fast FF} $corner]
+# Libraries: SS, TT or FF cells in three flavours; the SRAMs have a typical view only
+set process [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {

@@ -7,11 +7,12 @@
 #            [--work DIR] [--lane-alone] [--lane-limit PS] [--flat-limit PS]
 # An out folder is a sign-off run's (layout/final.v, parasitics/CORNER.spef);
 # CORNER in a SPEF path stands for each corner's process name there (SS for
-# slow, FF for fast). The top's SDC is DIR/NAME.MODE.sdc (flow/top/pme_top by
+# slow, TT for typical, FF for fast). The top's SDC is DIR/NAME.MODE.sdc (flow/top/pme_top by
 # default; eco/pme_top_eco for the change order), with flow/top/pme_top.scan_off.sdc
 # in func mode; logs go to --work (build/checks2/CHECK). skew times the func mode,
 # the lane alone against the lane limit and, unless --lane-alone, the top's own
-# and all registers flat against the flat limit.
+# registers, the lanes' registers in the top and all registers flat against
+# the flat limit (the lanes' line gives their earliest and latest clock pins).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -80,8 +81,9 @@ for corner in $corners; do
     for session in "${sessions[@]}"; do
         read -r name script mode sdc limit with_top <<<"$session"
         case $corner in
-            slow) process=SS ;;
-            fast) process=FF ;;
+            slow)    process=SS ;;
+            typical) process=TT ;;
+            fast)    process=FF ;;
             *)    echo "FLAT FAIL: unknown corner $corner"; exit 1 ;;
         esac
         log=$work/$name.$corner.log

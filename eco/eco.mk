@@ -59,8 +59,8 @@ eco-frozen:
 # layout and parasitics (build/top/signoff-eco), four-state reset of the
 # patched RTL and of the ECO's netlist, and the event pins at the south centre
 ECO_SIGNOFF_OUT ?= build/top/signoff-eco
-.PHONY: eco-checks eco-check-scan eco-check-flat eco-check-xreset
-eco-checks: eco-check-scan eco-check-flat eco-check-xreset eco-pins
+.PHONY: eco-checks eco-check-scan eco-check-flat eco-check-xreset eco-check-port-paths
+eco-checks: eco-check-scan eco-check-flat eco-check-xreset eco-pins eco-check-port-paths
 
 eco-check-scan:
 	$(CHECKS_RUN) checks/scan.sh $(ECO_RESULTS)/6_final.v $(SCAN_LANE_NETLIST)
@@ -68,6 +68,9 @@ eco-check-scan:
 eco-check-flat:
 	$(CHECKS_RUN) checks/flat_sta.sh timing --top-out $(ECO_SIGNOFF_OUT) --lane-out $(FLAT_LANE_OUT) \
 		--sdc-dir eco --sdc-name pme_top_eco --work build/checks2/eco-timing
+
+eco-check-port-paths:
+	checks/port_paths.py --out $(ECO_SIGNOFF_OUT) --lef $(LANE_VIEW_LEF)
 
 eco-check-xreset: eco-rtl
 	RTL_DIR=$(ECO_RTL) $(CHECKS_RUN) checks/xreset.sh
