@@ -220,7 +220,8 @@ asynchronous to it.
 
 The figures below are from the clock-tree stage (placement estimates) and
 from global route of the same placement (run top-clock-1).  Spread is the
-range of the top's register arrivals, and the lanes' registers lie within it.
+range of the top's register arrivals; there, the lanes' registers lay within
+it.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +251,44 @@ range of the top's register arrivals, and the lanes' registers lie within it.
 The clock power is mostly switching: about 3.9 pF of register pins, wire and
 buffer inputs at 0.7 V and 1 GHz give 1.9 mW, and the buffers' internal power
 adds 1.1 mW (``report_power`` at TT, default activity).
+
+On sign-off's extraction of the routed, closed top the lanes' registers do
+not lie within the top's range: they stand later by about 26 to 28 ps at
+every corner (run signoff-all-9, ``make check-clock-skew``, insertion at
+the register clock pins with the SDC's derates, flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - SS
+     - TT
+     - FF
+   * - the top's own, earliest / mean / latest
+     - 598.0 / 632.1 / 666.7 ps
+     - 448.7 / 472.6 / 499.5 ps
+     - 362.5 / 381.6 / 403.6 ps
+   * - the lanes', earliest / mean / latest
+     - 623.6 / 660.5 / 693.5 ps
+     - 472.5 / 498.1 / 516.5 ps
+     - 388.0 / 407.8 / 424.1 ps
+   * - the lanes' mean against the top's
+     - +28.4 ps
+     - +25.5 ps
+     - +26.2 ps
+   * - spread of all registers
+     - 95.6 ps
+     - 67.9 ps
+     - 61.5 ps
+
+The lane's 500 ps port budgets count from its own mean, so a lane output
+reaches the top about 28 ps later at SS than the even split of the cycle
+assumes, and a top output reaches a lane as much earlier.  Sign-off's func
+slack on those paths (``make check-port-paths``, same run) is +173.8 ps of
+setup at SS and +62.5 ps of hold at FF at the lanes' inputs, and +24.0 ps of
+hold at FF from a lane output (the read-back data of lane 3 into
+``g_readback[1]``); flat timing reads the paths across a lane boundary at
++145.0 ps of setup at SS and +14.8 ps of hold at FF in func.
 
 Resets
 ------
@@ -930,6 +969,22 @@ The top's port budgets are given as external delay against ``clk`` or
 Every segment and event port meets a register beside its pins, so the 470
 to 570 ps left inside hold little more than the pin wire and a gate.  The
 APB paths have 5.47 ns and are not critical.
+
+A port budget counts from one reference register of its clock, whose late
+arrival launches every input and captures every output, and a reference is
+no common path with the register at the other end.  With 5% OCV on cells
+and nets, about 10% of the insertion therefore goes from every segment and
+event port path at SS: about 60 ps with sign-off's reference for ``clk``
+at 595.3 ps (``u_registers.address[7]``, run signoff-all-9).  Between the
+bands the two trunks share only the root and the split, so a path from a
+register of one band to one of the other loses about 5% of the two
+separate clock paths, some 50 ps at SS.  Both costs are inside the slack
+that sign-off reads (``make check-port-paths``, run signoff-all-9): the
+worst input port path keeps +51.4 ps of setup at SS (``evt_ready`` to
+``u_event_east.head[6]``), the worst output port path +191.3 ps, and the
+worst endpoint whose worst path runs between the bands +563.1 ps; hold at
+FF keeps +11.5 ps at the input ports (``apb_pwdata[2]``) and +25.1 ps
+between the bands.
 
 Every lane input but ``clk`` and ``lane_id`` goes to a register beside its
 pin, and each lane output comes from a register.  The lane's SDC therefore
