@@ -167,13 +167,10 @@ Timing models
 The Liberty models describe the functional mode at each corner, written
 from the same parasitics that sign-off reads.  Each corner is written in an
 OpenROAD session of its own, because with several corners loaded the fast
-model got the slow corner's delays.  The arcs below are those of release
-1.0 (commit b876208), on the RTL before its repair at the ports; the
-repaired RTL's models have not been read for this table yet.  Some of the arcs of both revisions
-(base: the hand-off step of run signoff-all-4; change order: its views
-written again after top-eco-5; the release run signoff-all-5 wrote both
-revisions' models byte for byte the same; ``flow/top/model_arcs.py``), at the smallest
-load and slew of the tables, for the worst pin of each group:
+model got the slow corner's delays.  Some of the arcs of both revisions
+(the hand-off views of run signoff-all-9, written by ``make handoff`` on
+the signed-off layouts and read by ``flow/top/model_arcs.py``), at the
+smallest load and slew of the tables, for the worst pin of each group:
 
 .. list-table::
    :header-rows: 1
@@ -184,30 +181,30 @@ load and slew of the tables, for the worst pin of each group:
      - ECO SS
      - ECO FF
    * - ``clk`` to ``evt_valid``, the latest event output
-     - 848.3 ps
-     - 492.8 ps
-     - 926.8 ps
-     - 566.2 ps
+     - 821.7 ps
+     - 476.9 ps
+     - 934.8 ps
+     - 571.8 ps
    * - ``clk`` to ``seg_ready``
-     - 796.1 ps
-     - 458.1 ps
-     - 796.3 ps
-     - 458.2 ps
+     - 769.5 ps
+     - 444.6 ps
+     - 804.4 ps
+     - 454.0 ps
    * - ``seg_*`` setup, hold
-     - -409.5, 459.9 ps
-     - -267.0, 299.1 ps
-     - -409.5, 459.9 ps
-     - -267.0, 299.1 ps
+     - -385.3, 436.8 ps
+     - -256.0, 286.7 ps
+     - -385.3, 436.8 ps
+     - -256.0, 286.7 ps
    * - ``evt_ready`` setup, hold
-     - -245.4, 462.7 ps
-     - -187.7, 303.4 ps
-     - -176.8, 389.0 ps
-     - -130.8, 257.0 ps
+     - -209.9, 421.8 ps
+     - -161.5, 282.8 ps
+     - -195.8, 375.1 ps
+     - -154.0, 248.5 ps
    * - ``pclk`` to ``apb_pready``
-     - 347.6 ps
-     - 192.3 ps
-     - 347.6 ps
-     - 192.3 ps
+     - 357.6 ps
+     - 196.4 ps
+     - 357.6 ps
+     - 196.4 ps
 
 Note the following when these models are used:
 
@@ -217,11 +214,12 @@ Note the following when these models are used:
   4.0 ps at FF (clock-to-output and hold values larger, setup values
   smaller).  The SDC was left as it is because the base is frozen for the
   change order.
-* The clock-tree arcs of ``clk`` (410.4 to 435.5 ps at SS in both
-  revisions, runs signoff-all-4 and top-eco-5) span the lanes' clock pins
-  and the top's registers, whose mean arrival sign-off reads at 600.3 ps at
-  SS (run signoff-all-4).  Time the ports by their own arcs, which carry
-  each port register's latency.
+* The clock-tree arcs of ``clk`` (400.6 to 426.9 ps at SS and 247.0 to
+  257.9 ps at FF in both revisions, run signoff-all-9) do not give the
+  registers' insertion: flat, the top's own registers are clocked at
+  598.0 to 666.7 ps at SS and the lanes' at 623.6 to 693.5 ps (same run,
+  ``make check-clock-skew``).  Time the ports by their own arcs, which
+  carry each port register's latency.
 * ``apb_penable`` and ``apb_paddr[1:0]`` have no arc, because the APB block
   ignores them.  ``scan_en`` has none either, since the functional mode
   holds it at 0.  ``rst_n``, ``presetn``, ``scan_mode`` and ``scan_in``
@@ -371,9 +369,8 @@ drops of the two levels add, so the limit is shared as 0.8% in a lane and
      - run
    * - lane
      - 0.8%
-     - 0.975% on VDD (6.83 mV), 0.805% on VSS (5.64 mV) at 43.6 mW, over
-       its share at one row fragment beside the segment buffer's upper SRAM
-     - signoff-all-6
+     - 0.595% on VDD (4.16 mV), 0.538% on VSS (3.77 mV) at 43.68 mW
+     - signoff-all-8
    * - top, base
      - 2.2%
      - 1.32% on VDD (9.26 mV), 1.19% on VSS (8.35 mV), 9.46 mW of the
