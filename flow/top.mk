@@ -211,7 +211,7 @@ TOP_CLOSE_ORFS = taskset -c $(TOP_CLOSE_CPUS) \
 	TOP_CLOSE_DELAY_CELL=BUFx2_ASAP7_75t_L TOP_CLOSE_DELAY_PS=8 \
 	TOP_CLOSE_SHIFT_MISSES=$(abspath $(TOP_CLOSE_RESULTS))/closure_shift_misses.txt
 
-.PHONY: top-closure-signoff top-closure top-closure-resume top-closure-repair
+.PHONY: top-closure-signoff top-closure top-closure-resume top-closure-repair top-grid-straps
 
 # Sign-off's parasitics of the base, which the closure stage reads
 top-closure-signoff:
@@ -243,6 +243,12 @@ TOP_REPAIR_RUN = rm -f $(TOP_CLOSE_RESULTS)/repair_access_cells.txt; \
 		$(TOP_REPAIR_ONCE) RUN_LOG_NAME_STEM=6_0_repair_again$$again run && break; \
 		test $$again != 3 || exit 1; \
 	done
+# Supply straps over the lanes' centres and beside the grid's M8 straps, on
+# the repair round's database (flow/top/grid_straps.py): sign-off's ir check
+# puts each lane's current at the middle of its M6 pin shapes, up to 5.6 um
+# from the grid's nearest M7 strap of the net (run signoff-all-9)
+TOP_GRID_STRAPS_RUN = RESULTS_DIR=$(TOP_CLOSE_RESULTS) taskset -c $(TOP_CLOSE_CPUS) \
+	openroad -python -exit -no_splash -threads 1 flow/top/grid_straps.py
 TOP_CLOSE_RESUME_RUN = $(TOP_CLOSE_ORFS) TOP_CLOSE_RESUME=1 TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
 	RUN_SCRIPT=flow/top/closure.tcl
 TOP_CLOSE_AGAIN = for again in 1 2 3; do \
@@ -257,6 +263,15 @@ top-closure-resume:
 	rm -f $(TOP_CLOSE_RESULTS)/6_0_closure.odb $(TOP_CLOSE_RESULTS)/6_0_repair.odb $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_final.*
 	$(TOP_CLOSE_RESUME_RUN) RUN_LOG_NAME_STEM=6_0_closure_resume run || { $(TOP_CLOSE_AGAIN); }
 	$(TOP_REPAIR_RUN)
+	$(TOP_GRID_STRAPS_RUN)
+	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
+	$(TOP_CLOSE_ORFS) do-6_report do-gds
+
+# The grid straps alone, from the repair round's database
+top-grid-straps:
+	@test -s $(TOP_CLOSE_RESULTS)/6_0_repair.odb || { echo "top-grid-straps: run make top-closure first" >&2; exit 1; }
+	rm -f $(TOP_CLOSE_RESULTS)/6_0_straps.odb $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_final.*
+	$(TOP_GRID_STRAPS_RUN)
 	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSE_ORFS) do-6_report do-gds
 
@@ -265,6 +280,7 @@ top-closure-repair:
 	@test -s $(TOP_CLOSE_RESULTS)/6_0_closure.odb || { echo "top-closure-repair: run make top-closure first" >&2; exit 1; }
 	rm -f $(TOP_CLOSE_RESULTS)/6_0_repair.odb $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_final.*
 	$(TOP_REPAIR_RUN)
+	$(TOP_GRID_STRAPS_RUN)
 	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSE_ORFS) do-6_report do-gds
 
@@ -278,5 +294,6 @@ top-closure:
 	$(TOP_CLOSE_ORFS) TOP_CLOSE_DRT_END_ITER=$(TOP_CLOSE_DRT_END_ITER) \
 		RUN_SCRIPT=flow/top/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run || { $(TOP_CLOSE_AGAIN); }
 	$(TOP_REPAIR_RUN)
+	$(TOP_GRID_STRAPS_RUN)
 	test -s $(TOP_CLOSE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSE_ORFS) do-6_report do-gds
