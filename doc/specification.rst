@@ -885,6 +885,22 @@ pins through M7.  The top's rows in the bands and ends get the same pattern
 as the lane up to M6, joined to M7.  The power sources are modelled as a
 bump array over the block's M9.
 
+The top's grid: M9 straps 1.6 um wide, one of each net every 21.6 um (the
+block's supply pins); M8 straps 1.6 um wide, two of each net 1.04 um apart
+every 12.96 um; M7 straps 0.544 um wide, one of each net every 10.8 um, and
+one more of each net over a lane's centre where the nearest stands more
+than 1 um from it.  The kit's deck caps M8 at 2 um of width, hence the
+pairs.  The second M8 strap of each pair and the straps over the lanes'
+centres are added on the closed top's routed database (``make
+top-grid-straps``, part of the closure stage), since nothing else uses M7
+over the lanes' centres there or M8 anywhere.  They answer run
+signoff-all-9, in which the top's drop was first judged with the lanes'
+own power (43.68 mW each): 3.34% on VDD and 2.77% on VSS.  Sign-off's
+check puts a lane's current into the grid at the middle of each of its M6
+pin shapes, which fell up to 5.6 um of 0.288 um M6 from the nearest M7
+strap of its net, about 10 mV at the worst lanes; and M8 carried most of
+the grid's own loss.
+
 The SRAMs' supply pins are M4 rails 0.096 um wide, full width, one pair every
 1.536 um.  Such a rail has about 5 ohm/um, and a register file draws 7.9 mA
 over some twenty rails, so a rail tapped only where a 5.4 um strap happens to

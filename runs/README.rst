@@ -712,3 +712,12 @@ cause and the fix.
      - 0
      - lane pass; top 24,185 M4.W.3 (tool row)
      - lane SIGNOFF PASS (drop 0.595%); top and change order SIGNOFF FAIL on levels alone (the lane's report not named; named, --only levels passes), drc open (tool row); flat timing passes (+5.2 ps at FF) (runs/signoff-all-8.rst)
+   * - ``signoff-all-9``, the tops' whole runs with the lane's report named, by hand
+     - top, change order
+     - sign-off; project checks; hand-off views
+     - +41.9 top, +35.7 change order
+     - 0
+     - +8.1 top, +7.4 change order at FF
+     - 0
+     - top 24,215 M4.W.3 (tool row)
+     - top and change order SIGNOFF FAIL on ir alone (levels pass): with the lanes' own power now in the check, 3.34% on VDD and 2.77% on VSS against 2.2%; the project's checks and the hand-off views pass (runs/signoff-all-9.rst)
