@@ -352,7 +352,10 @@ Power
 The block is fed on its M9 straps, which are its supply pins in the LEF:
 51 ``VDD`` and 51 ``VSS`` straps, 1.6 um wide and the full height of the
 block, the two rails alternating every 10.8 um.  The lane's supply pins are
-its M6 straps, which the top's M7 reaches.  Sign-off models the supply as a
+its M6 straps, which the top's M7 reaches.  Below the M9 the top has M8
+straps in pairs of each net every 12.96 um and M7 straps every 10.8 um, with
+one more of each net over a lane's centre where the grid's own falls far
+from it (specification, Power grid).  Sign-off models the supply as a
 bump array over the block's M9, and the processor's bumps must land on
 those straps.
 

@@ -49,7 +49,7 @@ pme_top,lane_peak_gbps,8.0005
 pme_top,lane_worst_bytes_per_cycle,0.5
 pme_top,max_delays_ns,1
 pme_top,period_ns,1
-pme_top,power_mw,9.39695
+pme_top,power_mw,358.81
 pme_top,setup_slack_ns,0.041919
 pme_top,synth_cells,14309
 pme_top,timed_endpoints,17428
@@ -81,7 +81,7 @@ pme_top-eco,lane_peak_gbps,8.0005
 pme_top-eco,lane_worst_bytes_per_cycle,0.5
 pme_top-eco,max_delays_ns,1
 pme_top-eco,period_ns,1
-pme_top-eco,power_mw,9.19791
+pme_top-eco,power_mw,358.611
 pme_top-eco,setup_slack_ns,0.035683
 pme_top-eco,synth_cells,14581
 pme_top-eco,timed_endpoints,17227
