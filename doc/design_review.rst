@@ -265,14 +265,14 @@ Findings
        to the maximum path.
      - The top's clock report, with the lanes' earliest and latest clock
        pins at SS, TT and FF, and sign-off setup and hold in func on the
-       lane ports at SS and FF.  Run signoff-all-9 (``make
-       check-clock-skew``, ``make check-port-paths``) on the signed-off
-       layout: the lanes' clock pins run 623.6 to 693.5 ps at SS, 472.5 to
-       516.5 ps at TT and 388.0 to 424.1 ps at FF, 26 to 28 ps after the
+       lane ports at SS and FF.  Run signoff-all-10 (``make
+       check-clock-skew``, ``make check-port-paths``) on the closed top's
+       layout: the lanes' clock pins run 627.4 to 696.9 ps at SS, 474.9 to
+       518.9 ps at TT and 389.8 to 425.8 ps at FF, 25 to 28 ps after the
        top's own registers on average, and the specification (Clock tree)
-       gives both ranges; sign-off's func slack on the lane ports is +173.8
+       gives both ranges; sign-off's func slack on the lane ports is +173.1
        ps of setup at SS and +62.5 ps of hold at FF at the lane inputs,
-       +24.0 ps of hold at FF from a lane output
+       +23.0 ps of hold at FF from a lane output
    * - R19
      - Neither the spread nor the insertion shows what 5% OCV takes.  A port
        budget counts from a register near the mean arrival, and that
@@ -294,11 +294,11 @@ Findings
        them.  Each delay stage adds up to about 2 ps to every port path at
        SS, so the stage count follows the lower target of R18.
      - Sign-off setup in func at SS on the routed trunk, for the port paths
-       and the paths between the bands.  Run signoff-all-9 (``make
+       and the paths between the bands.  Run signoff-all-10 (``make
        check-port-paths`` on the closed top's sign-off run): the worst input
-       port path keeps +51.4 ps (``evt_ready`` to ``u_event_east.head[6]``),
-       the worst output port path +191.3 ps, and the endpoints whose worst
-       path runs between the bands +563.1 ps; the specification (Timing targets)
+       port path keeps +50.4 ps (``evt_ready`` to ``u_event_east.head[6]``),
+       the worst output port path +193.4 ps, and the endpoints whose worst
+       path runs between the bands +562.8 ps; the specification (Timing targets)
        states both costs.  The script reads one worst path for each
        endpoint, so a path between the bands that is not its endpoint's
        worst is not in that figure

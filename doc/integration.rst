@@ -376,9 +376,10 @@ drops of the two levels add, so the limit is shared as 0.8% in a lane and
      - signoff-all-8
    * - top, base
      - 2.2%
-     - 1.32% on VDD (9.26 mV), 1.19% on VSS (8.35 mV), 9.46 mW of the
-       top's own cells, ``closed`` variant after its repair round
-     - signoff-all-6
+     - 1.85% on VDD (13.0 mV), 1.62% on VSS (11.3 mV), with the eight
+       lanes' 43.68 mW each and 9.40 mW of the top's own cells, ``closed``
+       variant after its grid straps
+     - signoff-all-10
    * - top, change order
      - 2.2%
      - 1.14% on VDD (7.98 mV), 1.18% on VSS (8.25 mV), 9.18 mW of the

@@ -253,8 +253,8 @@ buffer inputs at 0.7 V and 1 GHz give 1.9 mW, and the buffers' internal power
 adds 1.1 mW (``report_power`` at TT, default activity).
 
 On sign-off's extraction of the routed, closed top the lanes' registers do
-not lie within the top's range: they stand later by about 26 to 28 ps at
-every corner (run signoff-all-9, ``make check-clock-skew``, insertion at
+not lie within the top's range: they stand later by about 25 to 28 ps at
+every corner (run signoff-all-10, ``make check-clock-skew``, insertion at
 the register clock pins with the SDC's derates, flat):
 
 .. list-table::
@@ -265,30 +265,30 @@ the register clock pins with the SDC's derates, flat):
      - TT
      - FF
    * - the top's own, earliest / mean / latest
-     - 598.0 / 632.1 / 666.7 ps
-     - 448.7 / 472.6 / 499.5 ps
-     - 362.5 / 381.6 / 403.6 ps
+     - 602.2 / 636.0 / 670.7 ps
+     - 452.1 / 475.5 / 502.8 ps
+     - 364.7 / 383.9 / 406.3 ps
    * - the lanes', earliest / mean / latest
-     - 623.6 / 660.5 / 693.5 ps
-     - 472.5 / 498.1 / 516.5 ps
-     - 388.0 / 407.8 / 424.1 ps
+     - 627.4 / 663.9 / 696.9 ps
+     - 474.9 / 500.5 / 518.9 ps
+     - 389.8 / 409.6 / 425.8 ps
    * - the lanes' mean against the top's
-     - +28.4 ps
-     - +25.5 ps
-     - +26.2 ps
+     - +27.9 ps
+     - +25.0 ps
+     - +25.7 ps
    * - spread of all registers
-     - 95.6 ps
-     - 67.9 ps
-     - 61.5 ps
+     - 94.6 ps
+     - 66.7 ps
+     - 61.1 ps
 
 The lane's 500 ps port budgets count from its own mean, so a lane output
 reaches the top about 28 ps later at SS than the even split of the cycle
 assumes, and a top output reaches a lane as much earlier.  Sign-off's func
-slack on those paths (``make check-port-paths``, same run) is +173.8 ps of
-setup at SS and +62.5 ps of hold at FF at the lanes' inputs, and +24.0 ps of
+slack on those paths (``make check-port-paths``, same run) is +173.1 ps of
+setup at SS and +62.5 ps of hold at FF at the lanes' inputs, and +23.0 ps of
 hold at FF from a lane output (the read-back data of lane 3 into
 ``g_readback[1]``); flat timing reads the paths across a lane boundary at
-+145.0 ps of setup at SS and +14.8 ps of hold at FF in func.
++144.4 ps of setup at SS and +13.7 ps of hold at FF in func.
 
 Resets
 ------
@@ -899,7 +899,8 @@ own power (43.68 mW each): 3.34% on VDD and 2.77% on VSS.  Sign-off's
 check puts a lane's current into the grid at the middle of each of its M6
 pin shapes, which fell up to 5.6 um of 0.288 um M6 from the nearest M7
 strap of its net, about 10 mV at the worst lanes; and M8 carried most of
-the grid's own loss.
+the grid's own loss.  With the straps, sign-off reads 1.85% on VDD (13.0 mV, at
+lane 5) and 1.62% on VSS (run signoff-all-10).
 
 The SRAMs' supply pins are M4 rails 0.096 um wide, full width, one pair every
 1.536 um.  Such a rail has about 5 ohm/um, and a register file draws 7.9 mA
@@ -991,15 +992,15 @@ arrival launches every input and captures every output, and a reference is
 no common path with the register at the other end.  With 5% OCV on cells
 and nets, about 10% of the insertion therefore goes from every segment and
 event port path at SS: about 60 ps with sign-off's reference for ``clk``
-at 595.3 ps (``u_registers.address[7]``, run signoff-all-9).  Between the
+at 599.0 ps (``u_ingress.entry[0][152]``, run signoff-all-10).  Between the
 bands the two trunks share only the root and the split, so a path from a
 register of one band to one of the other loses about 5% of the two
 separate clock paths, some 50 ps at SS.  Both costs are inside the slack
-that sign-off reads (``make check-port-paths``, run signoff-all-9): the
-worst input port path keeps +51.4 ps of setup at SS (``evt_ready`` to
-``u_event_east.head[6]``), the worst output port path +191.3 ps, and the
-worst endpoint whose worst path runs between the bands +563.1 ps; hold at
-FF keeps +11.5 ps at the input ports (``apb_pwdata[2]``) and +25.1 ps
+that sign-off reads (``make check-port-paths``, run signoff-all-10): the
+worst input port path keeps +50.4 ps of setup at SS (``evt_ready`` to
+``u_event_east.head[6]``), the worst output port path +193.4 ps, and the
+worst endpoint whose worst path runs between the bands +562.8 ps; hold at
+FF keeps +12.0 ps at the input ports (``apb_pwdata[2]``) and +24.7 ps
 between the bands.
 
 Every lane input but ``clk`` and ``lane_id`` goes to a register beside its
