@@ -168,8 +168,8 @@ The Liberty models describe the functional mode at each corner, written
 from the same parasitics that sign-off reads.  Each corner is written in an
 OpenROAD session of its own, because with several corners loaded the fast
 model got the slow corner's delays.  Some of the arcs of both revisions
-(the hand-off views of run signoff-all-9, written by ``make handoff`` on
-the signed-off layouts and read by ``flow/top/model_arcs.py``), at the
+(the hand-off views of run signoff-all-10, written by ``make handoff`` on
+the layouts of that run and read by ``flow/top/model_arcs.py``), at the
 smallest load and slew of the tables, for the worst pin of each group:
 
 .. list-table::
@@ -181,30 +181,30 @@ smallest load and slew of the tables, for the worst pin of each group:
      - ECO SS
      - ECO FF
    * - ``clk`` to ``evt_valid``, the latest event output
-     - 821.7 ps
-     - 476.9 ps
-     - 934.8 ps
-     - 571.8 ps
+     - 826.1 ps
+     - 479.7 ps
+     - 938.5 ps
+     - 574.2 ps
    * - ``clk`` to ``seg_ready``
-     - 769.5 ps
-     - 444.6 ps
-     - 804.4 ps
-     - 454.0 ps
+     - 773.1 ps
+     - 446.5 ps
+     - 807.9 ps
+     - 455.9 ps
    * - ``seg_*`` setup, hold
-     - -385.3, 436.8 ps
-     - -256.0, 286.7 ps
-     - -385.3, 436.8 ps
-     - -256.0, 286.7 ps
+     - -389.0, 440.4 ps
+     - -257.9, 288.6 ps
+     - -389.0, 440.4 ps
+     - -257.9, 288.6 ps
    * - ``evt_ready`` setup, hold
-     - -209.9, 421.8 ps
-     - -161.5, 282.8 ps
-     - -195.8, 375.1 ps
-     - -154.0, 248.5 ps
+     - -214.4, 426.2 ps
+     - -164.3, 285.6 ps
+     - -199.8, 378.9 ps
+     - -156.5, 251.0 ps
    * - ``pclk`` to ``apb_pready``
-     - 357.6 ps
-     - 196.4 ps
-     - 357.6 ps
-     - 196.4 ps
+     - 359.9 ps
+     - 198.0 ps
+     - 359.9 ps
+     - 198.0 ps
 
 Note the following when these models are used:
 
@@ -214,10 +214,10 @@ Note the following when these models are used:
   4.0 ps at FF (clock-to-output and hold values larger, setup values
   smaller).  The SDC was left as it is because the base is frozen for the
   change order.
-* The clock-tree arcs of ``clk`` (400.6 to 426.9 ps at SS and 247.0 to
-  257.9 ps at FF in both revisions, run signoff-all-9) do not give the
+* The clock-tree arcs of ``clk`` (404.2 to 430.1 ps at SS and 248.7 to
+  259.5 ps at FF in both revisions, run signoff-all-10) do not give the
   registers' insertion: flat, the top's own registers are clocked at
-  598.0 to 666.7 ps at SS and the lanes' at 623.6 to 693.5 ps (same run,
+  602.2 to 670.7 ps at SS and the lanes' at 627.4 to 696.9 ps (same run,
   ``make check-clock-skew``).  Time the ports by their own arcs, which
   carry each port register's latency.
 * ``apb_penable`` and ``apb_paddr[1:0]`` have no arc, because the APB block
@@ -382,9 +382,9 @@ drops of the two levels add, so the limit is shared as 0.8% in a lane and
      - signoff-all-10
    * - top, change order
      - 2.2%
-     - 1.14% on VDD (7.98 mV), 1.18% on VSS (8.25 mV), 9.18 mW of the
-       top's own cells, on release 1.0's base
-     - top-eco-5, signoff-all-5
+     - 1.85% on VDD (13.0 mV), 1.62% on VSS (11.3 mV), with the eight
+       lanes' power, built on the strapped closed top
+     - signoff-all-10
 
 A 256x128 SRAM is taken at 4 mW and a register file at about
 5.5 mW from its view, 32.5 mW for a lane's seven SRAMs and 260 mW for the

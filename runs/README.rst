@@ -721,3 +721,12 @@ cause and the fix.
      - 0
      - top 24,215 M4.W.3 (tool row)
      - top and change order SIGNOFF FAIL on ir alone (levels pass): with the lanes' own power now in the check, 3.34% on VDD and 2.77% on VSS against 2.2%; the project's checks and the hand-off views pass (runs/signoff-all-9.rst)
+   * - ``signoff-all-10``, grid straps on the closed top, the change order again, by hand
+     - top, change order
+     - sign-off; project checks; hand-off views
+     - +40.3 top, +34.1 change order
+     - 0
+     - +8.1 top, +7.4 change order at FF
+     - 0
+     - top 24,215 M4.W.3 (tool row)
+     - top SIGNOFF OPEN (28 passed) and change order SIGNOFF OPEN (29 passed), drc open on its tool row alone; drop 1.85% on VDD and 1.62% on VSS with the lanes' power; project checks and hand-off views pass (runs/signoff-all-10.rst)

@@ -43,14 +43,14 @@ pme_top,core_area_um2,164228
 pme_top,die_area_um2,166927
 pme_top,excepted_endpoints,380
 pme_top,exceptions,15
-pme_top,hold_slack_ns,0.00812
+pme_top,hold_slack_ns,0.008126
 pme_top,lane_gbps,5.93637
 pme_top,lane_peak_gbps,8.0005
 pme_top,lane_worst_bytes_per_cycle,0.5
 pme_top,max_delays_ns,1
 pme_top,period_ns,1
-pme_top,power_mw,358.81
-pme_top,setup_slack_ns,0.041919
+pme_top,power_mw,358.817
+pme_top,setup_slack_ns,0.040298
 pme_top,synth_cells,14309
 pme_top,timed_endpoints,17428
 pme_top,wire_length_um,441338
@@ -75,14 +75,14 @@ pme_top-eco,eco_changed_pct,2.32999
 pme_top-eco,eco_removed_cells,854
 pme_top-eco,excepted_endpoints,374
 pme_top-eco,exceptions,15
-pme_top-eco,hold_slack_ns,0.007408
+pme_top-eco,hold_slack_ns,0.007355
 pme_top-eco,lane_gbps,5.93637
 pme_top-eco,lane_peak_gbps,8.0005
 pme_top-eco,lane_worst_bytes_per_cycle,0.5
 pme_top-eco,max_delays_ns,1
 pme_top-eco,period_ns,1
-pme_top-eco,power_mw,358.611
-pme_top-eco,setup_slack_ns,0.035683
+pme_top-eco,power_mw,358.617
+pme_top-eco,setup_slack_ns,0.034068
 pme_top-eco,synth_cells,14581
 pme_top-eco,timed_endpoints,17227
 pme_top-eco,wire_length_um,416198

@@ -12,40 +12,45 @@ The design has two levels: the lane `pme_lane` (seven SRAMs), hardened once
 and placed eight times, and the top `pme_top`, with the top's change order
 `pme_top_eco` as its second revision.
 
-**The design is not signed off.** Run signoff-all-8 (runs/signoff-all-8.rst)
-mended the three misses of signoff-all-7 on its databases: the lane from its
-routed database through its ECO stage, the top from its routed trunk through
-its closure stage, the change order from the new closed top. The steps were
-run by hand with the commands of `flow/signoff.sh`: the lane's ECO stage on
-the flow of 17f4c42 (its third pass's database taken as that commit's
-stage takes it), the top's closure and the change order on 1f6229a;
-`make signoff` has not run through in one command on the current tree.
+**The design is not signed off.** Neither revision of the top reads SIGNOFF PASS:
+the top's drc stays open on its `tool:` row. Figures come from these runs
+(steps by hand with the commands of `flow/signoff.sh`; `make signoff` has
+not run through in one command on the current tree):
 
-- `pme_lane`: **SIGNOFF PASS**, 28 checks passed. The static drop is 0.595%
-  on VDD (4.16 mV; 0.898% before) now that the SRAM clock buffers at the
-  worst node stand under a VDD strap; setup +6.6 ps at SS, hold +4.9 ps at
-  FF; 43.68 mW.
-- `pme_top`: SIGNOFF FAIL, 27 checks passed; drc open on its `tool:` row;
-  levels failed because the top's configuration did not name the lane's
-  report (`build/lane/signoff`), which the levels pending row had hidden.
-  With the report named, `signoff run --only levels` passes; the whole run
-  was not repeated. Setup +41.9 ps at SS, hold +8.1 ps at FF, drop 1.51%.
-- `pme_top_eco`: SIGNOFF FAIL, 28 checks passed, with the same levels
-  failure and drc row; equiv, frozen, port_buffers and electrical (the new
-  flops' scan enables now behind a buffer of their own) pass;
-  `eco_changed_pct` 2.33; setup +35.7 ps at SS, hold +7.4 ps at FF.
-- Project checks: flat timing passes on both revisions (hold +5.2 ps at
-  FF, -4.5 ps in signoff-all-7); the other project checks and the hand-off
-  views were not run on this layout (those of signoff-all-7 pass but flat
-  timing).
+- signoff-all-8 (runs/signoff-all-8.rst): the lane through its ECO stage,
+  on the flow of 17f4c42, signed off.
+- signoff-all-9 (runs/signoff-all-9.rst): both tops' whole runs with the
+  lane's report named, so that levels passes. The top's ir check then took
+  the lanes' own power for the first time and failed (3.34% on VDD against
+  2.2%; the top's drop of record had counted its own cells alone).
+- signoff-all-10 (runs/signoff-all-10.rst): grid straps on the closed
+  top's routed database (20761cf, `make top-grid-straps`), the change order
+  built again on it, and both tops' whole runs.
 
-The figures below are those of signoff-all-7 unless a row names another
-run; the lane and top rows of sign-off are signoff-all-8's. Release 1.0 (commit b876208, run signoff-all-5) was made on the RTL
-before the repair; runs/signoff-all-5.rst keeps its figures.
+Level by level:
+
+- `pme_lane`: **SIGNOFF PASS**, 28 checks passed (signoff-all-8); drop
+  0.595% on VDD, setup +6.6 ps at SS, hold +4.9 ps at FF, 43.68 mW.
+- `pme_top`: SIGNOFF OPEN, 28 checks passed, drc open on its `tool:` row
+  alone (signoff-all-10); drop 1.85% on VDD and 1.62% on VSS with the
+  lanes' power (358.8 mW in all), setup +40.3 ps at SS, hold +8.1 ps at FF.
+- `pme_top_eco`: SIGNOFF OPEN, 29 checks passed, drc open on the same
+  `tool:` row alone (signoff-all-10); built again on the strapped top,
+  `eco_changed_pct` 2.33, frozen and equiv pass, drop 1.85% on VDD, setup
+  +34.1 ps at SS, hold +7.4 ps at FF.
+- Project checks pass on both revisions' layouts of signoff-all-10: flat
+  timing (hold +5.2 ps at FF), clock skew at SS, TT and FF, port paths,
+  scan shift through every chain, pin sides, Vt mix, utilization and cells;
+  four-state reset of the RTL and netlists (signoff-all-9 for the base,
+  whose netlists did not change). Hand-off views of both revisions and the
+  lane were written and checked in signoff-all-10.
+
+Release 1.0 (commit b876208, run signoff-all-5) was made on the RTL before
+the repair; runs/signoff-all-5.rst keeps its figures.
 
 ![routed lane](runs/lane_routed.png)
 
-The routed lane, 112.4 x 123.4 um, after its ECO stage (run signoff-all-7,
+The routed lane, 112.4 x 123.4 um, after its ECO stage (run signoff-all-8,
 `make lane-routed-image`): the four node banks along the south edge with the
 fetch pipeline's channel between B1 and B2, the segment buffer halves over
 B1 and B2 and the flow memory at the north-west corner. Every SRAM carries
@@ -54,14 +59,14 @@ holds most of the logic.
 
 ![routed top](runs/top_routed.png)
 
-The routed top, closed variant after its repair round, 1,100 x 151.7 um
-(run signoff-all-7, the final report's picture, `make top-routed-image
+The routed top, closed variant after its repair round and grid straps,
+1,100 x 151.7 um (run signoff-all-10, the final report's picture, `make top-routed-image
 TOP_VARIANT=closed`): eight lanes in one row under the 16 um north band
 (ingress, broadcast bus, register crossing) and over the 10 um south band
 (merge tree, read-back), APB at the west end and the event output at the
 east end. The final report's congestion map and worst path are
 `runs/top_congestion.png` and `runs/top_worst_path.png`. The change order's
-south centre is `runs/top_eco_south.png` (run signoff-all-7, `make
+south centre is `runs/top_eco_south.png` (run signoff-all-10, `make
 top-eco-image`, new cells outlined in red; the 46 event pins along the
 bottom edge).
 
@@ -71,61 +76,57 @@ Base revision (`pme_lane`, `pme_top`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput per lane (`lane_gbps`) | at least 4.0 Gb/s | 5.94 Gb/s (47.49 Gb/s over 8 lanes) | signoff-all-7, testbench test=workload |
-| peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 8.00 Gb/s (64.00 Gb/s over 8 lanes) | signoff-all-7, testbench test=peak |
-| worst case, one failure hop per byte (`lane_worst_bytes_per_cycle`) | at least 0.5 byte a cycle | 0.5000 byte a cycle in the slowest lane (rule `aab`, every byte `a`, eight flows a lane; 0.4961 on the RTL before the mend) | signoff-all-7, testbench test=worst |
-| packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | signoff-all-7, testbench test=packet |
+| sustained throughput per lane (`lane_gbps`) | at least 4.0 Gb/s | 5.94 Gb/s (47.49 Gb/s over 8 lanes) | signoff-all-10, testbench test=workload |
+| peak throughput per lane (`lane_peak_gbps`) | at least 7.5 Gb/s | 8.00 Gb/s (64.00 Gb/s over 8 lanes) | signoff-all-10, testbench test=peak |
+| worst case, one failure hop per byte (`lane_worst_bytes_per_cycle`) | at least 0.5 byte a cycle | 0.5000 byte a cycle in the slowest lane (rule `aab`, every byte `a`, eight flows a lane; 0.4961 on the RTL before the mend) | signoff-all-10, testbench test=worst |
+| packet-ordered traffic (R1) | stated, no target | 3.99 Gb/s for the block | signoff-all-10, testbench test=packet |
 | lane setup and hold, sign-off | no negative slack | setup +6.6 ps at SS, hold +4.9 ps at FF, after the lane's ECO stage | runs/signoff-all-8.rst |
-| lane slew, capacitance, fanout | at most 320 ps | pass at SS, TT and FF in both modes; worst 271.1 ps at SS (257.1 ps at FF) | runs/signoff-all-7.rst |
+| lane slew, capacitance, fanout | at most 320 ps | pass at SS, TT and FF in both modes; worst 270.8 ps at SS (256.8 ps at FF) | runs/signoff-all-8.rst |
 | lane IR drop, static | at most 0.8% | 0.595% on VDD (4.16 mV), VSS passes, at 43.68 mW | runs/signoff-all-8.rst |
-| lane clock insertion | as short as the tree allows | 242.8 ps mean at SS (220.6 to 264.1 ps), 148.8 ps at FF, routed | checks/flat_sta.sh skew, runs/signoff-all-7.rst |
-| lane DRC, LVS, equivalence, RTL match, crossings, clocks, power | clean; power stated | pass; 43.67 mW on the workload at TT | runs/signoff-all-7.rst |
-| lane die area | at most 14,100 um2 | 13,846 um2 | runs/signoff-all-7.rst |
-| top setup, sign-off | no negative slack | +41.9 ps at SS (closed variant after its repair round) | runs/signoff-all-8.rst |
-| top hold, sign-off | no negative slack | +8.1 ps at FF | runs/signoff-all-8.rst |
-| top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 46.2 ps at TT, port skew 12.1 ps at SS, mean port-register latency 613.1 ps at SS | runs/signoff-all-6.rst |
-| top slew, sign-off | at most 320 ps | no pin over, worst 268.7 ps at SS | runs/signoff-all-6.rst |
-| top power and IR drop | drop at most 2.2% in the top | 9.46 mW of the top's own cells on the workload at TT; 1.32% on VDD (9.26 mV), 1.19% on VSS (8.35 mV) | runs/signoff-all-6.rst |
-| top rtl check | every register matched | pass | runs/signoff-all-6.rst, runs/top-rtl-1.rst |
-| top DRC, LVS | clean | lvs and routing pass; drc open: 24,087 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault, a `tool:` row) | runs/signoff-all-6.rst |
-| flat timing across both levels | no negative slack | pass in both modes: hold +5.2 ps at FF, +16.0 ps at SS, both revisions | checks/flat_sta.sh, runs/signoff-all-8.rst |
-| clock skew | lane 50 ps, flat 100 ps | pass: lane 43.5 ps at SS (27.9 ps at FF); top's own registers 68.8 ps, flat 97.3 ps at SS | checks/flat_sta.sh skew, runs/signoff-all-7.rst |
-| top die area | at most 169,000 um2 | 166,930 um2 | runs/signoff-all-6.rst |
-| placed cells, 8 lanes and the top | about 208,000 | 252,513: 8 x 29,267 and 18,377, routed (lane after its ECO stage, closed top) | checks/cell_kinds.tcl, runs/signoff-all-7.rst |
-| lane utilization | 52% at synthesis | 62.4% routed (after the lane's ECO stage); the top 5.1% | checks/utilization.tcl, runs/signoff-all-7.rst |
-| SLVT share of cells | at most 32% | lane 8.4%, top 14.9%, routed | checks/vt_mix.tcl, runs/signoff-all-7.rst |
-| scan shift, four-state reset | every chain, every level | pass: 2 chains in the lane (2,789 and 2,788 flops), the top's chains; reset of both levels' RTL and netlists | checks/scan.sh, checks/xreset.sh, runs/signoff-all-7.rst |
-| line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/signoff-all-6.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/signoff-all-6.rst |
+| lane clock insertion | as short as the tree allows | 242.2 ps mean at SS (217.5 to 262.4 ps), 181.1 ps at TT, 148.7 ps at FF, routed | checks/flat_sta.sh skew, runs/signoff-all-10.rst |
+| lane DRC, LVS, equivalence, RTL match, crossings, clocks, power | clean; power stated | pass; 43.68 mW on the workload at TT | runs/signoff-all-8.rst |
+| lane die area | at most 14,100 um2 | 13,846 um2 | runs/signoff-all-8.rst |
+| top setup, sign-off | no negative slack | +40.3 ps at SS (closed variant after its repair round and grid straps) | runs/signoff-all-10.rst |
+| top hold, sign-off | no negative slack | +8.1 ps at FF | runs/signoff-all-10.rst |
+| top clock slew and skew | 60 ps at TT; 50 ps port skew | pass: clock pins at most 41.8 ps at TT, port skew 20.6 ps at SS, mean port-register latency 599.0 ps at SS | runs/signoff-all-10.rst |
+| top slew, sign-off | at most 320 ps | no pin over, worst 281.7 ps at SS | runs/signoff-all-10.rst |
+| top power and IR drop | drop at most 2.2% in the top | 358.8 mW on the workload at TT, of which 349.4 mW in the eight lanes (their own run's figure) and 9.40 mW in the top's cells; 1.85% on VDD (13.0 mV), 1.62% on VSS (11.3 mV), with the grid straps (3.34% on VDD without them, signoff-all-9) | runs/signoff-all-10.rst |
+| top rtl check | every register matched | pass | runs/signoff-all-10.rst, runs/top-rtl-1.rst |
+| top DRC, LVS | clean | lvs and routing pass; drc open: 24,215 M4.W.3 markers, the lane's SRAM tap landings without the SRAMs' pins (the command's fault, a `tool:` row) | runs/signoff-all-10.rst |
+| flat timing across both levels | no negative slack | pass in both modes: hold +5.2 ps at FF, +16.0 ps at SS | checks/flat_sta.sh, runs/signoff-all-10.rst |
+| clock skew | lane 50 ps, flat 100 ps | pass: lane 44.9 ps at SS (29.5 ps at FF); top's own registers 68.4 ps, lanes' registers 69.5 ps, flat 94.6 ps at SS | checks/flat_sta.sh skew, runs/signoff-all-10.rst |
+| port paths (R18, R19) | no negative slack | lane inputs +173.1 ps setup at SS, +62.5 ps hold at FF; input ports +50.4 ps (`evt_ready`); between the bands +562.8 ps | checks/port_paths.py, runs/signoff-all-10.rst |
+| top die area | at most 169,000 um2 | 166,927 um2 | runs/signoff-all-10.rst |
+| placed cells, 8 lanes and the top | about 208,000 | 252,568: 8 x 29,273 and 18,384, routed (lane after its ECO stage, closed top) | checks/cell_kinds.tcl, runs/signoff-all-10.rst |
+| lane utilization | 52% at synthesis | 62.4% routed (after the lane's ECO stage); the top 5.1% | checks/utilization.tcl, runs/signoff-all-10.rst |
+| SLVT share of cells | at most 32% | lane 8.4%, top 14.9%, routed | checks/vt_mix.tcl, runs/signoff-all-10.rst |
+| scan shift, four-state reset | every chain, every level | pass: 2 chains in the lane (2,789 and 2,788 flops), the top's 18 (48,209 flops); reset of both levels' RTL and netlists | checks/scan.sh, checks/xreset.sh, runs/signoff-all-9.rst, runs/signoff-all-10.rst |
+| line and branch coverage | 90% | top 99.7% and 99.7%, lane 100% and 100% | runs/signoff-all-10.rst, runs/signoff-all-8.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 16 of 20 | runs/signoff-all-10.rst, runs/signoff-all-8.rst |
 
 Change-order revision (`pme_top_eco`: event pins at the south centre, one
-register stage there, 500 ps port budgets). This table is still that of
-release 1.0's change order (run signoff-all-5, on the RTL before the
-repair); the change order on the repaired RTL fails equiv and port_buffers
-(above) and has no figures of record yet:
+register stage there, 500 ps port budgets), run signoff-all-10 on the
+strapped closed top:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ECO size | at most 3% of the top's cells added or moved | 2.19% by sign-off's `eco_changed_pct` goal (394 added, 0 moved, 841 removed); 399 of 18,404 (2.17%) by the stage's count before its post-route repair, which took one delay cell away | runs/signoff-all-5.rst |
-| frozen base | no lane or clock-tree cell added, moved or resized, no new leaf | pass: sign-off's `frozen` check, every exception listed; 10 clock cells of the removed east stage removed, 0 added, moved or resized | runs/signoff-all-5.rst |
-| setup and hold, sign-off | no negative slack | setup +10.8 ps at SS (`evt_ready` to the merge root; -7.0 ps before the post-route repair), hold +3.3 ps at FF | runs/signoff-all-5.rst |
-| event outputs at 500 ps output delay | no negative slack | +138.1 ps at SS (`evt_valid`), output hold +94.2 ps at SS | runs/signoff-all-5.rst |
-| clock slew and port skew | 60 ps at TT; 50 ps | 54.8 ps at TT; port skew 22.3 ps at SS | runs/signoff-all-5.rst |
-| slew and capacitance | at most 320 ps | no pin over at any corner, worst 283.1 ps at SS | runs/signoff-all-5.rst |
-| power and IR drop | drop at most 2.2% in the top | 9.18 mW (clock 2.89 mW); 1.14% on VDD, 1.18% on VSS | runs/signoff-all-5.rst |
-| DRC, LVS, equivalence | clean | lvs, routing and equiv pass; drc open: 23,862 M4.W.3 markers (the same `tool:` row as the base) | runs/signoff-all-5.rst |
-| south-centre pins | event interface at the centre of the south edge | pass: sign-off's goal and `checks/top_pins.tcl` | runs/signoff-all-5.rst |
-| flat timing, scan, reset | as the base | pass: flat timing in both modes at SS and FF (hold +3.3 ps at FF), 18 chains (48,163 flops), four-state reset of the patched RTL and netlist | runs/signoff-all-5.rst |
+| ECO size | at most 3% of the top's cells added or moved | 2.33% by sign-off's `eco_changed_pct` goal | runs/signoff-all-10.rst |
+| frozen base | no lane or clock-tree cell added, moved or resized, no new leaf | pass: sign-off's `frozen` check, every exception listed (`make eco-frozen` wrote the same list) | runs/signoff-all-10.rst |
+| setup and hold, sign-off | no negative slack | setup +34.1 ps at SS (`evt_ready` to the merge root), hold +7.4 ps at FF | runs/signoff-all-10.rst |
+| event outputs at 500 ps output delay | no negative slack | +125.4 ps at SS (`evt_valid`) | runs/signoff-all-10.rst |
+| clock slew and port skew | 60 ps at TT; 50 ps | 59.6 ps at TT; port skew 32.0 ps at SS | runs/signoff-all-10.rst |
+| slew and capacitance | at most 320 ps | no pin over at any corner, worst 281.7 ps at SS | runs/signoff-all-10.rst |
+| power and IR drop | drop at most 2.2% in the top | 358.6 mW with the lanes' (clock 2.83 mW); 1.85% on VDD (13.0 mV), 1.62% on VSS | runs/signoff-all-10.rst |
+| DRC, LVS, equivalence | clean | lvs, routing and equiv pass; drc open: 24,185 M4.W.3 markers (the same `tool:` row as the base) | runs/signoff-all-10.rst |
+| south-centre pins | event interface at the centre of the south edge | pass: sign-off's goal and `checks/top_pins.tcl` | runs/signoff-all-10.rst |
+| flat timing, scan, reset, port paths | as the base | pass: flat timing in both modes at SS and FF (hold +5.2 ps at FF), 18 chains (48,163 flops), four-state reset of the patched RTL and netlist, input ports +34.1 ps at SS | runs/signoff-all-10.rst |
 
-The base table's lane and check figures come from run signoff-all-7 on the
-repaired RTL (databases of commits 934a645, 5de2b5d, c84a682 and 91947bc,
-the lane after its ECO stage, testbench of 4acf162); its top rows still
-give signoff-all-6's closed top until this run's top sign-off ends (runs/
-signoff-all-7.rst says which). The change order's table is release 1.0's
-run signoff-all-5 (commit b876208); this run's change order is described
-above. This README, the run records and `signoff/pending` stand at the
-commit that holds them. The CI service's run of 68b56cd passed in 1,878 s
-(31 minutes). The throughput
+The base table's lane rows come from run signoff-all-8 (the lane after its
+ECO stage), its top rows and project checks from signoff-all-10 (the closed
+top after its grid straps), all on the repaired RTL and the testbench of
+4acf162. The change order's table is signoff-all-10's. This README, the run
+records and `signoff/pending` stand at the commit that holds them. The CI
+service's run of 9ef35de passed in 2,051 s (34 minutes). The throughput
 figures rest on the SRAM models in `macros/`, and the timing and power
 figures on the typical-only SRAM views with a 10% derate, so both are
 estimates.
@@ -145,16 +146,28 @@ a failing test.
 
 Closed:
 
+- The top's static drop with the lanes' power: once the top's
+  configuration named the lane's report, sign-off's ir check took the
+  lanes' 43.68 mW each and read 3.34% on VDD (signoff-all-9). The closure
+  stage now adds grid straps over the lanes' centres and a second M8 strap
+  beside each of the grid's (20761cf); sign-off reads 1.85% on VDD and
+  1.62% on VSS (signoff-all-10).
+- Levels: both tops' configurations name the lane's sign-off report, and
+  levels passes in their whole runs (signoff-all-9, signoff-all-10).
+- Review findings R18 and R19: the clock skew check gives the lanes'
+  registers' earliest and latest clock pins at SS, TT and FF, and
+  `checks/port_paths.py` reads sign-off's slack on the lane ports, the
+  top's ports and between the bands (specification, Clock tree and Timing
+  targets; signoff-all-10).
 - The lane's static drop: the lane's ECO stage moves the segment-buffer
   SRAMs' clock buffers under a VDD strap (17f4c42); sign-off reads 0.595%
   on VDD, and the lane is signed off (signoff-all-8).
 - The change order's scan-enable slew: new scan enables that crowd one copy
   of `scan_en` move behind a buffer of their own (3c6c77e); electrical
-  passes (signoff-all-8).
+  passes (signoff-all-8 and later).
 - The documents: a transfer met by a core reset may end OKAY up to
   the third `pclk` edge after `rst_n` falls (interface, Resets;
   specification, Clock-domain crossings).
-
 - The four faults at the ports (commit 59ed471), each with a test that
   fails on the RTL before the mend and passes after it (testbench of
   4acf162): the steering stage bounds each lane's credit count at 16
@@ -186,7 +199,8 @@ The items below name the runs that closed them; the current figures are
 those of the tables above.
 
 - Specification, interface and review table (`doc/`), with the reading of
-  the new clock plan (R17 closed by the change order's clock check; R18 and R19 open below).
+  the new clock plan (R17 closed by the change order's clock check, R18 and
+  R19 by the runs above).
 - Reference model (`model/`) and generated test cases (`tests/cases/`).
 - The whole RTL at full size (`rtl/`): eight lanes, 56 SRAMs, `LANES` = 8.
 - The self-checking testbench (`tb/`), with the open-segment rule and a
@@ -251,34 +265,31 @@ those of the tables above.
 - Project checks: cell count by kind
   (checks/README.rst).
 
-Open, each with its figure in `signoff/pending`:
+Open (the `tool:` rows are in `signoff/pending`):
 
-- Levels: both tops' whole runs of signoff-all-8 failed `levels` for want
-  of the lane's report in their configuration; named now, the check passes
-  alone. A whole run of each top on the current configuration is not done.
 - The top's drc (both revisions) reads the lane's SRAM tap landings without
-  the SRAMs' pins (M4.W.3, listed with `tool:`; 24,087 markers on the base in signoff-all-6).
-- Flat timing (`make check-flat-timing`): the closure repair now puts
-  delay cells at the lanes' `scan_in[0]` pins, where flat timing read hold
-  17.8 ps worse than the top's sign-off through the lane's model, and flat
-  timing passes (+5.2 ps at FF, signoff-all-8); why the model reads those
-  paths so much better is not known, so the top's sign-off alone does not
-  bound them.
-- Review findings R18 and R19 (the lanes' clock span and OCV on the port
-  budgets) stay open: their check runs were not read again for this
-  layout.
-- The integration notes' model arcs and drop figures are still release
-  1.0's; the hand-off views of signoff-all-8's layout were not written
-  (those of signoff-all-7 passed their own checks).
-- The project checks other than flat timing were not run on signoff-all-8's
-  layout.
-- CI aims at 20 minutes: the CI service's run of 58d598f took 2,041 s, that
-  of 68b56cd 1,878 s, that of b876208 1,440 s; the floor is the bench's compile
-  (below), and the testbench of 4acf162 compiles to about 15% more C++.
-- `make signoff` has not run through in one command on the current tree:
-  signoff-all-8's steps were run by hand on signoff-all-7's databases
-  (runs/signoff-all-8.rst), whose lane route and top route come from
-  earlier commits.
+  the SRAMs' pins (M4.W.3, listed with `tool:`; 24,215 markers on the base
+  in signoff-all-10). Only this keeps the tops from SIGNOFF PASS.
+- Flat timing (`make check-flat-timing`) passes, with delay cells that the
+  closure repair puts at the lanes' `scan_in[0]` pins, where flat timing
+  read hold 17.8 ps worse than the top's sign-off through the lane's model
+  (signoff-all-7); why the model reads those paths so much better is not
+  known, so the top's sign-off alone does not bound them.
+- The grid straps answer the way sign-off's ir check feeds a hardened
+  lane (all its current at the middle of each M6 pin shape); the lane's own
+  run takes those shapes as ideal. Neither run models the current spread
+  along the lane's M6 straps, which the project does not measure either.
+- CI aims at 20 minutes: the CI service's run of 9ef35de took 2,051 s, that
+  of 58d598f 2,041 s, that of b876208 1,440 s; the floor is the bench's
+  compile (below), and the testbench of 4acf162 compiles to about 15% more
+  C++.
+- `make signoff` has not run through in one command on the current tree.
+  The databases of record come from steps run by hand with its commands:
+  the lane's route of signoff-all-7 (earlier commits) through the ECO stage
+  of 17f4c42, the top's routed trunk through the closure stage of 1f6229a
+  and the grid straps of 20761cf, the change order on 20761cf. A start at
+  7251dc9 in an empty folder was stopped after 80 minutes (lane and top
+  clock trees passed) when signoff-all-9's ir failure was read.
 
 ## Layout of the repository
 
