@@ -13,10 +13,13 @@
 #   lane sign-off | top finish, closure stage, parasitics          0-6 | 7-14
 #   top sign-off, project checks on the base | change order:       0-6 | 8-14
 #     netlist, stage, [frozen] exceptions, sign-off, its project checks
+#     (the change order starts as soon as the closed top's parasitics
+#     are written; the top's sign-off waits for the lane's)
 #   hand-off views of both revisions                               12-13
 #
-# A full run took 4 h 33 min with the checks after both sign-off runs
-# (runs/signoff-all-1.rst). A step that passes
+# The release run signoff-all-5 took 3 h 46 min (runs/signoff-all-5.rst);
+# the lane's ECO stage, the top's grid straps and the tops' ir with the
+# lanes' power have lengthened the run since. A step that passes
 # leaves build/signoff-all/NAME.done with a hash of the build's
 # inputs: the committed tree without runs/, doc/ and README.md. Run again on
 # a checkout with the same inputs and no local changes, the command keeps
@@ -105,10 +108,11 @@ run lane-views-cts env LANE_VIEW_CPUS=0-7 LANE_VIEW_THREADS=8 flow/lane/write_vi
     run top-closure  make top-closure TOP_CLOSE_CPUS=7-14 TOP_CLOSE_CORES=8
     run top-closed-rc taskset -c 7-14 signoff run signoff/pme_top.toml -j 8 --only parasitics \
                      --out build/top/signoff-closed-rc
-    await lane-signoff
-    # the top's sign-off, then the project's checks on the base on the same
-    # CPUs, while the change order is built and signed off
+    # the top's sign-off once the lane's has passed (levels reads the lane's
+    # report), then the project's checks on the base on the same CPUs; the
+    # change order is built meanwhile, since it needs only the closed top
     (
+        await lane-signoff
         run top-signoff  taskset -c 0-6 signoff run signoff/pme_top.toml -j 7 --record --out build/top/signoff
         run checks       make -k -j 3 checks CHECKS_CPUS=0-6
     ) &
