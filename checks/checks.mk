@@ -24,7 +24,7 @@ LANE_VIEW_LEF       ?= build/lane/views/pme_lane.lef
 CHECKS_RUN = taskset -c $(CHECKS_CPUS)
 
 .PHONY: checks check-xreset check-xreset-rtl check-scan check-vt check-flat-timing check-clock-skew \
-	check-utilization check-top-pins check-cells check-port-paths
+	check-utilization check-top-pins check-cells check-port-paths check-model-gap
 
 checks: check-xreset check-scan check-vt check-flat-timing check-clock-skew check-utilization check-top-pins check-cells \
 	check-port-paths
@@ -58,6 +58,11 @@ check-flat-timing:
 check-clock-skew:
 	$(CHECKS_RUN) checks/flat_sta.sh skew --top-out $(FLAT_TOP_OUT) --lane-out $(FLAT_LANE_OUT) \
 		--corners "slow typical fast"
+
+# A measurement outside make checks: how much better the lane's timing model
+# reads than sta on the lane itself (the model carries no derate)
+check-model-gap:
+	$(CHECKS_RUN) checks/model_gap.sh --lane-out $(FLAT_LANE_OUT)
 
 # Sign-off's own func slack on the lane ports, the top's ports and between the bands (R18, R19)
 check-port-paths:

@@ -220,6 +220,16 @@ Note the following when these models are used:
   602.2 to 670.7 ps at SS and the lanes' at 627.4 to 696.9 ps (same run,
   ``make check-clock-skew``).  Time the ports by their own arcs, which
   carry each port register's latency.
+* The models are nominal: ``write_timing_model`` leaves the SDC's
+  derates (0.95 and 1.05 on cells and nets) out of every arc, and gives
+  each output one clock-to-output arc for the earliest and the latest
+  arrival.  On the lane's own model (run lane-model-1, ``make
+  check-model-gap``) sta with the derates needs 9.5 to 16.7 ps more hold
+  and 9.9 to 17.8 ps more setup margin at FF than the model states at the
+  inputs (15.7 to 29.0 ps at SS), and its earliest clock-to-output comes
+  up to 21.8 ps (FF) and 40.9 ps (SS) before the model's arc.  The top's
+  models were not measured; allow the same kind of margin, or time the
+  block from its netlist and SPEF.
 * ``apb_penable`` and ``apb_paddr[1:0]`` have no arc, because the APB block
   ignores them.  ``scan_en`` has none either, since the functional mode
   holds it at 0.  ``rst_n``, ``presetn``, ``scan_mode`` and ``scan_in``

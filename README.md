@@ -270,11 +270,19 @@ Open (the `tool:` rows are in `signoff/pending`):
 - The top's drc (both revisions) reads the lane's SRAM tap landings without
   the SRAMs' pins (M4.W.3, listed with `tool:`; 24,215 markers on the base
   in signoff-all-10). Only this keeps the tops from SIGNOFF PASS.
-- Flat timing (`make check-flat-timing`) passes, with delay cells that the
-  closure repair puts at the lanes' `scan_in[0]` pins, where flat timing
-  read hold 17.8 ps worse than the top's sign-off through the lane's model
-  (signoff-all-7); why the model reads those paths so much better is not
-  known, so the top's sign-off alone does not bound them.
+- The top's sign-off times every path across a lane boundary through the
+  lane's timing model, and `write_timing_model` writes it without the SDC's
+  derates and with one clock-to-output arc for the earliest and latest
+  arrival: the model reads hold and setup at the lanes' inputs 9.5 to 29.0
+  ps better than sta on the lane itself, and the earliest clock-to-output
+  up to 40.9 ps later (run lane-model-1, `make check-model-gap`, a
+  measurement outside `make checks`). The top's sign-off alone therefore
+  does not bound those paths. Flat timing (`make check-flat-timing`) does,
+  and passes (hold +5.2 ps at FF, signoff-all-10), with delay cells that
+  the closure repair puts at the lanes' `scan_in[0]` pins, where it had
+  read hold 17.8 ps worse than the top's sign-off (signoff-all-7). The
+  top's hand-off models come from the same command; their gap was not
+  measured.
 - The grid straps answer the way sign-off's ir check feeds a hardened
   lane (all its current at the middle of each M6 pin shape); the lane's own
   run takes those shapes as ideal. Neither run models the current spread
@@ -368,7 +376,8 @@ ending with its repair round; `make top-closure-repair` runs the round
 alone), `make top-eco` (the change order), `make eco-frozen` (its
 `[frozen]` exceptions from both databases), `make handoff` (hand-off views
 of both revisions and the lane), `make checks`, `make eco-checks` (the
-project's checks on the change order), `make cases`, and `make signoff`, which rebuilds every level
+project's checks on the change order), `make check-model-gap` (the lane's
+timing model against sta on the lane, a measurement), `make cases`, and `make signoff`, which rebuilds every level
 from a clean checkout to GDS and runs the sign-off command, the project's
 own checks and the hand-off views (3 h 46 min with its steps side by side
 on 15 CPUs in signoff-all-5, 3 h 51 min in signoff-all-4, 4 h 33 min in signoff-all-1; its steps took
@@ -386,7 +395,8 @@ layout only: the lane's ECO stage (`flow/lane/eco.tcl`, its second pass and
 commit 934a645; before that it was run by hand, last in signoff-all-6 at
 commit a7461f3), the top's closure stage and repair round
 (`flow/top/closure.tcl`, `closure_shift.tcl`, `closure_repair.tcl`,
-`route_retry.tcl`, `make top-closure`), and the change order (`eco/`,
+`route_retry.tcl`, and the grid straps of `grid_straps.py`, `make
+top-grid-straps`, since 20761cf; `make top-closure` runs them all), and the change order (`eco/`,
 `make top-eco`, `make eco-frozen`). `eco/sim_check.tcl` runs the change
 order's simulation comparison alone on a database; it is outside the build.
 
