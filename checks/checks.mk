@@ -24,7 +24,7 @@ LANE_VIEW_LEF       ?= build/lane/views/pme_lane.lef
 CHECKS_RUN = taskset -c $(CHECKS_CPUS)
 
 .PHONY: checks check-xreset check-xreset-rtl check-scan check-vt check-flat-timing check-clock-skew \
-	check-utilization check-top-pins check-cells check-port-paths check-model-gap
+	check-utilization check-top-pins check-cells check-port-paths check-model-gap check-model-gap-top
 
 checks: check-xreset check-scan check-vt check-flat-timing check-clock-skew check-utilization check-top-pins check-cells \
 	check-port-paths
@@ -59,10 +59,19 @@ check-clock-skew:
 	$(CHECKS_RUN) checks/flat_sta.sh skew --top-out $(FLAT_TOP_OUT) --lane-out $(FLAT_LANE_OUT) \
 		--corners "slow typical fast"
 
-# A measurement outside make checks: how much better the lane's timing model
-# reads than sta on the lane itself (the model carries no derate)
+# Measurements outside make checks: how much better a timing model reads
+# than sta on the block itself (the models carry no derate)
 check-model-gap:
 	$(CHECKS_RUN) checks/model_gap.sh --lane-out $(FLAT_LANE_OUT)
+
+# The same for the top's hand-off model (make handoff), against the top timed flat
+# (the change order: MODEL_GAP_TOP_VIEWS=build/handoff/eco FLAT_TOP_OUT=build/top/signoff-eco
+# MODEL_GAP_TOP_SDC="--sdc-dir eco --sdc-name pme_top_eco")
+MODEL_GAP_TOP_VIEWS ?= build/handoff/base
+MODEL_GAP_TOP_SDC   ?= --sdc-dir flow/top --sdc-name pme_top
+check-model-gap-top:
+	FLAT_THREADS=3 $(CHECKS_RUN) checks/model_gap.sh --top-out $(FLAT_TOP_OUT) --lane-out $(FLAT_LANE_OUT) \
+		--model-dir $(MODEL_GAP_TOP_VIEWS) $(MODEL_GAP_TOP_SDC)
 
 # Sign-off's own func slack on the lane ports, the top's ports and between the bands (R18, R19)
 check-port-paths:

@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
-"""The lane's timing model against sta on the same lane: how much better the model reads.
+"""A timing model against sta on the same block: how much better the model reads.
 
-Usage: checks/model_gap.py MODEL.lib STA.txt CORNER [--limit PS]
+Usage: checks/model_gap.py MODEL.lib STA.txt CORNER [--load FF] [--limit PS]
 
 MODEL.lib is the model that checks/model_gap.tcl wrote with
-write_timing_model; STA.txt its list of sta's worst path per pin in the same
-session. For each data input: the margin that sta requires of a hold and of a
-setup check at the pin (from the slack at an input delay of 0, at a period of
-1,000 ps) against the model's hold_rising and setup_rising constraint (the
+write_timing_model, or the hand-off model that it was given; STA.txt its
+list of sta's worst path per pin, each with its clock's period. For each
+data input: the margin that sta requires of a hold and of a setup check at
+the pin (from the slack at an input delay of 0) against the model's hold_rising and setup_rising constraint (the
 larger of rise and fall). For each output: sta's earliest and latest arrival
-at a load of 4 fF (the SDC's) against the model's clock-to-output arc there
+at the SDC's load (--load, 4 fF by default) against the model's clock-to-output arc there
 (the smaller, or larger, of rise and fall). A gap is positive where the
 model reads better than sta. Prints the worst, least and median gap of each
 kind and the worst pins; with --limit, fails when a gap exceeds it. Fails on
@@ -18,8 +18,6 @@ a missing file, an unparsed line, a pin that the model lacks or an empty kind.
 import re
 import sys
 
-PERIOD = 1000.0
-LOAD = 4.0
 
 
 def fail(message):
@@ -40,7 +38,7 @@ def interpolate(index, values, x):
     return values[i] + f * (values[i + 1] - values[i])
 
 
-def read_model(path):
+def read_model(path, load):
     try:
         text = open(path).read()
     except OSError as error:
@@ -64,7 +62,7 @@ def read_model(path):
                 row = [float(v) for v in numbers.group(1).split(',')]
                 index = re.search(r'index_1\("([^"]+)"\)', content)
                 if index:
-                    row = [interpolate([float(v) for v in index.group(1).split(',')], row, LOAD)]
+                    row = [interpolate([float(v) for v in index.group(1).split(',')], row, load)]
                 elif len(row) != 1:
                     fail(f"{name}: a table of {len(row)} values without an index")
                 values.append(row[0])
@@ -78,18 +76,20 @@ def read_model(path):
 
 def main():
     args = sys.argv[1:]
-    limit = None
-    if '--limit' in args:
-        k = args.index('--limit')
-        try:
-            limit = float(args[k + 1])
-        except (IndexError, ValueError):
-            fail("--limit needs a number")
-        del args[k:k + 2]
+    options = {'--limit': None, '--load': 4.0}
+    for option in options:
+        if option in args:
+            k = args.index(option)
+            try:
+                options[option] = float(args[k + 1])
+            except (IndexError, ValueError):
+                fail(f"{option} needs a number")
+            del args[k:k + 2]
+    limit = options['--limit']
     if len(args) != 3:
-        fail("usage: model_gap.py MODEL.lib STA.txt CORNER [--limit PS]")
+        fail("usage: model_gap.py MODEL.lib STA.txt CORNER [--load FF] [--limit PS]")
     model_path, sta_path, corner = args
-    pins = read_model(model_path)
+    pins = read_model(model_path, options['--load'])
     try:
         lines = open(sta_path).read().splitlines()
     except OSError as error:
@@ -97,11 +97,12 @@ def main():
     rows = {'hold': [], 'setup': [], 'output earliest': [], 'output latest': []}
     for line in lines:
         parts = line.split()
-        if len(parts) != 4 or parts[0] not in ('in', 'out') or parts[1] not in ('min', 'max'):
+        if len(parts) != 5 or parts[0] not in ('in', 'out') or parts[1] not in ('min', 'max'):
             fail(f"{sta_path}: unparsed line: {line}")
         direction, side, name = parts[:3]
         try:
             value = float(parts[3])
+            period = float(parts[4])
         except ValueError:
             fail(f"{sta_path}: unparsed line: {line}")
         arcs = pins.get(name)
@@ -112,7 +113,7 @@ def main():
             if kind not in arcs:
                 fail(f"the model has no {kind} arc on {name}, where sta times a path")
             model = max(arcs[kind])
-            need = -value if side == 'min' else PERIOD - value
+            need = -value if side == 'min' else period - value
             rows['hold' if side == 'min' else 'setup'].append((need - model, name, model, need))
         else:
             if 'rising_edge' not in arcs:

@@ -220,16 +220,45 @@ Note the following when these models are used:
   602.2 to 670.7 ps at SS and the lanes' at 627.4 to 696.9 ps (same run,
   ``make check-clock-skew``).  Time the ports by their own arcs, which
   carry each port register's latency.
-* The models are nominal: ``write_timing_model`` leaves the SDC's
-  derates (0.95 and 1.05 on cells and nets) out of every arc, and gives
-  each output one clock-to-output arc for the earliest and the latest
-  arrival.  On the lane's own model (run lane-model-1, ``make
-  check-model-gap``) sta with the derates needs 9.5 to 16.7 ps more hold
-  and 9.9 to 17.8 ps more setup margin at FF than the model states at the
-  inputs (15.7 to 29.0 ps at SS), and its earliest clock-to-output comes
-  up to 21.8 ps (FF) and 40.9 ps (SS) before the model's arc.  The top's
-  models were not measured; allow the same kind of margin, or time the
-  block from its netlist and SPEF.
+* The models are nominal, with one arc per output.  ``write_timing_model``
+  leaves the SDC's derates (0.95 and 1.05 on cells and nets) out of every
+  arc, and gives each output one clock-to-output arc, at about its latest
+  path without derates.  Against the top timed flat with the derates, as
+  sign-off times it (run lane-model-1, ``make check-model-gap-top``, on the
+  hand-off views and layout of signoff-all-10), the base revision's model
+  states up to 23.1 ps (FF) and 39.0 ps (SS) too little hold margin and up
+  to 26.6 and 46.1 ps too little setup margin at the inputs, and at the
+  outputs sta's latest arrival comes up to 33.9 ps (FF) and 63.6 ps (SS)
+  after the model's arc and its earliest up to 71.2 and 137.5 ps before it
+  (2 fF).  Allow for these at the block's pins, and time hold at the
+  outputs from the earliest arrivals below or from the netlist and SPEF.
+  The change order's model was not measured.  The lane's own model reads
+  9.5 to 29.0 ps better at its inputs in the same way (``make
+  check-model-gap``); the top's sign-off reads the lanes through it, and
+  flat timing bounds those paths.
+
+  .. list-table:: Output arrivals, flat sta with the derates, 2 fF (lane-model-1)
+     :header-rows: 1
+
+     * - outputs
+       - SS earliest, latest
+       - FF earliest, latest
+     * - ``seg_ready``
+       - 688.7, 811.4 ps
+       - 400.9, 468.0 ps
+     * - ``evt_valid``
+       - 687.9, 864.5 ps
+       - 407.8, 502.2 ps
+     * - the other ``evt_*`` outputs
+       - 667.7, 865.3 ps
+       - 398.1, 500.3 ps
+     * - ``apb_pready`` (from ``pclk``)
+       - 254.9, 374.0 ps
+       - 142.9, 205.9 ps
+     * - ``apb_prdata``, ``apb_pslverr``
+       - 218.7, 308.5 ps
+       - 127.6, 170.6 ps
+
 * ``apb_penable`` and ``apb_paddr[1:0]`` have no arc, because the APB block
   ignores them.  ``scan_en`` has none either, since the functional mode
   holds it at 0.  ``rst_n``, ``presetn``, ``scan_mode`` and ``scan_in``

@@ -1,5 +1,5 @@
-The lane's timing model against sta on the lane itself (lane-model-1)
-====================================================================
+Timing models against sta on the blocks themselves (lane-model-1)
+==================================================================
 
 Flat timing had read hold at the lanes' ``scan_in[0]`` 17.8 ps worse than
 the top's sign-off through the lane's model (run signoff-all-7; the closure
@@ -72,6 +72,33 @@ by a copy of the script that was not kept:
   path in the lane alone reads 4.6 ps worse (probe in the same session).
   In the shift SDC the path reads the same as in the functional one.
 
+The top's hand-off models
+-------------------------
+
+The same comparison for the top's hand-off models of signoff-all-10
+(``build/handoff/base``, written by ``make handoff``), with
+``--top-out build/top/signoff`` (``make check-model-gap-top``): the model
+as given, against the top timed flat with every lane as its netlist and
+SPEF (``checks/flat_load.tcl``), the functional SDC with scan off, clock
+uncertainty 0, on the segment, event and APB ports (APB on ``pclk``), 2 fF
+on the outputs as the SDC gives, sta with three threads on CPUs 12 to 14::
+
+    MODEL GAP slow hold: 210 pins, model better by 7.9 to 39.0 ps (median 36.2); worst seg_data[123]
+    MODEL GAP slow setup: 210 pins, model better by 7.7 to 46.1 ps (median 39.1); worst evt_ready
+    MODEL GAP slow output earliest: 80 pins, model better by 7.4 to 137.5 ps (median 41.6); worst evt_valid
+    MODEL GAP slow output latest: 80 pins, model better by 8.8 to 63.6 ps (median 35.0); worst evt_offset[19]
+    MODEL GAP fast hold: 210 pins, model better by 4.6 to 23.1 ps (median 20.5); worst evt_ready
+    MODEL GAP fast setup: 210 pins, model better by 4.6 to 26.6 ps (median 22.6); worst evt_ready
+    MODEL GAP fast output earliest: 80 pins, model better by 3.7 to 71.2 ps (median 23.7); worst evt_valid
+    MODEL GAP fast output latest: 80 pins, model better by 5.1 to 33.9 ps (median 20.9); worst evt_offset[19]
+
+The top's clock insertion is about 600 ps at SS, so the derates left out
+weigh more than at the lane.  ``evt_valid`` has paths from 687.9 to 864.5 ps
+at SS (407.8 to 502.2 ps at FF), and the model's one arc (825.4 ps at SS)
+stands near the latest without derates, 137.5 ps after the earliest.  The
+top models were not probed without derates.  The integration notes give
+the earliest and latest arrivals of the outputs from this run.
+
 Consequences
 ------------
 
@@ -83,6 +110,7 @@ output gaps less the top's derate on the arc.  Flat timing
 and the SDC's derates on every cell, and it passes in run signoff-all-10
 (hold +5.2 ps at FF; across a lane boundary +13.7 ps at FF in func and
 +6.4 ps in shift).  The top's sign-off alone therefore does not bound the
-boundary paths; flat timing does.  The top's hand-off models are written by
-the same command and carry the same kind of gap; it was not measured on
-them.  No model, SDC or layout was changed by this run.
+boundary paths; flat timing does.  The top's hand-off models carry the same kind of
+gap, larger with the top's longer clock insertion (above); a user of those
+models must allow for it, as the integration notes now say.  No model, SDC
+or layout was changed by this run.

@@ -281,8 +281,10 @@ Open (the `tool:` rows are in `signoff/pending`):
   and passes (hold +5.2 ps at FF, signoff-all-10), with delay cells that
   the closure repair puts at the lanes' `scan_in[0]` pins, where it had
   read hold 17.8 ps worse than the top's sign-off (signoff-all-7). The
-  top's hand-off models come from the same command; their gap was not
-  measured.
+  top's hand-off models come from the same command and read up to 46.1 ps
+  better at the inputs and 137.5 ps at the outputs' earliest arrival
+  (`make check-model-gap-top`, run lane-model-1); the integration notes give
+  the outputs' earliest and latest arrivals.
 - The grid straps answer the way sign-off's ir check feeds a hardened
   lane (all its current at the middle of each M6 pin shape); the lane's own
   run takes those shapes as ideal. Neither run models the current spread
@@ -376,8 +378,9 @@ ending with its repair round; `make top-closure-repair` runs the round
 alone), `make top-eco` (the change order), `make eco-frozen` (its
 `[frozen]` exceptions from both databases), `make handoff` (hand-off views
 of both revisions and the lane), `make checks`, `make eco-checks` (the
-project's checks on the change order), `make check-model-gap` (the lane's
-timing model against sta on the lane, a measurement), `make cases`, and `make signoff`, which rebuilds every level
+project's checks on the change order), `make check-model-gap` and
+`make check-model-gap-top` (the lane's and the top's timing models against
+sta on the block, measurements), `make cases`, and `make signoff`, which rebuilds every level
 from a clean checkout to GDS and runs the sign-off command, the project's
 own checks and the hand-off views (3 h 46 min with its steps side by side
 on 15 CPUs in signoff-all-5, 3 h 51 min in signoff-all-4, 4 h 33 min in signoff-all-1; its steps took
