@@ -66,12 +66,13 @@ check-model-gap:
 
 # The same for the top's hand-off model (make handoff), against the top timed flat
 # (the change order: MODEL_GAP_TOP_VIEWS=build/handoff/eco FLAT_TOP_OUT=build/top/signoff-eco
-# MODEL_GAP_TOP_SDC="--sdc-dir eco --sdc-name pme_top_eco")
+# MODEL_GAP_TOP_SDC="--sdc-dir eco --sdc-name pme_top_eco" MODEL_GAP_TOP_WORK=build/checks2/model_gap_eco)
 MODEL_GAP_TOP_VIEWS ?= build/handoff/base
 MODEL_GAP_TOP_SDC   ?= --sdc-dir flow/top --sdc-name pme_top
+MODEL_GAP_TOP_WORK  ?= build/checks2/model_gap_top
 check-model-gap-top:
 	FLAT_THREADS=3 $(CHECKS_RUN) checks/model_gap.sh --top-out $(FLAT_TOP_OUT) --lane-out $(FLAT_LANE_OUT) \
-		--model-dir $(MODEL_GAP_TOP_VIEWS) $(MODEL_GAP_TOP_SDC)
+		--model-dir $(MODEL_GAP_TOP_VIEWS) $(MODEL_GAP_TOP_SDC) --work $(MODEL_GAP_TOP_WORK)
 
 # Sign-off's own func slack on the lane ports, the top's ports and between the bands (R18, R19)
 check-port-paths:

@@ -230,32 +230,46 @@ Note the following when these models are used:
   to 26.6 and 46.1 ps too little setup margin at the inputs, and at the
   outputs sta's latest arrival comes up to 33.9 ps (FF) and 63.6 ps (SS)
   after the model's arc and its earliest up to 71.2 and 137.5 ps before it
-  (2 fF).  Allow for these at the block's pins, and time hold at the
-  outputs from the earliest arrivals below or from the netlist and SPEF.
-  The change order's model was not measured.  The lane's own model reads
+  (2 fF).  The change order's model: up to 25.9 and 43.9 ps of hold, 28.0
+  and 48.8 ps of setup, latest arrivals up to 25.9 and 41.5 ps after its
+  arcs and earliest up to 107.4 and 163.4 ps before them.  Allow for these
+  at the block's pins, and time hold at the outputs from the earliest
+  arrivals below or from the netlist and SPEF.  The lane's own model reads
   9.5 to 29.0 ps better at its inputs in the same way (``make
   check-model-gap``); the top's sign-off reads the lanes through it, and
   flat timing bounds those paths.
 
-  .. list-table:: Output arrivals, flat sta with the derates, 2 fF (lane-model-1)
+  .. list-table:: Output arrivals, earliest and latest, flat sta with the derates, 2 fF (lane-model-1)
      :header-rows: 1
 
      * - outputs
-       - SS earliest, latest
-       - FF earliest, latest
+       - base SS
+       - base FF
+       - ECO SS
+       - ECO FF
      * - ``seg_ready``
        - 688.7, 811.4 ps
        - 400.9, 468.0 ps
+       - 706.2, 847.9 ps
+       - 409.1, 477.9 ps
      * - ``evt_valid``
        - 687.9, 864.5 ps
        - 407.8, 502.2 ps
+       - 764.6, 981.6 ps
+       - 450.9, 600.9 ps
      * - the other ``evt_*`` outputs
        - 667.7, 865.3 ps
        - 398.1, 500.3 ps
+       - 677.2, 930.6 ps
+       - 405.4, 523.2 ps
      * - ``apb_pready`` (from ``pclk``)
        - 254.9, 374.0 ps
        - 142.9, 205.9 ps
+       - 254.9, 374.0 ps
+       - 142.9, 205.9 ps
      * - ``apb_prdata``, ``apb_pslverr``
+       - 218.7, 308.5 ps
+       - 127.6, 170.6 ps
        - 218.7, 308.5 ps
        - 127.6, 170.6 ps
 

@@ -92,6 +92,19 @@ on the outputs as the SDC gives, sta with three threads on CPUs 12 to 14::
     MODEL GAP fast output earliest: 80 pins, model better by 3.7 to 71.2 ps (median 23.7); worst evt_valid
     MODEL GAP fast output latest: 80 pins, model better by 5.1 to 33.9 ps (median 20.9); worst evt_offset[19]
 
+The change order's hand-off model (``build/handoff/eco``, its sign-off run
+``build/top/signoff-eco`` and SDC ``eco/pme_top_eco``; this run's first
+start wrote into the base's work folder, so each now has its own)::
+
+    MODEL GAP slow hold: 210 pins, model better by 7.9 to 43.9 ps (median 36.2); worst evt_ready
+    MODEL GAP slow setup: 210 pins, model better by 7.7 to 48.8 ps (median 39.1); worst evt_ready
+    MODEL GAP slow output earliest: 80 pins, model better by 7.4 to 163.4 ps (median 61.7); worst evt_valid
+    MODEL GAP slow output latest: 80 pins, model better by 8.8 to 41.5 ps (median 31.9); worst evt_valid
+    MODEL GAP fast hold: 210 pins, model better by 4.6 to 25.9 ps (median 20.5); worst evt_ready
+    MODEL GAP fast setup: 210 pins, model better by 4.6 to 28.0 ps (median 22.6); worst evt_ready
+    MODEL GAP fast output earliest: 80 pins, model better by 3.7 to 107.4 ps (median 35.0); worst evt_valid
+    MODEL GAP fast output latest: 80 pins, model better by 5.1 to 25.9 ps (median 19.6); worst evt_valid
+
 The top's clock insertion is about 600 ps at SS, so the derates left out
 weigh more than at the lane.  ``evt_valid`` has paths from 687.9 to 864.5 ps
 at SS (407.8 to 502.2 ps at FF), and the model's one arc (825.4 ps at SS)

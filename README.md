@@ -126,7 +126,7 @@ ECO stage), its top rows and project checks from signoff-all-10 (the closed
 top after its grid straps), all on the repaired RTL and the testbench of
 4acf162. The change order's table is signoff-all-10's. This README, the run
 records and `signoff/pending` stand at the commit that holds them. The CI
-service's run of 9ef35de passed in 2,051 s (34 minutes). The throughput
+service's run of 5d9af6c passed in 2,079 s (35 minutes). The throughput
 figures rest on the SRAM models in `macros/`, and the timing and power
 figures on the typical-only SRAM views with a 10% derate, so both are
 estimates.
@@ -281,15 +281,15 @@ Open (the `tool:` rows are in `signoff/pending`):
   and passes (hold +5.2 ps at FF, signoff-all-10), with delay cells that
   the closure repair puts at the lanes' `scan_in[0]` pins, where it had
   read hold 17.8 ps worse than the top's sign-off (signoff-all-7). The
-  top's hand-off models come from the same command and read up to 46.1 ps
-  better at the inputs and 137.5 ps at the outputs' earliest arrival
+  top's hand-off models come from the same command and read up to 48.8 ps
+  better at the inputs and 163.4 ps at the outputs' earliest arrival
   (`make check-model-gap-top`, run lane-model-1); the integration notes give
   the outputs' earliest and latest arrivals.
 - The grid straps answer the way sign-off's ir check feeds a hardened
   lane (all its current at the middle of each M6 pin shape); the lane's own
   run takes those shapes as ideal. Neither run models the current spread
   along the lane's M6 straps, which the project does not measure either.
-- CI aims at 20 minutes: the CI service's run of 9ef35de took 2,051 s, that
+- CI aims at 20 minutes: the CI service's run of 5d9af6c took 2,079 s, that of 9ef35de 2,051 s, that
   of 58d598f 2,041 s, that of b876208 1,440 s; the floor is the bench's
   compile (below), and the testbench of 4acf162 compiles to about 15% more
   C++.
