@@ -288,7 +288,13 @@ slack on those paths (``make check-port-paths``, same run) is +173.1 ps of
 setup at SS and +62.5 ps of hold at FF at the lanes' inputs, and +23.0 ps of
 hold at FF from a lane output (the read-back data of lane 3 into
 ``g_readback[1]``); flat timing reads the paths across a lane boundary at
-+144.4 ps of setup at SS and +13.7 ps of hold at FF in func.
++144.4 ps of setup at SS and +13.7 ps of hold at FF in func.  Sign-off reads
+those paths through the lane's timing model, which carries none of the
+SDC's derates and one clock-to-output arc for the earliest and latest
+path: it states 9.5 to 16.7 ps less hold margin at FF at the lane's inputs
+than the lane's own timing needs, and a clock-to-output up to 21.8 ps later
+than the earliest (run lane-model-1, ``make check-model-gap``).  Flat
+timing is therefore what bounds the paths across a lane boundary.
 
 Resets
 ------
