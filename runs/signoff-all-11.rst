@@ -1,0 +1,72 @@
+make signoff in one command on the current tree (signoff-all-11)
+=================================================================
+
+The databases of record came from steps run by hand with the commands of
+``flow/signoff.sh`` (signoff-all-7 to signoff-all-10).  This run is
+``make signoff`` as one command at commit 7698684, from a clean worktree of
+that commit outside the main checkout (``/var/cache/dunnage-pme/wt-s11``)
+with an empty build folder (``build-s11``), on the same machine (15 CPUs,
+47 GB, signoff 1.6d).  7698684 differs from the tree of signoff-all-10 only
+in the order of ``flow/signoff.sh``: the change order is built as soon as
+the closed top's parasitics are written, no longer after the lane's
+sign-off.  Started 21:53:53 UTC on 2026-12-24.
+
+Steps
+-----
+
+From ``build/signoff-all/steps.txt`` (UTC)::
+
+    lane-cts        21:53:53  22:02:55  pass
+    lane-views-cts  22:02:55  22:03:38  pass
+    top-place       22:03:38  22:08:58  pass   four threads, CPUs 8-11
+    top-cts         22:08:58  22:12:44  pass   seven threads, CPUs 8-14
+    lane-build      22:03:38  22:56:49  pass   eight threads, CPUs 0-7
+    lane-pre-rc     22:56:49  22:58:22  pass
+    top-route       22:12:44  23:04:24  pass   seven threads, CPUs 8-14
+    lane-eco        22:58:22  00:10:59  pass   three passes, the third on 0.000153 ps of hold
+    top-finish      00:11:24  00:15:42  pass
+    top-base-rc     00:15:42  00:16:40  pass
+    top-closure     00:16:40  00:46:33  pass   repair round and grid straps; no DRT-1231 stop
+    top-closed-rc   00:46:33  00:47:20  pass
+    eco-synth       00:47:20  00:47:41  pass
+    lane-signoff    00:10:59  01:25:21  pass   SIGNOFF PASS, 27 passed
+    eco-build       00:47:41  01:44:02  pass   five threads, CPUs 8-12
+    eco-frozen      01:44:02  01:44:08  pass   the [frozen] list unchanged
+STEPS_TODO
+
+Until 23:00 a drc run of the closed top of record (niced, CPUs 12 to 14)
+and, until 23:13, the model measurements of run lane-model-1 shared CPUs
+12 to 14 with the top's route, which took 52 minutes (27 in signoff-all-5).
+
+Databases against those of record
+---------------------------------
+
+The same files, byte for byte, as the databases of record in
+``build-s7`` (md5 of each file):
+
+- the lane: its clock-tree, placed and routed databases, its final netlist
+  and DEF, and after its ECO stage ``eco/6_1_fill.odb``, ``6_final.def`` and
+  ``6_final.v``; its clock-tree views and its final timing views and
+  abstract;
+- the top: every database up to ``3_place.odb``, ``4_cts.odb``, the routed
+  trunk's ``6_final.def`` and ``6_final.v``, and the closed top's
+  ``6_final.def``, ``6_final.v`` and ``grid_straps.txt``;
+- the change order: ``eco/6_final.def``, ``6_final.v`` and its
+  ``[frozen]`` exceptions (``signoff/pme_top_eco.toml`` unchanged).
+
+The top's ``5_1_grt.odb``, ``5_route.odb`` and ``closed/6_1_fill.odb`` and
+the lane's GDS differ as files; their logs differ only in run times, and
+the DEF and netlist written from them are equal.  The lane's ECO stage
+logged the same edits as in signoff-all-8 (six hold cells in pass 3, which
+stopped on +0.000153 ps at ``u_segment_buffer.u_low.u_ram/wdata_in[3]``).
+
+Sign-off
+--------
+
+*pme_lane* (``build/lane/signoff``): SIGNOFF PASS, 27 passed.  ``lock`` is
+not applicable here (the command found no locked limits beside this
+worktree, which stands outside the main checkout, and compared nothing); it
+passes in the main checkout (signoff-all-8).  Every figure that it wrote
+to ``runs/signoff.csv`` equals the row of record: the file is unchanged.
+Setup +6.6 ps, hold +4.9 ps, 43.68 mW, die 13,846 um2.
+SIGNOFF_TODO
