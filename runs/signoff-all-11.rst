@@ -32,7 +32,8 @@ From ``build/signoff-all/steps.txt`` (UTC)::
     lane-signoff    00:10:59  01:25:21  pass   SIGNOFF PASS, 27 passed
     eco-build       00:47:41  01:44:02  pass   five threads, CPUs 8-12
     eco-frozen      01:44:02  01:44:08  pass   the [frozen] list unchanged
-STEPS_TODO
+    (top-signoff, eco-signoff, checks, eco-checks and handoff were
+    running when this record was written)
 
 Until 23:00 a drc run of the closed top of record (niced, CPUs 12 to 14)
 and, until 23:13, the model measurements of run lane-model-1 shared CPUs
@@ -69,4 +70,5 @@ worktree, which stands outside the main checkout, and compared nothing); it
 passes in the main checkout (signoff-all-8).  Every figure that it wrote
 to ``runs/signoff.csv`` equals the row of record: the file is unchanged.
 Setup +6.6 ps, hold +4.9 ps, 43.68 mW, die 13,846 um2.
-SIGNOFF_TODO
+
+*pme_top* and *pme_top_eco*: running when this record was written.
