@@ -14,8 +14,8 @@ and placed eight times, and the top `pme_top`, with the top's change order
 
 **The design is not signed off.** Neither revision of the top reads SIGNOFF PASS:
 the top's drc stays open on its `tool:` row. Figures come from these runs
-(steps by hand with the commands of `flow/signoff.sh`; `make signoff` has
-not run through in one command on the current tree):
+(steps by hand with the commands of `flow/signoff.sh`; `make signoff` in
+one command at 7698684, run signoff-all-11, rebuilt the same databases):
 
 - signoff-all-8 (runs/signoff-all-8.rst): the lane through its ECO stage,
   on the flow of 17f4c42, signed off.
@@ -293,13 +293,13 @@ Open (the `tool:` rows are in `signoff/pending`):
   of 58d598f 2,041 s, that of b876208 1,440 s; the floor is the bench's
   compile (below), and the testbench of 4acf162 compiles to about 15% more
   C++.
-- `make signoff` has not run through in one command on the current tree.
-  The databases of record come from steps run by hand with its commands:
-  the lane's route of signoff-all-7 (earlier commits) through the ECO stage
-  of 17f4c42, the top's routed trunk through the closure stage of 1f6229a
-  and the grid straps of 20761cf, the change order on 20761cf. A start at
-  7251dc9 in an empty folder was stopped after 80 minutes (lane and top
-  clock trees passed) when signoff-all-9's ir failure was read.
+- `make signoff` in one command (run signoff-all-11, at 7698684, in an
+  empty build folder) rebuilt the lane, the closed top with its grid straps
+  and the change order to the same DEF and netlists as the databases of
+  record, which came from steps run by hand with its commands, and the
+  lane read SIGNOFF PASS with the same figures. The tops' sign-off runs,
+  checks and hand-off views of that run are in its record where they ended
+  before this README's commit.
 
 ## Layout of the repository
 
