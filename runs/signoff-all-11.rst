@@ -32,8 +32,9 @@ From ``build/signoff-all/steps.txt`` (UTC)::
     lane-signoff    00:10:59  01:25:21  pass   SIGNOFF PASS, 27 passed
     eco-build       00:47:41  01:44:02  pass   five threads, CPUs 8-12
     eco-frozen      01:44:02  01:44:08  pass   the [frozen] list unchanged
-    (top-signoff, eco-signoff, checks, eco-checks and handoff were
-    running when this record was written)
+    top-signoff     01:25:50  03:09:21  pass   SIGNOFF OPEN, 27 passed, drc open (tool row)
+    (eco-signoff, checks, eco-checks and handoff were running when this
+    record was written)
 
 Until 23:00 a drc run of the closed top of record (niced, CPUs 12 to 14)
 and, until 23:13, the model measurements of run lane-model-1 shared CPUs
@@ -71,4 +72,14 @@ passes in the main checkout (signoff-all-8).  Every figure that it wrote
 to ``runs/signoff.csv`` equals the row of record: the file is unchanged.
 Setup +6.6 ps, hold +4.9 ps, 43.68 mW, die 13,846 um2.
 
-*pme_top* and *pme_top_eco*: running when this record was written.
+*pme_top* (``build/top/signoff``): SIGNOFF OPEN, 27 passed; drc open on
+its ``tool:`` row alone, with the same 24,215 M4.W.3 markers as in
+signoff-all-10 (the row tried again with signoff 1.6d); ``lock`` not
+applicable, as for the lane.  Levels passes on the lane's report of this
+run.  Setup +40.3 ps at SS, hold +8.1 ps at FF, output hold +49.9 ps at
+FF, clock slew 41.8 ps at TT, port skew 20.6 ps at SS; 358.8 mW, drop
+1.853% on VDD (13 mV at lane 5) and 1.616% on VSS; coverage 99.7% of lines
+and branches; mutants 27 of 30 and 18 of 20.  These are signoff-all-10's
+figures, and no row of ``runs/signoff.csv`` changed.
+
+*pme_top_eco*: running when this record was written.
