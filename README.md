@@ -26,6 +26,11 @@ one command at 7698684, run signoff-all-11, rebuilt the same databases):
 - signoff-all-10 (runs/signoff-all-10.rst): grid straps on the closed
   top's routed database (20761cf, `make top-grid-straps`), the change order
   built again on it, and both tops' whole runs.
+- signoff-all-11 (runs/signoff-all-11.rst): `make signoff` in one command
+  at 7698684 in an empty build folder. Same DEF and netlists as the
+  databases above at every level; the lane's and the top's whole runs gave
+  the same verdicts and figures (lock not applicable outside the main
+  checkout), and no row of `runs/signoff.csv` changed.
 
 Level by level:
 
@@ -296,10 +301,11 @@ Open (the `tool:` rows are in `signoff/pending`):
 - `make signoff` in one command (run signoff-all-11, at 7698684, in an
   empty build folder) rebuilt the lane, the closed top with its grid straps
   and the change order to the same DEF and netlists as the databases of
-  record, which came from steps run by hand with its commands, and the
-  lane read SIGNOFF PASS with the same figures. The tops' sign-off runs,
-  checks and hand-off views of that run are in its record where they ended
-  before this README's commit.
+  record, which came from steps run by hand with its commands; the lane
+  read SIGNOFF PASS and the top SIGNOFF OPEN (drc's `tool:` row) with the
+  same figures. The change order's sign-off run, the checks and the
+  hand-off views of that run are in its record where they ended before
+  this README's commit.
 
 ## Layout of the repository
 
