@@ -33,8 +33,9 @@ From ``build/signoff-all/steps.txt`` (UTC)::
     eco-build       00:47:41  01:44:02  pass   five threads, CPUs 8-12
     eco-frozen      01:44:02  01:44:08  pass   the [frozen] list unchanged
     top-signoff     01:25:50  03:09:21  pass   SIGNOFF OPEN, 27 passed, drc open (tool row)
-    (eco-signoff, checks, eco-checks and handoff were running when this
-    record was written)
+    checks          03:09:21  03:23:02  pass   every project check on the base
+    eco-signoff     01:44:08  03:27:34  pass   SIGNOFF OPEN, 28 passed, drc open (tool row)
+    (eco-checks and handoff were running when this record was written)
 
 Until 23:00 a drc run of the closed top of record (niced, CPUs 12 to 14)
 and, until 23:13, the model measurements of run lane-model-1 shared CPUs
@@ -82,4 +83,24 @@ FF, clock slew 41.8 ps at TT, port skew 20.6 ps at SS; 358.8 mW, drop
 and branches; mutants 27 of 30 and 18 of 20.  These are signoff-all-10's
 figures, and no row of ``runs/signoff.csv`` changed.
 
-*pme_top_eco*: running when this record was written.
+*pme_top_eco* (``build/top/signoff-eco``): SIGNOFF OPEN, 28 passed; drc
+open on the same ``tool:`` row alone (24,185 markers, as in
+signoff-all-10); ``lock`` not applicable.  ``eco_changed_pct`` 2.33,
+frozen (every item 0 changes, no unmatched exception) and equiv (3,591 of
+3,591 registers) pass; setup +34.1 ps at SS (``evt_ready`` to
+``u_merge_root_out.head_valid``), hold +7.4 ps at FF, ``evt_valid`` +125.4
+ps at its 500 ps output delay, clock slew 59.6 ps at TT, port skew 32.0 ps
+at SS; 358.6 mW, drop 1.853% on VDD and 1.616% on VSS.  signoff-all-10's
+figures again.
+
+Project checks
+--------------
+
+``make checks`` on the base passes every check, with signoff-all-10's
+figures: flat timing in both modes (func setup +6.6 ps at SS, hold +5.2 ps
+at FF; shift hold +5.2 ps at FF), clock skew at SS, TT and FF (SS: lane
+44.9 ps, the top's own registers 602.2 / 636.0 / 670.7 ps, the lanes'
+627.4 / 663.9 / 696.9 ps, flat spread 94.6 ps), port paths, scan through
+every chain of both levels, four-state reset of the RTL and of both levels'
+netlists, Vt mix (8.4%, 14.9%), utilization (62.4%, 5.1%), pin sides and
+cells (29,273 and 18,384).
