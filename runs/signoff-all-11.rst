@@ -35,7 +35,9 @@ From ``build/signoff-all/steps.txt`` (UTC)::
     top-signoff     01:25:50  03:09:21  pass   SIGNOFF OPEN, 27 passed, drc open (tool row)
     checks          03:09:21  03:23:02  pass   every project check on the base
     eco-signoff     01:44:08  03:27:34  pass   SIGNOFF OPEN, 28 passed, drc open (tool row)
-    (eco-checks and handoff were running when this record was written)
+    eco-checks      03:27:34  03:38:21  pass   scan, flat timing, reset, pins, port paths
+    handoff         03:38:21  03:41:29  pass   lane and both revisions: written and checked
+    signoff: ended 03:41:29 (5 h 47 min): every step passed
 
 Until 23:00 a drc run of the closed top of record (niced, CPUs 12 to 14)
 and, until 23:13, the model measurements of run lane-model-1 shared CPUs
@@ -104,3 +106,13 @@ at FF; shift hold +5.2 ps at FF), clock skew at SS, TT and FF (SS: lane
 every chain of both levels, four-state reset of the RTL and of both levels'
 netlists, Vt mix (8.4%, 14.9%), utilization (62.4%, 5.1%), pin sides and
 cells (29,273 and 18,384).
+
+``make eco-checks`` on the change order passes: flat timing in both modes
+(func setup +6.6 ps at SS, hold +5.2 ps at FF), four-state reset of the
+patched RTL and the ECO netlist, south-centre pins, port paths and scan
+through every chain.  ``make handoff`` wrote and checked the hand-off views
+of the lane and both revisions.
+
+The whole run took 5 h 47 min on 15 CPUs; the longest branch was the lane
+to its ECO stage (2 h 17 min), the closure stage, the change order and its
+sign-off run.

@@ -27,9 +27,9 @@ one command at 7698684, run signoff-all-11, rebuilt the same databases):
   top's routed database (20761cf, `make top-grid-straps`), the change order
   built again on it, and both tops' whole runs.
 - signoff-all-11 (runs/signoff-all-11.rst): `make signoff` in one command
-  at 7698684 in an empty build folder. Same DEF and netlists as the
-  databases above at every level; the lane's and the top's whole runs gave
-  the same verdicts and figures (lock not applicable outside the main
+  at 7698684 in an empty build folder, every step passed in 5 h 47 min.
+  Same DEF and netlists as the databases above at every level; the three
+  whole sign-off runs gave the same verdicts and figures (lock not applicable outside the main
   checkout), and no row of `runs/signoff.csv` changed.
 
 Level by level:
@@ -302,10 +302,9 @@ Open (the `tool:` rows are in `signoff/pending`):
   empty build folder) rebuilt the lane, the closed top with its grid straps
   and the change order to the same DEF and netlists as the databases of
   record, which came from steps run by hand with its commands; the lane
-  read SIGNOFF PASS and the top SIGNOFF OPEN (drc's `tool:` row) with the
-  same figures. The change order's sign-off run, the checks and the
-  hand-off views of that run are in its record where they ended before
-  this README's commit.
+  read SIGNOFF PASS and both tops SIGNOFF OPEN (drc's `tool:` row) with
+  the same figures, and the project's checks, the change order's checks
+  and the hand-off views passed. Every step passed, in 5 h 47 min.
 
 ## Layout of the repository
 
@@ -388,8 +387,8 @@ project's checks on the change order), `make check-model-gap` and
 `make check-model-gap-top` (the lane's and the top's timing models against
 sta on the block, measurements), `make cases`, and `make signoff`, which rebuilds every level
 from a clean checkout to GDS and runs the sign-off command, the project's
-own checks and the hand-off views (3 h 46 min with its steps side by side
-on 15 CPUs in signoff-all-5, 3 h 51 min in signoff-all-4, 4 h 33 min in signoff-all-1; its steps took
+own checks and the hand-off views (5 h 47 min with its steps side by side
+on 15 CPUs in signoff-all-11, 3 h 46 min on the flow of signoff-all-5, 3 h 51 min in signoff-all-4, 4 h 33 min in signoff-all-1; its steps took
 about twice as long on the slower machine of signoff-all-3; outside CI). A stopped run can be resumed: a step
 that passed is kept when the command is run again on a checkout whose build
 inputs (all but `runs/`, `doc/` and the README) are the same and unchanged
