@@ -151,6 +151,13 @@ a failing test.
 
 Closed:
 
+- `make signoff` in one command (run signoff-all-11, at 7698684, in an
+  empty build folder) rebuilt the lane, the closed top with its grid straps
+  and the change order to the same DEF and netlists as the databases of
+  record, which came from steps run by hand with its commands; the lane
+  read SIGNOFF PASS and both tops SIGNOFF OPEN (drc's `tool:` row) with
+  the same figures, and the project's checks, the change order's checks
+  and the hand-off views passed. Every step passed, in 5 h 47 min.
 - The top's static drop with the lanes' power: once the top's
   configuration named the lane's report, sign-off's ir check took the
   lanes' 43.68 mW each and read 3.34% on VDD (signoff-all-9). The closure
@@ -298,14 +305,6 @@ Open (the `tool:` rows are in `signoff/pending`):
   of 58d598f 2,041 s, that of b876208 1,440 s; the floor is the bench's
   compile (below), and the testbench of 4acf162 compiles to about 15% more
   C++.
-- `make signoff` in one command (run signoff-all-11, at 7698684, in an
-  empty build folder) rebuilt the lane, the closed top with its grid straps
-  and the change order to the same DEF and netlists as the databases of
-  record, which came from steps run by hand with its commands; the lane
-  read SIGNOFF PASS and both tops SIGNOFF OPEN (drc's `tool:` row) with
-  the same figures, and the project's checks, the change order's checks
-  and the hand-off views passed. Every step passed, in 5 h 47 min.
-
 ## Layout of the repository
 
 | folder | contents |
